@@ -1,0 +1,182 @@
+===========================
+Tarporley-FME Design Review
+===========================
+
+1 Findings on the plan
+======================
+
+The plan of the block was reviewed against the requirements before design
+work began. Every finding was shown with a concrete case that fails, and the
+plan was fixed before the specification was written. The findings are listed
+below with the run or check that covers each. Section numbers refer to the
+Tarporley-FME Specification and the Tarporley-FME Interface Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The loop bound was measured from a partition to the partition that
+       depends on it. In the interleaved order H0 lies between Q0 and Q1, so
+       that distance is about 63 cycles, and P16 to motion compensation about
+       18. A 14-cycle assertion would fire on every macroblock.
+     - Serious
+     - Two assertions replace it (Specification, section 4). ``loop_pred``
+       bounds the predicted vector of a dependent partition that follows the
+       partition it depends on at 13 cycles, and ``loop_handoff`` bounds the
+       step between consecutive search partitions at 14. Motion compensation
+       is budgeted in the schedule.
+     - Both assertions in every testbench run. The ``masks`` run places
+       dependent partitions back to back and so measures the loop.
+   * - R2
+     - With only 8x8 enabled, a sequencer that waits for the refined Q0 vector
+       before issuing Q1 delivers Q1's first candidate pixels about 20 cycles
+       after Q0's last residue row, over the 14-cycle bound.
+     - Serious
+     - The first read of a dependent partition issues a fixed 6 cycles after
+       the previous partition's last read, and only candidate select waits for
+       the predicted fractional vector.
+     - The ``masks`` run with 8x8, 16x8 and 8x16 each enabled alone, under
+       both loop assertions.
+   * - R3
+     - A toggle flag for the ring update started a copy on a reset of either
+       domain alone. A ring reset copied an all-zero table and an empty mask,
+       and a core reset copied whatever the ring held, possibly mid-shift.
+     - Serious
+     - A request flag raised for two ``ring_clk`` cycles and cleared by the
+       ring reset, a copy only on the synchronized rising edge, and an edge
+       detector that resets high. An empty mask is taken as 16x16 alone.
+     - The ``ring_reset`` and ``core_reset`` runs, which check the core's
+       configuration after each reset, and the empty mask in the ``masks``
+       run.
+   * - R4
+     - Clock-gate enables that covered only rows with valid residues stopped
+       a SATD unit four cycles before its partition sum. The block then
+       deadlocked, because mode decision waited for that sum, motion
+       compensation for mode decision and the next macroblock for motion
+       compensation. The filters likewise missed their lead-in rows.
+     - Serious
+     - A valid bit travels with the data, and every enable covers its group's
+       fill and drain.
+     - Every testbench run on the RTL and on the netlists with the gates in,
+       the testbench watchdog, and ``FIGURE mb_cycles`` of the ``workload``
+       run.
+   * - R5
+     - Hold into the SRAM inputs was planned at the fast corner only. At the
+       slow corner ``A_DIN`` needs 1.03 to 1.06 ns and ``A_ADDR`` 0.70 to
+       0.85 ns against about 0.40 ns from a write register beside the pins, a
+       slack of about -0.71 ns. Repair aimed at the fast corner alone, where
+       the slack is about -0.27 ns, leaves the slow corner at about zero after
+       OCV on 480 pins.
+     - Serious
+     - The SRAM clock pins are tapped early from the tree, hold is repaired
+       at both corners with the slow corner setting the target, and about 500
+       delay cells are in the area estimate.
+     - Sign-off hold at both corners on every full run, with the worst hold
+       slack of the SRAM input pins quoted in its run record.
+   * - R6
+     - The gap between the last search read and the first motion
+       compensation read was 12 cycles, shorter than the pipeline, which needs
+       about 16.
+     - Minor
+     - The gap is budgeted at 16 cycles, and the worst case is 528 of 544
+       cycles.
+     - ``FIGURE mb_cycles`` of the ``workload`` run against the goal of 544.
+   * - R7
+     - The ready lines had no port budget and would have been unconstrained
+       endpoints.
+     - Minor
+     - Each ready line takes its edge's budget, 2.9 ns on the west and 3.3 ns
+       on the east, and is registered at its port.
+     - The early sign-off check in CI and the constraint and slack checks of
+       sign-off.
+   * - R8
+     - The west edge was counted at 232 pins.
+     - Minor
+     - It is 230 (130 window, 34 current, 66 descriptor).
+     - The floorplan check script, which counts the pins on each edge.
+   * - R9
+     - One vertical filter column fed nothing. Candidates reach -1/4 to +1
+       pixel, so ``COLUMNS`` + 1 columns of vertical half samples and
+       ``COLUMNS`` + 1 of centre samples are needed, 2 ``COLUMNS`` + 2 in all.
+       "A Low Cost Single-Pass Fractional Motion Estimation Architecture Using
+       Bit Clipping for H.264 Video Codec", section 3, counts 2n + 3.
+     - Minor
+     - The interpolator has 2 ``COLUMNS`` + 2 vertical filters.
+     - The testbench runs against the reference model, which cover every
+       candidate position, and mutants of the interpolator.
+   * - R10
+     - The sizing threshold chose the wrong width near its edge. At a count of
+       21,000, 4 columns lie 10,000 from the planned 31,000 and 8 columns
+       8,900. At 8 columns the 336-beat window load, not the interpolator,
+       sets the rate.
+     - Minor
+     - The threshold is 21,400, both figures are counted the same way, and the
+       336-cycle floor is stated (Specification, section 12).
+     - The cell count of the first synthesis in the run records.
+
+2 Cases of the second review
+============================
+
+A second review of the plan found the four cases below. Each held for the plan,
+and the Interface Specification now settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A ring reset just after an update clears the ring data while the
+       captured flag still passes the synchronizer, so the core copies zeros
+       or a mixture of old and cleared bits.
+     - Serious
+     - The ring data and ``ring_dout`` have no reset. A ring reset clears only
+       the flag, the hold counter and the ring's control, and shifts and
+       updates are ignored while it lasts (Interface Specification, sections
+       5.4 and 7.2).
+     - The ``ring_reset`` run.
+   * - 2
+     - With a single above neighbour vector, Q1 and V1 take the left-hand
+       vector of the above macroblock where H.264 takes its right-hand one,
+       and Q0 and V0 lack their above-right neighbour. A reference model built
+       from the same descriptor repeats the error, so bit-exact tests do not
+       show it.
+     - Serious
+     - The descriptor carries two above vectors, B0 and B1, for the left and
+       right halves of the above macroblock, and the neighbour table names
+       which one every partition uses (Interface Specification, sections 3.3
+       and 4.3).
+     - The ``edges`` and ``masks`` runs, whose descriptors have different
+       vectors for B0 and B1.
+   * - 3
+     - An update issued while the core is held in reset is lost without any
+       sign, because the core's edge detector is held high and the flag has
+       fallen before the core leaves reset.
+     - Serious
+     - An update is taken when it is sampled 3 or more ``clk`` cycles after
+       ``rst_n`` rises. One sampled during the core reset is ignored, and any
+       earlier one must be repeated (Interface Specification, section 5.4).
+     - The ``core_reset`` run, with one update during the core reset that
+       must be ignored and one at the third cycle after release that must be
+       taken.
+   * - 4
+     - A controller that starts shifting on the first ``ring_clk`` edge after
+       ``ring_rst_n`` rises loses the shifts made while the synchronizer still
+       holds the reset, and the whole register ends up misaligned.
+     - Serious
+     - The end of the ring reset is defined at the port. ``ring_shift`` and
+       ``ring_update`` stay low for the first three ``ring_clk`` edges after
+       ``ring_rst_n`` rises, and the fourth edge is the first that may shift
+       or update (Interface Specification, section 5.4).
+     - The ``ring_reset`` run, which shifts from the fourth edge after the
+       release.

@@ -1,0 +1,649 @@
+===========================
+Tarporley-FME Specification
+===========================
+
+------------------------------------------------------------------
+Fractional motion estimation block with its floorplan and clocking
+------------------------------------------------------------------
+
+1 Design
+========
+
+The ``fme`` block refines the integer motion vectors of one 16 x 16 luma
+macroblock to quarter-pel accuracy for the 16x16, 16x8, 8x16 and 8x8 partition
+modes, selects the mode with the lowest cost and sends out the prediction of
+that mode. Smaller partitions are not searched. The block is the only
+fractional motion estimation engine of a 1080p30 H.264 encoder. It is one flat
+level in IHP SG13G2 at 137.5 MHz (7.27 ns) and contains six single-port 256x64
+SRAMs and one two-port 256x32 SRAM.
+
+A 1080p30 picture sequence carries 244,800 macroblocks a second, which leaves
+561.7 cycles per macroblock at 137.5 MHz. The block sustains one macroblock in
+544 cycles or fewer, a margin of 3%, and its worst-case schedule takes 528
+cycles (section 3).
+
+Each partition tests ten candidate vectors in two groups of five. The
+prediction group is the predicted fractional vector and its four edge
+neighbours, and the zero group is the zero fractional offset and its four
+diagonal neighbours. The candidate pattern, the saturation of residues to ±31
+and the culling of partitions below 8x8 follow "A Low Cost Single-Pass
+Fractional Motion Estimation Architecture Using Bit Clipping for H.264 Video
+Codec", sections 2.1, 2.2 and 3. Half samples come from the H.264 six-tap
+filters with standard rounding, and quarter samples are rounded averages. The
+cost of a candidate is its 4x4 Hadamard SATD plus lambda times the
+Exp-Golomb lengths of its vector difference, with lambda taken from a per-QP
+table. All outputs are bit-exact to the reference model. Ports, stream formats,
+registers and the exact arithmetic are specified in the Tarporley-FME Interface
+Specification, called the Interface Specification below.
+
+Interpolation works on vertical strips of ``COLUMNS`` pixels. ``COLUMNS`` is
+the sizing parameter of the top and is 4 in this design (section 12). The RTL
+is Verilog with one module per file, and SRAMs, clock gates and synchronizers
+sit behind wrappers.
+
+2 Units and data flow
+=====================
+
+Data flows from west to east. The window, current-macroblock and descriptor
+streams enter on the west edge. A window is written into one of two copies held
+in the six single-port SRAMs while the other copy is searched. The sequencer
+issues one strip row per cycle to the window reader, whose six read ports
+converge on the aligner. The interpolator forms the half samples, the candidate
+unit forms ten candidate rows, and ten SATD units compare them with the current
+pixels. Rate cost, compare tree, predictor and mode decision follow, and the
+result and the prediction of the winning mode leave on the east edge. The units
+are listed below.
+
+==========================  =======================  ==============================================
+Instance                    Module                   Function
+==========================  =======================  ==============================================
+``u_win_wr``                ``fme_window_writer``    window stream into the load copy
+``u_cur_wr``                ``fme_current_writer``   current stream into the two-port SRAM, slots,
+                                                     current row copies for the SATD array
+``u_desc``                  ``fme_descriptor``       descriptor intake, next and current buffer
+``u_seq``                   ``fme_sequencer``        macroblock and partition schedule, strip and
+                                                     row counters, copy swap, gating enables
+``u_win_rd``                ``fme_window_reader``    bank addresses, capture registers, copy select
+``u_align``                 ``fme_aligner``          bank rotation and shift to ``COLUMNS`` + 6
+                                                     pixels
+``u_interp``                ``fme_interpolator``     ``COLUMNS`` + 1 horizontal and
+                                                     2 ``COLUMNS`` + 2 vertical six-tap filters
+                                                     with five-row delay lines
+``u_cand``                  ``fme_candidates``       ten candidate rows of ``COLUMNS`` pixels by
+                                                     selection and rounded averaging
+``u_satd0`` to ``u_satd9``  ``fme_satd``             residue, saturation, 4x4 Hadamard, absolute
+                                                     sum, partition sum
+``u_rate``                  ``fme_rate_cost``        lambda times the Exp-Golomb lengths of both
+                                                     vector differences, per candidate
+``u_cmp``                   ``fme_compare``          ten-way minimum, lowest index on ties
+``u_pred``                  ``fme_predictor``        median and directional prediction, predicted
+                                                     fractional vector, left neighbour vectors
+``u_mode``                  ``fme_mode_decision``    mode cost sums and winner, motion
+                                                     compensation offsets
+``u_res``                   ``fme_result``           result packing and a two-result buffer
+``u_prd``                   ``fme_prediction_out``   prediction buffer of 64 beats
+``u_ring``                  ``fme_config_ring``      ring register on ``ring_clk`` and the core's
+                                                     copy
+==========================  =======================  ==============================================
+
+The common wrappers below are instantiated inside the units and the top.
+
+=======================  ======================================================
+Module                   Function
+=======================  ======================================================
+``fme_sram_sp256x64``    single-port window SRAM, ties of the unused pins
+``fme_sram_tp256x32``    two-port current SRAM, ties of the unused pins
+``fme_clock_gate``       clock gate around ``sg13g2_slgcp_1``, test enable on
+                         ``scan_en``
+``fme_sync``             two-flop synchronizer with a reset value parameter
+``fme_reset_sync``       reset synchronizer, bypassed in ``test_mode``
+``fme_skid_in``          input skid buffer with a registered ready
+``fme_skid_out``         output stage with the ready registered at the port
+=======================  ======================================================
+
+The current row is registered at the SATD array in two copies, one for each
+group of five units, so that no register drives all 40 subtractors.
+
+3 Pipeline and cycle budget
+===========================
+
+3.1 Macroblock schedule
+-----------------------
+
+The nine partitions are P16 (16x16), H0 and H1 (16x8, top and bottom), V0 and
+V1 (8x16, left and right) and Q0 to Q3 (8x8, in raster order). One strip row of
+``COLUMNS`` + 6 window pixels is read per cycle. A strip of a 16-row partition
+takes 22 rows and a strip of an 8-row partition 14 rows, because the six-tap
+filter and the quarter-pel reach add three rows above and three below. The
+cycles of one macroblock at ``COLUMNS`` = 4 are listed below.
+
+=========================================================  ==============  ======
+Work                                                       Strips × rows   Cycles
+=========================================================  ==============  ======
+P16                                                        4 × 22              88
+H0, H1                                                     2 × 4 × 14         112
+V0, V1                                                     2 × 2 × 22          88
+Q0 to Q3                                                   4 × 2 × 14         112
+Motion compensation of the winner, at most                 4 × 2 × 14         112
+Drain and mode decision before motion compensation                             16
+Total, worst case                                                             528
+=========================================================  ==============  ======
+
+The worst case is a 16x8 or 8x8 winner. Against the goal of 544 cycles a
+macroblock, 16 cycles remain for the start of the next macroblock. The
+dependency gaps of section 3.2 occur only when a masked mode has removed more
+cycles than they cost. The conditions for a macroblock to start are
+given in the Interface Specification, section 6.1. The full-load testbench run
+reports the sustained figure as ``FIGURE mb_cycles``.
+
+3.2 Partition order
+-------------------
+
+The partitions are searched in the order Q0, H0, Q1, V0, Q2, H1, Q3, V1, P16,
+and partitions of a disabled mode are skipped. Mode decision follows, and then
+the motion compensation of the winner's partitions in raster order. The
+predicted vector of a partition can depend on the refined vectors of earlier
+partitions of its mode. H1 depends on H0, V1 on V0, Q1 on Q0, Q2 on Q0 and Q1,
+and Q3 on Q0, Q1 and Q2.
+
+At full mode mask each dependent partition is separated from the partitions
+it depends on by at least one other partition of 44 cycles or more, so the
+partition loop never stalls the interpolator. With a mode masked, dependent
+partitions can run back to back. The interpolator does not depend on the
+predicted vector. The first read of a partition that depends on the partition
+processed just before it is therefore issued a fixed 6 cycles (``DEP_GAP``)
+after that partition's last read, and only candidate select waits for the
+predicted fractional vector. All other partitions follow back to back. A gap
+costs 6 cycles, and it only occurs when the mask has removed at least 88.
+
+3.3 Pipeline
+------------
+
+Cycle numbers count from the sequencer's issue register (cycle 0). The
+sequencer issues one strip row per cycle, with the rows of a strip on
+consecutive cycles and no gap inside a partition. The issue bundle holds
+``iss_valid``, ``iss_copy``, ``iss_row`` (window row), ``iss_col`` (window
+column of the first of the ``COLUMNS`` + 6 pixels), ``iss_cur_addr`` and a tag.
+Strip s of a partition of height h whose window origin is (x0, y0) reads window
+rows y0 - 3 to y0 + h + 2 at columns x0 + 4s - 3 to x0 + 4s + ``COLUMNS`` + 2.
+Read index r of a strip is an output row when r is 6 or more, and its output
+row is y = r - 6. For search rows ``iss_cur_addr`` is 64 × slot + 4 (py + y) +
+px / 4 + s, for a partition at (px, py) in the macroblock. The tag travels with the row through the stages and is laid out
+as follows.
+
+======  =============  ===================================================
+Bit     Name           Meaning
+======  =============  ===================================================
+9       ``out``        the row is an output row
+8       ``mc``         the row belongs to motion compensation
+7:4     ``part``       partition id (Interface Specification, section 4.1)
+3       ``first``      first output row of the partition
+2       ``last``       last output row of the partition
+1       ``blk_first``  output row y with y mod 4 = 0
+0       ``blk_last``   output row y with y mod 4 = 3
+======  =============  ===================================================
+
+The stages of the pipeline are listed below with the cycle in which their
+result is registered.
+
+=====  ==========================================  ==========================
+Cycle  Stage                                       Unit
+=====  ==========================================  ==========================
+0      issue bundle                                ``u_seq``
+1-6    window read, capture, transport, bank       ``u_win_rd``, ``u_align``,
+       rotation and shift, horizontal and          ``u_interp``
+       vertical filters
+7      candidate select (``sel_tag``)              ``u_cand``
+8      candidate rows, current row copies at the   ``u_cand``, ``u_cur_wr``
+       SATD array
+9      residue, saturation, row transform          ``u_satd0`` to ``u_satd9``
+10     column accumulation
+11     absolute values and 16-term sum
+12     partition sum, valid on the last row
+13     rate cost added                             ``u_cmp``
+14-15  ten-way compare, two stages
+16     refined vector written                      ``u_pred``
+17-18  neighbour selection and median
+19     predicted fractional vector registered
+=====  ==========================================  ==========================
+
+The front end (reader, aligner, interpolator and candidate unit) has a fixed
+latency of exactly 8 cycles, and the split of cycles 1 to 7 among its units is
+internal to it. The candidate unit latches the predicted fractional vector, or
+the motion compensation offset, at the first output row of each partition. In
+motion compensation rows candidate 0 carries the prediction, which enters the
+prediction buffer in cycle 8.
+
+4 Partition loop
+================
+
+The partition loop runs from the last residue row of a partition entering the
+SATD units to the first candidate pixels of the next partition. It is limited
+to 14 cycles. A dependent partition that follows the partition it depends on
+directly issues its first read 6 cycles after that partition's last read and
+its first output row 6 cycles later, so the loop closes in 12 cycles as listed
+below.
+
+==================================================  ======  ======
+Step                                                Cycles  Ends in
+==================================================  ======  ======
+Hadamard stages, absolute sum and partition sum          4      12
+Rate cost added                                          1      13
+Ten-way compare                                          2      15
+Refined vector written                                   1      16
+Neighbour selection and median                           2      18
+Predicted fractional vector registered                   1      19
+Candidate select to the first candidate pixels           1      20
+Total from the last residue row in cycle 8              12
+Margin against 14                                        2
+==================================================  ======  ======
+
+The rate costs need only the predicted vector of the running partition, so
+they are computed while the partition streams and stay out of the loop. Two
+assertions in the RTL are active in all testbench runs:
+
+* ``loop_pred``. The predicted fractional vector of every dependent partition
+  is valid at candidate select when the partition's first output row arrives
+  there. When the partition follows the partition it depends on directly, the
+  vector is valid no later than 13 cycles after that partition's last residue
+  row reached the SATD units.
+* ``loop_handoff``. Within a macroblock, the first candidate row of every
+  search partition but the first reaches the candidate registers no later
+  than 14 cycles after the last candidate row of the search partition before
+  it.
+
+At full mode mask the dependent partitions are scheduled later than the loop
+needs. The runs with a single mode enabled process dependent partitions back to
+back, so they measure the loop itself. Motion compensation is not a search
+partition, and its start after mode decision is budgeted in section 3.1.
+
+5 Memories
+==========
+
+The memories and their instances are listed below. Macro m of the window is
+copy c and bank b with m = 3c + b.
+
+====================================  =========================================  ==============================
+Instance                              Macro                                      Use
+====================================  =========================================  ==============================
+``u_win_c0_b0`` to ``u_win_c1_b2``    ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (six)  reference window, copies 0
+                                                                                 and 1, banks 0 to 2
+``u_cur``                             ``RM_IHPSG13_2P_256x32_c2_bm_bist``        current macroblocks, four
+                                                                                 slots of 64 words
+====================================  =========================================  ==============================
+
+The 96 x 56 window is cut into twelve column groups of 8 pixels. Group g is
+stored in bank g mod 3 at address 4 × row + g div 3, which uses 224 of the 256
+words. A strip row needs ``COLUMNS`` + 6 consecutive pixels, at most 14, and
+these lie in at most three consecutive groups, which are in three different
+banks. One read of each bank of the search copy therefore gives a strip row in
+every cycle. A window beat holds groups 2k and 2k + 1 and writes two banks of
+the load copy, so a window loads in 336 cycles. The copies alternate between
+load and search from one macroblock to the next, and a read and a write never
+meet on one macro.
+
+A current macroblock occupies slot s at address 64 s + 4 × row + column group.
+The write port takes the stream and the read port gives four pixels a cycle to
+the SATD array.
+
+At the slow corner the read access of the macros is 5.2 to 5.5 ns of the
+7.27 ns period, depending on input slew and load. After the setup uncertainty,
+5% OCV and the capture setup about 1.1 ns remain, so each read output goes
+straight into a capture register beside the macro with no logic between them. At the slow corner the hold requirement
+of the 256x64 macro is 1.03 to 1.06 ns on ``A_DIN`` and 0.70 to 0.85 ns on
+``A_ADDR``, against a clock-to-output of about 0.40 ns from a write register
+beside the pins. At the fast corner it is about 0.41 ns. The SRAM clock pins are
+therefore tapped early from the clock tree, and hold is repaired at both
+corners with the slow corner setting the target. About 500 delay cells are
+allowed for this in the area estimate. These figures come from the macros'
+slow and fast libraries at the expected slews.
+
+The data pins of a 256x64 macro spread along one long edge of its 784 µm
+width. The wrappers tie the BIST inputs inactive, the bit masks to ones and
+``A_DLY`` and ``B_DLY`` to 1.
+
+6 Clocks, resets and modes
+==========================
+
+The block has two clocks, asynchronous to each other. ``clk`` runs at 7.27 ns
+in the functional mode and ``ring_clk`` at 50 ns. No clock is generated or
+divided inside the block. Gated clocks come from ``fme_clock_gate`` and belong
+to their master clock. The sign-off modes are listed below.
+
+===========  ===========  =============  =======  ============
+Mode         ``scan_en``  ``test_mode``  ``clk``  ``ring_clk``
+===========  ===========  =============  =======  ============
+``func``     0            0              7.27 ns  50 ns
+``shift``    1            1              50 ns    50 ns
+===========  ===========  =============  =======  ============
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is asserted asynchronously and released through a two-flop
+``fme_reset_sync`` of its own domain. In ``test_mode`` both synchronizers are
+bypassed, so that the resets are controlled from the pins. While a domain is in
+reset, no port of that domain accepts a transfer.
+
+A core reset alone discards all partial and queued macroblocks, returns the
+core's configuration copy to its reset values and clears the left neighbour
+vectors. The ring register keeps its contents. A ring reset alone clears only
+the ring's request flag and control, and keeps both the ring's data and the
+core's copy. The exact behaviour at the ports, with the number of cycles each
+port must wait after a reset ends, is given in the Interface Specification,
+section 7. The testbench applies each reset alone in mid-traffic and makes an
+access in the first cycle that the rules allow after it ends.
+
+7 Configuration ring
+====================
+
+The ring register holds the mode mask (one bit for each mode) and the 52-entry
+lambda table at 8 bits an entry, 420 bits in all. It shifts on ``ring_clk``
+while ``ring_shift`` is high. ``ring_update`` raises a request flag in the ring
+domain, and the ring must hold still while the flag is high. ``fme_sync``
+brings the flag into ``clk``, and on its synchronized rising edge the core
+copies the whole register into its own copy. The synchronizer and
+the core's edge detector reset to the high state, so a flag that is high when
+the core leaves reset never starts a copy. The copy's flops hold each bit
+exclusive-ORed with its reset value and reset to zero, which avoids set flops.
+
+The flag is the only signal that crosses between the domains. The ring data is
+stable while the flag is high, which makes this a qualified crossing, bounded by
+a maximum delay of one core period. The core takes the mask and lambda for the
+macroblock's QP once, when a macroblock starts, so an update never changes a
+macroblock in flight. An empty mask is taken as 16x16 alone. The bit map, the
+reset values, the hold rule and the port rules are given in the Interface
+Specification, section 5.
+
+8 Clock gating and power
+========================
+
+8.1 Gated groups
+----------------
+
+Each gated group has a clock gate of its own. Its enable is registered in the
+sequencer or the group's control one cycle ahead of use, so gating costs no
+cycles. A valid bit travels with the data through each group, and the enable
+covers the group's fill and drain as well as its data rows. The filters run
+through the five lead-in rows that fill their delay lines, and the SATD units
+through the four cycles that complete a partition sum. The gate's test enable
+is ``scan_en``. Operand isolation holds the inputs of a group's combinational
+logic while its gate is off, because that logic is fed only from the group's
+own gated registers or through AND gates on the enable. The groups are listed
+below.
+
+===============================================  ===========================================
+Group                                            Enabled
+===============================================  ===========================================
+Each filter column with its delay line           on rows whose samples are used, lead-in
+                                                 rows included, and in motion compensation
+                                                 only for the sample kinds of the winner
+Each SATD unit                                   from the first residue row of a search
+                                                 partition to its partition sum
+Rate cost, compare tree and mode decision        for the cycles of a partition hand-off
+Window writer                                    while it writes
+Window reader and aligner                        while they carry rows
+Current writer                                   while it writes or reads
+Result and prediction outputs                    while they hold data
+Ring register                                    while ``ring_shift`` is high
+===============================================  ===========================================
+
+The filter columns are the horizontal ones and the vertical ones of the h and
+j kinds. At most 3% of the registers are ungated. The gates sit at the roots of
+their groups and are cloned for each group, so the clock tree above the gates
+stays small.
+
+8.2 Power targets
+-----------------
+
+Idle standard-cell power must stay within 15% of full load, and power at
+1080p15 within 58%. At 1080p15 the block is offered one macroblock every 1,120
+cycles and is busy for at most 528 of them, a fraction of 0.471. Its power is
+then about 0.471 of full load plus 0.529 of idle power. The 58% target holds
+for any idle power below (0.58 - 0.471) / 0.529 = 21% of full load, so the 15%
+idle target is the one that binds. At 15% idle the 1080p15 figure is about
+0.471 + 0.529 × 0.15 = 55%. The design aims at an idle power below 10%, which
+gives about 52% at 1080p15. Idle power is the clock tree above the gates, the
+gates, the ungated registers and leakage.
+
+Power is measured on the final netlist with extracted parasitics at the
+typical corner, from the activity of the testbench, as standard-cell power
+without the macros. Full load is macroblocks back to back with no stall on any
+stream. Idle is the block configured and drained, with both clocks running and
+no traffic. The 1080p15 run offers one macroblock every 1,120 cycles. All three
+figures and both ratios are reported on each full run.
+
+9 Scan
+======
+
+Every flip-flop is a scan flop. The block has 11 chains. Chains 0 to 9 are on
+``clk`` and chain 10 on ``ring_clk``, and no chain mixes the two clocks. The
+chains shift at 20 MHz with ``scan_en`` and ``test_mode`` high. At the first
+estimate of 8,300 flops, of which about 430 are in the ring domain, chains 0 to
+9 hold about 790 flops each. Their lengths may differ by at most 5% of the
+longest chain. A load then takes about 830 shifts, or 42 µs.
+
+No chain ends on the first stage of a synchronizer. The scan outputs are held
+low outside ``test_mode``, so they carry no functional timing. Clock gates are
+forced open by ``scan_en`` during shift. A project script flushes a pattern
+through each chain of the final netlist.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a rectangle of about 1.4:1, wide from east to west, sized for
+53% utilization. Utilization is the area of the standard cells (scan flops
+included, fill and decap excluded) and of the macros over the core area less
+the keep-out. The first estimate of the cell area is as follows.
+
+==================================================  ============  ==========
+Item                                                Count         Area
+==================================================  ============  ==========
+Scan flops (``sg13g2_sdfbbp_1``, 63.5 µm²)          8,300         0.527 mm²
+Gates (11 µm² on average)                           22,700        0.250 mm²
+Hold delay cells at the SRAM inputs (16.3 µm²)      about 500     0.008 mm²
+Standard cells                                                    0.785 mm²
+256x64 macros (784.48 x 118.78 µm)                  6             0.559 mm²
+256x32 two-port macro (702.83 x 136.97 µm)          1             0.096 mm²
+Cells and macros                                                  1.440 mm²
+==================================================  ============  ==========
+
+At 53% the cells and macros need 1.440 / 0.53 = 2.717 mm² of core outside
+the keep-out. The die is a rectangle of 1.4 h by h. The core is inset by 21
+sites (10.08 µm) on the west and east sides and by 3 rows (11.34 µm) on the
+north and south sides, which leaves room for the pins and keeps the core on the
+cell grid. The keep-out then covers 189.92 x 188.66 µm = 0.036 mm² of the core,
+so the core must be 2.753 mm². This gives h = 1421 µm, a core of 370 rows of
+3.78 µm and 4102 sites of 0.48 µm (1968.96 x 1398.6 µm, 2.754 mm²) and a die
+of 1989.1 x 1421.3 µm (2.83 mm²). Utilization is then
+1.440 / (2.754 - 0.036) = 53.0%. Coordinates below are die coordinates with
+the origin at the south-west corner, and the positions of macros and pins
+scale with the die.
+
+These figures are the first estimate. The first synthesis corrects the cell
+area, the outline is recomputed from it at 53%, and RTL freeze fixes it.
+
+10.2 Keep-out
+-------------
+
+The south-east corner of the die, 200 x 200 µm (x = 1789 to 1989 µm and
+y = 0 to 200 µm in the first estimate), is kept free for the chip's video PLL.
+Nothing of the block goes inside it on any layer, the power grid included.
+Placement, routing and the grid are blocked there, and the standard-cell rows
+stop 10 µm short of it.
+
+10.3 Macros
+-----------
+
+The window SRAMs form one column near the west edge, away from the PLL corner,
+and the current SRAM sits at the north edge above the SATD array. The macros
+are placed as listed below.
+
+=====================  ==============================================================
+Macro                  Place
+=====================  ==============================================================
+Window pair of bank b  copy 1 flipped (MX, pins up) under copy 0 (R0, pins down),
+                       both pin edges facing an 80 µm channel
+Window column          pairs of banks 0, 1 and 2 from south to north, west edge at
+                       about x = 142 µm, 40 µm between pairs, y = 194 to 1227 µm
+Current SRAM           R0 at the north core edge, about x = 1167 to 1870 µm and
+                       y = 1273 to 1410 µm, pins facing the SATD array below
+=====================  ==============================================================
+
+A pair is 2 × 118.78 + 80 = 317.6 µm high, and the column of three pairs with
+two gaps of 40 µm is 1032.7 µm high. Centred on the core, it runs from
+y = 194.3 to 1227.0 µm. The channels lie at about y = 313 to 393, 671 to 751
+and 1029 to 1109 µm. A channel holds the capture registers of both copies
+(2 × 64), the copy select, the write data and address registers of the bank and
+its share of the hold delay cells, about 0.016 mm² by the estimate. That fills
+the 784 x 80 µm channel to about 26%, which leaves room for the pin access of
+the two macros. The gaps of 40 µm between pairs face only edges without pins
+and leave a routing channel from the west strip to the logic east of the
+column. Standard cells there are limited to buffers. The rows stop 10 µm short
+of every macro. The column's west edge at about x = 142 µm leaves a strip of
+about 130 µm for the input registers and writers, whose 230 input nets and
+write buses fan out to the six macros.
+
+Routing over the macros is possible on Metal5 only, since their obstructions
+cover Metal1 to Metal4.
+
+10.4 Logic
+----------
+
+The logic follows the data flow, and its positions are approximate. The input
+registers and writers lie in the west strip, and the aligner east of the
+middle pair at about x = 930 to 1000 µm. The interpolator and candidate select
+lie at about x = 950 to 1300 µm, and the SATD array under the current SRAM at
+about x = 1250 to 1750 µm. Rate cost, compare, predictor, mode decision and
+the sequencer lie at about x = 1650 to 1850 µm, above the keep-out, and the
+output registers at the east edge.
+
+10.5 Pins
+---------
+
+The pins are placed by edge as listed below, each group spread evenly over its
+stretch in bus order. Pins on the west and east edges are on Metal3 and pins on
+the north and south edges on Metal2.
+
+=====  =====  ======================================  ====================================
+Edge   Pins   Groups                                  Place
+=====  =====  ======================================  ====================================
+West   230    ``win_*`` (130), ``cur_*`` (34),        ``desc_*`` at y = 15 to 203 µm,
+              ``desc_*`` (66)                         ``win_*`` at y = 203 to 1218 µm,
+                                                      ``cur_*`` at y = 1218 to 1406 µm
+East   100    ``res_*`` (66), ``prd_*`` (34)          y = 264 to 1401 µm, above the
+                                                      keep-out
+North  6      ``ring_*``                              x = 20 to 203 µm, over the
+                                                      north-west corner
+South  26     ``clk``, ``rst_n``, ``scan_en``,        ``clk`` and ``rst_n`` within 10 µm
+              ``test_mode``, ``scan_in`` (11),        of the middle (x = 995 µm), the
+              ``scan_out`` (11)                       others at x = 203 to 913 µm
+=====  =====  ======================================  ====================================
+
+10.6 Layers and power grid
+--------------------------
+
+Signals are routed on Metal1 to Metal5. TopMetal2 belongs to the chip and is
+not used. The grid has three levels:
+
+* Standard-cell rails on Metal1, along the rows.
+* TopMetal1 straps running north-south over the whole block, which connect to
+  the rails through via stacks and are the block's supply pins.
+* Over each SRAM, Metal5 straps running east-west across its Metal4 supply
+  pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), connected to those pins below
+  and to the TopMetal1 straps above.
+
+``VDD!`` and ``VDDARRAY!`` are both joined to ``VDD``. The grid stops at the
+keep-out on all layers. The static IR drop must stay within 2% of the supply on
+each rail, measured from the TopMetal1 supply pins. This is the block's own
+share, because the drops of the chip's grid and the block's grid add. The
+strap widths and pitches of the grid script are confirmed or corrected by the
+static IR drop of the first routed run.
+
+11 Constraints
+==============
+
+The sign-off limits of the block are listed below. Setup and hold are checked
+in both modes at the slow (1.08 V, 125 °C) and the fast corner, with extracted
+parasitics.
+
+=================================================  ==========================================
+Limit                                              Value
+=================================================  ==========================================
+``clk`` period in ``func``                         7.27 ns
+``ring_clk`` period in ``func``                    50 ns
+Both clocks in ``shift``                           50 ns
+Uncertainty                                        0.22 ns setup, 0.05 ns hold
+On-chip variation                                  5%
+West ports in ``func``, ready lines included       2.9 ns maximum external delay, minimum
+                                                   0.1 ns on inputs and 0 ns on outputs
+East ports in ``func``, ready lines included       3.3 ns maximum external delay, minimum
+                                                   0.1 ns on inputs and 0 ns on outputs
+``ring_*`` ports in both modes                     25 ns
+All ports in ``shift``                             25 ns
+Port drivers and loads                             ``sg13g2_buf_4``, 10 fF
+Crossings and asynchronous inputs                  maximum delay of 7.27 ns
+Signal routing                                     Metal1 to Metal5
+Supply pins                                        TopMetal1
+Static IR drop                                     2% on each rail
+Cell count                                         62,000 at most
+Sustained cycles a macroblock                      544 at most (``bench_mb_cycles``)
+Idle power                                         15% of full load at most
+1080p15 power                                      58% of full load at most
+=================================================  ==========================================
+
+Every ready output is driven from a register, and every ready input is
+registered at its port, so each ready line takes its edge's budget. Hold is
+repaired at both corners in the flow. Each timing exception has a written
+reason beside it. Project scripts check the power ratios, utilization, clock
+skew and insertion delay, the keep-out, pin sides, macro orientation, routing
+layers and scan chains.
+
+12 Sizing
+=========
+
+``COLUMNS`` takes 4 or 8, the widths that tile 8- and 16-pixel partitions. The
+aligner, filters, candidate unit, residue stage and SATD arithmetic scale with
+it, so 8 columns cost about 1.9 times the cells of 4. At 8 columns the two-port
+SRAM cannot supply 8 current pixels a cycle, and a register cache of the
+current block is needed. The search of a macroblock then takes about 272
+cycles, but the 336-beat window load sets the rate.
+
+The first synthesis runs at 4 columns and counts all cells except buffers and
+ties, the same way as the planned 31,000. With a count of N below 31,000,
+4 columns lie 31,000 - N from the planned size and 8 columns about
+1.9 N - 31,000. The two distances are equal at N = 62,000 / 2.9 = 21,400. If N
+is 21,400 or more, 4 columns stay, and below that 8 columns are nearer. The
+planned size in this specification is then corrected to the count.
+
+13 Risks
+========
+
+The known risks and their answers are listed below.
+
+===================================================  ================================================
+Risk                                                 Answer
+===================================================  ================================================
+The partition loop sets the clock                    partition order of section 3.2, fixed read issue
+                                                     for dependent partitions, 12-cycle loop with
+                                                     2 cycles of margin (section 4)
+Current pixels fan out to ten SATD units             two registered copies at the SATD array, one for
+                                                     each group of five
+Six read ports converge on one aligner               capture beside each macro, copy select in the
+                                                     channel, one transport stage to an aligner east
+                                                     of the middle pair, macros away from the PLL
+                                                     corner
+Gating enables among the critical paths              enables registered one cycle ahead, gates
+                                                     cloned for each group
+SRAM access leaves about 1.1 ns                      no logic between a read port and its capture
+                                                     register, SRAM clock pins tapped early
+SRAM input hold up to 1.06 ns at the slow corner     early SRAM clock, hold repaired at both corners
+                                                     with the slow corner setting the target
+Idle power                                           gates at the roots of their groups, at most 3%
+                                                     of registers ungated
+Configuration crossing                               one synchronized flag, data held still by the
+                                                     hold rule and checked by an assertion
+Cell area differs from the estimate                  outline recomputed from the first synthesis
+                                                     before RTL freeze, sizing rule of section 12
+===================================================  ================================================

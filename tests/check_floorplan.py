@@ -1,0 +1,441 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py
+# Placed fme layout against its floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+UTILIZATION = 53.0
+UTILIZATION_BAND = 3.0
+ASPECT_RATIO = (1.3, 1.5)
+KEEPOUT_SIZE = 200.0
+TOP_SIGNAL_LAYER = "Metal5"
+SUPPLY_PIN_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+CORE_CHAINS = 10
+RING_CHAINS = 1
+CHAIN_BALANCE = 0.05
+
+PIN_EDGES = {"west": 230, "east": 100, "north": 6, "south": 26}
+PIN_GROUPS = [
+    (("win_", "cur_", "desc_"), "west"),
+    (("res_", "prd_"), "east"),
+    (("ring_",), "north"),
+    (("clk", "rst_n", "scan_", "test_mode"), "south"),
+]
+
+# Window copy 1 is flipped under copy 0, the current SRAM sits upright.
+MACRO_ORIENTS = [(r"u_win_c1_b[012]", "FS"), (r"u_win_c0_b[012]", "N"), (r"u_cur\b", "N")]
+
+# First stages of fme_sync and fme_reset_sync, by their register names
+SYNCHRONIZER_FIRST_STAGES = ["*.meta", "*.meta[$_]*", "*.stage1", "*.stage1[$_]*"]
+
+METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+
+def read_lef_macros(paths):
+    """Size, class and signal pin rectangles of each LEF macro, in microns."""
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = []
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                for rect in re.findall(r"RECT\s+([-\d.\s]+);", pin.group(2)):
+                    pins.append([float(value) for value in rect.split()])
+            macros[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1) if kind else "",
+                "pins": pins,
+            }
+    return macros
+
+
+def def_statements(text, section):
+    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [item.strip() for item in match.group(1).split(";") if item.strip().startswith("-")]
+
+
+def route_boxes(statement, vias, scale):
+    """Rectangles of wires and vias in one routed net, as (layer, x1, y1, x2, y2)."""
+    boxes = []
+    for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+        tokens = part.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        width = float(tokens[1]) / scale if len(tokens) > 1 and re.match(r"^\d+$", tokens[1]) else 0.0
+        points = []
+        index = 0
+        while index < len(tokens):
+            if tokens[index] == "(":
+                x, y = tokens[index + 1], tokens[index + 2]
+                last = points[-1] if points else (0.0, 0.0)
+                points.append((last[0] if x == "*" else float(x) / scale,
+                               last[1] if y == "*" else float(y) / scale))
+                index += 4
+                continue
+            if tokens[index] in vias and points:
+                for via_layer in vias[tokens[index]]:
+                    boxes.append((via_layer, points[-1][0], points[-1][1], points[-1][0], points[-1][1]))
+            index += 1
+        half = width / 2.0
+        for start, end in zip(points, points[1:]):
+            boxes.append((layer, min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                          max(start[0], end[0]) + half, max(start[1], end[1]) + half))
+    return boxes
+
+
+def read_def(path):
+    text = open(path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / scale for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    vias = {}
+    for statement in def_statements(text, "VIAS"):
+        name = statement.split()[1]
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
+        vias[name] = list(layers.groups()) if layers else []
+    components = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        tokens = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        components[tokens[1]] = {
+            "master": tokens[2],
+            "placed": bool(place),
+            "x": float(place.group(2)) / scale if place else 0.0,
+            "y": float(place.group(3)) / scale if place else 0.0,
+            "orient": place.group(4) if place else "",
+        }
+    pins = {}
+    for statement in def_statements(text, "PINS"):
+        name = statement.split()[1]
+        use = re.search(r"\+ USE (\w+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        boxes = []
+        if place:
+            origin_x, origin_y = float(place.group(2)), float(place.group(3))
+            for layer, x1, y1, x2, y2 in layers:
+                boxes.append((layer, (origin_x + float(x1)) / scale, (origin_y + float(y1)) / scale,
+                              (origin_x + float(x2)) / scale, (origin_y + float(y2)) / scale))
+        pins[name.replace("\\", "")] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "placed": bool(place),
+            "x": float(place.group(2)) / scale if place else None,
+            "y": float(place.group(3)) / scale if place else None,
+            "boxes": boxes,
+        }
+    special = []
+    for statement in def_statements(text, "SPECIALNETS"):
+        special.extend(route_boxes(statement, vias, scale))
+    nets = {}
+    wires = []
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+        wires.extend(route_boxes(statement, vias, scale))
+    blockages = re.findall(r"- (LAYER \S+|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                           text[text.find("BLOCKAGES"):])
+    return {
+        "die": die,
+        "components": components,
+        "pins": pins,
+        "special": special,
+        "nets": nets,
+        "wires": wires,
+        "blockages": [(kind, *[float(value) / scale for value in box]) for kind, *box in blockages],
+    }
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+
+def overlaps(a, b):
+    return max(a[0], b[0]) < min(a[2], b[2]) and max(a[1], b[1]) < min(a[3], b[3])
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def component_box(component, lef):
+    master = lef[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_side(master, orient):
+    """Edge of the placed macro that its signal pins lie on."""
+    centres_y = [(rect[1] + rect[3]) / 2.0 for rect in master["pins"]]
+    centres_x = [(rect[0] + rect[2]) / 2.0 for rect in master["pins"]]
+    if all(y < 1.0 for y in centres_y):
+        side = "south"
+    elif all(y > master["height"] - 1.0 for y in centres_y):
+        side = "north"
+    elif all(x < 1.0 for x in centres_x):
+        side = "west"
+    elif all(x > master["width"] - 1.0 for x in centres_x):
+        side = "east"
+    else:
+        return "mixed"
+    flips = {
+        "N": {},
+        "FS": {"south": "north", "north": "south"},
+        "FN": {"west": "east", "east": "west"},
+        "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    }
+    return flips.get(orient, {}).get(side, side) if orient in flips else "turned"
+
+
+def edge_of(pin, die):
+    distances = {
+        "west": pin["x"] - die[0],
+        "east": die[2] - pin["x"],
+        "south": pin["y"] - die[1],
+        "north": die[3] - pin["y"],
+    }
+    return min(distances, key=distances.get)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+
+def run_checks(layout, settings, chains, lef):
+    results = []
+
+    def report(name, passed, detail):
+        results.append(passed)
+        print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    keepout = (die[2] - KEEPOUT_SIZE, die[1], die[2], die[1] + KEEPOUT_SIZE)
+    components = layout["components"]
+    missing = sorted({c["master"] for c in components.values() if c["master"] not in lef})
+    if missing:
+        report("libraries", False, "no LEF for %s" % ", ".join(missing[:5]))
+        return results
+
+    # outline and keep-out
+    ratio = width / height
+    report("outline", ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1],
+           "die %.2f x %.2f um, %.2f:1 east-west" % (width, height, ratio))
+    report("keepout_setting", [round(value, 3) for value in settings["keepout"]] ==
+           [round(value, 3) for value in keepout],
+           "flow keeps %s, target %s" % (settings["keepout"], [round(value, 2) for value in keepout]))
+
+    # utilization
+    core = settings["core"]
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in components.values():
+        master = lef[component["master"]]
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        elif not re.search(r"fill|decap|tap", component["master"]):
+            cell_area += area
+    overlap = (max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0]))
+               * max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1])))
+    free = (core[2] - core[0]) * (core[3] - core[1]) - overlap
+    utilization = 100.0 * (cell_area + macro_area) / free
+    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
+           "%.1f %% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), target %.0f +/- %.0f"
+           % (utilization, cell_area, macro_area, free, UTILIZATION, UTILIZATION_BAND))
+
+    # placement
+    unplaced = [name for name, component in components.items() if not component["placed"]]
+    report("placed", not unplaced, "%d of %d components unplaced%s" % (
+        len(unplaced), len(components), (", such as " + unplaced[0]) if unplaced else ""))
+
+    # nothing of ours in the keep-out
+    inside = [name for name, component in components.items()
+              if component["placed"] and overlaps(component_box(component, lef), keepout)]
+    report("keepout_cells", not inside, "%d cells in the keep-out%s" % (
+        len(inside), (", such as " + inside[0]) if inside else ""))
+    grid = [box for box in layout["special"] if overlaps(box[1:], keepout)]
+    report("keepout_grid", not grid, "%d supply shapes in the keep-out%s" % (
+        len(grid), (" on " + grid[0][0]) if grid else ""))
+    wires = [box for box in layout["wires"] if overlaps(box[1:], keepout)]
+    pin_shapes = [name for name, pin in layout["pins"].items()
+                  if any(overlaps(box[1:], keepout) for box in pin["boxes"])]
+    report("keepout_wires", not wires and not pin_shapes, "%d wires and %d pins in the keep-out" % (
+        len(wires), len(pin_shapes)))
+    blocked = {kind.split()[-1] for kind, *box in layout["blockages"] if covers(box, keepout)}
+    needed = {"PLACEMENT"} | set(METAL_ORDER)
+    report("keepout_blocked", needed <= blocked, "blocked for %s%s" % (
+        ", ".join(sorted(blocked & needed)), (", open on " + ", ".join(sorted(needed - blocked)))
+        if needed - blocked else ""))
+
+    # pins by edge
+    signal_pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    counts = {edge: 0 for edge in PIN_EDGES}
+    misplaced = []
+    for name, pin in signal_pins.items():
+        if not pin["placed"]:
+            misplaced.append(name)
+            continue
+        edge = edge_of(pin, die)
+        counts[edge] += 1
+        for prefixes, wanted in PIN_GROUPS:
+            if name.startswith(prefixes) and edge != wanted:
+                misplaced.append(name)
+    report("pin_edges", counts == PIN_EDGES and not misplaced,
+           "west %(west)d, east %(east)d, north %(north)d, south %(south)d" % counts
+           + ("; off their edge: %s" % ", ".join(misplaced[:5]) if misplaced else ""))
+
+    # macros: orientation and pin edges facing the logic
+    cells = [component_box(component, lef) for component in components.values()
+             if component["placed"] and lef[component["master"]]["class"] != "BLOCK"]
+    macro_lines = []
+    macro_faults = []
+    for name, component in sorted(components.items()):
+        master = lef[component["master"]]
+        if master["class"] != "BLOCK":
+            continue
+        wanted = [orient for pattern, orient in MACRO_ORIENTS if re.search(pattern, unescape(name))]
+        side = pin_side(master, component["orient"])
+        box = component_box(component, lef)
+        depth = 30.0
+        front = {
+            "south": (box[0], box[1] - depth, box[2], box[1]),
+            "north": (box[0], box[3], box[2], box[3] + depth),
+            "west": (box[0] - depth, box[1], box[0], box[3]),
+            "east": (box[2], box[1], box[2] + depth, box[3]),
+        }.get(side)
+        facing = front is not None and covers(core, front) and any(overlaps(cell, front) for cell in cells)
+        if not wanted or component["orient"] != wanted[0] or not facing:
+            macro_faults.append(unescape(name))
+        macro_lines.append("%s %s pins %s" % (unescape(name), component["orient"], side))
+    report("macros", not macro_faults and len(macro_lines) == 7,
+           "%d macros; %s" % (len(macro_lines), "; ".join(macro_lines))
+           + (" -- wrong or not facing logic: %s" % ", ".join(macro_faults) if macro_faults else ""))
+
+    # scan chains
+    by_clock = {}
+    for chain in chains["chains"]:
+        by_clock.setdefault(chain["clock"], []).append(chain)
+    core_lengths = [len(chain["flops"]) for chain in by_clock.get("clk", [])]
+    ring_lengths = [len(chain["flops"]) for chain in by_clock.get("ring_clk", [])]
+    balance = (max(core_lengths) - min(core_lengths)) / max(core_lengths) if core_lengths else 1.0
+    report("chains", len(core_lengths) == CORE_CHAINS and len(ring_lengths) == RING_CHAINS
+           and len(chains["chains"]) == CORE_CHAINS + RING_CHAINS,
+           "%d chains: %d on clk (%s), %d on ring_clk (%s)" % (
+               len(chains["chains"]), len(core_lengths), ", ".join(map(str, core_lengths)),
+               len(ring_lengths), ", ".join(map(str, ring_lengths))))
+    report("chain_balance", balance <= CHAIN_BALANCE,
+           "clk chains within %.1f %%, limit %.0f %%" % (100.0 * balance, 100.0 * CHAIN_BALANCE))
+    in_chains = [flop for chain in chains["chains"] for flop in chain["flops"]]
+    flops = {name for name, component in components.items() if re.match(r"sg13g2_sdf", component["master"])}
+    strays = flops.symmetric_difference(in_chains)
+    report("chain_cover", not strays and len(in_chains) == len(set(in_chains)),
+           "%d scan flops, %d chain places%s" % (len(flops), len(in_chains),
+                                                  (", unmatched such as " + sorted(strays)[0]) if strays else ""))
+    ends = [chain["flops"][-1] for chain in chains["chains"] if chain["flops"]]
+    bad_ends = [end for end in ends
+                if any(fnmatch.fnmatchcase(unescape(end), pattern) for pattern in SYNCHRONIZER_FIRST_STAGES)]
+    stages = [flop for flop in flops
+              if any(fnmatch.fnmatchcase(unescape(flop), pattern) for pattern in SYNCHRONIZER_FIRST_STAGES)]
+    report("chain_ends", not bad_ends and stages,
+           "%d synchronizer first stages in the layout, none ends a chain%s" % (
+               len(stages), (": " + ", ".join(bad_ends)) if bad_ends else ""))
+    test_mode_net = next((net for net, members in layout["nets"].items() if ("PIN", "test_mode") in members), None)
+    ungated = []
+    for chain in chains["chains"]:
+        out_net = next((net for net, members in layout["nets"].items() if ("PIN", chain["scan_out"]) in members), None)
+        drivers = [member for member in layout["nets"].get(out_net, []) if member[0] != "PIN"]
+        gated = False
+        for instance, pin in drivers:
+            master = components.get(instance, {}).get("master", "")
+            if master.startswith("sg13g2_and2") and pin == "X":
+                gated = (instance, "B") in layout["nets"].get(test_mode_net, []) \
+                    or (instance, "A") in layout["nets"].get(test_mode_net, [])
+        if not gated:
+            ungated.append(chain["scan_out"])
+    report("scan_outputs", not ungated, "%d scan outputs through an AND2 with test_mode%s" % (
+        len(chains["chains"]) - len(ungated), ("; not: " + ", ".join(ungated)) if ungated else ""))
+
+    # layers
+    top = METAL_ORDER.index(TOP_SIGNAL_LAYER)
+    setting_ok = settings["signal_layers"][-1] == TOP_SIGNAL_LAYER and settings["clock_layers"][-1] == TOP_SIGNAL_LAYER
+    high_pins = [name for name, pin in signal_pins.items()
+                 if any(box[0] in METAL_ORDER and METAL_ORDER.index(box[0]) > top for box in pin["boxes"])]
+    high_wires = [box for box in layout["wires"] if box[0] in METAL_ORDER and METAL_ORDER.index(box[0]) > top]
+    report("signal_layers", setting_ok and not high_pins and not high_wires,
+           "signals routed on %s to %s, %d pins and %d wires above %s" % (
+               settings["signal_layers"][0], settings["signal_layers"][-1], len(high_pins), len(high_wires),
+               TOP_SIGNAL_LAYER))
+    supply_layers = {box[0] for name, pin in layout["pins"].items() if pin["use"] in ("POWER", "GROUND")
+                     for box in pin["boxes"]}
+    supply_nets = {pin_name for pin_name, pin in layout["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    report("supply_pins", supply_layers == {SUPPLY_PIN_LAYER} and {"VDD", "VSS"} <= supply_nets,
+           "%s on %s" % (", ".join(sorted(supply_nets)), ", ".join(sorted(supply_layers)) or "nothing"))
+    chip_shapes = [box for box in layout["special"] + layout["wires"] if box[0] == CHIP_LAYER]
+    chip_pins = [name for name, pin in layout["pins"].items() if any(box[0] == CHIP_LAYER for box in pin["boxes"])]
+    report("chip_layer", not chip_shapes and not chip_pins, "%d shapes and %d pins on %s" % (
+        len(chip_shapes), len(chip_pins), CHIP_LAYER))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed fme DEF to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True, help="floorplan.json written by the floorplan stage")
+    parser.add_argument("--chains", required=True, help="scan_chains.json written by the stitching")
+    arguments = parser.parse_args()
+
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    lef_files = [
+        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
+    ]
+    try:
+        lef = read_lef_macros(lef_files)
+        layout = read_def(arguments.def_file)
+        settings = json.load(open(arguments.settings))
+        chains = json.load(open(arguments.chains))
+        results = run_checks(layout, settings, chains, lef)
+    except (OSError, ValueError, KeyError, AttributeError, IndexError) as fault:
+        print("FAIL inputs: %s: %s" % (type(fault).__name__, fault))
+        return 1
+    failed = results.count(False)
+    print("%d passed, %d failed" % (len(results) - failed, failed))
+    return 1 if failed or not results else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -301,9 +301,17 @@ Q3         Q2     Q1     none   Q0
 4. Otherwise ``pred_mv`` is the median of A, B and C, taken separately for x
    and y, with unavailable neighbours as (0, 0).
 
+These steps are those of ITU-T H.264, clause 8.4.1.3, for one reference
+picture, with one simplification. An intra coded C counts as unavailable here
+and is replaced by D, where the standard keeps it as a zero vector that matches
+no reference. The difference only moves the search centre and the rate
+estimate, since the entropy coder computes the coded vector difference itself.
+
 The predicted fractional vector (fx, fy) is ``pred_mv`` mod 4 in each
 component, which is the two low bits of each two's complement component and
-lies in 0 to 3.
+lies in 0 to 3. This is equation (1) of the reference paper, section 2.1.
+When ``pred_mv`` lies just left of or above the integer vector, candidate 0 is
+up to 3/4 pel away from it, which is intended.
 
 4.4 Candidates
 --------------

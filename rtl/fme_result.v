@@ -1,0 +1,139 @@
+// ============================================================================
+// fme_result.v
+// Result buffer and result stream port
+// ============================================================================
+
+module fme_result (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         md_done,
+    input  wire [1:0]   md_mode,
+    input  wire         md_clamped,
+    input  wire [3:0]   md_mask,
+    input  wire [67:0]  md_cost,
+    input  wire [79:0]  md_quad_vec,
+    output reg          res_room,
+
+    output wire         res_valid,
+    input  wire         res_ready,
+    output wire [63:0]  res_data
+);
+
+    localparam ENTRY_BITS = 155;
+
+    reg  [1:0]            count;
+    reg                   write_select;
+    reg                   read_select;
+    reg  [1:0]            beat;
+    reg  [ENTRY_BITS-1:0] entry0;
+    reg  [ENTRY_BITS-1:0] entry1;
+    wire                  entry_clk0;
+    wire                  entry_clk1;
+    reg  [63:0]           beat_data;
+    wire                  stage_ready;
+
+    wire [ENTRY_BITS-1:0] entry_in = {md_quad_vec, md_cost, md_mask, md_clamped, md_mode};
+    wire [ENTRY_BITS-1:0] head     = read_select ? entry1 : entry0;
+
+    wire push      = md_done;
+    wire beat_sent = (count != 2'd0) & stage_ready;
+    wire pop       = beat_sent & (beat == 2'd2);
+
+    wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
+
+    // Occupancy
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count        <= 2'd0;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
+            beat         <= 2'd0;
+            res_room     <= 1'b0;
+        end else begin
+            count    <= count_next;
+            res_room <= (count_next != 2'd2);
+            if (push) begin
+                write_select <= ~write_select;
+            end
+            if (pop) begin
+                read_select <= ~read_select;
+                beat        <= 2'd0;
+            end else if (beat_sent) begin
+                beat <= beat + 2'd1;
+            end
+        end
+    end
+
+    // Entries
+    fme_clock_gate u_gate0 (
+        .clk         (clk),
+        .enable      (push & ~write_select),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk0)
+    );
+
+    fme_clock_gate u_gate1 (
+        .clk         (clk),
+        .enable      (push & write_select),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk1)
+    );
+
+    always @(posedge entry_clk0) begin
+        entry0 <= entry_in;
+    end
+
+    always @(posedge entry_clk1) begin
+        entry1 <= entry_in;
+    end
+
+    // Beat packing
+    always @(*) begin
+        beat_data = 64'd0;
+        case (beat)
+            2'd0: begin
+                beat_data[1:0]   = head[1:0];
+                beat_data[2]     = head[2];
+                beat_data[7:4]   = head[6:3];
+                beat_data[24:8]  = head[23:7];
+                beat_data[41:25] = head[40:24];
+                beat_data[58:42] = head[57:41];
+            end
+            2'd1: begin
+                beat_data[16:0]  = head[74:58];
+                beat_data[39:20] = head[94:75];
+                beat_data[59:40] = head[114:95];
+            end
+            default: begin
+                beat_data[19:0]  = head[134:115];
+                beat_data[39:20] = head[154:135];
+            end
+        endcase
+    end
+
+    // Port stage
+    fme_skid_out #(
+        .WIDTH (64)
+    ) u_port (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .in_valid  (count != 2'd0),
+        .in_ready  (stage_ready),
+        .in_data   (beat_data),
+        .out_valid (res_valid),
+        .out_ready (res_ready),
+        .out_data  (res_data)
+    );
+
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            assert (!(push && count == 2'd2)) else $error("fme_result: result written into a full buffer");
+        end
+    end
+`endif
+
+endmodule

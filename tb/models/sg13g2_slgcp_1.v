@@ -1,0 +1,23 @@
+// ============================================================================
+// sg13g2_slgcp_1.v
+// Behavioural clock gate for simulation
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+    output wire GCLK,
+    input  wire GATE,
+    input  wire CLK,
+    input  wire SCE
+);
+
+    reg enable_latched;
+
+    // Latch transparent while CLK is low
+    always @(*) begin
+        if (!CLK)
+            enable_latched = GATE | SCE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

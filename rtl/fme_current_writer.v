@@ -58,11 +58,16 @@ module fme_current_writer (
 
     // ---- Clock gate ---------------------------------------------------------
 
-    // The stream cannot be predicted a cycle ahead, so cur_valid enables the
-    // gate directly from the port.
-    wire busy = stage_valid | skid_valid | ~cur_ready | write_enable;
+    // The stream cannot be predicted a cycle ahead, so an accepted beat
+    // enables the gate directly from the port. A full writer waits with its
+    // clock off until a slot is released.
+    wire accept = cur_valid & cur_ready;
+    wire space = (used_count != 3'd4);
+    wire drain = stage_valid & space;
+    wire ready_rise = ~cur_ready & ~skid_valid;
+    wire writing = accept | drain | write_enable | ready_rise;
     wire reading = cur_rd_en | (|delay_valid) | read_enable | dout_valid | capture_valid;
-    wire gate_enable = cur_valid | busy | cur_take | cur_release | reading;
+    wire gate_enable = writing | cur_take | cur_release | reading;
 
     fme_clock_gate u_gate (
         .clk         (clk),
@@ -73,9 +78,6 @@ module fme_current_writer (
 
     // ---- Input skid buffer --------------------------------------------------
 
-    wire accept = cur_valid & cur_ready;
-    wire space = (used_count != 3'd4);
-    wire drain = stage_valid & space;
     wire stage_load = drain | ~stage_valid;
     wire skid_next = ~stage_load & (skid_valid | accept);
 
@@ -168,6 +170,8 @@ module fme_current_writer (
 
     // The address is delayed rather than the data, so the macro reads in
     // cycle 5 and its output is captured beside the read port in cycle 7.
+    // The capture register loads without an enable to keep every gate off
+    // the access path, and the macro output holds between reads.
     assign b_men = read_enable;
     assign b_ren = read_enable;
 
@@ -192,9 +196,7 @@ module fme_current_writer (
         if (delay_valid[READ_DELAY-1]) begin
             b_addr <= delay_addr[READ_DELAY*8-1 -: 8];
         end
-        if (dout_valid) begin
-            capture_data <= b_dout;
-        end
+        capture_data <= b_dout;
         if (capture_valid) begin
             cur_row_a <= capture_data;
             cur_row_b <= capture_data;

@@ -126,6 +126,11 @@ module fme_mode_decision (
 
     // ---- Quadrant vectors ---------------------------------------------------
 
+    // Both tables are padded to sixteen entries, so an unused partition id
+    // reads zero.
+    wire [95:0]  off_table = {42'd0, part_off};
+    wire [255:0] mv_table = {112'd0, mv_int};
+
     genvar q;
 
     generate
@@ -136,8 +141,8 @@ module fme_mode_decision (
             wire [3:0]  part = (md_mode == 2'd0) ? 4'd0 :
                                (md_mode == 2'd1) ? PART_H :
                                (md_mode == 2'd2) ? PART_V : PART_Q;
-            wire [5:0]  offset = part_off[part*6 +: 6];
-            wire [15:0] mv = mv_int[part*16 +: 16];
+            wire [5:0]  offset = off_table[part*6 +: 6];
+            wire [15:0] mv = mv_table[part*16 +: 16];
             wire [9:0]  vec_x = {mv[7:0], 2'b00} + {7'd0, offset[2:0]} - 10'd1;
             wire [9:0]  vec_y = {mv[15:8], 2'b00} + {7'd0, offset[5:3]} - 10'd1;
             assign md_quad_vec[q*20 +: 20] = {vec_y, vec_x};
@@ -149,6 +154,6 @@ module fme_mode_decision (
 
     // ---- Motion compensation lookup -----------------------------------------
 
-    assign mc_off = part_off[sel_part*6 +: 6];
+    assign mc_off = off_table[sel_part*6 +: 6];
 
 endmodule

@@ -28,10 +28,10 @@ module fme_rate_cost (
     reg  [7:0]  weight;
     reg         issue_active;
     reg  [3:0]  issue_index;
-    reg         diff_valid;
-    reg  [3:0]  diff_index;
-    reg  [12:0] diff_x;
-    reg  [12:0] diff_y;
+    reg         difference_valid;
+    reg  [3:0]  difference_index;
+    reg  [12:0] difference_x;
+    reg  [12:0] difference_y;
     reg         length_valid;
     reg  [3:0]  length_index;
     reg  [5:0]  length_sum;
@@ -39,7 +39,7 @@ module fme_rate_cost (
 
     // ---- Clock gate ---------------------------------------------------------
 
-    wire gate_enable = start | issue_active | diff_valid | length_valid;
+    wire gate_enable = start | issue_active | difference_valid | length_valid;
 
     fme_clock_gate u_gate (
         .clk         (clk),
@@ -50,7 +50,9 @@ module fme_rate_cost (
 
     // ---- Start latch --------------------------------------------------------
 
-    wire [15:0] mv_selected = mv_int[part*16 +: 16];
+    // Padded to sixteen entries, so an unused partition id reads zero.
+    wire [255:0] mv_table = {112'd0, mv_int};
+    wire [15:0]  mv_selected = mv_table[part*16 +: 16];
 
     always @(posedge cost_clk) begin
         if (start) begin
@@ -115,17 +117,17 @@ module fme_rate_cost (
 
     always @(posedge cost_clk or negedge rst_n) begin
         if (!rst_n) begin
-            diff_valid <= 1'b0;
+            difference_valid <= 1'b0;
         end else begin
-            diff_valid <= issue_active;
+            difference_valid <= issue_active;
         end
     end
 
     always @(posedge cost_clk) begin
         if (issue_active) begin
-            diff_index <= issue_index;
-            diff_x     <= refined_x - {pred_x[11], pred_x};
-            diff_y     <= refined_y - {pred_y[11], pred_y};
+            difference_index <= issue_index;
+            difference_x     <= refined_x - {pred_x[11], pred_x};
+            difference_y     <= refined_y - {pred_y[11], pred_y};
         end
     end
 
@@ -145,21 +147,21 @@ module fme_rate_cost (
         end
     endfunction
 
-    wire [12:0] magnitude_x = diff_x[12] ? (13'd0 - diff_x) : diff_x;
-    wire [12:0] magnitude_y = diff_y[12] ? (13'd0 - diff_y) : diff_y;
+    wire [12:0] magnitude_x = difference_x[12] ? (13'd0 - difference_x) : difference_x;
+    wire [12:0] magnitude_y = difference_y[12] ? (13'd0 - difference_y) : difference_y;
     wire [4:0]  length_pair = {1'b0, bit_length(magnitude_x)} + {1'b0, bit_length(magnitude_y)};
 
     always @(posedge cost_clk or negedge rst_n) begin
         if (!rst_n) begin
             length_valid <= 1'b0;
         end else begin
-            length_valid <= diff_valid;
+            length_valid <= difference_valid;
         end
     end
 
     always @(posedge cost_clk) begin
-        if (diff_valid) begin
-            length_index <= diff_index;
+        if (difference_valid) begin
+            length_index <= difference_index;
             length_sum   <= {length_pair, 1'b0} + 6'd2;
         end
     end

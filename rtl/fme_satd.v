@@ -34,27 +34,27 @@ module fme_satd #(
     localparam PIXELS   = COLUMNS * 8;
     localparam SUM_BITS = 10 + LANES;
 
-    reg                    search_row;
-    reg                    gate_enable;
-    reg                    row_valid;
-    reg                    row_first;
-    reg                    row_last;
-    reg                    row_block_first;
-    reg                    row_block_last;
-    reg  [LANES*32-1:0]    row_coef;
-    reg  [1:0]             block_row;
-    reg                    block_valid;
-    reg                    block_first;
-    reg                    block_last;
-    reg  [LANES*160-1:0]   accumulator;
-    reg                    sum_valid;
-    reg                    sum_first;
-    reg                    sum_last;
-    reg  [SUM_BITS-1:0]    block_sum;
-    wire [LANES*32-1:0]    row_coef_next;
-    wire [LANES*160-1:0]   accumulator_next;
-    wire [LANES*SUM_BITS-1:0] lane_sum;
-    wire                   unit_clk;
+    reg                            search_row;
+    reg                            gate_enable;
+    reg                            row_valid;
+    reg                            row_first;
+    reg                            row_last;
+    reg                            row_block_first;
+    reg                            row_block_last;
+    reg  [LANES*32-1:0]            row_transform;
+    reg  [1:0]                     block_row;
+    reg                            block_valid;
+    reg                            block_first;
+    reg                            block_last;
+    reg  [LANES*160-1:0]           accumulator;
+    reg                            sum_valid;
+    reg                            sum_first;
+    reg                            sum_last;
+    reg  [SUM_BITS-1:0]            block_sum;
+    wire [LANES*32-1:0]            row_transform_next;
+    wire [LANES*160-1:0]           accumulator_next;
+    wire [LANES*SUM_BITS-1:0]      lane_sum;
+    wire                           unit_clk;
 
     // ---- Clock gate and operand isolation -----------------------------------
 
@@ -110,13 +110,13 @@ module fme_satd #(
             wire [7:0] d3 = {{2{residue[23]}}, residue[23:18]};
             wire [7:0] sum01 = d0 + d1;
             wire [7:0] sum23 = d2 + d3;
-            wire [7:0] dif01 = d0 - d1;
-            wire [7:0] dif23 = d2 - d3;
+            wire [7:0] difference01 = d0 - d1;
+            wire [7:0] difference23 = d2 - d3;
 
-            assign row_coef_next[lane*32 +  0 +: 8] = sum01 + sum23;
-            assign row_coef_next[lane*32 +  8 +: 8] = sum01 - sum23;
-            assign row_coef_next[lane*32 + 16 +: 8] = dif01 - dif23;
-            assign row_coef_next[lane*32 + 24 +: 8] = dif01 + dif23;
+            assign row_transform_next[lane*32 +  0 +: 8] = sum01 + sum23;
+            assign row_transform_next[lane*32 +  8 +: 8] = sum01 - sum23;
+            assign row_transform_next[lane*32 + 16 +: 8] = difference01 - difference23;
+            assign row_transform_next[lane*32 + 24 +: 8] = difference01 + difference23;
         end
     endgenerate
 
@@ -130,7 +130,7 @@ module fme_satd #(
 
     always @(posedge unit_clk) begin
         if (row_in) begin
-            row_coef        <= row_coef_next;
+            row_transform   <= row_transform_next;
             row_first       <= cand_tag[3];
             row_last        <= cand_tag[2];
             row_block_first <= cand_tag[1];
@@ -147,9 +147,9 @@ module fme_satd #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_column
             for (k = 0; k < 4; k = k + 1) begin : g_output_row
-                for (j = 0; j < 4; j = j + 1) begin : g_coef
-                    wire [7:0] coef = row_coef[lane*32 + j*8 +: 8];
-                    wire [9:0] term = {{2{coef[7]}}, coef};
+                for (j = 0; j < 4; j = j + 1) begin : g_coefficient
+                    wire [7:0] coefficient = row_transform[lane*32 + j*8 +: 8];
+                    wire [9:0] term = {{2{coefficient[7]}}, coefficient};
                     wire [9:0] base = row_block_first ? 10'd0 : accumulator[lane*160 + (k*4+j)*10 +: 10];
                     assign accumulator_next[lane*160 + (k*4+j)*10 +: 10] = negate[k] ? base - term : base + term;
                 end
@@ -201,12 +201,12 @@ module fme_satd #(
     endgenerate
 
     reg [SUM_BITS-1:0] total_sum;
-    integer l;
+    integer n;
 
     always @(*) begin
         total_sum = {SUM_BITS{1'b0}};
-        for (l = 0; l < LANES; l = l + 1) begin
-            total_sum = total_sum + lane_sum[l*SUM_BITS +: SUM_BITS];
+        for (n = 0; n < LANES; n = n + 1) begin
+            total_sum = total_sum + lane_sum[n*SUM_BITS +: SUM_BITS];
         end
     end
 

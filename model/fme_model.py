@@ -628,6 +628,7 @@ NO_CONFIG = 0xFF
 CORE_RESET = 1 << 8
 RING_RESET = 1 << 9
 UPDATE_IN_RESET = 1 << 10
+SEARCH_RESET = 1 << 11
 
 MacroblockInput = namedtuple("MacroblockInput", "window current descriptor")
 
@@ -643,9 +644,10 @@ def run_case(meta_words, configs, inputs):
     outputs = []
     for word, macroblock in zip(meta_words, inputs):
         # After a core reset A0 and A1 are (0, 0) but still count as available
-        # when the descriptor says so. Ring resets and the update ignored during
-        # a core reset leave the core as it was.
-        if word & CORE_RESET:
+        # when the descriptor says so. A reset in the middle of the search
+        # discards that attempt, and the macroblock is sent again. Ring resets
+        # and the update ignored during a core reset leave the core as it was.
+        if word & (CORE_RESET | SEARCH_RESET):
             left = ((0, 0), (0, 0))
         config = config_in_force(word, configs)
         output = run_macroblock(macroblock.window, macroblock.current,

@@ -338,6 +338,9 @@ def run_core_reset(rng):
         (2, model.CORE_RESET),
         (2, 0),
         (NO_CONFIG, model.CORE_RESET),
+        (1, 0),
+        (NO_CONFIG, model.SEARCH_RESET),
+        (0, 0),
     ]
     specs = []
     for config, flags in plan:
@@ -475,12 +478,14 @@ def meta_word(spec):
 def check_plan(specs, config_list):
     """Configuration indices the bench can honour."""
     since_reset = NO_CONFIG
+    core_resets = model.CORE_RESET | model.SEARCH_RESET
     for spec in specs:
         index = spec["config"]
         flags = spec.get("flags", 0)
         assert index == NO_CONFIG or index < len(config_list)
-        assert not flags & model.UPDATE_IN_RESET or flags & model.CORE_RESET
-        if flags & model.CORE_RESET:
+        assert flags & core_resets != core_resets, spec
+        assert not flags & model.UPDATE_IN_RESET or flags & core_resets
+        if flags & core_resets:
             since_reset = NO_CONFIG
         # the reset values come back only with a core reset
         assert index != NO_CONFIG or since_reset == NO_CONFIG, spec

@@ -314,11 +314,34 @@ module fme_tb;
         return meta_mem[2+mb][10];
     endfunction
 
+    function automatic bit search_reset_in(input int mb);
+        return meta_mem[2+mb][11];
+    endfunction
+
+    function automatic bit any_core_reset(input int mb);
+        return core_reset_before(mb) || search_reset_in(mb);
+    endfunction
+
     function automatic int next_core_reset(input int mb);
         for (int m = mb + 1; m < mb_count; m++)
-            if (core_reset_before(m))
+            if (any_core_reset(m))
                 return m;
         return mb_count;
+    endfunction
+
+    // Search cycles of a macroblock under a mask, from its strips and rows
+    function automatic int search_cycles(input logic [3:0] mask);
+        int cycles;
+        cycles = 0;
+        if (mask[0])
+            cycles += 88;
+        if (mask[1])
+            cycles += 112;
+        if (mask[2])
+            cycles += 88;
+        if (mask[3])
+            cycles += 112;
+        return cycles;
     endfunction
 
     function automatic int allowed_mb();
@@ -757,20 +780,39 @@ module fme_tb;
         end
     endtask
 
-    // Core reset in the middle of the window stream of mb, which is then sent again
+    // Core reset in the middle of the window stream of mb, or in the middle of its
+    // search, after which mb is sent again
     task automatic core_reset_at(input int mb);
+        int wait_cycles;
         while (res_got < mb * RES_BEATS || prd_got < mb * PRD_BEATS)
             @(negedge clk);
         allow_by_reset  = next_core_reset(mb);
         ring_ready_upto = mb + 1;
-        do
-            @(negedge clk);
-        while (win_sent < mb * WIN_BEATS + WIN_BEATS / 2);
+        if (search_reset_in(mb)) begin
+            // The macroblock starts a few cycles after its last input beat, and
+            // no result can leave before its whole search has been issued
+            do
+                @(negedge clk);
+            while (win_sent < (mb + 1) * WIN_BEATS || cur_sent < (mb + 1) * CUR_BEATS ||
+                   desc_sent < (mb + 1) * DESC_BEATS);
+            wait_cycles = search_cycles(applied_mask(core_cfg)) / 2;
+            repeat (wait_cycles) @(negedge clk);
+            if (res_got > mb * RES_BEATS || prd_got > mb * PRD_BEATS)
+                report_error($sformatf("macroblock %0d had output before the reset in its search", mb));
+        end else begin
+            do
+                @(negedge clk);
+            while (win_sent < mb * WIN_BEATS + WIN_BEATS / 2);
+        end
         #(0.15 * period_ns);
         restart_mb = mb;
         rst_n      = 1'b0;
         core_cfg   = RESET_CFG;
-        $display("note: core reset before macroblock %0d at %0.3f ns", mb, $realtime);
+        if (search_reset_in(mb))
+            $display("note: core reset in the search of macroblock %0d, %0d cycles after its inputs, at %0.3f ns",
+                     mb, wait_cycles, $realtime);
+        else
+            $display("note: core reset before macroblock %0d at %0.3f ns", mb, $realtime);
         last_progress = cycle;
         ring_work_in_reset(mb);
         repeat (20) @(posedge clk);
@@ -1011,8 +1053,8 @@ module fme_tb;
         // Macroblock by macroblock: core reset, ring reset or configuration change
         for (int mb = 1; mb < mb_count; mb++) begin
             if (ring_reset_before(mb))
-                ring_reset_at(mb, !core_reset_before(mb));
-            if (core_reset_before(mb))
+                ring_reset_at(mb, !any_core_reset(mb));
+            if (any_core_reset(mb))
                 core_reset_at(mb);
             else if (!ring_reset_before(mb))
                 config_at(mb);

@@ -241,6 +241,30 @@ def test_ring_bit_map():
     assert (ring >> 412) & 0xFF == 51 and ring >> model.RING_BITS == 0
     assert model.unpack_ring(ring) == model.Config(0b1010, lambdas)
 
+
+def test_core_resets_in_a_run():
+    seen = []
+
+    def record(window, current, descriptor, config, left):
+        seen.append((config.mask, left))
+        return model.Macroblock(None, None, None, None, ((4, -8), (12, 16)))
+
+    configs = [model.pack_ring(model.Config(0b0110, (0,) * 52))]
+    words = [0, 0, model.NO_CONFIG | model.SEARCH_RESET, 0,
+             model.NO_CONFIG | model.CORE_RESET, model.RING_RESET]
+    inputs = [model.MacroblockInput((), (), ())] * len(words)
+    original = model.run_macroblock
+    model.run_macroblock = record
+    try:
+        model.run_case(words, configs, inputs)
+    finally:
+        model.run_macroblock = original
+
+    zero = ((0, 0), (0, 0))
+    moved = ((4, -8), (12, 16))
+    assert seen == [(0b0110, zero), (0b0110, moved), (0b1111, zero),
+                    (0b0110, moved), (0b1111, zero), (0b0110, moved)]
+
 # ----------------------------------------------------------------------------
 # Streams
 # ----------------------------------------------------------------------------

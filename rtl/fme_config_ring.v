@@ -141,9 +141,12 @@ module fme_config_ring (
         .gated_clk   (take_clk)
     );
 
+    // QP above 51 never arrives, but the index stays inside the table
+    wire [5:0] qp_index = (qp > 6'd51) ? 6'd51 : qp;
+
     // An empty mask runs 16x16 alone
     always @(posedge take_clk) begin
-        lambda <= lambda_all[8*qp +: 8];
+        lambda <= lambda_all[8*qp_index +: 8];
         mask   <= (mask_raw == 4'b0000) ? 4'b0001 : mask_raw;
     end
 

@@ -24,7 +24,12 @@ module fme_reset_sync (
         end
     end
 
-    // Pin control in test mode
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // Pin control in test mode, through one mux cell so the clear cannot glitch
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule

@@ -227,8 +227,10 @@ module fme_sequencer #(
 
     wire [3:0] load_part = load_mc_first ? md_first : load_mc_next ? (mc_first + {2'b00, mc_index} + 4'd1) : search_part;
 
-    wire [6:0] load_vx = mv_int[16*load_part +: 7];
-    wire [5:0] load_vy = mv_int[16*load_part+8 +: 6];
+    // Partition ids stop at 8; the padding keeps every index inside the vector
+    wire [255:0] mv_table = {112'd0, mv_int};
+    wire [6:0]   load_vx  = mv_table[16*load_part +: 7];
+    wire [5:0]   load_vy  = mv_table[16*load_part+8 +: 6];
     wire [3:0] load_x  = part_x(load_part);
     wire [3:0] load_y  = part_y(load_part);
 

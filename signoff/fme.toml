@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# fme.toml    Sign-off configuration of the fme block
+# ----------------------------------------------------------------------------
+
+include = "signoff/fme.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/fme/synth/fme.v"
+def   = "build/fme/final.def"
+gds   = "build/fme/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The SDC picks its branch from SIGNOFF_MODE, which carries the mode's name
+[[mode]]
+name = "func"
+sdc  = ["constraints/fme.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fme.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# Test-mode entries come first: they leave out the main mode
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode both reset synchronizers are bypassed and the resets are driven from the pins"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through a two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request"]
+reason = "the ring's update request level enters clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.ring"]
+reason = "the ring register holds still while the request is high, and the core copies it only after the synchronized request rises"
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and the scan outputs are tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+[sim]
+models = ["tb/models/sg13g2_slgcp_1.v", "tb/models/sg13g2_mux2_1.v"]

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# synthesis.mk    Synthesis of the fme block with gatesyn
+# ----------------------------------------------------------------------------
+
+RTL_FILES     ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE      ?= constraints/fme.sdc
+SYNTH_DIR     := build/fme/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/fme.v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Netlist, stages for eqcheck, cell count and slow-corner timing reports.
+# Synthesis runs in the functional mode of the SDC, at 7.27 ns.
+$(SYNTH_NETLIST): tools/synthesis.tcl $(SDC_FILE) $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SIGNOFF_MODE=func gatesyn tools/synthesis.tcl $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synthesis.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synthesis.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[FLOW-04)' $(SYNTH_DIR)/synthesis.log || true
+	cat $(SYNTH_DIR)/fme.count.txt

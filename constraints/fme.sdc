@@ -53,6 +53,8 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: reset synchronizers are in the reset path and scan outputs are held low
     set_case_analysis 0 [get_ports test_mode]
+    # Functional mode: the chip holds the scan inputs low outside test mode
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 } else {
     # Scan shift: every register loads from its chain and every clock gate is open
     set_case_analysis 1 [get_ports scan_en]
@@ -72,7 +74,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Outside shift the scan ports are timed with no outside delay, which is
+# Outside shift the scan outputs are timed with no outside delay, which is
 # tighter than their shift budget of 25 ns in a 50 ns period.
 #                     func          shift
 #                     min   max     min   max
@@ -83,7 +85,7 @@ set budget [dict create \
     east_output  [dict get {func {0.0  3.3}  shift {0.0 25.0}} $mode] \
     ring_input   {0.0 25.0} \
     ring_output  {0.0 25.0} \
-    scan_input   [dict get {func {0.0  0.0}  shift {0.0 25.0}} $mode] \
+    scan_input   {0.0 25.0} \
     scan_output  [dict get {func {0.0  0.0}  shift {0.0 25.0}} $mode] \
 ]
 
@@ -143,11 +145,14 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set ring_scan_inputs  [get_ports {scan_in[10]}]
 set ring_scan_outputs [get_ports {scan_out[10]}]
 
-lassign [dict get $budget scan_input] low high
-set_input_delay  {*}$core -min $low  $core_scan_inputs
-set_input_delay  {*}$core -max $high $core_scan_inputs
-set_input_delay  {*}$ring -min $low  $ring_scan_inputs
-set_input_delay  {*}$ring -max $high $ring_scan_inputs
+# The scan inputs are constant in the functional mode and carry no budget there
+if {$mode eq "shift"} {
+    lassign [dict get $budget scan_input] low high
+    set_input_delay  {*}$core -min $low  $core_scan_inputs
+    set_input_delay  {*}$core -max $high $core_scan_inputs
+    set_input_delay  {*}$ring -min $low  $ring_scan_inputs
+    set_input_delay  {*}$ring -max $high $ring_scan_inputs
+}
 
 lassign [dict get $budget scan_output] low high
 set_output_delay {*}$core -min $low  $core_scan_outputs

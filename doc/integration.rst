@@ -113,9 +113,12 @@ TopMetal1 pins, and the drop of the chip's grid adds to it.
 
 Every flip-flop is on one of 11 scan chains. Chains 0 to 9 are on ``clk`` and
 chain 10 on ``ring_clk``, and both clocks shift at 20 MHz with ``scan_en`` and
-``test_mode`` high. The scan outputs are low while ``test_mode`` is low. In
-``test_mode`` both reset synchronizers are bypassed, so the tester controls the
-resets directly. The chain lengths come from a run.
+``test_mode`` high. The scan outputs are low while ``test_mode`` is low. The
+chip must hold ``scan_in``, ``scan_en`` and ``test_mode`` low in functional
+operation, and the functional constraints assume this. In ``test_mode`` both
+reset synchronizers are bypassed, so the tester controls the resets directly.
+Chains 0 to 9 hold 971 or 972 flip-flops each and chain 10 holds 424, from
+the placed layout of the first full run.
 
 7 Hand-off views
 ================

@@ -372,17 +372,26 @@ def run_checks(layout, settings, chains, lef):
     report("chain_ends", not bad_ends and stages,
            "%d synchronizer first stages in the layout, none ends a chain%s" % (
                len(stages), (": " + ", ".join(bad_ends)) if bad_ends else ""))
-    test_mode_net = next((net for net, members in layout["nets"].items() if ("PIN", "test_mode") in members), None)
+    # nets that test_mode reaches through buffers
+    net_of = {member: net for net, members in layout["nets"].items() for member in members}
+    test_nets = {net_of.get(("PIN", "test_mode"))}
+    grown = True
+    while grown:
+        grown = False
+        for (instance, pin), net in list(net_of.items()):
+            if pin == "A" and net in test_nets and components.get(instance, {}).get("master", "").startswith("sg13g2_buf"):
+                output = net_of.get((instance, "X"))
+                if output and output not in test_nets:
+                    test_nets.add(output)
+                    grown = True
     ungated = []
     for chain in chains["chains"]:
-        out_net = next((net for net, members in layout["nets"].items() if ("PIN", chain["scan_out"]) in members), None)
-        drivers = [member for member in layout["nets"].get(out_net, []) if member[0] != "PIN"]
+        out_net = net_of.get(("PIN", chain["scan_out"]))
         gated = False
-        for instance, pin in drivers:
+        for instance, pin in layout["nets"].get(out_net, []):
             master = components.get(instance, {}).get("master", "")
             if master.startswith("sg13g2_and2") and pin == "X":
-                gated = (instance, "B") in layout["nets"].get(test_mode_net, []) \
-                    or (instance, "A") in layout["nets"].get(test_mode_net, [])
+                gated = net_of.get((instance, "A")) in test_nets or net_of.get((instance, "B")) in test_nets
         if not gated:
             ungated.append(chain["scan_out"])
     report("scan_outputs", not ungated, "%d scan outputs through an AND2 with test_mode%s" % (
@@ -417,12 +426,14 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.json written by the stitching")
     arguments = parser.parse_args()
 
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    lef_files = [
-        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
-        os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
-    ]
+    # the views that the layout was made with: the platform's, else the kit's SRAMs
+    platform = os.environ.get("PLATFORM_DIR",
+                              os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2"))
+    sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    lef_files = [os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
+    for master in ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"):
+        own = os.path.join(platform, "lef", master + ".lef")
+        lef_files.append(own if os.path.exists(own) else os.path.join(sram, master + ".lef"))
     try:
         lef = read_lef_macros(lef_files)
         layout = read_def(arguments.def_file)

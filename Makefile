@@ -1,0 +1,144 @@
+# ==============================================================================
+# Makefile
+# Build of the fme block, stage by stage
+# ==============================================================================
+
+DESIGN       := fme
+BUILD_DIR    := build/$(DESIGN)
+STAMP_DIR    := $(BUILD_DIR)/stamps
+LOG_DIR      := $(BUILD_DIR)/logs
+PICTURE_DIR  := $(BUILD_DIR)/pictures
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include tools/synthesis.mk
+include tools/equivalence.mk
+include tools/simulation.mk
+include tools/layout.mk
+
+export RESULTS_DIR  := $(BUILD_DIR)
+export REPORTS_DIR  := $(BUILD_DIR)/reports
+export SDC_FILE
+export PLATFORM_DIR
+
+.DELETE_ON_ERROR:
+.PHONY: ci floorplan scan place cts picture check-floorplan flow-gate clean-layout FORCE
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# A stage reruns only when the content of its inputs changes. Its stamp lists
+# their hashes and the layout tool's version, and is rewritten only when that
+# list differs.
+define update_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "$(LAYOUT_VERSION)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+FLOW_COMMON      := flow/setup.tcl $(SDC_FILE)
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SYNTH_NETLIST)
+SCAN_INPUTS      := $(FLOW_COMMON) flow/global_place.tcl flow/scan.tcl $(BUILD_DIR)/2_floorplan.odb
+PLACE_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(BUILD_DIR)/3_scan.odb
+CTS_INPUTS       := $(FLOW_COMMON) flow/cts.tcl $(BUILD_DIR)/4_place.odb
+
+$(STAMP_DIR)/2_floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call update_stamp,$(FLOORPLAN_INPUTS))
+
+$(STAMP_DIR)/3_scan: $(SCAN_INPUTS) FORCE
+	$(call update_stamp,$(SCAN_INPUTS))
+
+$(STAMP_DIR)/4_place: $(PLACE_INPUTS) FORCE
+	$(call update_stamp,$(PLACE_INPUTS))
+
+$(STAMP_DIR)/5_cts: $(CTS_INPUTS) FORCE
+	$(call update_stamp,$(CTS_INPUTS))
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Floorplan, scan flops and power grid
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan
+	$(call layout_stage,flow/floorplan.tcl,$(SYNTH_NETLIST),$(LOG_DIR)/2_floorplan.log)
+
+# Global placement and scan chains
+scan: $(BUILD_DIR)/3_scan.odb
+$(BUILD_DIR)/3_scan.odb: $(STAMP_DIR)/3_scan
+	$(call layout_stage,flow/global_place.tcl,$(BUILD_DIR)/2_floorplan.odb,$(LOG_DIR)/3_scan.log)
+
+# Repair, detailed placement and placed timing
+place: $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/4_place
+	$(call layout_stage,flow/place.tcl,$(BUILD_DIR)/3_scan.odb,$(LOG_DIR)/4_place.log)
+	@cat $(REPORTS_DIR)/4_place_summary.txt
+
+# Clock tree, a first draft
+cts: $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
+	$(call layout_stage,flow/cts.tcl,$(BUILD_DIR)/4_place.odb,$(LOG_DIR)/5_cts.log)
+
+# ------------------------------------------------------------------------------
+# Checks and pictures
+# ------------------------------------------------------------------------------
+
+# The flow through global placement stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply.
+flow-gate: scan
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	python3 tests/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
+	    --settings $(BUILD_DIR)/floorplan.json --chains $(BUILD_DIR)/scan_chains.json
+
+picture: $(PICTURE_DIR)/fme_placed.png
+$(PICTURE_DIR)/fme_placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
+	$(call layout_picture,flow/picture.tcl,$(BUILD_DIR)/4_place.def,$@,$(LOG_DIR)/picture.log)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Model self-test and cases, bench with mutants, four-state runs, the flow
+# through placement with its gates, equivalence of the placed netlist, the
+# floorplan targets and the early sign-off on the placed layout. Every step
+# runs, and the last line counts them.
+CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-flow ci-equiv ci-floorplan ci-early
+.PHONY: $(CI_STEPS)
+
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	    else fail=$$((fail + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-model:
+	python3 tests/test_model.py
+
+ci-cases:
+	python3 model/gen_cases.py --check
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+
+ci-fourstate: sim-fourstate
+
+ci-flow: flow-gate place
+
+ci-equiv:
+	$(MAKE) equiv-netlist EQUIV_NETLIST=$(BUILD_DIR)/4_place.v
+
+ci-floorplan: check-floorplan
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
+
+clean-layout:
+	rm -rf $(BUILD_DIR)/[2-5]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \
+	    $(BUILD_DIR)/floorplan.json $(BUILD_DIR)/scan_chains.json

@@ -12,7 +12,12 @@ synth: $(SYNTH_NETLIST)
 
 # Netlist, stages for eqcheck, cell count and slow-corner timing reports.
 # Synthesis runs in the functional mode of the SDC, at 7.27 ns.
-$(SYNTH_NETLIST): tools/synthesis.tcl $(SDC_FILE) $(RTL_FILES)
+SYNTH_INPUTS  := tools/synthesis.tcl $(SDC_FILE) $(RTL_FILES)
+
+$(STAMP_DIR)/1_synth: $(SYNTH_INPUTS) FORCE
+	$(call update_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/1_synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SIGNOFF_MODE=func gatesyn tools/synthesis.tcl $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) \

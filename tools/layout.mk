@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# layout.mk    Layout stages of fme by laypnr, pictures by OpenROAD
+# ----------------------------------------------------------------------------
+
+# laypnr runs the flow scripts, which keep to OpenROAD's commands. OpenROAD
+# itself only draws the pictures, since laypnr draws none and its .odb files
+# are read back as DEF.
+LAYOUT_TOOL    := laypnr
+LAYOUT_THREADS ?= 4
+LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
+PICTURE_TOOL   := openroad
+
+# $(call layout_stage,SCRIPT,INPUT,LOG)
+# A Tcl error ends laypnr with a non-zero code, which fails the target.
+define layout_stage
+	@mkdir -p $(dir $(3))
+	@test -n "$(LAYOUT_VERSION)" || { echo "$(LAYOUT_TOOL) is not installed"; exit 1; }
+	FLOW_INPUT=$(2) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(3) 2>&1 \
+	    || { grep -v '^read ' $(3) | tail -30; exit 1; }
+endef
+
+# $(call layout_picture,SCRIPT,DEF,PNG,LOG)
+define layout_picture
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	FLOW_DEF=$(2) FLOW_PICTURE=$(3) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -no_splash -exit $(1) > $(4) 2>&1 \
+	    || { tail -20 $(4); exit 1; }
+endef

@@ -461,14 +461,35 @@ of 1989.1 x 1421.3 µm (2.83 mm²). Utilization is then
 the origin at the south-west corner, and the positions of macros and pins
 scale with the die.
 
-These figures are the first estimate. The first synthesis corrects the cell
-area, the outline is recomputed from it at 53%, and RTL freeze fixes it.
+These figures are the first estimate. The first synthesis corrected them as
+follows, and the floorplan script recomputes the outline from the synthesized
+netlist at every run, until RTL freeze fixes it.
+
+==================================================  ============  ==========
+Item                                                Count         Area
+==================================================  ============  ==========
+Cells but buffers and ties, first synthesis         59,717        0.980 mm²
+Buffers and ties                                    2,470         0.023 mm²
+Growth of 10,140 flops into scan flops (14.5 µm²)                 0.147 mm²
+Standard cells with scan                                          1.150 mm²
+Macros                                              7             0.655 mm²
+Cells and macros                                                  1.805 mm²
+==================================================  ============  ==========
+
+At 53% this needs 1.805 / 0.53 = 3.406 mm² of core outside the keep-out.
+With the same insets and the keep-out's 0.038 mm² inside the core, the core is
+414 rows of 3.78 µm by 4586 sites of 0.48 µm (2201.28 x 1564.92 µm,
+3.445 mm²) and the die 2221.44 x 1587.60 µm (3.527 mm², 1.40:1). The
+placed layout of the first full run reaches 54.6%, since timing repair added
+buffers and resized cells. The macro and pin positions below were derived for
+the first estimate and scale with the die. The placed positions are in the
+run records.
 
 10.2 Keep-out
 -------------
 
-The south-east corner of the die, 200 x 200 µm (x = 1789 to 1989 µm and
-y = 0 to 200 µm in the first estimate), is kept free for the chip's video PLL.
+The south-east corner of the die, 200 x 200 µm (x = 2021.44 to 2221.44 µm and
+y = 0 to 200 µm on the current die), is kept free for the chip's video PLL.
 Nothing of the block goes inside it on any layer, the power grid included.
 Placement, routing and the grid are blocked there, and the standard-cell rows
 stop 10 µm short of it.
@@ -616,6 +637,13 @@ ties, the same way as the planned 31,000. With a count of N below 31,000,
 1.9 N - 31,000. The two distances are equal at N = 62,000 / 2.9 = 21,400. If N
 is 21,400 or more, 4 columns stay, and below that 8 columns are nearer. The
 planned size in this specification is then corrected to the count.
+
+The first synthesis counted 59,717 cells, so ``COLUMNS`` is 4 and the planned
+size of the block is 59,717 cells. The count is 1.93 times the first estimate.
+The ten SATD units take about 30,000 cells (about 3,000 each, mostly adders
+built from simple gates, since the library has no full-adder cell), and the
+interpolator and candidate unit about 10,500. The count stays below the
+sign-off ceiling of 62,000 cells.
 
 13 Risks
 ========

@@ -23,3 +23,10 @@ save_image -width 1600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(FLOW_PICTURE)
+
+# Small copy for the README
+save_image -width 640 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    [file rootname $::env(FLOW_PICTURE)]_small.png

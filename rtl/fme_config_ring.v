@@ -141,12 +141,13 @@ module fme_config_ring (
         .gated_clk   (take_clk)
     );
 
-    // QP above 51 never arrives, but the index stays inside the table
-    wire [5:0] qp_index = (qp > 6'd51) ? 6'd51 : qp;
+    // QP above 51 never arrives, and the padding keeps every index inside the table
+    wire [5:0]   qp_index     = (qp > 6'd51) ? 6'd51 : qp;
+    wire [511:0] lambda_table = {96'd0, lambda_all};
 
     // An empty mask runs 16x16 alone
     always @(posedge take_clk) begin
-        lambda <= lambda_all[8*qp_index +: 8];
+        lambda <= lambda_table[8*qp_index +: 8];
         mask   <= (mask_raw == 4'b0000) ? 4'b0001 : mask_raw;
     end
 

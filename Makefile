@@ -104,9 +104,9 @@ $(PICTURE_DIR)/fme_placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 
 # Model self-test and cases, bench with mutants, four-state runs, the flow
 # through placement with its gates, equivalence of the placed netlist, the
-# floorplan targets and the early sign-off on the placed layout. Every step
-# runs, and the last line counts them.
-CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-flow ci-equiv ci-floorplan ci-early
+# floorplan targets, the floorplan check's own fault and the early sign-off on
+# the placed layout. Every step runs, and the last line counts them.
+CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-flow ci-equiv ci-floorplan ci-faults ci-early
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -135,6 +135,9 @@ ci-equiv:
 	$(MAKE) equiv-netlist EQUIV_NETLIST=$(BUILD_DIR)/4_place.v
 
 ci-floorplan: check-floorplan
+
+ci-faults:
+	signoff run signoff/$(DESIGN).toml --only faults --out build/signoff/faults
 
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def

@@ -80,3 +80,14 @@ reason = "scan flops are swapped in and stitched after the floorplan, and the sc
 
 [sim]
 models = ["tb/models/sg13g2_slgcp_1.v", "tb/models/sg13g2_mux2_1.v"]
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The floorplan check must see a macro moved into the PLL keep-out
+[[fault]]
+name    = "macro_in_keepout"
+build   = "python3 tests/faults/macro_in_keepout.py build/fme/4_place.def"
+command = "python3 tests/check_floorplan.py --def build/fme/4_place.def --settings build/fme/floorplan.json --chains build/fme/scan_chains.json"
+says    = "FAIL keepout_cells"

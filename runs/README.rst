@@ -1,0 +1,26 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, with its record. Figures
+come from the reports of the run named, on the commit given. Slack is at the
+slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
+0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
+otherwise. A dash means that the stage did not produce the figure.
+
+===  =========================  ========  ==============  ========  =======  ==========  ========  =====  ==================
+Run  Record                     Commit    Stage reached   WNS (ns)  TNS      Hold (ns)   Overflow  DRC    Area (mm²)
+===  =========================  ========  ==============  ========  =======  ==========  ========  =====  ==================
+01   `01_first_synthesis`_      0646724   synthesis       +0.16 \*  0        -           -         -      1.002 cells
+02   `02_first_placement`_      97d0fcc   placement       +0.195    0        -0.244      -         -      1.205 cells
+03   `03_placement_scan_case`_  ce0f300   placement       +0.135    0        -0.243      -         -      1.205 cells
+04   `04_bench_and_mutants`_    a0ea097   RTL bench       -         -        -           -         -      -
+===  =========================  ========  ==============  ========  =======  ==========  ========  =====  ==================
+
+\* Synthesis estimate with its own layout model. With ideal clocks and wires
+by fan-out alone the same netlist shows -1.04 ns before any repair.
+
+.. _01_first_synthesis: 01_first_synthesis.rst
+.. _02_first_placement: 02_first_placement.rst
+.. _03_placement_scan_case: 03_placement_scan_case.rst
+.. _04_bench_and_mutants: 04_bench_and_mutants.rst

@@ -1,0 +1,96 @@
+# Tarporley-FME
+
+Tarporley-FME is the fractional motion estimation block `fme` of a 1080p30
+H.264 encoder. It refines the integer motion vectors of each 16x16 luma
+macroblock to quarter-pel accuracy for the 16x16, 16x8, 8x16 and 8x8
+partition modes, picks the mode with the lowest cost and sends out that mode's
+prediction. It is a flat IHP SG13G2 block at 137.5 MHz with six single-port
+256x64 SRAMs and one two-port 256x32 SRAM. The specification is
+[doc/plan.rst](doc/plan.rst), the ports and formats are in
+[doc/interface.rst](doc/interface.rst), and chip integration is in
+[doc/integration.rst](doc/integration.rst).
+
+![Placed layout of fme, run 03](doc/images/fme_placed.png)
+
+The picture shows the placed layout of run 03: the window SRAM column on the
+west, the current SRAM at the north edge above the SATD array and the PLL
+keep-out at the south-east corner.
+
+## Targets and results
+
+The design is not signed off. It has been placed but not yet routed, and no
+whole sign-off run has been made. The table gives each target of the
+specification with the latest measured figure, the run that made it and the
+commit it ran on. Runs are recorded in [runs/](runs/README.rst).
+
+| Target | Specification | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Core clock, slow corner | 7.27 ns, setup met | WNS +0.135 ns, TNS 0, placed, ideal clocks | 03, ce0f300 | open until routed sign-off |
+| Hold, fast and slow corners | met | -0.243 ns at the fast corner before the clock tree | 03, ce0f300 | open |
+| Throughput | at most 544 cycles per macroblock | 536 | 04, a0ea097 | met in the bench |
+| Partition loop | at most 14 cycles | RTL assertions hold in every bench run | 04, a0ea097 | met in the bench |
+| Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected) | 01, 0646724 | within the ceiling |
+| Outline | about 1.4:1 at 53% | 2221.44 x 1587.60 µm, 53.0% at the floorplan, 54.6% placed | 03, ce0f300 | fixed at RTL freeze |
+| Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 03, ce0f300 | met at placement |
+| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk | 03, ce0f300 | stitched, flush not yet simulated |
+| Idle power | at most 15% of full load | not measured yet | - | open |
+| Power at 1080p15 | at most 58% of full load | not measured yet | - | open |
+| Static IR drop | 2% per rail | not measured yet | - | open |
+| DRC, LVS, antennas | clean | not run yet | - | open |
+
+## What is closed and what is open
+
+Closed: the specification, the bit-exact reference model and its generated
+cases, the full RTL with `COLUMNS` = 4, the self-checking bench (ten runs,
+all passing, with coverage of 99.9% of lines and 99.6% of branches and
+93.3% of mutants caught), the constraints of both modes, synthesis with a
+proof of equivalence, the floorplan, scan insertion and placement, all with
+their early sign-off checks passing.
+
+Open: the clock tree, routing, GDS, the whole sign-off run, the power figures,
+the scan flush simulation and RTL freeze. Three mutants survive, each with its
+reason in run 04.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+```sh
+make ci
+```
+
+It runs the model's self-test and the check of the generated cases, the
+sign-off command's lock, design, bench and mutants checks, the four-state
+bench runs, synthesis and the flow through placement (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an open supply), the equivalence proof of the placed netlist against the RTL,
+the floorplan and scan check of the placed layout with the fault that it must
+catch, and the early sign-off on the placed DEF. Its last line counts the steps that passed and failed.
+
+Other targets are `make synth`, `make place` (each stage keeps its database
+under `build/fme/` and reruns only when its inputs' content changes),
+`make check-floorplan`, `make picture` and `make equiv`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only a run that ends in SIGNOFF PASS signs the block off. It also needs the
+synthesis, layout, simulation and equivalence tools listed with their
+versions in [tools/README.rst](tools/README.rst), OpenROAD, Verilator,
+Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. Everything that names those
+tools is in `tools/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog RTL, one module per file |
+| `tb/` | self-checking top-level bench and behavioural models of two kit cells |
+| `model/` | bit-exact reference model and the case generator |
+| `tests/` | generated cases, the model's self-test, the floorplan check |
+| `constraints/` | the SDC of both modes |
+| `flow/` | layout scripts, stage by stage |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | run table and records |
+| `tools/` | tool-specific scripts and make includes |

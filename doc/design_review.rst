@@ -144,7 +144,9 @@ and the Interface Specification now settles it.
        the flag, the hold counter and the ring's control, and shifts and
        updates are ignored while it lasts (Interface Specification, sections
        5.4 and 7.2).
-     - The ``ring_reset`` run.
+     - The ``ring_reset`` run, which resets the ring 1.4 ``clk`` periods
+       after an update's sampling edge, while the core copies, and checks
+       the copy and ``ring_dout``.
    * - 2
      - With a single above neighbour vector, Q1 and V1 take the left-hand
        vector of the above macroblock where H.264 takes its right-hand one,

@@ -34,6 +34,18 @@ module fme_satd #(
     localparam PIXELS   = COLUMNS * 8;
     localparam SUM_BITS = 10 + LANES;
 
+    // Number of negative coefficients among the sixteen of a block
+    function [4:0] sign_total;
+        input [159:0] values;
+        integer index;
+        begin
+            sign_total = 5'd0;
+            for (index = 0; index < 16; index = index + 1) begin
+                sign_total = sign_total + {4'd0, values[index*10+9]};
+            end
+        end
+    endfunction
+
     reg                            search_row;
     reg                            gate_enable;
     reg                            row_valid;
@@ -41,7 +53,7 @@ module fme_satd #(
     reg                            row_last;
     reg                            row_block_first;
     reg                            row_block_last;
-    reg  [LANES*32-1:0]            row_transform;
+    reg  [LANES*32-1:0]            row_pairs;
     reg  [1:0]                     block_row;
     reg                            block_valid;
     reg                            block_first;
@@ -51,7 +63,7 @@ module fme_satd #(
     reg                            sum_first;
     reg                            sum_last;
     reg  [SUM_BITS-1:0]            block_sum;
-    wire [LANES*32-1:0]            row_transform_next;
+    wire [LANES*32-1:0]            row_pairs_next;
     wire [LANES*160-1:0]           accumulator_next;
     wire [LANES*SUM_BITS-1:0]      lane_sum;
     wire                           unit_clk;
@@ -84,7 +96,7 @@ module fme_satd #(
     wire [PIXELS-1:0] cand_held = cand_pix & {PIXELS{search_row}};
     wire              row_in = cand_valid & ~cand_tag[8];
 
-    // ---- Residue, saturation and row transform ------------------------------
+    // ---- Residue, saturation and first butterfly ----------------------------
 
     genvar lane;
     genvar pixel;
@@ -108,15 +120,12 @@ module fme_satd #(
             wire [7:0] d1 = {{2{residue[11]}}, residue[11:6]};
             wire [7:0] d2 = {{2{residue[17]}}, residue[17:12]};
             wire [7:0] d3 = {{2{residue[23]}}, residue[23:18]};
-            wire [7:0] sum01 = d0 + d1;
-            wire [7:0] sum23 = d2 + d3;
-            wire [7:0] difference01 = d0 - d1;
-            wire [7:0] difference23 = d2 - d3;
 
-            assign row_transform_next[lane*32 +  0 +: 8] = sum01 + sum23;
-            assign row_transform_next[lane*32 +  8 +: 8] = sum01 - sum23;
-            assign row_transform_next[lane*32 + 16 +: 8] = difference01 - difference23;
-            assign row_transform_next[lane*32 + 24 +: 8] = difference01 + difference23;
+            // First butterfly level here, the second in the column stage
+            assign row_pairs_next[lane*32 +  0 +: 8] = d0 + d1;
+            assign row_pairs_next[lane*32 +  8 +: 8] = d2 + d3;
+            assign row_pairs_next[lane*32 + 16 +: 8] = d0 - d1;
+            assign row_pairs_next[lane*32 + 24 +: 8] = d2 - d3;
         end
     endgenerate
 
@@ -130,7 +139,7 @@ module fme_satd #(
 
     always @(posedge unit_clk) begin
         if (row_in) begin
-            row_transform   <= row_transform_next;
+            row_pairs       <= row_pairs_next;
             row_first       <= cand_tag[3];
             row_last        <= cand_tag[2];
             row_block_first <= cand_tag[1];
@@ -146,9 +155,21 @@ module fme_satd #(
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_column
+            wire [7:0]  sum01        = row_pairs[lane*32 +  0 +: 8];
+            wire [7:0]  sum23        = row_pairs[lane*32 +  8 +: 8];
+            wire [7:0]  difference01 = row_pairs[lane*32 + 16 +: 8];
+            wire [7:0]  difference23 = row_pairs[lane*32 + 24 +: 8];
+            wire [31:0] row_transform;
+
+            // Second butterfly level of the row transform
+            assign row_transform[ 0 +: 8] = sum01 + sum23;
+            assign row_transform[ 8 +: 8] = sum01 - sum23;
+            assign row_transform[16 +: 8] = difference01 - difference23;
+            assign row_transform[24 +: 8] = difference01 + difference23;
+
             for (k = 0; k < 4; k = k + 1) begin : g_output_row
                 for (j = 0; j < 4; j = j + 1) begin : g_coefficient
-                    wire [7:0] coefficient = row_transform[lane*32 + j*8 +: 8];
+                    wire [7:0] coefficient = row_transform[j*8 +: 8];
                     wire [9:0] term = {{2{coefficient[7]}}, coefficient};
                     wire [9:0] base = row_block_first ? 10'd0 : accumulator[lane*160 + (k*4+j)*10 +: 10];
                     assign accumulator_next[lane*160 + (k*4+j)*10 +: 10] = negate[k] ? base - term : base + term;
@@ -185,18 +206,34 @@ module fme_satd #(
     // residues of +/-31, so eleven bits a lane cannot overflow.
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_sum
-            wire [SUM_BITS*17-1:0] partial;
-
-            assign partial[SUM_BITS-1:0] = {SUM_BITS{1'b0}};
+            wire [SUM_BITS*16-1:0] level0;
+            wire [SUM_BITS*8-1:0]  level1;
+            wire [SUM_BITS*4-1:0]  level2;
+            wire [SUM_BITS*2-1:0]  level3;
+            wire [4:0]             sign_count;
 
             for (k = 0; k < 16; k = k + 1) begin : g_term
                 wire [9:0] value = accumulator[lane*160 + k*10 +: 10];
                 wire [8:0] folded = value[8:0] ^ {9{value[9]}};
-                wire [SUM_BITS-1:0] running = partial[k*SUM_BITS +: SUM_BITS];
-                assign partial[(k+1)*SUM_BITS +: SUM_BITS] = running + {{(SUM_BITS-9){1'b0}}, folded} + {{(SUM_BITS-1){1'b0}}, value[9]};
+                assign level0[k*SUM_BITS +: SUM_BITS] = {{(SUM_BITS-9){1'b0}}, folded};
             end
 
-            assign lane_sum[lane*SUM_BITS +: SUM_BITS] = partial[16*SUM_BITS +: SUM_BITS];
+            // Balanced adder tree, the sign corrections counted beside it
+            for (k = 0; k < 8; k = k + 1) begin : g_level1
+                assign level1[k*SUM_BITS +: SUM_BITS] = level0[(2*k)*SUM_BITS +: SUM_BITS] + level0[(2*k+1)*SUM_BITS +: SUM_BITS];
+            end
+
+            for (k = 0; k < 4; k = k + 1) begin : g_level2
+                assign level2[k*SUM_BITS +: SUM_BITS] = level1[(2*k)*SUM_BITS +: SUM_BITS] + level1[(2*k+1)*SUM_BITS +: SUM_BITS];
+            end
+
+            for (k = 0; k < 2; k = k + 1) begin : g_level3
+                assign level3[k*SUM_BITS +: SUM_BITS] = level2[(2*k)*SUM_BITS +: SUM_BITS] + level2[(2*k+1)*SUM_BITS +: SUM_BITS];
+            end
+
+            assign sign_count = sign_total(accumulator[lane*160 +: 160]);
+
+            assign lane_sum[lane*SUM_BITS +: SUM_BITS] = level3[0 +: SUM_BITS] + level3[SUM_BITS +: SUM_BITS] + {{(SUM_BITS-5){1'b0}}, sign_count};
         end
     endgenerate
 

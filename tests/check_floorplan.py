@@ -179,8 +179,13 @@ def overlaps(a, b):
     return max(a[0], b[0]) < min(a[2], b[2]) and max(a[1], b[1]) < min(a[3], b[3])
 
 
+# Coordinates are DEF units over 1000, so sums and differences carry rounding
+EPSILON = 0.0005
+
+
 def covers(outer, inner):
-    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+    return (outer[0] <= inner[0] + EPSILON and outer[1] <= inner[1] + EPSILON
+            and outer[2] >= inner[2] - EPSILON and outer[3] >= inner[3] - EPSILON)
 
 
 def component_box(component, lef):

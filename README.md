@@ -10,9 +10,9 @@ prediction. It is a flat IHP SG13G2 block at 137.5 MHz with six single-port
 [doc/interface.rst](doc/interface.rst), and chip integration is in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed layout of fme, run 03](doc/images/fme_placed.png)
+![Placed layout of fme, run 05](doc/images/fme_placed.png)
 
-The picture shows the placed layout of run 03: the window SRAM column on the
+The picture shows the placed layout of run 05: the window SRAM column on the
 west, the current SRAM at the north edge above the SATD array and the PLL
 keep-out at the south-east corner.
 
@@ -25,14 +25,14 @@ commit it ran on. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.27 ns, setup met | WNS +0.135 ns, TNS 0, placed, ideal clocks | 03, ce0f300 | open until routed sign-off |
-| Hold, fast and slow corners | met | -0.243 ns at the fast corner before the clock tree | 03, ce0f300 | open |
+| Core clock, slow corner | 7.27 ns, setup met | WNS +0.353 ns, TNS 0, placed, ideal clocks | 05, 327af96 | open until routed sign-off |
+| Hold, fast and slow corners | met | -0.271 ns at the fast corner before the clock tree | 05, 327af96 | open |
 | Throughput | at most 544 cycles per macroblock | 536 | 04, a0ea097 | met in the bench |
 | Partition loop | at most 14 cycles | RTL assertions hold in every bench run | 04, a0ea097 | met in the bench |
-| Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected) | 01, 0646724 | within the ceiling |
-| Outline | about 1.4:1 at 53% | 2221.44 x 1587.60 µm, 53.0% at the floorplan, 54.6% placed | 03, ce0f300 | fixed at RTL freeze |
-| Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 03, ce0f300 | met at placement |
-| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk | 03, ce0f300 | stitched, flush not yet simulated |
+| Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected), 58,443 now | 01, 0646724; 05, 327af96 | within the ceiling |
+| Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm, 53.0% at the floorplan, 54.6% placed | 05, 327af96 | fixed at RTL freeze |
+| Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 05, 327af96 | met at placement |
+| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk | 05, 327af96 | stitched, flush not yet simulated |
 | Idle power | at most 15% of full load | not measured yet | - | open |
 | Power at 1080p15 | at most 58% of full load | not measured yet | - | open |
 | Static IR drop | 2% per rail | not measured yet | - | open |

@@ -43,3 +43,5 @@ and in the SATD residue stage (+0.454 ns). The floorplan check first failed
 ``keepout_blocked`` on the new die, since the keep-out computed from the die
 edge differed from the DEF's blockage in the last floating-point bit. The check
 now compares with a tolerance of 0.5 nm and passes 18 of 18.
+
+The placed layout is shown in ``images/05_placed.png``, made by ``make picture``.

@@ -13,6 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 include tools/synthesis.mk
 include tools/equivalence.mk
 include tools/simulation.mk
+include tests/loop/loop.mk
 include tools/layout.mk
 
 export RESULTS_DIR  := $(BUILD_DIR)
@@ -21,7 +22,8 @@ export SDC_FILE
 export PLATFORM_DIR
 
 .DELETE_ON_ERROR:
-.PHONY: ci floorplan scan place cts picture check-floorplan flow-gate clean-layout FORCE
+.PHONY: ci floorplan scan place cts route gds picture picture-routed check-floorplan flow-gate \
+    clean-layout FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -41,7 +43,7 @@ FLOW_COMMON      := flow/setup.tcl $(SDC_FILE)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SYNTH_NETLIST)
 SCAN_INPUTS      := $(FLOW_COMMON) flow/global_place.tcl flow/scan.tcl $(BUILD_DIR)/2_floorplan.odb
 PLACE_INPUTS     := $(FLOW_COMMON) flow/place.tcl $(BUILD_DIR)/3_scan.odb
-CTS_INPUTS       := $(FLOW_COMMON) flow/cts.tcl $(BUILD_DIR)/4_place.odb
+CTS_INPUTS       := $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl flow/figures.tcl tools/layout.mk $(BUILD_DIR)/4_place.odb
 
 $(STAMP_DIR)/2_floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(call update_stamp,$(FLOORPLAN_INPUTS))
@@ -54,6 +56,16 @@ $(STAMP_DIR)/4_place: $(PLACE_INPUTS) FORCE
 
 $(STAMP_DIR)/5_cts: $(CTS_INPUTS) FORCE
 	$(call update_stamp,$(CTS_INPUTS))
+
+ROUTE_INPUTS     := $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl flow/figures.tcl \
+                    $(BUILD_DIR)/5_cts.odb
+GDS_INPUTS       := flow/gds.py $(BUILD_DIR)/6_route.def
+
+$(STAMP_DIR)/6_route: $(ROUTE_INPUTS) FORCE
+	$(call update_stamp,$(ROUTE_INPUTS))
+
+$(STAMP_DIR)/7_gds: $(GDS_INPUTS) FORCE
+	$(call update_stamp,$(GDS_INPUTS))
 
 FORCE:
 
@@ -77,10 +89,28 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/4_place
 	$(call layout_stage,flow/place.tcl,$(BUILD_DIR)/3_scan.odb,$(LOG_DIR)/4_place.log)
 	@cat $(REPORTS_DIR)/4_place_summary.txt
 
-# Clock tree, a first draft
+# Clock trees, early SRAM clocks and timing repair at both corners
 cts: $(BUILD_DIR)/5_cts.odb
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 	$(call layout_stage,flow/cts.tcl,$(BUILD_DIR)/4_place.odb,$(LOG_DIR)/5_cts.log)
+	@cat $(REPORTS_DIR)/5_cts_summary.txt
+
+# Global route, antennas, detailed route, fill and the final DEF and netlist
+route: $(BUILD_DIR)/6_route.odb
+$(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/6_route
+	$(call layout_stage,flow/route.tcl,$(BUILD_DIR)/5_cts.odb,$(LOG_DIR)/6_route.log)
+	@cat $(REPORTS_DIR)/6_route_summary.txt
+$(BUILD_DIR)/6_route.def $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/6_route.odb
+
+# Stream out with the cells' and SRAMs' own layouts
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
+	@mkdir -p $(LOG_DIR)
+	$(GDS_PYTHON) flow/gds.py --def $(BUILD_DIR)/6_route.def --gds $@ > $(LOG_DIR)/7_gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/7_gds.log; exit 1; }
+	@tail -3 $(LOG_DIR)/7_gds.log
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -98,15 +128,20 @@ picture: $(PICTURE_DIR)/fme_placed.png
 $(PICTURE_DIR)/fme_placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 	$(call layout_picture,flow/picture.tcl,$(BUILD_DIR)/4_place.def,$@,$(LOG_DIR)/picture.log)
 
+picture-routed: $(PICTURE_DIR)/fme_routed.png
+$(PICTURE_DIR)/fme_routed.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
+	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@,$(LOG_DIR)/picture_routed.log)
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Model self-test and cases, bench with mutants, four-state runs, the flow
-# through placement with its gates, equivalence of the placed netlist, the
-# floorplan targets, the floorplan check's own fault and the early sign-off on
-# the placed layout. Every step runs, and the last line counts them.
-CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-flow ci-equiv ci-floorplan ci-faults ci-early
+# Model self-test and cases, bench with coverage and mutants, four-state
+# runs, the partition loop's worst hand-off, the flow through placement with
+# its gates, equivalence of the placed netlist, the floorplan targets, the
+# floorplan check's own fault and the early sign-off on the placed layout.
+# Every step runs, and the last line counts them.
+CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -125,9 +160,11 @@ ci-cases:
 	python3 model/gen_cases.py --check
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci-fourstate: sim-fourstate
+
+ci-loop: loop-figure
 
 ci-flow: flow-gate place
 
@@ -143,5 +180,5 @@ ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
 
 clean-layout:
-	rm -rf $(BUILD_DIR)/[2-5]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \
-	    $(BUILD_DIR)/floorplan.json $(BUILD_DIR)/scan_chains.json
+	rm -rf $(BUILD_DIR)/[2-7]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \
+	    $(BUILD_DIR)/floorplan.json $(BUILD_DIR)/scan_chains.json $(BUILD_DIR)/final.*

@@ -16,6 +16,7 @@ Run  Record                     Commit    Stage reached   WNS (ns)  TNS      Hol
 03   `03_placement_scan_case`_  ce0f300   placement       +0.135    0        -0.243      -         -      1.205 cells
 04   `04_bench_and_mutants`_    a0ea097   RTL bench       -         -        -           -         -      -
 05   `05_satd_rebalance`_       327af96   placement       +0.353    0        -0.271      -         -      1.198 cells
+06   `06_partition_loop`_       327af96   RTL bench       -         -        -           -         -      -
 ===  =========================  ========  ==============  ========  =======  ==========  ========  =====  ==================
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
@@ -26,3 +27,4 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _03_placement_scan_case: 03_placement_scan_case.rst
 .. _04_bench_and_mutants: 04_bench_and_mutants.rst
 .. _05_satd_rebalance: 05_satd_rebalance.rst
+.. _06_partition_loop: 06_partition_loop.rst

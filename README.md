@@ -28,7 +28,7 @@ commit it ran on. Runs are recorded in [runs/](runs/README.rst).
 | Core clock, slow corner | 7.27 ns, setup met | WNS +0.353 ns, TNS 0, placed, ideal clocks | 05, 327af96 | open until routed sign-off |
 | Hold, fast and slow corners | met | -0.271 ns at the fast corner before the clock tree | 05, 327af96 | open |
 | Throughput | at most 544 cycles per macroblock | 536 | 04, a0ea097 | met in the bench |
-| Partition loop | at most 14 cycles | RTL assertions hold in every bench run | 04, a0ea097 | met in the bench |
+| Partition loop | at most 14 cycles | worst hand-off 12 cycles, RTL assertions hold in every bench run | 06, 327af96 | met in the bench |
 | Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected), 58,443 now | 01, 0646724; 05, 327af96 | within the ceiling |
 | Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm, 53.0% at the floorplan, 54.6% placed | 05, 327af96 | fixed at RTL freeze |
 | Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 05, 327af96 | met at placement |

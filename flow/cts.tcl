@@ -1,33 +1,138 @@
 # ==============================================================================
 # cts.tcl
-# Clock trees and timing repair of fme
+# Clock trees, early SRAM clocks and timing repair of fme
 # ==============================================================================
 
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/clock_report.tcl
+source $flow_dir/figures.tcl
+
+set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
 # The library's fanout limit of 8 binds the tree too, so leaves are clustered
-# by eight and the skew is bounded so that the builder does not trade it away.
+# by eight. The clock gates are kept whole, one at the root of each group.
+# The layout tool's own bound on skew, if it has one, comes from the tools'
+# settings, since it would otherwise trade skew for slack at the port registers.
+set tool_arguments [expr {[info exists ::env(CLOCK_TREE_TOOL_ARGS)] ? $::env(CLOCK_TREE_TOOL_ARGS) : {}}]
+
 clock_tree_synthesis \
-    -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf             sg13g2_buf_16 \
+    -buf_list             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
-    -max_skew 0.15
+    {*}$tool_arguments
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Early SRAM clocks
+# ------------------------------------------------------------------------------
+
+# The SRAM inputs need 0.7 to 1.06 ns of hold at the slow corner, against about
+# 0.4 ns from the write registers beside them. Each SRAM clock pin is moved up
+# its own branch to the first tree net that arrives this much earlier and
+# still drives fewer than eight pins. Buffers left without loads are removed.
+set sram_lead   0.6
+set tree_fanout 8
+
+proc tree_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return {}
+    }
+    return $inst
+}
+
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0.0
+    }
+    return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+        arrival_max_rise]
+}
+
+proc remove_idle_branch {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set inst [tree_driver $net]
+        if {$inst eq {}} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc tap_early {iterm target} {
+    set leaf [$iterm getNet]
+    set net $leaf
+    while {[set inst [tree_driver $net]] ne {}} {
+        set net [[$inst findITerm A] getNet]
+        if {[net_arrival $net] <= $target && [llength [$net getITerms]] - 1 < $::tree_fanout} {
+            $iterm disconnect
+            $iterm connect $net
+            remove_idle_branch $leaf
+            return [$net getName]
+        }
+    }
+    return {}
+}
+
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        foreach name {A_CLK B_CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend sram_clock_pins $iterm
+            }
+        }
+    }
+}
+
+set register_latency [dict get [arrival_figures [dict get [clock_sinks clk] registers] slow] mean]
+set tap_target [expr {$register_latency - $sram_lead}]
+foreach iterm $sram_clock_pins {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set tap [tap_early $iterm $tap_target]
+    if {$tap eq {}} {
+        error "cts: no earlier tap for $name"
+    }
+    puts [format "cts: %s moved to %s, %.3f ns against %.3f ns at the registers" \
+        $name $tap [net_arrival [$iterm getNet]] $register_latency]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival once the tree exists, so the
 # constraints are read again.
 set ::clock_tree_built 1
+utl::redirectStringBegin
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set sdc_messages [utl::redirectStringEnd]
+puts -nonewline $sdc_messages
+if {[regexp -all -line {^\[(WARNING|ERROR)} $sdc_messages] > 0} {
+    error "cts: warnings or errors while reading $::env(SDC_FILE) again"
+}
+check_constraints
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Hold into the SRAMs needs more than the flops do, so the margin is set for them.
+# Setup is repaired at the slow corner and hold at both. The margin covers the
+# SRAM inputs, whose hold grows most from placement to extraction.
 set hold_margin 0.1
 
 estimate_parasitics -placement
@@ -40,15 +145,27 @@ check_placement -verbose
 # Reports
 # ------------------------------------------------------------------------------
 
+global_connect
+check_supply_pins
+
 estimate_parasitics -placement
-report_clock_skew > $reports_dir/5_cts_skew.rpt
+report_clock_skew -digits 3 > $reports_dir/5_cts_skew.rpt
+set clock_figures [report_clock_tree $reports_dir/5_cts_clock.rpt]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 3 > $reports_dir/5_cts_setup.rpt
+    -format full_clock_expanded -fields {capacitance slew fanout input_pin net} -digits 3 \
+    > $reports_dir/5_cts_setup.rpt
+report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 > $reports_dir/5_cts_hold_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 3 > $reports_dir/5_cts_hold.rpt
-report_wns -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+    -format full_clock_expanded -digits 3 > $reports_dir/5_cts_hold_fast.rpt
+
+set extra {}
+foreach corner {slow fast} {
+    set registers [dict get $clock_figures clk $corner]
+    lappend extra clk_latency_$corner [format %.3f [dict get $registers mean]]
+    lappend extra clk_skew_$corner [format %.3f [expr {[dict get $registers max] - [dict get $registers min]}]]
+}
+write_stage_summary 5_cts $extra
 
 # ------------------------------------------------------------------------------
 # Results

@@ -1,0 +1,127 @@
+# ==============================================================================
+# route.tcl
+# Global route, antennas, detailed route and fill of fme
+# ==============================================================================
+
+source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/clock_report.tcl
+source $flow_dir/figures.tcl
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+check_constraints
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Signals and clocks stay on Metal2 to Metal5, with pin access on Metal1.
+set signal_layers Metal2-Metal5
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Metal2 carries most pin access, so it keeps the most room for the router.
+#                                    layer          share
+set_global_routing_layer_adjustment  Metal2         0.65
+set_global_routing_layer_adjustment  Metal3         0.50
+set_global_routing_layer_adjustment  Metal4-Metal5  0.15
+
+global_route \
+    -congestion_report_file $reports_dir/6_route_congestion.rpt \
+    -verbose
+
+# ------------------------------------------------------------------------------
+# Timing on global routes
+# ------------------------------------------------------------------------------
+
+# The same hold margin as after the tree, for the SRAM inputs
+set hold_margin 0.1
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {capacitance slew fanout input_pin net} -digits 3 \
+    > $reports_dir/6_global_route_setup.rpt
+set global_setup [corner_slack slow max]
+set global_hold  [expr {min([corner_slack slow min], [corner_slack fast min])}]
+puts [format "route: on global routes setup %.3f ns, hold %.3f ns" $global_setup $global_hold]
+
+if {$global_setup < 0.0 || $global_hold < 0.0} {
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+set antenna_diode sg13g2_antennanp
+set global_antennas [check_antennas -report_file $reports_dir/6_global_route_antenna.rpt]
+if {$global_antennas > 0} {
+    repair_antennas $antenna_diode -ratio_margin 10
+    check_placement -verbose
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc           $reports_dir/6_route_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer    Metal5 \
+    -verbose              1
+
+set routed_antennas [check_antennas -report_file $reports_dir/6_route_antenna.rpt]
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break the kit's Metal1 spacing rule.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# Written ahead of extraction, which would drop the router's patches
+write_db      $results_dir/6_route.odb
+write_def     $results_dir/6_route.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $results_dir/6_route.v
+file copy -force $results_dir/6_route.def $results_dir/final.def
+file copy -force $results_dir/6_route.v   $results_dir/final.v
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+drt::check_drc -output_file $reports_dir/6_route_check_drc.rpt
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_skew -digits 3 > $reports_dir/6_route_skew.rpt
+set clock_figures [report_clock_tree $reports_dir/6_route_clock.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {capacitance slew fanout input_pin net} -digits 3 \
+    > $reports_dir/6_route_setup.rpt
+report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 > $reports_dir/6_route_hold_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 > $reports_dir/6_route_hold_fast.rpt
+
+set extra [list global_setup [format %.3f $global_setup] global_hold [format %.3f $global_hold] \
+    global_antennas $global_antennas routed_antennas $routed_antennas]
+foreach corner {slow fast} {
+    set registers [dict get $clock_figures clk $corner]
+    lappend extra clk_latency_$corner [format %.3f [dict get $registers mean]]
+    lappend extra clk_skew_$corner [format %.3f [expr {[dict get $registers max] - [dict get $registers min]}]]
+}
+write_stage_summary 6_route $extra

@@ -8,6 +8,10 @@
 LAYOUT_TOOL    := laypnr
 LAYOUT_THREADS ?= 4
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
+
+# Options of laypnr's own, which the flow scripts pass on where they are set.
+# Its tree builder trades skew for slack unless -max_skew bounds it.
+export CLOCK_TREE_TOOL_ARGS := -max_skew 0.15
 PICTURE_TOOL   := openroad
 
 # $(call layout_stage,SCRIPT,INPUT,LOG)

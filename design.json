@@ -50,7 +50,8 @@
       "+test=masks",
       "+test=edges",
       "+test=idle",
-      "+test=rate_1080p15"
+      "+test=rate_1080p15",
+      "+test=ring_reset +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1014,6 +1014,10 @@ module fme_tb;
             seed = 1;
         if (!$value$plusargs("stall=%d", stall_pct))
             stall_pct = (test_name == "stalls") ? 30 : 0;
+
+        // Test mode bypasses both reset synchronizers; the run is otherwise functional
+        if ($test$plusargs("test_mode"))
+            test_mode = 1'b1;
         for (int i = 0; i < 5; i++) begin
             rng[i]   = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(i + 1) << 24);
             burst[i] = 0;

@@ -63,3 +63,15 @@ as survivors.
 The new test does reach state that the earlier bench could not: on a copy of
 the RTL in which the sequencer's phase survives a reset, the old bench passed
 and the new one failed on its watchdog.
+
+Later draw
+==========
+
+After the reset bypass became a single mux cell (commit 97d0fcc) the draw held
+a new survivor, number 20, which stuck the ring reset synchronizer's bypass
+input ``A1`` at 1. Every run held ``test_mode`` low, so that input was never
+used. A run of the ``ring_reset`` case with ``test_mode`` high was added, in
+which the resets act from the pins and the ring's checks apply unchanged. On
+the next draw (``signoff run --only lock,design,bench,mutants``, eleven runs)
+mutant 20 was caught, and survivors 4, 27 (the former 26) and 112 remained,
+with the reasons above.

@@ -135,9 +135,10 @@ proc scan_buffer_tree {root_net loads prefix} {
         set drivers {}
         for {set first 0} {$first < [llength $loads]} {incr first $::scan_fanout} {
             set group [lrange $loads $first [expr {$first + $::scan_fanout - 1}]]
+            # Buffer and net take different names, since Verilog gives both one namespace.
             set name "${prefix}_tree_${level}_[llength $drivers]"
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm X] connect $net
             foreach iterm $group {
                 $iterm connect $net

@@ -14,6 +14,7 @@ include tools/synthesis.mk
 include tools/equivalence.mk
 include tools/simulation.mk
 include tests/loop/loop.mk
+include tests/checks.mk
 include tools/layout.mk
 
 export RESULTS_DIR  := $(BUILD_DIR)

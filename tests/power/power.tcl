@@ -1,0 +1,68 @@
+# ==============================================================================
+# power.tcl
+# Typical-corner power of an fme netlist from a VCD
+# ==============================================================================
+
+set netlist $::env(POWER_NETLIST)
+set vcd     $::env(POWER_VCD)
+set scope   $::env(POWER_SCOPE)
+set sdc     $::env(POWER_SDC)
+set spef    [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+
+# ------------------------------------------------------------------------------
+# Libraries and design
+# ------------------------------------------------------------------------------
+
+set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner typ_1p20V_25C
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
+}
+read_verilog $netlist
+link_design fme
+
+set ::SIGNOFF_MODE func
+read_sdc $sdc
+if {$spef ne ""} {
+    read_spef $spef
+}
+
+# ------------------------------------------------------------------------------
+# Activity
+# ------------------------------------------------------------------------------
+
+read_vcd -scope $scope $vcd
+
+# Pins of the standard cells by the source of their activity
+set srams {}
+set counts [dict create vcd 0 constant 0 clock 0 other 0]
+foreach cell [get_cells *] {
+    if {[string match RM_* [get_property $cell ref_name]]} {
+        lappend srams [get_full_name $cell]
+        continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "internal"} {
+            continue
+        }
+        set origin [lindex [get_property $pin activity] 2]
+        if {![dict exists $counts $origin]} {
+            set origin other
+        }
+        dict incr counts $origin
+    }
+}
+puts "POWER pins [dict get $counts vcd] [dict get $counts constant] [dict get $counts clock] [dict get $counts other]"
+foreach sram $srams {
+    puts "POWER sram $sram"
+}
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+report_power -digits 6
+report_power -instances [get_cells *] -digits 9 > $::env(POWER_INSTANCES)

@@ -18,6 +18,7 @@ Run  Record                     Commit   Stage reached  WNS (ns)  TNS  Hold (ns)
 05   `05_satd_rebalance`_       327af96  placement      +0.353    0    -0.271       -           -         1.198 cells
 06   `06_partition_loop`_       327af96  RTL bench      -         -    -            -           -         -
 07   `07_first_route`_          ea2f205  GDS            +0.826    0    +0.085 \*\*  386 \*\*\*  0 / ~490  1.250 cells
+08   `08_scan_and_power`_       bb2f584  placement      -         -    -            -           -         -
 ===  =========================  =======  =============  ========  ===  ===========  ==========  ========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -34,3 +35,4 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _05_satd_rebalance: 05_satd_rebalance.rst
 .. _06_partition_loop: 06_partition_loop.rst
 .. _07_first_route: 07_first_route.rst
+.. _08_scan_and_power: 08_scan_and_power.rst

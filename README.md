@@ -32,9 +32,9 @@ commit it ran on. Runs are recorded in [runs/](runs/README.rst).
 | Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected), 58,443 now | 01, 0646724; 05, 327af96 | within the ceiling |
 | Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm, 53.0% at the floorplan, 54.6% placed | 05, 327af96 | fixed at RTL freeze |
 | Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 05, 327af96 | met at placement |
-| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk | 05, 327af96 | stitched, flush not yet simulated |
-| Idle power | at most 15% of full load | not measured yet | - | open |
-| Power at 1080p15 | at most 58% of full load | not measured yet | - | open |
+| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk, flush passes on the placed netlist | 05, 327af96; 08, bb2f584 | met at placement |
+| Idle power | at most 15% of full load | 3.2% (1.30 of 41.2 mW), placed netlist, no clock tree or wires, an estimate | 08, bb2f584 | open until the routed netlist |
+| Power at 1080p15 | at most 58% of full load | 51.5% (21.2 of 41.2 mW), same estimate | 08, bb2f584 | open until the routed netlist |
 | Static IR drop | 2% per rail | not measured yet | - | open |
 | DRC, LVS, antennas | clean | not run yet | - | open |
 

@@ -118,24 +118,21 @@ foreach iterm $sram_clock_pins {
 # Port budgets count from the mean arrival once the tree exists, so the
 # constraints are read again.
 set ::clock_tree_built 1
-utl::redirectStringBegin
-read_sdc $::env(SDC_FILE)
-set sdc_messages [utl::redirectStringEnd]
-puts -nonewline $sdc_messages
-if {[regexp -all -line {^\[(WARNING|ERROR)} $sdc_messages] > 0} {
-    error "cts: warnings or errors while reading $::env(SDC_FILE) again"
-}
+read_constraints
 check_constraints
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Setup is repaired at the slow corner and hold at both. The margin covers the
-# SRAM inputs, whose hold grows most from placement to extraction.
+# Setup is repaired at the slow corner and hold at both, in both modes. The
+# margin covers the SRAM inputs, whose hold grows most from placement to
+# extraction. The tree's leaves and the tie nets of registers without a reset
+# are held to the slew, load and fanout limits first.
 set hold_margin 0.1
 
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

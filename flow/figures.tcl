@@ -32,6 +32,8 @@ proc write_stage_summary {stage extra} {
         [format "setup_slack_fast %8.3f" [corner_slack fast max]] \
         [format "hold_slack_slow  %8.3f" [corner_slack slow min]] \
         [format "hold_slack_fast  %8.3f" [corner_slack fast min]] \
+        [format "hold_shift_slow  %8.3f" [corner_slack shift_slow min]] \
+        [format "hold_shift_fast  %8.3f" [corner_slack shift_fast min]] \
         [format "cell_area        %8.0f" [dict get $figures cells]] \
         [format "utilization      %8.2f" [dict get $figures utilization]] \
         [format "instances        %8d" [llength [[ord::get_db_block] getInsts]]]]

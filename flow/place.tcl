@@ -12,6 +12,32 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# buffer_ports can leave out ports that a mode holds constant, such as the
+# scan and test controls, yet each of these switches in the other mode. Every
+# port but the clocks must meet a buffer, so any left bare gets one here.
+set port_buffer sg13g2_buf_4
+set clock_ports {clk ring_clk}
+set held_ports  0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[lsearch -all -inline -not $masters sg13g2_buf_*] eq {}} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+    incr held_ports
+}
+puts "place: $held_ports held ports buffered"
+
 repair_design
 detailed_placement
 improve_placement

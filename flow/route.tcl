@@ -10,7 +10,7 @@ source $flow_dir/figures.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 check_constraints
 
 # ------------------------------------------------------------------------------
@@ -38,23 +38,35 @@ global_route \
 # The same hold margin as after the tree, for the SRAM inputs
 set hold_margin 0.1
 
+proc worst_hold {} {
+    return [tcl::mathfunc::min {*}[lmap scene $::hold_scenes {corner_slack $scene min}]]
+}
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {capacitance slew fanout input_pin net} -digits 3 \
     > $reports_dir/6_global_route_setup.rpt
 set global_setup [corner_slack slow max]
-set global_hold  [expr {min([corner_slack slow min], [corner_slack fast min])}]
+set global_hold  [worst_hold]
 puts [format "route: on global routes setup %.3f ns, hold %.3f ns" $global_setup $global_hold]
 
-if {$global_setup < 0.0 || $global_hold < 0.0} {
+# Limits are held again on the routed wires, whose loads the placement
+# estimate fell short of on long nets. Edits are made inside an incremental
+# session, so that the router takes up every net they touch.
+global_route -start_incremental
+repair_design
+estimate_parasitics -global_routing
+if {[corner_slack slow max] < 0.0 || [worst_hold] < $hold_margin} {
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    check_placement -verbose
-    global_route -start_incremental
-    global_route -end_incremental
-    estimate_parasitics -global_routing
 }
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+set repaired_setup [corner_slack slow max]
+set repaired_hold  [worst_hold]
+puts [format "route: after repair setup %.3f ns, hold %.3f ns" $repaired_setup $repaired_hold]
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -118,6 +130,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
     -format full_clock_expanded -digits 3 > $reports_dir/6_route_hold_fast.rpt
 
 set extra [list global_setup [format %.3f $global_setup] global_hold [format %.3f $global_hold] \
+    repaired_setup [format %.3f $repaired_setup] repaired_hold [format %.3f $repaired_hold] \
     global_antennas $global_antennas routed_antennas $routed_antennas]
 foreach corner {slow fast} {
     set registers [dict get $clock_figures clk $corner]

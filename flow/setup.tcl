@@ -36,11 +36,17 @@ foreach master $sram_masters {
 
 # The slow corner sets setup, both corners are repaired for hold.
 define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set liberty_files [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
 foreach master $sram_masters {
-    read_liberty -corner slow [library_file lib ${master}_slow_1p08V_125C.lib]
-    read_liberty -corner fast [library_file lib ${master}_fast_1p32V_m55C.lib]
+    dict lappend liberty_files slow [library_file lib ${master}_slow_1p08V_125C.lib]
+    dict lappend liberty_files fast [library_file lib ${master}_fast_1p32V_m55C.lib]
+}
+dict for {corner files} $liberty_files {
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -63,16 +69,39 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Constraints
 # ------------------------------------------------------------------------------
 
+# Both modes are timed. The functional one comes first and sets setup, and
+# scan shift adds scenes of its own for hold, since its chains and its inputs
+# with no minimum delay are paths that the functional mode does not time.
+set constraint_modes {func shift}
+set hold_scenes      {slow fast shift_slow shift_fast}
+
 # Any warning while the constraints are read means a name that matches nothing
-# or a command that was dropped, so the stage stops there.
-utl::redirectStringBegin
-read_sdc $::env(SDC_FILE)
-set sdc_messages [utl::redirectStringEnd]
-puts -nonewline $sdc_messages
-set sdc_faults [regexp -all -line {^\[(WARNING|ERROR)} $sdc_messages]
-if {$sdc_faults > 0} {
-    error "constraints: $sdc_faults warnings or errors while reading $::env(SDC_FILE)"
+# or a command that was dropped, so the stage stops there. The timer's notes on
+# a mode without scenes yet (STA-3373) and on commands that name no scene
+# (STA-1556) are expected here.
+proc read_constraints {} {
+    utl::redirectStringBegin
+    foreach mode $::constraint_modes {
+        set ::SIGNOFF_MODE $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+    }
+    unset ::SIGNOFF_MODE
+    set_mode func
+    if {[llength [sta::scenes]] == 2} {
+        foreach corner {slow fast} {
+            define_scene shift_$corner -mode shift -liberty [dict get $::liberty_files $corner]
+        }
+        set_mode func
+    }
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    set faults [regexp -all -line {^\[(WARNING|ERROR) (?!STA-3373|STA-1556)} $messages]
+    if {$faults > 0} {
+        error "constraints: $faults warnings or errors while reading $::env(SDC_FILE)"
+    }
 }
+
+read_constraints
 
 # Unconstrained endpoints, unclocked registers, loops and lost generated clocks
 # stop the stage. Inputs bounded only by set_max_delay, such as the resets,

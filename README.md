@@ -18,38 +18,42 @@ keep-out at the south-east corner.
 
 ## Targets and results
 
-The design is not signed off. It has been placed but not yet routed, and no
-whole sign-off run has been made. The table gives each target of the
-specification with the latest measured figure, the run that made it and the
-commit it ran on. Runs are recorded in [runs/](runs/README.rst).
+The design is not signed off yet. It has been routed and a whole sign-off
+run passed every check that finished (run 09), but that run was stopped in
+the DRC deck, and the DRC, goals, faults and record checks still have to
+pass in one run. The table gives each target of the specification with the
+latest measured figure, the run that made it and the commit it ran on. Runs
+are recorded in [runs/](runs/README.rst); the routed layout is in [runs/images/09_routed.png](runs/images/09_routed.png).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.27 ns, setup met | WNS +0.353 ns, TNS 0, placed, ideal clocks | 05, 327af96 | open until routed sign-off |
-| Hold, fast and slow corners | met | -0.271 ns at the fast corner before the clock tree | 05, 327af96 | open |
+| Core clock, slow corner | 7.27 ns, setup met | worst setup slack +0.764 ns, routed, extracted, 5% OCV | 09, 0968111 | met in the sign-off slack check |
+| Hold, fast and slow corners | met in both modes | worst +0.052 ns fast, +0.188 ns slow | 09, 0968111 | met in the sign-off slack check |
 | Throughput | at most 544 cycles per macroblock | 536 | 04, a0ea097 | met in the bench |
 | Partition loop | at most 14 cycles | worst hand-off 12 cycles, RTL assertions hold in every bench run | 06, 327af96 | met in the bench |
 | Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected), 58,443 now | 01, 0646724; 05, 327af96 | within the ceiling |
-| Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm, 53.0% at the floorplan, 54.6% placed | 05, 327af96 | fixed at RTL freeze |
+| Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm, 53.0% at the floorplan, 56.0% routed | 09, 0968111 | fixed at RTL freeze |
 | Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 05, 327af96 | met at placement |
 | Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk, flush passes on the placed netlist | 05, 327af96; 08, bb2f584 | met at placement |
 | Idle power | at most 15% of full load | 3.2% (1.30 of 41.2 mW), placed netlist, no clock tree or wires, an estimate | 08, bb2f584 | open until the routed netlist |
 | Power at 1080p15 | at most 58% of full load | 51.5% (21.2 of 41.2 mW), same estimate | 08, bb2f584 | open until the routed netlist |
-| Static IR drop | 2% per rail | not measured yet | - | open |
-| DRC, LVS, antennas | clean | not run yet | - | open |
+| Static IR drop | 2% per rail | 0.08% VDD, 0.10% VSS | 09, 0968111 | met in the sign-off ir check |
+| Routing, antennas, LVS | clean | 0 router violations, 0 antennas, LVS passed | 09, 0968111 | met |
+| DRC | clean | not finished | - | open |
 
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact reference model and its generated
-cases, the full RTL with `COLUMNS` = 4, the self-checking bench (ten runs,
-all passing, with coverage of 99.9% of lines and 99.6% of branches and
-93.3% of mutants caught), the constraints of both modes, synthesis with a
-proof of equivalence, the floorplan, scan insertion and placement, all with
-their early sign-off checks passing.
+cases, the full RTL with `COLUMNS` = 4, the self-checking bench (eleven runs,
+all passing, with coverage of 99.9% of lines and 99.6% of branches, and the
+mutant bars met), the constraints of both modes, synthesis with a proof of
+equivalence, the floorplan, scan insertion, placement, clock tree, routing
+and GDS, with every finished sign-off check passing.
 
-Open: the clock tree, routing, GDS, the whole sign-off run, the power figures,
-the scan flush simulation and RTL freeze. Three mutants survive, each with its
-reason in run 04.
+Open: the DRC deck and the checks after it in one whole run, the power
+figures on the routed netlist with its parasitics, the scan flush on the
+routed netlist, and RTL freeze. Three mutants survive, each with its reason
+in run 04.
 
 ## Building and testing
 

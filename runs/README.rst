@@ -19,7 +19,7 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 06   `06_partition_loop`_        327af96  RTL bench      -         -    -            -           -         -
 07   `07_first_route`_           ea2f205  GDS            +0.826    0    +0.085 \*\*  386 \*\*\*  0 / ~490  1.250 cells
 08   `08_scan_and_power`_        bb2f584  placement      -         -    -            -           -         -
-09   `09_second_route_signoff`_  0968111  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / -     1.245 cells
+09   `09_second_route_signoff`_  0968111  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0     1.245 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.

@@ -180,6 +180,36 @@ ci-faults:
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole block to GDS, the sign-off command, and the project's own checks on
+# the final netlist: scan flush, power with the extracted typical parasitics,
+# four-state runs, the partition loop and the floorplan. Every step runs, and
+# the last line counts them.
+SIGNOFF_STEPS := signoff-run signoff-scan signoff-power sim-fourstate loop-figure check-floorplan
+SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff: gds
+	@pass=0; fail=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	    else fail=$$((fail + 1)); echo "sign-off step failed: $$step"; fi; \
+	done; \
+	echo "signoff: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j 8
+
+signoff-scan:
+	$(MAKE) scan-flush NETLIST=$(BUILD_DIR)/final.v
+
+signoff-power:
+	$(MAKE) power NETLIST=$(BUILD_DIR)/final.v SPEF=$(SIGNOFF_SPEF)
+
 clean-layout:
 	rm -rf $(BUILD_DIR)/[2-7]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \
 	    $(BUILD_DIR)/floorplan.json $(BUILD_DIR)/scan_chains.json $(BUILD_DIR)/final.*

@@ -82,6 +82,15 @@ reason = "scan flops are swapped in and stitched after the floorplan, and the sc
 models = ["tb/models/sg13g2_slgcp_1.v", "tb/models/sg13g2_mux2_1.v"]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on this die; a
+# release of a block over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 

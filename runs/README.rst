@@ -2,7 +2,10 @@
 Runs
 ====
 
-Every run that decided something is listed below, with its record. Figures
+Every run that decided something is listed below, with its record.
+``signoff.csv`` holds the main figures of the sign-off command, written by
+``signoff run --record`` on the layout of run 09 (commit 0968111), against
+which later runs are held. Figures
 come from the reports of the run named, on the commit given. Slack is at the
 slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says

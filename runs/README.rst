@@ -23,6 +23,7 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 07   `07_first_route`_           ea2f205  GDS            +0.826    0    +0.085 \*\*  386 \*\*\*  0 / ~490  1.250 cells
 08   `08_scan_and_power`_        bb2f584  placement      -         -    -            -           -         -
 09   `09_second_route_signoff`_  0968111  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0     1.245 cells
+10   `10_routed_power_scan`_     0968111  GDS            -         -    -            -           -         -
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -41,3 +42,4 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _07_first_route: 07_first_route.rst
 .. _08_scan_and_power: 08_scan_and_power.rst
 .. _09_second_route_signoff: 09_second_route_signoff.rst
+.. _10_routed_power_scan: 10_routed_power_scan.rst

@@ -34,9 +34,9 @@ are recorded in [runs/](runs/README.rst); the routed layout is in [runs/images/0
 | Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected), 58,443 now | 01, 0646724; 05, 327af96 | within the ceiling |
 | Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm, 53.0% at the floorplan, 56.0% routed | 09, 0968111 | fixed at RTL freeze |
 | Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 05, 327af96 | met at placement |
-| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk, flush passes on the placed netlist | 05, 327af96; 08, bb2f584 | met at placement |
-| Idle power | at most 15% of full load | 3.2% (1.30 of 41.2 mW), placed netlist, no clock tree or wires, an estimate | 08, bb2f584 | open until the routed netlist |
-| Power at 1080p15 | at most 58% of full load | 51.5% (21.2 of 41.2 mW), same estimate | 08, bb2f584 | open until the routed netlist |
+| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk, flush passes on the routed netlist | 10, 0968111 | met |
+| Idle power | at most 15% of full load | 7.6% (4.31 of 56.83 mW), routed netlist, typical corner, extracted parasitics | 10, 0968111 | met |
+| Power at 1080p15 | at most 58% of full load | 53.8% (30.55 of 56.83 mW), same run | 10, 0968111 | met |
 | Static IR drop | 2% per rail | 0.08% VDD, 0.10% VSS | 09, 0968111 | met in the sign-off ir check |
 | Routing, antennas, LVS | clean | 0 router violations, 0 antennas, LVS passed | 09, 0968111 | met |
 | DRC | clean | not finished | - | open |
@@ -50,10 +50,17 @@ mutant bars met), the constraints of both modes, synthesis with a proof of
 equivalence, the floorplan, scan insertion, placement, clock tree, routing
 and GDS, with every finished sign-off check passing.
 
-Open: the DRC deck and the checks after it in one whole run, the power
-figures on the routed netlist with its parasitics, the scan flush on the
-routed netlist, and RTL freeze. Three mutants survive, each with its reason
-in run 04.
+Open: the DRC deck and the checks after it (goals, faults, record) in one
+whole run. Three mutants survive, each with its reason in run 04.
+
+## RTL freeze
+
+The RTL is frozen at commit 0968111. The routed layout of that commit meets
+the clock at both corners in both modes, the power ratios and the scan flush,
+so no report calls for an RTL change. From here on an RTL change needs a
+reason from a report, a review or a failing test. The outline is fixed at
+2216.16 x 1583.82 µm (3.510 mm²), with a core of 2196.00 x 1561.14 µm, from
+53% utilization at the floorplan.
 
 ## Building and testing
 

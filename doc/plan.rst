@@ -485,6 +485,11 @@ buffers and resized cells. The macro and pin positions below were derived for
 the first estimate and scale with the die. The placed positions are in the
 run records.
 
+The RTL was frozen at the synthesis that counted 58,443 cells, and the
+outline was fixed with it at 2216.16 x 1583.82 µm (3.510 mm²), with a core of
+2196.00 x 1561.14 µm, from 53% utilization at the floorplan. From RTL freeze
+on, an RTL change needs a reason from a report, a review or a failing test.
+
 10.2 Keep-out
 -------------
 

@@ -393,10 +393,18 @@ def run_checks(layout, settings, chains, lef):
     for chain in chains["chains"]:
         out_net = net_of.get(("PIN", chain["scan_out"]))
         gated = False
-        for instance, pin in layout["nets"].get(out_net, []):
-            master = components.get(instance, {}).get("master", "")
-            if master.startswith("sg13g2_and2") and pin == "X":
-                gated = net_of.get((instance, "A")) in test_nets or net_of.get((instance, "B")) in test_nets
+        # Port buffers may stand between the AND2 and the port
+        for _ in range(8):
+            driver = None
+            for instance, pin in layout["nets"].get(out_net, []):
+                master = components.get(instance, {}).get("master", "")
+                if pin == "X" and master.startswith("sg13g2_and2"):
+                    gated = net_of.get((instance, "A")) in test_nets or net_of.get((instance, "B")) in test_nets
+                if pin == "X" and master.startswith("sg13g2_buf"):
+                    driver = instance
+            if gated or driver is None:
+                break
+            out_net = net_of.get((driver, "A"))
         if not gated:
             ungated.append(chain["scan_out"])
     report("scan_outputs", not ungated, "%d scan outputs through an AND2 with test_mode%s" % (

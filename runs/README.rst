@@ -11,24 +11,27 @@ slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
 otherwise. A dash means that the stage did not produce the figure.
 
-===  ==========================  =======  =============  ========  ===  ===========  ==========  ========  ===========
-Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns)    Overflow    DRC       Area (mm²)
-===  ==========================  =======  =============  ========  ===  ===========  ==========  ========  ===========
-01   `01_first_synthesis`_       0646724  synthesis      +0.16 \*  0    -            -           -         1.002 cells
-02   `02_first_placement`_       97d0fcc  placement      +0.195    0    -0.244       -           -         1.205 cells
-03   `03_placement_scan_case`_   ce0f300  placement      +0.135    0    -0.243       -           -         1.205 cells
-04   `04_bench_and_mutants`_     a0ea097  RTL bench      -         -    -            -           -         -
-05   `05_satd_rebalance`_        327af96  placement      +0.353    0    -0.271       -           -         1.198 cells
-06   `06_partition_loop`_        327af96  RTL bench      -         -    -            -           -         -
-07   `07_first_route`_           ea2f205  GDS            +0.826    0    +0.085 \*\*  386 \*\*\*  0 / ~490  1.250 cells
-08   `08_scan_and_power`_        bb2f584  placement      -         -    -            -           -         -
-09   `09_second_route_signoff`_  0968111  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0     1.245 cells
-10   `10_routed_power_scan`_     0968111  GDS            -         -    -            -           -         -
-===  ==========================  =======  =============  ========  ===  ===========  ==========  ========  ===========
+===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
+Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns)    Overflow    DRC         Area (mm²)
+===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
+01   `01_first_synthesis`_       0646724  synthesis      +0.16 \*  0    -            -           -           1.002 cells
+02   `02_first_placement`_       97d0fcc  placement      +0.195    0    -0.244       -           -           1.205 cells
+03   `03_placement_scan_case`_   ce0f300  placement      +0.135    0    -0.243       -           -           1.205 cells
+04   `04_bench_and_mutants`_     a0ea097  RTL bench      -         -    -            -           -           -
+05   `05_satd_rebalance`_        327af96  placement      +0.353    0    -0.271       -           -           1.198 cells
+06   `06_partition_loop`_        327af96  RTL bench      -         -    -            -           -           -
+07   `07_first_route`_           ea2f205  GDS            +0.826    0    +0.085 \*\*  386 \*\*\*  0 / ~490    1.250 cells
+08   `08_scan_and_power`_        bb2f584  placement      -         -    -            -           -           -
+09   `09_second_route_signoff`_  0968111  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
+10   `10_routed_power_scan`_     0968111  GDS            -         -    -            -           -           -
+11   `11_drc_main_rules`_        0968111  DRC            -         -    -            -           0 \*\*\*\*  -
+===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
 \*\*\* Tracks over the adjusted capacity, on edges with free tracks beside them.
 The DRC column gives the router's own count and the sign-off's router check.
+\*\*\*\* Markers of the DRC deck's front-end and back-end tables; its wells
+table had not finished.
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
 by fan-out alone the same netlist shows -1.04 ns before any repair.
@@ -43,3 +46,4 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _08_scan_and_power: 08_scan_and_power.rst
 .. _09_second_route_signoff: 09_second_route_signoff.rst
 .. _10_routed_power_scan: 10_routed_power_scan.rst
+.. _11_drc_main_rules: 11_drc_main_rules.rst

@@ -20,8 +20,9 @@ keep-out at the south-east corner.
 
 The design is not signed off yet. It has been routed and a whole sign-off
 run passed every check that finished (run 09), but that run was stopped in
-the DRC deck, and the DRC, goals, faults and record checks still have to
-pass in one run. The table gives each target of the specification with the
+the DRC deck. The DRC deck's front-end and back-end tables found nothing
+(run 11), and the record, faults and goals checks passed in runs of their
+own, but no single whole run has yet given SIGNOFF PASS. The table gives each target of the specification with the
 latest measured figure, the run that made it and the commit it ran on. Runs
 are recorded in [runs/](runs/README.rst); the routed layout is in [runs/images/09_routed.png](runs/images/09_routed.png).
 
@@ -39,7 +40,7 @@ are recorded in [runs/](runs/README.rst); the routed layout is in [runs/images/0
 | Power at 1080p15 | at most 58% of full load | 53.8% (30.55 of 56.83 mW), same run | 10, 0968111 | met |
 | Static IR drop | 2% per rail | 0.08% VDD, 0.10% VSS | 09, 0968111 | met in the sign-off ir check |
 | Routing, antennas, LVS | clean | 0 router violations, 0 antennas, LVS passed | 09, 0968111 | met |
-| DRC | clean | not finished | - | open |
+| DRC | clean, IHP deck | 0 markers in the front-end and back-end tables; the wells table not finished | 11, 0968111 | open |
 
 ## What is closed and what is open
 

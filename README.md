@@ -21,8 +21,8 @@ keep-out at the south-east corner.
 The design is not signed off yet. It has been routed and a whole sign-off
 run passed every check that finished (run 09), but that run was stopped in
 the DRC deck. The DRC deck's front-end and back-end tables found nothing
-(run 11), and the record, faults and goals checks passed in runs of their
-own, but no single whole run has yet given SIGNOFF PASS. The table gives each target of the specification with the
+(run 11), the goals and faults checks passed in runs of their own, and the
+record file was written, but no single whole run has yet given SIGNOFF PASS. The table gives each target of the specification with the
 latest measured figure, the run that made it and the commit it ran on. Runs
 are recorded in [runs/](runs/README.rst); the routed layout is in [runs/images/09_routed.png](runs/images/09_routed.png).
 

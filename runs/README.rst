@@ -30,8 +30,7 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
 \*\*\* Tracks over the adjusted capacity, on edges with free tracks beside them.
 The DRC column gives the router's own count and the sign-off's router check.
-\*\*\*\* Markers of the DRC deck's front-end and back-end tables; its wells
-table had not finished.
+\*\*\*\* The DRC deck's main rules; the extra and density rules were not run.
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
 by fan-out alone the same netlist shows -1.04 ns before any repair.

@@ -114,6 +114,38 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
 	@tail -3 $(LOG_DIR)/7_gds.log
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Abstract, netlists, SPEF and both modes' SDC from the routed database, then
+# a timing model for each corner in a session of its own
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(BUILD_DIR)/6_route.def
+VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+export VIEWS_DIR
+.PHONY: views
+
+$(STAMP_DIR)/8_views: $(VIEW_INPUTS) FORCE
+	$(call update_stamp,$(VIEW_INPUTS))
+
+views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_MODELS)
+	python3 tests/check_views.py --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	    --netlist $(VIEWS_DIR)/$(DESIGN).v --liberty $(VIEW_MODELS)
+
+$(VIEWS_DIR)/$(DESIGN).lef: export VIEW_STEP = extract
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/8_views
+	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_extract.log)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEW_STEP = $*
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef
+	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
 # Checks and pictures
 # ------------------------------------------------------------------------------
 
@@ -192,7 +224,7 @@ SIGNOFF_STEPS := signoff-run signoff-scan signoff-power sim-fourstate loop-figur
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 .PHONY: signoff $(SIGNOFF_STEPS)
 
-signoff: gds
+signoff: gds views
 	@pass=0; fail=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \

@@ -1,0 +1,113 @@
+# ==============================================================================
+# views.tcl
+# Hand-off views of the routed fme block
+# ==============================================================================
+
+# VIEW_STEP is extract (SPEF, LEF, netlist and both modes' SDC) or a corner
+# name (slow, typ or fast) for that corner's Liberty model. Each corner's model
+# is written in a session that loads only that corner, because with several
+# corners loaded the model of one takes clock delays from another.
+set step      $::env(VIEW_STEP)
+set views_dir $::env(VIEWS_DIR)
+set design    fme
+file mkdir $views_dir
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+
+#                       cells                 SRAMs
+set corner_libraries {
+    slow  {slow_1p08V_125C  slow_1p08V_125C}
+    typ   {typ_1p20V_25C    typ_1p20V_25C}
+    fast  {fast_1p32V_m40C  fast_1p32V_m55C}
+}
+set corner [expr {$step eq "extract" ? "typ" : $step}]
+lassign [dict get $corner_libraries $corner] cell_suffix sram_suffix
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
+}
+
+read_db $::env(FLOW_INPUT)
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The kit's extraction rules hold one process corner, so one SPEF serves every
+# corner's model.
+set spef_file $views_dir/$design.spef
+if {$step eq "extract"} {
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $spef_file
+}
+read_spef $spef_file
+
+# ------------------------------------------------------------------------------
+# Constraints, netlist, abstract and timing model
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+
+if {$step eq "extract"} {
+    foreach mode {func shift} {
+        set ::SIGNOFF_MODE $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+        write_sdc -mode $mode -digits 4 $views_dir/${design}_$mode.sdc
+    }
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views_dir/$design.v
+    write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} \
+        $views_dir/${design}_pg.v
+
+    # The keep-out's routing obstructions only kept the block's own router
+    # out. The corner is left open in the abstract for the chip's PLL.
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    write_abstract_lef $views_dir/$design.lef
+
+    # The outline is written as an L on the OVERLAP layer, so that the chip's
+    # placer lets the PLL into the corner.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set die_x [expr {double([$die xMax]) / $dbu}]
+    set die_y [expr {double([$die yMax]) / $dbu}]
+    set keepout_size 200.0
+    set corner_x [expr {$die_x - $keepout_size}]
+    set outline [format "    LAYER OVERLAP ;\n      RECT 0 0 %.3f %.3f ;\n      RECT %.3f %.3f %.3f %.3f ;\n" \
+        $corner_x $die_y $corner_x $keepout_size $die_x $die_y]
+    set lef [open $views_dir/$design.lef]
+    set text [read $lef]
+    close $lef
+    if {[regsub {\n  OBS\n} $text "\n  OBS\n$outline" text] != 1} {
+        error "views: no OBS section in $design.lef"
+    }
+    set lef [open $views_dir/$design.lef w]
+    puts -nonewline $lef $text
+    close $lef
+} else {
+    # The model must leave the input drive to the chip, so the constraints'
+    # driving cell is left out. Otherwise its delay is counted into every arc,
+    # clock insertion included, and hides hold misses at the chip level.
+    rename set_driving_cell views_set_driving_cell
+    proc set_driving_cell {args} {}
+    set ::SIGNOFF_MODE func
+    read_sdc $::env(SDC_FILE)
+    rename set_driving_cell {}
+    rename views_set_driving_cell set_driving_cell
+
+    write_timing_model -library_name ${design}_$corner -cell_name $design \
+        $views_dir/${design}_$corner.lib
+}

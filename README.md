@@ -78,10 +78,12 @@ an open supply), the equivalence proof of the placed netlist against the RTL,
 the floorplan and scan check of the placed layout with the fault that it must
 catch, and the early sign-off on the placed DEF. Its last line counts the steps that passed and failed.
 
-`make signoff` rebuilds the block to GDS and runs the whole sign-off, the scan
-flush and the power script on the final netlist, the four-state runs, the
-partition-loop figure and the floorplan check. It takes about an hour and is
-not part of CI. Other targets are `make synth`, `make place`, `make gds`
+`make signoff` rebuilds the block to GDS, builds the hand-off views and runs
+the whole sign-off, the scan flush and the power script on the final netlist,
+the four-state runs, the partition-loop figure and the floorplan check. It
+takes about an hour and is not part of CI. `make views` alone writes the LEF,
+a timing model for each corner, the netlists, SPEF and both modes' SDC into
+`build/fme/views/` and checks them (Integration notes, section 7). Other targets are `make synth`, `make place`, `make gds`
 (each stage keeps its database
 under `build/fme/` and reruns only when its inputs' content changes),
 `make check-floorplan`, `make picture` and `make equiv`.

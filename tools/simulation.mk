@@ -26,3 +26,23 @@ sim-fourstate:
 	        || { echo "four-state $$test: FAIL"; tail -5 build/sim/$$test.log; exit 1; }; \
 	    echo "four-state $$test: PASS"; \
 	done
+
+# White-box checks of the RTL around the same bench: SRAM enables in reset and
+# the filter columns' clock gating in motion compensation. They read internal
+# signals, so they run on the RTL only.
+WHITEBOX_FILES := tests/whitebox/fme_whitebox_tb.sv $(SIM_FILES)
+WHITEBOX_TESTS ?= workload core_reset
+
+.PHONY: sim-whitebox
+
+sim-whitebox:
+	@mkdir -p build/sim
+	@command -v $(SIM_TOOL) >/dev/null || { echo "$(SIM_TOOL) is not installed"; exit 1; }
+	@for test in $(WHITEBOX_TESTS); do \
+	    $(SIM_TOOL) sim -DFUNCTIONAL --top fme_whitebox_tb --threads 4 $(WHITEBOX_FILES) +test=$$test +period_ns=7.27 \
+	        > build/sim/whitebox_$$test.log 2>&1; \
+	    status=$$?; \
+	    tail -1 build/sim/whitebox_$$test.log | grep -qx 'BENCH PASS' && test $$status -eq 0 \
+	        || { echo "white-box $$test: FAIL"; tail -5 build/sim/whitebox_$$test.log; exit 1; }; \
+	    echo "white-box $$test: PASS"; \
+	done

@@ -170,11 +170,12 @@ $(PICTURE_DIR)/fme_routed.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
 # ------------------------------------------------------------------------------
 
 # Model self-test and cases, bench with coverage and mutants, four-state
-# runs, the partition loop's worst hand-off, the flow through placement with
-# its gates, equivalence of the placed netlist, the floorplan targets, the
-# floorplan check's own fault and the early sign-off on the placed layout.
+# runs, white-box checks of the RTL, the partition loop's worst hand-off, the
+# flow through placement with its gates, equivalence of the placed netlist,
+# the floorplan targets, the floorplan check's own fault and the early
+# sign-off on the placed layout.
 # Every step runs, and the last line counts them.
-CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early
+CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-whitebox ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -196,6 +197,8 @@ ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci-fourstate: sim-fourstate
+
+ci-whitebox: sim-whitebox
 
 ci-loop: loop-figure
 

@@ -144,7 +144,6 @@ module fme_tb;
     int     desc_hold_at;
     int     core_cfg;
     int     ring_holds;
-    real    release_time;
 
     int     win_sent  = 0;
     int     cur_sent  = 0;
@@ -190,7 +189,6 @@ module fme_tb;
         desc_hold_at    = MAX_MB * DESC_BEATS;
         core_cfg        = RESET_CFG;
         ring_holds      = UNKNOWN_CFG;
-        release_time    = 0.0;
         mb_count        = 0;
         cfg_count       = 0;
         for (int i = 0; i < MAX_MB; i++) begin
@@ -709,26 +707,27 @@ module fme_tb;
     // Core reset
     // ------------------------------------------------------------------------
 
-    // Releases rst_n between clk edges. With a target, the release is placed so that a
-    // rising ring_clk edge falls 0.05 to 0.35 clk periods after target clk periods, and
-    // an update is sampled on that edge.
+    // Releases rst_n between clk edges, planned four cycles ahead so that an update can
+    // still be raised on the falling ring_clk edge before its sampling edge. With an
+    // update, the release is placed so that a rising ring_clk edge falls 0.05 to 0.35
+    // clk periods after target clk periods from the release, and the update is sampled
+    // on that edge. A negative target samples it while rst_n is low.
     task automatic release_core(input real target, input bit update);
         real release_at;
         real edge_at;
         real gap;
         forever begin
             @(posedge clk);
-            release_at = $realtime + 0.3 * period_ns;
+            release_at = $realtime + 4.3 * period_ns;
             edge_at    = next_ring_edge(release_at + target * period_ns);
             gap        = edge_at - (release_at + target * period_ns);
-            if (target == 0.0 || (gap >= 0.05 * period_ns && gap <= 0.35 * period_ns))
+            if (!update || (gap >= 0.05 * period_ns && gap <= 0.35 * period_ns))
                 break;
         end
         fork
             begin
-                #(0.3 * period_ns);
+                #(release_at - $realtime);
                 rst_n = 1'b1;
-                release_time = $realtime;
             end
             if (update) begin
                 if (edge_at - RING_PERIOD / 2.0 > $realtime)
@@ -737,7 +736,7 @@ module fme_tb;
                 @(posedge ring_clk);
                 if ($realtime < edge_at - 0.01 || $realtime > edge_at + 0.01)
                     report_error($sformatf("update sampled at %0.3f ns, planned for %0.3f ns", $realtime, edge_at));
-                $display("note: update sampled %0.2f clk cycles after rst_n rose", ($realtime - release_time) / period_ns);
+                $display("note: update sampled %0.2f clk cycles from the rise of rst_n", ($realtime - release_at) / period_ns);
                 @(negedge ring_clk);
                 ring_update = 1'b0;
             end
@@ -763,8 +762,9 @@ module fme_tb;
 
     // Releases the core before macroblock mb. A configuration for mb is updated on the
     // earliest edge that the core must honour (3 clk cycles after rst_n rises). With
-    // reset values and an update in reset, a second decoy update is sampled just inside
-    // the limit (2 clk cycles), which the core must ignore.
+    // reset values and an update in reset, a second decoy update is sampled just before
+    // rst_n rises. Its request is still high when the core leaves reset, and the core
+    // must ignore it.
     task automatic release_for(input int mb);
         int target;
         target = config_of(mb);
@@ -772,7 +772,7 @@ module fme_tb;
             release_core(3.0, 1'b1);
             core_cfg = target;
         end else if (update_in_reset(mb)) begin
-            release_core(2.0, 1'b1);
+            release_core(-0.4, 1'b1);
             core_cfg = RESET_CFG;
         end else begin
             release_core(0.0, 1'b0);

@@ -1,0 +1,109 @@
+// ============================================================================
+// fme_whitebox_tb.sv
+// White-box checks around the top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module fme_whitebox_tb;
+
+    fme_tb bench ();
+
+    // ------------------------------------------------------------------------
+    // SRAM enables in reset
+    // ------------------------------------------------------------------------
+
+    // rst_n is asserted asynchronously, so every chip and read enable of the
+    // seven SRAMs must be low before the clk edge that follows its fall
+    function automatic logic [8:0] sram_enables();
+        return {bench.dut.win_men, bench.dut.cur_a_men, bench.dut.cur_b_men, bench.dut.cur_b_ren};
+    endfunction
+
+    always @(negedge bench.rst_n) begin
+        #(0.1 * bench.period_ns);
+        if (bench.armed && sram_enables() !== 9'd0)
+            bench.report_error($sformatf("sram_reset: enables %b 0.1 clk periods after rst_n fell", sram_enables()));
+    end
+
+    always @(negedge bench.clk)
+        if (bench.armed && bench.rst_n === 1'b0 && sram_enables() !== 9'd0)
+            bench.report_error($sformatf("sram_reset: enables %b while rst_n is low", sram_enables()));
+
+    // ------------------------------------------------------------------------
+    // Filter column gating in motion compensation
+    // ------------------------------------------------------------------------
+
+    // Every output row of motion compensation is one prediction beat, so the
+    // rows count through the beats of each macroblock. The winner's vector for
+    // the beat comes from the expected result.
+    int mc_mb   = 0;
+    int mc_beat = 0;
+
+    function automatic logic [1:0] x_fraction(input int mb, input int beat);
+        logic [63:0] beat_0;
+        logic [63:0] beat_1;
+        logic [63:0] beat_2;
+        logic [19:0] vector;
+        int          quadrant;
+        beat_0 = bench.res_mem[3*mb];
+        beat_1 = bench.res_mem[3*mb+1];
+        beat_2 = bench.res_mem[3*mb+2];
+        case (beat_0[1:0])
+            2'd0:    quadrant = 0;
+            2'd1:    quadrant = (beat < 32) ? 0 : 2;
+            2'd2:    quadrant = (beat < 32) ? 0 : 1;
+            default: quadrant = beat / 16;
+        endcase
+        case (quadrant)
+            0:       vector = beat_1[39:20];
+            1:       vector = beat_1[59:40];
+            2:       vector = beat_2[19:0];
+            default: vector = beat_2[39:20];
+        endcase
+        return vector[1:0];
+    endfunction
+
+    always @(negedge bench.rst_n) begin
+        mc_mb   = bench.restart_mb;
+        mc_beat = 0;
+    end
+
+    // Horizontal and pixel columns take the row at the aligner, centre and
+    // vertical columns the row at the filter register
+    logic [1:0] align_fraction;
+    logic       align_mc_out;
+    logic [1:0] filter_fraction;
+    logic       filter_mc_out;
+    logic       filter_pending = 1'b0;
+
+    always @(negedge bench.clk) begin
+        if (bench.armed && bench.rst_n === 1'b1) begin
+            filter_mc_out   = filter_pending && bench.dut.u_interp.filter_valid === 1'b1;
+            filter_fraction = align_fraction;
+            align_mc_out    = bench.dut.u_interp.align_valid === 1'b1 &&
+                              bench.dut.u_interp.align_tag[9:8] === 2'b11;
+            if (align_mc_out) begin
+                align_fraction = x_fraction(mc_mb, mc_beat);
+                if (align_fraction == 2'd0 && bench.dut.u_interp.horizontal_enable !== 1'b0)
+                    bench.report_error($sformatf("filter_gating: horizontal columns on in beat %0d of macroblock %0d, x fraction 0", mc_beat, mc_mb));
+                if (align_fraction == 2'd2 && bench.dut.u_interp.pixel_enable !== 1'b0)
+                    bench.report_error($sformatf("filter_gating: pixel columns on in beat %0d of macroblock %0d, x fraction 2", mc_beat, mc_mb));
+                mc_beat++;
+                if (mc_beat == 64) begin
+                    mc_beat = 0;
+                    mc_mb++;
+                end
+            end
+            if (filter_mc_out) begin
+                if (filter_fraction == 2'd0 && bench.dut.u_interp.centre_enable !== 1'b0)
+                    bench.report_error("filter_gating: centre columns on in a motion compensation row with x fraction 0");
+                if (filter_fraction == 2'd2 && bench.dut.u_interp.vertical_enable !== 1'b0)
+                    bench.report_error("filter_gating: vertical columns on in a motion compensation row with x fraction 2");
+            end
+            filter_pending = align_mc_out;
+        end else begin
+            filter_pending = 1'b0;
+        end
+    end
+
+endmodule

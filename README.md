@@ -72,7 +72,7 @@ make ci
 
 It runs the model's self-test and the check of the generated cases, the
 sign-off command's lock, design, bench, coverage and mutants checks, the
-four-state bench runs, the partition loop's worst hand-off, synthesis and the flow through placement (which stops on an
+four-state bench runs, the white-box checks of the RTL, the partition loop's worst hand-off, synthesis and the flow through placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an open supply), the equivalence proof of the placed netlist against the RTL,
 the floorplan and scan check of the placed layout with the fault that it must

@@ -132,6 +132,7 @@ module fme_tb;
     longint last_progress;
     bit     watchdog_paused;
     bit     armed;
+    bit     test_mode_run;
     bit     ending;
     bit     rate_done;
     int     errors;
@@ -1029,13 +1030,21 @@ module fme_tb;
         load_case();
         cycle_cap = 200000 + longint'(mb_count) * 8000;
 
-        // Both resets asserted before the first clock edges
+        // Both resets asserted before the first clock edges. A two-state simulator
+        // that starts a synchronizer's last stage at 0 sees no falling edge on the
+        // synchronized reset, and the clears of registers behind a closed clock gate
+        // then never act. test_mode is held high around the first assertion, so
+        // the fall of each pin passes the bypass to every clear.
         allow_by_reset  = next_core_reset(0);
         allow_by_rate   = rate_run ? 0 : MAX_MB;
         restart_mb      = 0;
+        test_mode_run   = test_mode;
+        test_mode       = 1'b1;
         #1;
         rst_n      = 1'b0;
         ring_rst_n = 1'b0;
+        #1;
+        test_mode  = test_mode_run;
         @(posedge clk);
         armed = 1'b1;
 

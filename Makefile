@@ -161,9 +161,14 @@ picture: $(PICTURE_DIR)/fme_placed.png
 $(PICTURE_DIR)/fme_placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 	$(call layout_picture,flow/picture.tcl,$(BUILD_DIR)/4_place.def,$@,$(LOG_DIR)/picture.log)
 
-picture-routed: $(PICTURE_DIR)/fme_routed.png
+picture-routed: $(PICTURE_DIR)/fme_routed.png $(PICTURE_DIR)/fme_routed_small.png
 $(PICTURE_DIR)/fme_routed.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
 	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@,$(LOG_DIR)/picture_routed.log)
+
+# The README's picture
+$(PICTURE_DIR)/fme_routed_small.png: export FLOW_PICTURE_WIDTH = 640
+$(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
+	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@,$(LOG_DIR)/picture_routed_small.log)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -18,7 +18,8 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 read_def $::env(FLOW_DEF)
 
 # Signal wiring over the cells, without the supply straps
-save_image -width 1600 \
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1600}]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(FLOW_PICTURE)

@@ -10,9 +10,10 @@ prediction. It is a flat IHP SG13G2 block at 137.5 MHz with six single-port
 [doc/interface.rst](doc/interface.rst), and chip integration is in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed layout of fme, run 05](doc/images/fme_placed.png)
+![Routed layout of fme, run 09](doc/images/fme_routed.png)
 
-The picture shows the placed layout of run 05: the window SRAM column on the
+The picture shows the routed layout of run 09 (`make picture-routed`, signal
+wiring without the supply straps): the window SRAM column on the
 west, the current SRAM at the north edge above the SATD array and the PLL
 keep-out at the south-east corner.
 

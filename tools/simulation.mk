@@ -13,19 +13,25 @@ SIM_FILES    := tb/fme_tb.sv $(wildcard tb/models/*.v) $(wildcard rtl/*.v) \
                 $(foreach m,$(SIM_SRAMS),$(SIM_SRAM_DIR)/$(m).v)
 SIM_TESTS    ?= workload core_reset ring_reset
 
-.PHONY: sim-fourstate
-
-sim-fourstate:
+# $(call sim_runs,LABEL,TOP,FILES,TESTS,LOG_PREFIX)
+# A run passes when poppy exits 0 and the last line of its log is BENCH PASS.
+define sim_runs
 	@mkdir -p build/sim
 	@command -v $(SIM_TOOL) >/dev/null || { echo "$(SIM_TOOL) is not installed"; exit 1; }
-	@for test in $(SIM_TESTS); do \
-	    $(SIM_TOOL) sim -DFUNCTIONAL --top fme_tb --threads 4 $(SIM_FILES) +test=$$test +period_ns=7.27 \
-	        > build/sim/$$test.log 2>&1; \
+	@for test in $(4); do \
+	    $(SIM_TOOL) sim -DFUNCTIONAL --top $(2) --threads 4 $(3) +test=$$test +period_ns=7.27 \
+	        > build/sim/$(5)$$test.log 2>&1; \
 	    status=$$?; \
-	    tail -1 build/sim/$$test.log | grep -qx 'BENCH PASS' && test $$status -eq 0 \
-	        || { echo "four-state $$test: FAIL"; tail -5 build/sim/$$test.log; exit 1; }; \
-	    echo "four-state $$test: PASS"; \
+	    tail -1 build/sim/$(5)$$test.log | grep -qx 'BENCH PASS' && test $$status -eq 0 \
+	        || { echo "$(1) $$test: FAIL"; tail -5 build/sim/$(5)$$test.log; exit 1; }; \
+	    echo "$(1) $$test: PASS"; \
 	done
+endef
+
+.PHONY: sim-fourstate sim-whitebox
+
+sim-fourstate:
+	$(call sim_runs,four-state,fme_tb,$(SIM_FILES),$(SIM_TESTS),)
 
 # White-box checks of the RTL around the same bench: SRAM enables in reset and
 # the filter columns' clock gating in motion compensation. They read internal
@@ -33,16 +39,5 @@ sim-fourstate:
 WHITEBOX_FILES := tests/whitebox/fme_whitebox_tb.sv $(SIM_FILES)
 WHITEBOX_TESTS ?= workload core_reset
 
-.PHONY: sim-whitebox
-
 sim-whitebox:
-	@mkdir -p build/sim
-	@command -v $(SIM_TOOL) >/dev/null || { echo "$(SIM_TOOL) is not installed"; exit 1; }
-	@for test in $(WHITEBOX_TESTS); do \
-	    $(SIM_TOOL) sim -DFUNCTIONAL --top fme_whitebox_tb --threads 4 $(WHITEBOX_FILES) +test=$$test +period_ns=7.27 \
-	        > build/sim/whitebox_$$test.log 2>&1; \
-	    status=$$?; \
-	    tail -1 build/sim/whitebox_$$test.log | grep -qx 'BENCH PASS' && test $$status -eq 0 \
-	        || { echo "white-box $$test: FAIL"; tail -5 build/sim/whitebox_$$test.log; exit 1; }; \
-	    echo "white-box $$test: PASS"; \
-	done
+	$(call sim_runs,white-box,fme_whitebox_tb,$(WHITEBOX_FILES),$(WHITEBOX_TESTS),whitebox_)

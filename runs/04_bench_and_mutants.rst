@@ -75,3 +75,27 @@ which the resets act from the pins and the ring's checks apply unchanged. On
 the next draw (``signoff run --only lock,design,bench,mutants``, eleven runs)
 mutant 20 was caught, and survivors 4, 27 (the former 26) and 112 remained,
 with the reasons above.
+
+White-box checks
+================
+
+A wrapper bench in ``tests/whitebox`` was added at commit c7aa9ce, with two
+checks of internal signals (``sram_reset`` and ``filter_gating``, listed in the
+testbench description). On copies of the RTL with each survivor applied by
+hand, the runs below failed, and on the RTL they pass.
+
+=======  ==========  =========================================================
+Mutant   Run         First error
+=======  ==========  =========================================================
+4        core_reset  ``sram_reset: enables 000101000 0.1 clk periods after
+                     rst_n fell``, clk cycle 19402
+27       workload    ``filter_gating: horizontal columns on in beat 0 of
+                     macroblock 1, x fraction 0``, clk cycle 1327
+112      workload    ``filter_gating: centre columns on in a motion
+                     compensation row with x fraction 0``, clk cycle 1328
+=======  ==========  =========================================================
+
+The sign-off's design check refuses a bench that reads internal signals
+(``bench/inside``), and its mutants run on a flat netlist, so these checks run
+in CI (``make sim-whitebox``) and not in the sign-off bench. The three mutants
+therefore still survive the sign-off's draw.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 14: bench from random start states
-=====================================
+======================================
 
 Run 08 saw the functional bench fail on a scan netlist built in Verilator with
 ``--x-initial unique --x-assign unique`` and ``+verilator+rand+reset+2``. The

@@ -4,8 +4,10 @@ Runs
 
 Every run that decided something is listed below, with its record.
 ``signoff.csv`` holds the main figures of the sign-off command, written by
-``signoff run --record`` on the layout of run 09 (commit 0968111), against
-which later runs are held. Figures
+``signoff run --record`` on the layout of run 09 (commit 0968111) and
+completed with the timing figures of the constrained and exceptions checks
+after run 12, against which later runs are held. Runs 12, 13 and 15 reuse the
+routed layout of run 09, whose stage stamps did not change. Figures
 come from the reports of the run named, on the commit given. Slack is at the
 slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -25,6 +27,10 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 09   `09_second_route_signoff`_  0968111  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
 10   `10_routed_power_scan`_     0968111  GDS            -         -    -            -           -           -
 11   `11_drc_main_rules`_        0968111  DRC            -         -    -            -           0 \*\*\*\*  -
+12   `12_whole_signoff`_         3e1c5fd  sign-off       +0.764    0    +0.052       -           0 \*\*\*\*  1.245 cells
+13   `13_signoff_pass`_          66dc2fe  sign-off       +0.764    0    +0.052       -           0 \*\*\*\*  1.245 cells
+14   `14_random_start`_          afafde2  RTL, netlist   -         -    -            -           -           -
+15   `15_final_signoff`_         afafde2  sign-off       +0.764    0    +0.052       -           0 \*\*\*\*  1.245 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -46,3 +52,7 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _09_second_route_signoff: 09_second_route_signoff.rst
 .. _10_routed_power_scan: 10_routed_power_scan.rst
 .. _11_drc_main_rules: 11_drc_main_rules.rst
+.. _12_whole_signoff: 12_whole_signoff.rst
+.. _13_signoff_pass: 13_signoff_pass.rst
+.. _14_random_start: 14_random_start.rst
+.. _15_final_signoff: 15_final_signoff.rst

@@ -19,40 +19,52 @@ keep-out at the south-east corner.
 
 ## Targets and results
 
-The design is not signed off yet. It has been routed and a whole sign-off
-run passed every check that finished (run 09), but that run was stopped in
-the DRC deck. The DRC check then passed on its own with the main rules
-(run 11), the goals and faults checks passed in runs of their own, and the
-record file was written, but no single whole run has yet given SIGNOFF PASS. The table gives each target of the specification with the
-latest measured figure, the run that made it and the commit it ran on. Runs
-are recorded in [runs/](runs/README.rst); the routed layout is in [runs/images/09_routed.png](runs/images/09_routed.png).
+The block is signed off. The whole sign-off run of `make signoff` gave SIGNOFF
+PASS on commit afafde2 (run 15), as it had on 66dc2fe (run 13), on the routed
+layout first built in run 09. Every sign-off check passed, and none is pending.
+The table gives each target of the specification with the latest measured
+figure, the run that made it and the commit it ran on. Runs are recorded in
+[runs/](runs/README.rst); the full-size routed picture is
+[runs/images/09_routed.png](runs/images/09_routed.png).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.27 ns, setup met | worst setup slack +0.764 ns, routed, extracted, 5% OCV | 09, 0968111 | met in the sign-off slack check |
-| Hold, fast and slow corners | met in both modes | worst +0.052 ns fast, +0.188 ns slow | 09, 0968111 | met in the sign-off slack check |
-| Throughput | at most 544 cycles per macroblock | 536 | 04, a0ea097 | met in the bench |
-| Partition loop | at most 14 cycles | worst hand-off 12 cycles, RTL assertions hold in every bench run | 06, 327af96 | met in the bench |
+| Core clock, slow corner | 7.27 ns, setup met | worst setup slack +0.764 ns (func), +2.372 ns (shift), routed, extracted, 5% OCV, TNS 0 | 15, afafde2 | met in the sign-off slack check |
+| Hold, fast and slow corners | met in both modes | worst +0.052 ns fast, +0.188 ns slow, both modes, TNS 0 | 15, afafde2 | met in the sign-off slack check |
+| Throughput | at most 544 cycles per macroblock | 536 | 15, afafde2 | met in the sign-off bench and goals checks |
+| Partition loop | at most 14 cycles | worst hand-off 12 cycles, RTL assertions hold in every bench run | 15, afafde2 | met in the bench |
 | Cells | about 31,000 planned, 62,000 ceiling | 59,717 at the first synthesis (planned size corrected), 58,443 now | 01, 0646724; 05, 327af96 | within the ceiling |
-| Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm, 53.0% at the floorplan, 56.0% routed | 09, 0968111 | fixed at RTL freeze |
-| Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer | 05, 327af96 | met at placement |
-| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk, flush passes on the routed netlist | 10, 0968111 | met |
-| Idle power | at most 15% of full load | 7.6% (4.31 of 56.83 mW), routed netlist, typical corner, extracted parasitics | 10, 0968111 | met |
-| Power at 1080p15 | at most 58% of full load | 53.8% (30.55 of 56.83 mW), same run | 10, 0968111 | met |
-| Static IR drop | 2% per rail | 0.08% VDD, 0.10% VSS | 09, 0968111 | met in the sign-off ir check |
-| Routing, antennas, LVS | clean | 0 router violations, 0 antennas, LVS passed | 09, 0968111 | met |
-| DRC | clean, IHP deck | passed with the main rules (extra and density rules not run) | 11, 0968111 | met in the sign-off drc check |
+| Outline | about 1.4:1 at 53% | 2216.16 x 1583.82 µm (3.510 mm²), 53.0% at the floorplan, 55.4% routed (sign-off) | 15, afafde2 | fixed at RTL freeze |
+| Keep-out | 200 x 200 µm at the south-east corner, all layers | empty on every layer, open in the LEF | 15, afafde2 | met in the floorplan and views checks |
+| Scan | full scan, 11 chains | 10 x 971 or 972 on clk, 424 on ring_clk, flush passes on the routed netlist | 15, afafde2 | met |
+| Idle power | at most 15% of full load | 7.6% (4.31 of 56.83 mW), routed netlist, typical corner, extracted parasitics | 15, afafde2 | met |
+| Power at 1080p15 | at most 58% of full load | 53.8% (30.55 of 56.83 mW), same run | 15, afafde2 | met |
+| Static IR drop | 2% per rail | 0.08% VDD, 0.10% VSS | 15, afafde2 | met in the sign-off ir check |
+| Routing, antennas, LVS | clean | 0 router violations, 0 antennas, LVS passed | 15, afafde2 | met |
+| DRC | clean, IHP deck | passed with the main rules (extra and density rules not run) | 15, afafde2 | met in the sign-off drc check |
 
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact reference model and its generated
 cases, the full RTL with `COLUMNS` = 4, the self-checking bench (eleven runs,
 all passing, with coverage of 99.9% of lines and 99.6% of branches, and the
-mutant bars met), the constraints of both modes, synthesis with a proof of
-equivalence, the floorplan, scan insertion, placement, clock tree, routing
-and GDS, with every finished sign-off check passing.
+mutant bars met), white-box checks of the RTL, the constraints of both modes,
+synthesis with a proof of equivalence, the floorplan, scan insertion,
+placement, clock tree, routing, GDS and the hand-off views, and a whole
+sign-off run that gives SIGNOFF PASS.
 
-Open: one whole sign-off run (`make signoff`) that gives SIGNOFF PASS. Three mutants survive, each with its reason in run 04.
+Open, and listed in the run records:
+
+- The kit's extra DRC rules and its density rules were not run; metal and
+  active fill are left to the chip.
+- Mutants 4, 27 and 112 survive the sign-off bench, which may not read
+  internal signals. The white-box checks of `make sim-whitebox` catch all
+  three (run 04).
+- Equivalence treats unknown reference bits as free values and runs without
+  the glitch rule, and the sign-off's rtl check rests on random cycles for
+  377 interpolator line registers.
+- The timing models are written from one nominal extraction, without the
+  sign-off's RC scaling at the slow and fast corners.
 
 ## RTL freeze
 

@@ -86,3 +86,16 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mb_cycles"        # FIGURE mb_cycles of the full-load run
 max    = 544
+
+# Outline fixed at RTL freeze: 2216.16 x 1583.82 um from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 3510000
+
+[[goal]]
+figure = "die_width_um"
+max    = 2216.16
+
+[[goal]]
+figure = "die_height_um"
+max    = 1583.82

@@ -299,8 +299,19 @@ module fme_candidates #(
     // ------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-    always @(posedge clk) begin
-        if (sample_valid & sample_tag[3] & ~sample_tag[8] & ~pred_valid) begin
+    // The checks hold once a reset has cleared the registers. Before that the
+    // state is undefined, as in a chip simulation that runs the clock ahead of
+    // the first reset, and nothing is checked.
+    reg checks_armed;
+    initial checks_armed = 1'b0;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && checks_armed && sample_valid && sample_tag[3] && !sample_tag[8] && !pred_valid) begin
             $error("predicted vector not valid at the first output row of partition %0d", sample_tag[7:4]);
         end
     end

@@ -70,8 +70,19 @@ module fme_config_ring (
     end
 
 `ifndef SYNTHESIS
+    // The checks hold once a reset has cleared the registers. Before that the
+    // state is undefined, as in a chip simulation that runs the clock ahead of
+    // the first reset, and nothing is checked.
+    reg checks_armed;
+    initial checks_armed = 1'b0;
     always @(posedge ring_clk or negedge ring_rst_n) begin
-        if (ring_rst_n) begin
+        if (!ring_rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (ring_rst_n && checks_armed) begin
             assert (!(request && ring_shift)) else $error("fme_config_ring: ring_shift high while the update request is held");
         end
     end

@@ -123,8 +123,19 @@ module fme_prediction_out (
     );
 
 `ifndef SYNTHESIS
+    // The checks hold once a reset has cleared the registers. Before that the
+    // state is undefined, as in a chip simulation that runs the clock ahead of
+    // the first reset, and nothing is checked.
+    reg checks_armed;
+    initial checks_armed = 1'b0;
     always @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(write && count == DEPTH)) else $error("fme_prediction_out: beat written into a full buffer");
             assert (reserved <= CAPACITY) else $error("fme_prediction_out: more beats reserved than the buffer holds");
         end

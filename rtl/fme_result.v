@@ -129,8 +129,19 @@ module fme_result (
     );
 
 `ifndef SYNTHESIS
+    // The checks hold once a reset has cleared the registers. Before that the
+    // state is undefined, as in a chip simulation that runs the clock ahead of
+    // the first reset, and nothing is checked.
+    reg checks_armed;
+    initial checks_armed = 1'b0;
     always @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(push && count == 2'd2)) else $error("fme_result: result written into a full buffer");
         end
     end

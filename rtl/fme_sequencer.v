@@ -401,6 +401,17 @@ module fme_sequencer #(
     end
 
 `ifndef SYNTHESIS
+    // The checks hold once a reset has cleared the registers. Before that the
+    // state is undefined, as in a chip simulation that runs the clock ahead of
+    // the first reset, and nothing is checked.
+    reg checks_armed;
+    initial checks_armed = 1'b0;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Partition loop assertions
     // ------------------------------------------------------------------------
@@ -451,7 +462,7 @@ module fme_sequencer #(
             end
 
             // loop_handoff
-            if (cand_valid && !cand_tag[8] && cand_tag[3] && handoff_armed && !mb_start) begin
+            if (checks_armed && cand_valid && !cand_tag[8] && cand_tag[3] && handoff_armed && !mb_start) begin
                 assert (cycle - handoff_time <= 14) else $error("loop_handoff: partition %0d starts %0d cycles after the last residue row", cand_tag[7:4], cycle - handoff_time);
             end
             if (cand_valid && !cand_tag[8] && cand_tag[2]) begin
@@ -462,10 +473,10 @@ module fme_sequencer #(
             end
 
             // loop_pred
-            if (sel_valid && !sel_tag[8] && sel_tag[3] && is_dependent(sel_tag[7:4])) begin
+            if (checks_armed && sel_valid && !sel_tag[8] && sel_tag[3] && is_dependent(sel_tag[7:4])) begin
                 assert (pred_valid) else $error("loop_pred: predicted vector of partition %0d not valid at candidate select", sel_tag[7:4]);
             end
-            if (is_dependent(pred_part) && dep_known && cycle == dep_time + 13) begin
+            if (checks_armed && is_dependent(pred_part) && dep_known && cycle == dep_time + 13) begin
                 assert (pred_valid) else $error("loop_pred: predicted vector of partition %0d not valid 13 cycles after its dependency", pred_part);
             end
         end
@@ -473,7 +484,7 @@ module fme_sequencer #(
 
     // Window and current reads stay inside their memories
     always @(posedge clk or negedge rst_n) begin
-        if (rst_n && iss_valid) begin
+        if (rst_n && checks_armed && iss_valid) begin
             assert (iss_row <= 6'd55) else $error("fme_sequencer: window row %0d out of range", iss_row);
             assert (iss_col <= 7'd86) else $error("fme_sequencer: window column %0d out of range", iss_col);
         end

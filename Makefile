@@ -155,6 +155,7 @@ flow-gate: scan
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	python3 tests/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
+	    --floorplan-def $(BUILD_DIR)/2_floorplan.def \
 	    --settings $(BUILD_DIR)/floorplan.json --chains $(BUILD_DIR)/scan_chains.json
 
 picture: $(PICTURE_DIR)/fme_placed.png

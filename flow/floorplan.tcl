@@ -14,39 +14,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze (specification, section 10.1, gives its
+# derivation from the synthesized area at 53% utilization): a core of 413 rows
+# of 3.78 um by 4575 sites of 0.48 um, inset by 21 sites on the west and east
+# and by 3 rows on the south and north, so a die of 2216.16 x 1583.82 um.
 set target_utilization 53.0
-set aspect_ratio       1.4
 set site_width         0.48
 set row_height         3.78
 set margin_x           [expr {21 * $site_width}]
 set margin_y           [expr {3 * $row_height}]
-
-# Scan flops are counted at their own size, since they replace the flops below.
-set scan_growth 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[dict exists $scan_twins [$master getName]]} {
-        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
-        set scan_growth [expr {$scan_growth
-            + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-}
-set area       [design_area]
-set cell_area  [expr {[dict get $area cells] + $scan_growth}]
-set macro_area [dict get $area macros]
-
-# Die of 1.4 h by h whose core, less the part of the keep-out inside it, holds
-# cells and macros at the target
-set keepout_core [expr {($keepout_size - $margin_x) * ($keepout_size - $margin_y)}]
-set core_needed  [expr {($cell_area + $macro_area) / ($target_utilization / 100.0) + $keepout_core}]
-set linear_term  [expr {2.0 * $aspect_ratio * $margin_y + 2.0 * $margin_x}]
-set die_height   [expr {($linear_term + sqrt($linear_term ** 2
-    - 4.0 * $aspect_ratio * (4.0 * $margin_x * $margin_y - $core_needed))) / (2.0 * $aspect_ratio)}]
-set rows  [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
-set sites [expr {round(($aspect_ratio * $die_height - 2.0 * $margin_x) / $site_width)}]
-
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, %d rows of %d sites" \
-    $cell_area $macro_area $rows $sites]
+set rows               413
+set sites              4575
 
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -62,6 +40,30 @@ set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
+
+# The area that the outline was derived from, for the record: cells with the
+# scan flops at their own size, and macros
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set scan_growth [expr {$scan_growth
+            + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set area [design_area]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, %d rows of %d sites" \
+    [expr {[dict get $area cells] + $scan_growth}] [dict get $area macros] $rows $sites]
+
+foreach {name value wanted} [list die_width $die_width 2216.16 die_height $die_height 1583.82 \
+        core_left $core_left 10.08 core_bottom $core_bottom 11.34 \
+        core_width [expr {$core_right - $core_left}] 2196.00 \
+        core_height [expr {$core_top - $core_bottom}] 1561.14] {
+    if {abs($value - $wanted) > 0.0005} {
+        error [format "floorplan: %s is %.3f um, the fixed outline has %.2f" $name $value $wanted]
+    }
+}
 
 # The platform's tracks miss the cells' grid, so Metal1 to Metal5 take the
 # site width across and a ninth of the row height along.
@@ -343,7 +345,7 @@ puts $settings "  \"die\": [json_box [list 0 0 $die_width $die_height]],"
 puts $settings "  \"core\": [json_box [list $core_left $core_bottom $core_right $core_top]],"
 puts $settings "  \"keepout\": [json_box $keepout],"
 puts $settings "  \"target_utilization\": $target_utilization,"
-puts $settings "  \"aspect_ratio\": $aspect_ratio,"
+puts $settings "  \"aspect_ratio\": [format %.4f [expr {$die_width / $die_height}]],"
 puts $settings "  \"signal_layers\": \[\"[join $signal_layers {", "}]\"\],"
 puts $settings "  \"clock_layers\": \[\"[join $signal_layers {", "}]\"\],"
 puts $settings "  \"supply_pin_layer\": \"TopMetal1\","

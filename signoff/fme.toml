@@ -94,9 +94,16 @@ extra_rules = false
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 
-# The floorplan check must see a macro moved into the PLL keep-out
+# The floorplan check must see a macro moved into the PLL keep-out, and a die
+# that differs from the fixed outline
 [[fault]]
 name    = "macro_in_keepout"
 build   = "python3 tests/faults/macro_in_keepout.py build/fme/4_place.def"
-command = "python3 tests/check_floorplan.py --def build/fme/4_place.def --settings build/fme/floorplan.json --chains build/fme/scan_chains.json"
+command = "python3 tests/check_floorplan.py --def build/fme/4_place.def --floorplan-def build/fme/2_floorplan.def --settings build/fme/floorplan.json --chains build/fme/scan_chains.json"
 says    = "FAIL keepout_cells"
+
+[[fault]]
+name    = "die_changed"
+build   = "python3 tests/faults/die_changed.py build/fme/4_place.def"
+command = "python3 tests/check_floorplan.py --def build/fme/4_place.def --floorplan-def build/fme/2_floorplan.def --settings build/fme/floorplan.json --chains build/fme/scan_chains.json"
+says    = "FAIL outline"

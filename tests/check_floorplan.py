@@ -15,9 +15,19 @@ import sys
 # Targets
 # ------------------------------------------------------------------------------
 
+# Outline fixed at RTL freeze: die, core insets, rows and sites
+DIE = (2216.16, 1583.82)
+CORE = (10.08, 11.34, 2206.08, 1572.48)
+ROWS = 413
+SITES = 4575
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# Utilization as the floorplan measures it (scan flops included, before any
+# repair), and the placed figure after repair
 UTILIZATION = 53.0
-UTILIZATION_BAND = 3.0
-ASPECT_RATIO = (1.3, 1.5)
+UTILIZATION_BAND = 1.0
+PLACED_UTILIZATION_BAND = 3.0
 KEEPOUT_SIZE = 200.0
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -118,6 +128,10 @@ def read_def(path):
         name = statement.split()[1]
         layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
         vias[name] = list(layers.groups()) if layers else []
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        rows.append((x / scale, y / scale, (x + count * step) / scale))
     components = {}
     for statement in def_statements(text, "COMPONENTS"):
         tokens = statement.split()
@@ -161,6 +175,7 @@ def read_def(path):
                            text[text.find("BLOCKAGES"):])
     return {
         "die": die,
+        "rows": rows,
         "components": components,
         "pins": pins,
         "special": special,
@@ -238,7 +253,7 @@ def unescape(name):
 # ------------------------------------------------------------------------------
 
 
-def run_checks(layout, settings, chains, lef):
+def run_checks(layout, floorplan, settings, chains, lef):
     results = []
 
     def report(name, passed, detail):
@@ -255,31 +270,51 @@ def run_checks(layout, settings, chains, lef):
         return results
 
     # outline and keep-out
-    ratio = width / height
-    report("outline", ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1],
-           "die %.2f x %.2f um, %.2f:1 east-west" % (width, height, ratio))
+    report("outline", abs(width - DIE[0]) < EPSILON and abs(height - DIE[1]) < EPSILON and die[:2] == [0.0, 0.0],
+           "die %.2f x %.2f um at (%.2f, %.2f), fixed %.2f x %.2f um" % (width, height, die[0], die[1], *DIE))
+    rows = layout["rows"]
+    row_box = (min(row[0] for row in rows), min(row[1] for row in rows),
+               max(row[2] for row in rows), max(row[1] for row in rows) + ROW_HEIGHT) if rows else (0, 0, 0, 0)
+    row_count = len({round(row[1], 3) for row in rows})
+    site_count = round((row_box[2] - row_box[0]) / SITE_WIDTH)
+    report("core", all(abs(a - b) < EPSILON for a, b in zip(row_box, CORE)) and row_count == ROWS
+           and site_count == SITES and [round(value, 3) for value in settings["core"]] == list(CORE),
+           "rows span (%.2f, %.2f) to (%.2f, %.2f) um, %d rows of %d sites; fixed (%.2f, %.2f) to (%.2f, %.2f), "
+           "%d rows of %d sites" % (*row_box, row_count, site_count, *CORE, ROWS, SITES))
     report("keepout_setting", [round(value, 3) for value in settings["keepout"]] ==
            [round(value, 3) for value in keepout],
            "flow keeps %s, target %s" % (settings["keepout"], [round(value, 2) for value in keepout]))
 
-    # utilization
-    core = settings["core"]
-    cell_area = 0.0
-    macro_area = 0.0
-    for component in components.values():
-        master = lef[component["master"]]
-        area = master["width"] * master["height"]
-        if master["class"] == "BLOCK":
-            macro_area += area
-        elif not re.search(r"fill|decap|tap", component["master"]):
-            cell_area += area
+    # utilization at the floorplan and after placement
+    core = CORE
     overlap = (max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0]))
                * max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1])))
     free = (core[2] - core[0]) * (core[3] - core[1]) - overlap
-    utilization = 100.0 * (cell_area + macro_area) / free
-    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
-           "%.1f %% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), target %.0f +/- %.0f"
-           % (utilization, cell_area, macro_area, free, UTILIZATION, UTILIZATION_BAND))
+
+    def utilization_of(items):
+        cell_area = 0.0
+        macro_area = 0.0
+        for component in items:
+            master = lef[component["master"]]
+            area = master["width"] * master["height"]
+            if master["class"] == "BLOCK":
+                macro_area += area
+            elif not re.search(r"fill|decap|tap", component["master"]):
+                cell_area += area
+        return 100.0 * (cell_area + macro_area) / free, cell_area, macro_area
+
+    if floorplan is None:
+        report("utilization", False, "no floorplan DEF to measure")
+    else:
+        utilization, cell_area, macro_area = utilization_of(floorplan["components"].values())
+        report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND
+               and floorplan["die"] == die,
+               "%.1f %% at the floorplan (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), "
+               "target %.0f +/- %.0f" % (utilization, cell_area, macro_area, free, UTILIZATION, UTILIZATION_BAND))
+    utilization, cell_area, macro_area = utilization_of(components.values())
+    report("placed_utilization", utilization <= UTILIZATION + PLACED_UTILIZATION_BAND,
+           "%.1f %% placed (cells %.0f um2), at most %.0f %% after repair"
+           % (utilization, cell_area, UTILIZATION + PLACED_UTILIZATION_BAND))
 
     # placement
     unplaced = [name for name, component in components.items() if not component["placed"]]
@@ -435,6 +470,7 @@ def run_checks(layout, settings, chains, lef):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed fme DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the utilization it was sized at")
     parser.add_argument("--settings", required=True, help="floorplan.json written by the floorplan stage")
     parser.add_argument("--chains", required=True, help="scan_chains.json written by the stitching")
     arguments = parser.parse_args()
@@ -450,9 +486,10 @@ def main():
     try:
         lef = read_lef_macros(lef_files)
         layout = read_def(arguments.def_file)
+        floorplan = read_def(arguments.floorplan_def) if arguments.floorplan_def else None
         settings = json.load(open(arguments.settings))
         chains = json.load(open(arguments.chains))
-        results = run_checks(layout, settings, chains, lef)
+        results = run_checks(layout, floorplan, settings, chains, lef)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as fault:
         print("FAIL inputs: %s: %s" % (type(fault).__name__, fault))
         return 1

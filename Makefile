@@ -158,6 +158,24 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 	    --floorplan-def $(BUILD_DIR)/2_floorplan.def \
 	    --settings $(BUILD_DIR)/floorplan.json --chains $(BUILD_DIR)/scan_chains.json
 
+# The specification's floorplan tables, written from the routed DEF, and the
+# check that the copy in doc/ still matches them
+FLOORPLAN_TABLES := $(BUILD_DIR)/floorplan_placed.rst
+FLOORPLAN_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+        $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(master).lef) \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef))
+.PHONY: floorplan-tables check-floorplan-tables
+
+floorplan-tables: $(FLOORPLAN_TABLES)
+$(FLOORPLAN_TABLES): $(BUILD_DIR)/final.def flow/floorplan_tables.py FORCE
+	python3 flow/floorplan_tables.py --def $(BUILD_DIR)/final.def --lef $(FLOORPLAN_LEFS) --out $@
+
+check-floorplan-tables: $(FLOORPLAN_TABLES)
+	diff -u doc/floorplan_placed.rst $(FLOORPLAN_TABLES) \
+	    || { echo "floorplan tables: doc/floorplan_placed.rst differs from the layout"; exit 1; }
+	@echo "floorplan tables: doc/floorplan_placed.rst matches $(BUILD_DIR)/final.def"
+
 picture: $(PICTURE_DIR)/fme_placed.png
 $(PICTURE_DIR)/fme_placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 	$(call layout_picture,flow/picture.tcl,$(BUILD_DIR)/4_place.def,$@,$(LOG_DIR)/picture.log)
@@ -229,7 +247,8 @@ ci-early:
 # the final netlist: scan flush, power with the extracted typical parasitics,
 # four-state runs, the partition loop and the floorplan. Every step runs, and
 # the last line counts them.
-SIGNOFF_STEPS := signoff-run signoff-scan signoff-power sim-fourstate loop-figure check-floorplan
+SIGNOFF_STEPS := signoff-run signoff-scan signoff-power sim-fourstate loop-figure check-floorplan \
+                 check-floorplan-tables
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 .PHONY: signoff $(SIGNOFF_STEPS)
 

@@ -435,7 +435,9 @@ through each chain of the final netlist.
 The outline is a rectangle of about 1.4:1, wide from east to west, sized for
 53% utilization. Utilization is the area of the standard cells (scan flops
 included, fill and decap excluded) and of the macros over the core area less
-the keep-out. The first estimate of the cell area is as follows.
+the keep-out. The outline was derived from the first estimate, corrected at
+the first synthesis and fixed at RTL freeze. The first estimate of the cell
+area is as follows.
 
 ==================================================  ============  ==========
 Item                                                Count         Area
@@ -457,13 +459,9 @@ cell grid. The keep-out then covers 189.92 x 188.66 µm = 0.036 mm² of the core
 so the core must be 2.753 mm². This gives h = 1421 µm, a core of 370 rows of
 3.78 µm and 4102 sites of 0.48 µm (1968.96 x 1398.6 µm, 2.754 mm²) and a die
 of 1989.1 x 1421.3 µm (2.83 mm²). Utilization is then
-1.440 / (2.754 - 0.036) = 53.0%. Coordinates below are die coordinates with
-the origin at the south-west corner, and the positions of macros and pins
-scale with the die.
+1.440 / (2.754 - 0.036) = 53.0%.
 
-These figures are the first estimate. The first synthesis corrected them as
-follows, and the floorplan script recomputes the outline from the synthesized
-netlist at every run, until RTL freeze fixes it.
+The first synthesis corrected the cell area as follows.
 
 ==================================================  ============  ==========
 Item                                                Count         Area
@@ -481,54 +479,105 @@ With the same insets and the keep-out's 0.038 mm² inside the core, the core is
 414 rows of 3.78 µm by 4586 sites of 0.48 µm (2201.28 x 1564.92 µm,
 3.445 mm²) and the die 2221.44 x 1587.60 µm (3.527 mm², 1.40:1). The
 placed layout of the first full run reaches 54.6%, since timing repair added
-buffers and resized cells. The macro and pin positions below were derived for
-the first estimate and scale with the die. The placed positions are in the
-run records.
+buffers and resized cells. Until RTL freeze the floorplan stage derived the
+outline in this way from the synthesized netlist at every run.
 
-The RTL was frozen at the synthesis that counted 58,443 cells, and the
-outline was fixed with it at 2216.16 x 1583.82 µm (3.510 mm²), with a core of
-2196.00 x 1561.14 µm, from 53% utilization at the floorplan. From RTL freeze
-on, an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at the synthesis that counted 58,443 cells.
+The floorplan stage derived the outline from that netlist for the last time
+and logged the areas that it used, with every flop counted at the size of its
+scan flop::
+
+    floorplan: cells 1141414 um2 with scan, macros 655350 um2, 413 rows of 4575 sites
+
+The areas of the frozen RTL, from its synthesis count and this log, are as
+follows.
+
+==================================================  ============  ==========
+Item                                                Count         Area
+==================================================  ============  ==========
+Cells but buffers and ties, frozen RTL              58,443        0.973 mm²
+Buffers and ties                                    2,298         0.021 mm²
+Growth of 10,140 flops into scan flops (14.5 µm²)                 0.147 mm²
+Standard cells with scan                                          1.141 mm²
+Macros                                              7             0.655 mm²
+Cells and macros                                                  1.797 mm²
+==================================================  ============  ==========
+
+At 53% this needs 1.797 / 0.53 = 3.390 mm² of core outside the keep-out, and
+3.426 mm² with the keep-out's 0.036 mm² inside the core. With the insets above,
+the core of a die of 1.4 h by h is (1.4 h - 20.16 µm) x (h - 22.68 µm), which
+gives h = 1582.87 µm. That is (1582.87 - 22.68) / 3.78 = 412.75 rows, rounded
+to 413, and (1.4 x 1582.87 - 20.16) / 0.48 = 4574.70 sites, rounded to 4575.
+The fixed outline is therefore a core of 413 rows of 3.78 µm by 4575 sites of
+0.48 µm (2196.00 x 1561.14 µm, 3.428 mm²) inside a die of
+2216.16 x 1583.82 µm (3.510 mm², 1.40:1). Utilization at the floorplan is
+1.797 / (3.428 - 0.036) = 53.0%.
+
+From RTL freeze on, the floorplan stage no longer derives the outline. It
+places the die and the core at these fixed figures and stops if either differs
+from them. It still logs the synthesized areas and the utilization, so that a
+change of the netlist's size shows in every run. An RTL change needs a reason
+from a report, a review or a failing test.
+
+Coordinates in this section are die coordinates in µm, with the origin at the
+south-west corner. The tables of the outline, the keep-out, the macros and the
+pins are written from the routed layout's DEF by ``flow/floorplan_tables.py``
+(``make floorplan-tables``), and ``make check-floorplan-tables`` fails when
+they differ from the layout. The outline of the routed layout is listed below.
+
+.. include:: floorplan_placed.rst
+   :start-after: .. part: outline
+   :end-before: .. part: keep-out
 
 10.2 Keep-out
 -------------
 
-The south-east corner of the die, 200 x 200 µm (x = 2021.44 to 2221.44 µm and
-y = 0 to 200 µm on the current die), is kept free for the chip's video PLL.
-Nothing of the block goes inside it on any layer, the power grid included.
-Placement, routing and the grid are blocked there, and the standard-cell rows
-stop 10 µm short of it.
+The south-east corner of the die, 200 x 200 µm, is kept free for the chip's
+video PLL. Nothing of the block goes inside it on any layer, the power grid
+included. Placement, routing and the grid are blocked there, and the
+standard-cell rows stop 10 µm short of it. The keep-out of the routed layout is
+listed below.
+
+.. include:: floorplan_placed.rst
+   :start-after: .. part: keep-out
+   :end-before: .. part: macros
 
 10.3 Macros
 -----------
 
 The window SRAMs form one column near the west edge, away from the PLL corner,
-and the current SRAM sits at the north edge above the SATD array. The macros
-are placed as listed below.
+and the current SRAM sits at the north edge of the core. The macros are placed
+by the rules below.
 
 =====================  ==============================================================
-Macro                  Place
+Macro                  Rule
 =====================  ==============================================================
-Window pair of bank b  copy 1 flipped (MX, pins up) under copy 0 (R0, pins down),
-                       both pin edges facing an 80 µm channel
-Window column          pairs of banks 0, 1 and 2 from south to north, west edge at
-                       about x = 142 µm, 40 µm between pairs, y = 194 to 1227 µm
-Current SRAM           R0 at the north core edge, about x = 1167 to 1870 µm and
-                       y = 1273 to 1410 µm, pins facing the SATD array below
+Window pair of bank b  copy 1 mirrored (FS, pins up) under copy 0 (N, pins down),
+                       both pin edges facing a channel of about 80 µm
+Window column          pairs of banks 0, 1 and 2 from south to north, about 40 µm
+                       between pairs, centred on the core's height
+Current SRAM           N against the north edge of the core, pins facing the logic
+                       below
 =====================  ==============================================================
 
-A pair is 2 × 118.78 + 80 = 317.6 µm high, and the column of three pairs with
-two gaps of 40 µm is 1032.7 µm high. Centred on the core, it runs from
-y = 194.3 to 1227.0 µm. The channels lie at about y = 313 to 393, 671 to 751
-and 1029 to 1109 µm. A channel holds the capture registers of both copies
-(2 × 64), the copy select, the write data and address registers of the bank and
-its share of the hold delay cells, about 0.016 mm² by the estimate. That fills
-the 784 x 80 µm channel to about 26%, which leaves room for the pin access of
-the two macros. The gaps of 40 µm between pairs face only edges without pins
-and leave a routing channel from the west strip to the logic east of the
-column. Standard cells there are limited to buffers. The rows stop 10 µm short
-of every macro. The column's west edge at about x = 142 µm leaves a strip of
-about 130 µm for the input registers and writers, whose 230 input nets and
+Each macro is snapped to the rows and sites, so the channels and gaps differ
+slightly from 80 and 40 µm. The macros of the routed layout are
+listed below. The origin is the placement point of the DEF, which is the
+south-west corner of the macro's box.
+
+.. include:: floorplan_placed.rst
+   :start-after: .. part: macros
+   :end-before: .. part: pins
+
+A channel holds the capture registers of both copies (2 × 64), the copy
+select, the write data and address registers of the bank and its share of the
+hold delay cells, about 0.016 mm² by the estimate. That fills a channel of
+784 x 80 µm to about 26%, which leaves room for the pin access of the two
+macros. The gaps between pairs face only edges without pins and leave a
+routing channel from the west strip to the logic east of the column. Their soft
+blockages limit the standard cells there to buffers. The rows stop 10 µm short
+of every macro. The strip between the west edge of the core and the column
+holds the input registers and the window writer, whose 230 input nets and
 write buses fan out to the six macros.
 
 Routing over the macros is possible on Metal5 only, since their obstructions
@@ -537,35 +586,34 @@ cover Metal1 to Metal4.
 10.4 Logic
 ----------
 
-The logic follows the data flow, and its positions are approximate. The input
-registers and writers lie in the west strip, and the aligner east of the
-middle pair at about x = 930 to 1000 µm. The interpolator and candidate select
-lie at about x = 950 to 1300 µm, and the SATD array under the current SRAM at
-about x = 1250 to 1750 µm. Rate cost, compare, predictor, mode decision and
-the sequencer lie at about x = 1650 to 1850 µm, above the keep-out, and the
-output registers at the east edge.
+The standard cells have no fences or regions. Placement draws each unit toward
+the pins and macros that it connects to, so the logic follows the data flow
+from west to east. In the routed layout the window writer lies mostly in the
+west strip, the window reader's capture registers in the channels and the
+descriptor registers south of the column. The aligner and the interpolator lie
+just east of the column, and the candidate unit and the ten SATD units spread
+over the middle and east of the core up to the current SRAM. The sequencer,
+rate cost, compare tree, predictor and mode decision lie in the south half of
+the core, on both sides of its middle. The prediction output registers lie at
+the east edge above the keep-out, with the result registers west of them. The
+configuration ring's registers lie in the south-west corner, away from its pins
+at the north-west corner, and its ports have budgets of 25 ns (section 11).
 
 10.5 Pins
 ---------
 
-The pins are placed by edge as listed below, each group spread evenly over its
-stretch in bus order. Pins on the west and east edges are on Metal3 and pins on
-the north and south edges on Metal2.
+The pins are placed by edge, each group spread evenly over its stretch of the
+edge in bus order. Pins on the west and east edges are on Metal3 and pins on
+the north and south edges on Metal2. The west edge takes the descriptor at its
+south end, the window stream in the middle and the current macroblock at its
+north end. Results and predictions leave on the east edge above the keep-out.
+The ring pins sit at the north-west corner. On the south edge, ``clk`` and
+``rst_n`` lie within 10 µm of the middle, with the scan pins and ``test_mode``
+west of them. The pins of the routed layout are listed below, each edge and
+group with the centres of its first and last pin along the edge.
 
-=====  =====  ======================================  ====================================
-Edge   Pins   Groups                                  Place
-=====  =====  ======================================  ====================================
-West   230    ``win_*`` (130), ``cur_*`` (34),        ``desc_*`` at y = 15 to 203 µm,
-              ``desc_*`` (66)                         ``win_*`` at y = 203 to 1218 µm,
-                                                      ``cur_*`` at y = 1218 to 1406 µm
-East   100    ``res_*`` (66), ``prd_*`` (34)          y = 264 to 1401 µm, above the
-                                                      keep-out
-North  6      ``ring_*``                              x = 20 to 203 µm, over the
-                                                      north-west corner
-South  26     ``clk``, ``rst_n``, ``scan_en``,        ``clk`` and ``rst_n`` within 10 µm
-              ``test_mode``, ``scan_in`` (11),        of the middle (x = 995 µm), the
-              ``scan_out`` (11)                       others at x = 203 to 913 µm
-=====  =====  ======================================  ====================================
+.. include:: floorplan_placed.rst
+   :start-after: .. part: pins
 
 10.6 Layers and power grid
 --------------------------

@@ -70,15 +70,15 @@ module fme_config_ring (
     end
 
 `ifndef SYNTHESIS
-    // The checks hold once a reset has cleared the registers. Before that the
-    // state is undefined, as in a chip simulation that runs the clock ahead of
-    // the first reset, and nothing is checked.
+    // The checks hold once a falling reset has cleared the registers. Before
+    // that the state is undefined, as in a chip simulation that runs the clock
+    // ahead of the first reset. A reset that is low from the start without an
+    // edge does not arm them, since registers on gated clocks keep their
+    // random state until the reset falls.
     reg checks_armed;
     initial checks_armed = 1'b0;
-    always @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
-            checks_armed <= 1'b1;
-        end
+    always @(negedge ring_rst_n) begin
+        checks_armed <= 1'b1;
     end
 
     always @(posedge ring_clk or negedge ring_rst_n) begin

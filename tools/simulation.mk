@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# simulation.mk    Four-state runs of the bench in poppy
+# simulation.mk    Four-state and random-start runs of the bench in poppy
 # ----------------------------------------------------------------------------
 
 # The bench checks that no ready or valid output is unknown once reset has
@@ -28,7 +28,7 @@ define sim_runs
 	done
 endef
 
-.PHONY: sim-fourstate sim-whitebox
+.PHONY: sim-fourstate sim-whitebox sim-prereset
 
 sim-fourstate:
 	$(call sim_runs,four-state,fme_tb,$(SIM_FILES),$(SIM_TESTS),)
@@ -41,3 +41,37 @@ WHITEBOX_TESTS ?= workload core_reset
 
 sim-whitebox:
 	$(call sim_runs,white-box,fme_whitebox_tb,$(WHITEBOX_FILES),$(WHITEBOX_TESTS),whitebox_)
+
+# Runs from a random start. The block starts in two states with values drawn
+# from the seed, and both clocks run ahead of the first reset. A run passes
+# when poppy exits 0, the early clocks ran and the bench ends in BENCH PASS.
+# The random reset synchronizer clears the core within two edges from most
+# start states, so few seeds reach the candidate check, and 32 are run. Seed
+# 87 starts the synchronizer low without an edge, which leaves the registers
+# on gated clocks uncleared until the first falling reset.
+PRERESET_FILES  := tests/whitebox/fme_prereset_tb.sv $(SIM_FILES)
+PRERESET_TEST   ?= core_reset
+PRERESET_CYCLES ?= 100
+PRERESET_SEEDS  ?= $(shell seq 1 32) 87
+
+sim-prereset:
+	@mkdir -p build/sim
+	@command -v $(SIM_TOOL) >/dev/null || { echo "$(SIM_TOOL) is not installed"; exit 1; }
+	@failed=0; \
+	for seed in $(PRERESET_SEEDS); do \
+	    log=build/sim/prereset_$$seed.log; \
+	    $(SIM_TOOL) sim -DFUNCTIONAL --top fme_prereset_tb --threads 4 $(PRERESET_FILES) \
+	        --seed $$seed --two-state=random:$$seed --two-state-module fme \
+	        +test=$(PRERESET_TEST) +seed=$$seed +prereset_cycles=$(PRERESET_CYCLES) +period_ns=7.27 \
+	        > $$log 2>&1; \
+	    status=$$?; \
+	    if test $$status -eq 0 && tail -1 $$log | grep -qx 'BENCH PASS' \
+	        && grep -qx 'note: $(PRERESET_CYCLES) clk cycles before the first reset' $$log; then \
+	        echo "pre-reset $(PRERESET_TEST) seed $$seed: PASS"; \
+	    else \
+	        echo "pre-reset $(PRERESET_TEST) seed $$seed: FAIL (exit $$status)"; \
+	        grep -m4 -A1 '^ERROR' $$log; tail -1 $$log; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0

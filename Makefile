@@ -194,12 +194,12 @@ $(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/6_route.odb flow/picture_route
 # ------------------------------------------------------------------------------
 
 # Model self-test and cases, bench with coverage and mutants, four-state
-# runs, white-box checks of the RTL, the partition loop's worst hand-off, the
-# flow through placement with its gates, equivalence of the placed netlist,
-# the floorplan targets, the floorplan check's own fault and the early
-# sign-off on the placed layout.
+# runs, white-box checks of the RTL, runs from a random start ahead of the
+# first reset, the partition loop's worst hand-off, the flow through placement
+# with its gates, equivalence of the placed netlist, the floorplan targets,
+# the floorplan check's own fault and the early sign-off on the placed layout.
 # Every step runs, and the last line counts them.
-CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-whitebox ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early
+CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -224,6 +224,8 @@ ci-fourstate: sim-fourstate
 
 ci-whitebox: sim-whitebox
 
+ci-prereset: sim-prereset
+
 ci-loop: loop-figure
 
 ci-flow: flow-gate place
@@ -245,9 +247,10 @@ ci-early:
 
 # The whole block to GDS, the sign-off command, and the project's own checks on
 # the final netlist: scan flush, power with the extracted typical parasitics,
-# four-state runs, the partition loop and the floorplan. Every step runs, and
-# the last line counts them.
-SIGNOFF_STEPS := signoff-run signoff-scan signoff-power sim-fourstate loop-figure check-floorplan \
+# four-state runs, runs from a random start, the partition loop, the floorplan
+# and the specification's floorplan tables. Every step runs, and the last line
+# counts them.
+SIGNOFF_STEPS := signoff-run signoff-scan signoff-power sim-fourstate sim-prereset loop-figure check-floorplan \
                  check-floorplan-tables
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 .PHONY: signoff $(SIGNOFF_STEPS)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# layout.mk    Layout stages of fme by laypnr, pictures by OpenROAD
+# layout.mk    Layout stages by laypnr, pictures and timing by OpenROAD
 # ----------------------------------------------------------------------------
 
 # laypnr runs the flow scripts, which keep to OpenROAD's commands. OpenROAD
@@ -13,6 +13,11 @@ LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
 # Its tree builder trades skew for slack unless -max_skew bounds it.
 export CLOCK_TREE_TOOL_ARGS := -max_skew 0.15
 PICTURE_TOOL   := openroad
+
+# Timing sessions on the routed layout run in OpenROAD's sta, the timer that
+# the sign-off runs, because laypnr's delay calculation reads hold at the SRAM
+# inputs a few picoseconds below the sign-off's figures.
+TIMING_TOOL    := sta
 
 # $(call layout_stage,SCRIPT,INPUT,LOG)
 # A Tcl error ends laypnr with a non-zero code, which fails the target.
@@ -29,4 +34,11 @@ define layout_picture
 	FLOW_DEF=$(2) FLOW_PICTURE=$(3) QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_TOOL) -no_splash -exit $(1) > $(4) 2>&1 \
 	    || { tail -20 $(4); exit 1; }
+endef
+
+# $(call timing_session,SCRIPT,NETLIST,LOG)
+define timing_session
+	@mkdir -p $(dir $(3))
+	FLOW_INPUT=$(2) $(TIMING_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(3) 2>&1 \
+	    || { grep -v '^Warning' $(3) | tail -30; exit 1; }
 endef

@@ -184,10 +184,11 @@ picture-routed: $(PICTURE_DIR)/fme_routed.png $(PICTURE_DIR)/fme_routed_small.pn
 $(PICTURE_DIR)/fme_routed.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
 	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@,$(LOG_DIR)/picture_routed.log)
 
-# The README's picture
+# The README's picture, reduced to 128 colours to stay near 100 kB
 $(PICTURE_DIR)/fme_routed_small.png: export FLOW_PICTURE_WIDTH = 640
 $(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
-	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@,$(LOG_DIR)/picture_routed_small.log)
+	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@.full.png,$(LOG_DIR)/picture_routed_small.log)
+	convert $@.full.png -colors 128 PNG8:$@
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -245,12 +246,12 @@ ci-early:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole block to GDS, the sign-off command, and the project's own checks on
-# the final netlist: scan flush, power with the extracted typical parasitics,
-# four-state runs, runs from a random start, the partition loop, the floorplan
-# and the specification's floorplan tables. Every step runs, and the last line
-# counts them.
-SIGNOFF_STEPS := signoff-run signoff-scan signoff-power sim-fourstate sim-prereset loop-figure check-floorplan \
+# The whole block to GDS, the sign-off command, the timing margins, and the
+# project's own checks on the final netlist: scan flush, power with the
+# extracted typical parasitics, four-state runs, runs from a random start, the
+# partition loop, the floorplan and the specification's floorplan tables.
+# Every step runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-run signoff-margins signoff-scan signoff-power sim-fourstate sim-prereset loop-figure check-floorplan \
                  check-floorplan-tables
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -266,6 +267,23 @@ signoff: gds views
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j 8
+
+# Worst setup endpoints by unit and hold at every SRAM input, timed again on
+# the routed layout with the sign-off's parasitics, one session a mode and
+# corner. Negative slack is reported, not failed.
+MARGIN_SESSIONS := func_slow shift_slow func_typ func_fast
+MARGIN_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+MARGINS_DIR     := $(REPORTS_DIR)/margins
+MARGIN_REPORT   := $(REPORTS_DIR)/margins.txt
+export MARGIN_SPEF_DIR MARGINS_DIR MARGIN_REPORT
+
+signoff-margins: $(foreach session,$(MARGIN_SESSIONS),$(MARGINS_DIR)/$(session).tsv)
+	$(call timing_session,flow/margins_report.tcl,$(MARGINS_DIR),$(LOG_DIR)/margins_report.log)
+	@cat $(MARGIN_REPORT)
+
+$(MARGINS_DIR)/%.tsv: export MARGIN_STEP = $*
+$(MARGINS_DIR)/%.tsv: FORCE
+	$(call timing_session,flow/margins.tcl,$(BUILD_DIR)/final.v,$(LOG_DIR)/margins_$*.log)
 
 signoff-scan:
 	$(MAKE) scan-flush NETLIST=$(BUILD_DIR)/final.v

@@ -92,8 +92,11 @@ the floorplan and scan check of the placed layout with the fault that it must
 catch, and the early sign-off on the placed DEF. Its last line counts the steps that passed and failed.
 
 `make signoff` rebuilds the block to GDS, builds the hand-off views and runs
-the whole sign-off, the scan flush and the power script on the final netlist,
-the four-state runs, the partition-loop figure and the floorplan check. It
+the whole sign-off, then `make signoff-margins` (the ten worst setup endpoints
+by unit and the hold slack at every SRAM input, timed with the sign-off's
+parasitics into `build/fme/reports/margins.txt`), the scan flush and the power
+script on the final netlist, the four-state runs, the partition-loop figure
+and the floorplan check. It
 takes about an hour and is not part of CI. `make views` alone writes the LEF,
 a timing model for each corner, the netlists, SPEF and both modes' SDC into
 `build/fme/views/` and checks them (Integration notes, section 7). Other targets are `make synth`, `make place`, `make gds`

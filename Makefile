@@ -265,12 +265,14 @@ signoff: gds views
 	echo "signoff: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# The release bars: every check, and nothing may be open
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j 8
+	signoff run signoff/$(DESIGN).toml -j 8 --release
 
 # Worst setup endpoints by unit and hold at every SRAM input, timed again on
 # the routed layout with the sign-off's parasitics, one session a mode and
-# corner. Negative slack is reported, not failed.
+# corner, and the worst slack of each port group from the sign-off's own
+# timing tables. Negative slack is reported, not failed.
 MARGIN_SESSIONS := func_slow shift_slow func_typ func_fast
 MARGIN_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 MARGINS_DIR     := $(REPORTS_DIR)/margins
@@ -280,6 +282,9 @@ export MARGIN_SPEF_DIR MARGINS_DIR MARGIN_REPORT
 signoff-margins: $(foreach session,$(MARGIN_SESSIONS),$(MARGINS_DIR)/$(session).tsv)
 	$(call timing_session,flow/margins_report.tcl,$(MARGINS_DIR),$(LOG_DIR)/margins_report.log)
 	@cat $(MARGIN_REPORT)
+	python3 flow/port_slacks.py --timing build/signoff/$(DESIGN)/timing > $(REPORTS_DIR)/port_slacks.txt \
+	    || { cat $(REPORTS_DIR)/port_slacks.txt; exit 1; }
+	@cat $(REPORTS_DIR)/port_slacks.txt
 
 $(MARGINS_DIR)/%.tsv: export MARGIN_STEP = $*
 $(MARGINS_DIR)/%.tsv: FORCE

@@ -182,3 +182,67 @@ and the Interface Specification now settles it.
        or update (Interface Specification, section 5.4).
      - The ``ring_reset`` run, which shifts from the fourth edge after the
        release.
+
+3 Findings on the signed-off design
+===================================
+
+A reading of the design as signed off in run 15 found the cases below. Each
+is fixed at its cause, and the run or check that shows the fix is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Section 10 of the Specification gave the keep-out at x = 2021.44 to
+       2221.44 µm on a die 2216.16 µm wide, and the window column at
+       y = 194 to 1227 µm of the first-estimate die of 1421 µm. A chip team
+       reading it would place the PLL 5 µm off. The floorplan stage also
+       still derived the outline from the netlist's area, although the
+       outline was called fixed.
+     - Serious
+     - The floorplan stage places the die and core at the fixed figures and
+       stops on any other. The outline, keep-out, macros and pin ranges in
+       section 10 are written from the routed DEF by
+       ``flow/floorplan_tables.py``, and section 10.1 keeps the derivation.
+     - ``make check-floorplan-tables`` in ``make signoff`` (failed once on a
+       macro moved by 4.8 µm), the floorplan check's ``outline``, ``core``
+       and ``utilization`` items and its ``die_changed`` fault, and the
+       sign-off goals on die area, width and height.
+   * - F2
+     - The check in the candidate unit (predicted vector not valid at a
+       partition's first output row) ran on every clock edge with no reset
+       qualifier. A chip simulation that runs ``clk`` before the first reset,
+       from random register values, stopped on it. Other checks of the block
+       fired there too, since their reset qualifier alone lets them run on
+       random state once the synchronizer releases.
+     - Minor
+     - Every simulation-only check of the block acts only while its reset is
+       released and after a falling edge of that reset has cleared the
+       registers. Arming at the first clock edge in reset was not enough,
+       because registers on gated clocks keep random values until the reset
+       falls. The synthesized netlist is unchanged (byte-identical, 58,443
+       cells, proven equivalent to the new RTL).
+     - ``make sim-prereset`` in CI and ``make signoff``: 100 clk cycles from a
+       random two-state start with both resets high, then reset and
+       ``core_reset``, for seeds 1 to 32 and 87. It failed 19 of 32 seeds on
+       the RTL of 96f8cfc and seed 87 on checks armed at the first clock edge.
+   * - F3
+     - The hand-off named only the worst paths: setup +0.764 ns from the
+       window reader's shift register to the aligner at the slow corner, and
+       hold +0.052 ns at a window SRAM's address at the fast corner. A chip
+       team could not see how much margin the other units and SRAM inputs
+       keep.
+     - Minor
+     - ``make signoff-margins`` in ``make signoff`` times the routed layout
+       again with the sign-off's parasitics and lists the ten worst setup
+       endpoints by unit and the hold slack of every SRAM input group at the
+       slow, typical and fast corners. No change of the layout was called
+       for, since no figure is below zero.
+     - The margins table in the run record of each whole sign-off run, which
+       agrees with the sign-off's slack check within 0.4 ps.

@@ -7,7 +7,9 @@ Every run that decided something is listed below, with its record.
 ``signoff run --record`` on the layout of run 09 (commit 0968111) and
 completed with the timing figures of the constrained and exceptions checks
 after run 12, against which later runs are held. Runs 12, 13 and 15 reuse the
-routed layout of run 09, whose stage stamps did not change. Figures
+routed layout of run 09, whose stage stamps did not change. Run 16 rebuilt it
+from an empty build folder with the outline fixed in the floorplan stage, and
+every DEF and netlist came out byte-identical. Figures
 come from the reports of the run named, on the commit given. Slack is at the
 slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -31,6 +33,7 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 13   `13_signoff_pass`_          66dc2fe  sign-off       +0.764    0    +0.052       -           0 \*\*\*\*  1.245 cells
 14   `14_random_start`_          afafde2  RTL, netlist   -         -    -            -           -           -
 15   `15_final_signoff`_         afafde2  sign-off       +0.764    0    +0.052       -           0 \*\*\*\*  1.245 cells
+16   `16_fixed_outline`_         07708f2  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -56,3 +59,4 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _13_signoff_pass: 13_signoff_pass.rst
 .. _14_random_start: 14_random_start.rst
 .. _15_final_signoff: 15_final_signoff.rst
+.. _16_fixed_outline: 16_fixed_outline.rst

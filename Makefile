@@ -117,21 +117,24 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Abstract, netlists, SPEF and both modes' SDC from the routed database, then
-# a timing model for each corner in a session of its own
+# Abstract, netlists, a SPEF for each corner and both modes' SDC from the
+# routed database, then a timing model for each corner from its own SPEF, in a
+# session of its own
 VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(BUILD_DIR)/6_route.def
 VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_CHECK   := python3 tests/check_views.py --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(SDC_FILE) \
+                --resolved-sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc --spef $(VIEW_SPEFS)
 export VIEWS_DIR
-.PHONY: views
+.PHONY: views views-fault
 
 $(STAMP_DIR)/8_views: $(VIEW_INPUTS) FORCE
 	$(call update_stamp,$(VIEW_INPUTS))
 
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_MODELS)
-	python3 tests/check_views.py --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	    --netlist $(VIEWS_DIR)/$(DESIGN).v --liberty $(VIEW_MODELS)
+	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --liberty $(VIEW_MODELS) --work $(BUILD_DIR)/checks/views
 
 $(VIEWS_DIR)/$(DESIGN).lef: export VIEW_STEP = extract
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/8_views
@@ -144,6 +147,30 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# The views check must fail on an abstract with shapes on TopMetal2 and in the
+# PLL corner, and on a slow model written from the fast SPEF
+VIEWS_FAULT_DIR  := $(BUILD_DIR)/views_fault
+VIEWS_FAULT_SAYS := 'FAIL keepout_shapes' 'FAIL chip_layer' 'FAIL slow '
+
+views-fault: $(VIEW_MODELS)
+	rm -rf $(VIEWS_FAULT_DIR)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	python3 tests/faults/views_lef_shapes.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_FAULT_DIR)/$(DESIGN).lef
+	cp $(VIEWS_DIR)/$(DESIGN)_fast.spef $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.spef
+	$(MAKE) --no-print-directory $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib
+	! $(VIEW_CHECK) --lef $(VIEWS_FAULT_DIR)/$(DESIGN).lef \
+	    --liberty $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib $(filter-out %_slow.lib,$(VIEW_MODELS)) \
+	    --work $(VIEWS_FAULT_DIR) > $(VIEWS_FAULT_DIR)/check.log
+	@grep -E '^(FAIL|views:)' $(VIEWS_FAULT_DIR)/check.log
+	@for says in $(VIEWS_FAULT_SAYS); do \
+	    grep -q "^$$says" $(VIEWS_FAULT_DIR)/check.log || { echo "views fault: no '$$says'"; exit 1; }; \
+	done
+
+$(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib: export VIEW_STEP = slow
+$(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib: export VIEWS_DIR = $(VIEWS_FAULT_DIR)
+$(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib:
+	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_fault.log)
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -252,7 +279,7 @@ ci-early:
 # partition loop, the floorplan and the specification's floorplan tables.
 # Every step runs, and the last line counts them.
 SIGNOFF_STEPS := signoff-run signoff-margins signoff-scan signoff-power sim-fourstate sim-prereset loop-figure check-floorplan \
-                 check-floorplan-tables
+                 check-floorplan-tables views-fault
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 .PHONY: signoff $(SIGNOFF_STEPS)
 

@@ -3,10 +3,11 @@
 # Hand-off views of the routed fme block
 # ==============================================================================
 
-# VIEW_STEP is extract (SPEF, LEF, netlist and both modes' SDC) or a corner
-# name (slow, typ or fast) for that corner's Liberty model. Each corner's model
-# is written in a session that loads only that corner, because with several
-# corners loaded the model of one takes clock delays from another.
+# VIEW_STEP is extract (a SPEF for each corner, LEF, netlist and both modes'
+# SDC) or a corner name (slow, typ or fast) for that corner's Liberty model.
+# Each corner's model is written from its own SPEF in a session that loads only
+# that corner, because with several corners loaded the model of one takes
+# clock delays from another.
 set step      $::env(VIEW_STEP)
 set views_dir $::env(VIEWS_DIR)
 set design    fme
@@ -45,14 +46,56 @@ read_db $::env(FLOW_INPUT)
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The kit's extraction rules hold one process corner, so one SPEF serves every
-# corner's model.
-set spef_file $views_dir/$design.spef
+# The kit's extraction rules hold one nominal corner. As in the sign-off, the
+# slow and fast corners scale its capacitance by 1.12 and 0.88 and keep its
+# resistance, and each corner's SPEF states its scale in the capacitance unit.
+set capacitance_scale {slow 1.12  fast 0.88}
+set spef_prefix       $views_dir/${design}_
+
 if {$step eq "extract"} {
+    # Extraction takes via resistance from the database, where the flow's wire
+    # estimates left a tenth of the technology LEF's values. The cut layers
+    # get the LEF's own first, as in the sign-off.
+    set tech_lef [open $platform_dir/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut_layers 0
+    foreach line [split [read $tech_lef] \n] {
+        if {[regexp {^LAYER (\w+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^END } $line]} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([\d.]+)} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            incr cut_layers
+        }
+    }
+    close $tech_lef
+    if {$cut_layers == 0} {
+        error "views: no via resistance in sg13g2_tech.lef"
+    }
+
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $spef_file
+    write_spef ${spef_prefix}typ.spef
+
+    # Only the unit line differs, so the rest of the nominal file is copied.
+    dict for {name scale} $capacitance_scale {
+        set nominal [open ${spef_prefix}typ.spef]
+        set scaled  [open ${spef_prefix}$name.spef w]
+        while {[gets $nominal line] >= 0 && $line ne "*C_UNIT 1 PF"} {
+            puts $scaled $line
+        }
+        if {[eof $nominal]} {
+            error "views: no '*C_UNIT 1 PF' line in ${spef_prefix}typ.spef"
+        }
+        puts $scaled "*C_UNIT $scale PF"
+        fcopy $nominal $scaled
+        close $nominal
+        close $scaled
+    }
 }
-read_spef $spef_file
+read_spef ${spef_prefix}$corner.spef
 
 # ------------------------------------------------------------------------------
 # Constraints, netlist, abstract and timing model

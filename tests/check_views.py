@@ -4,13 +4,53 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import os
 import re
+import subprocess
 import sys
 
-KEEPOUT_SIZE = 200.0
+HERE = os.path.dirname(os.path.abspath(__file__))
+TIMING_SCRIPT = os.path.join(HERE, "views_timing.tcl")
 
+KEEPOUT_SIZE = 200.0
+CHIP_LAYER = "TopMetal2"
+
+# Sign-off's capacitance scale of each corner's extraction
+CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
+# Ports whose arcs are compared with the block's own timing
+INPUTS = ["win_data[0]", "desc_data[0]", "ring_din"]
+OUTPUTS = ["res_data[0]", "prd_data[0]", "ring_dout"]
+CLOCKS = ["clk"]
+
+# A model arc must lie within 2% or 10 ps of the block's, whichever is larger
+TOLERANCE_NS = 0.010
+TOLERANCE_SHARE = 0.02
+
+#                  timing_type             early/late   tables
+MODEL_ARCS = {
+    "setup":         ("setup_rising",        None,    ("rise_constraint", "fall_constraint")),
+    "hold":          ("hold_rising",         None,    ("rise_constraint", "fall_constraint")),
+    "late":          ("rising_edge",         "late",  ("cell_rise", "cell_fall")),
+    "early":         ("rising_edge",         "early", ("cell_rise", "cell_fall")),
+    "insertion_max": ("max_clock_tree_path", None,    ("cell_rise", "cell_fall")),
+    "insertion_min": ("min_clock_tree_path", None,    ("cell_rise", "cell_fall")),
+}
+
+results = []
+
+
+def item(passed, name, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+# ------------------------------------------------------------------------------
+# Abstract and netlist
+# ------------------------------------------------------------------------------
 
 def read_lef(path):
+    """Outline, pin names and every shape as (owner, layer, box)."""
     text = open(path).read()
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
     if not size:
@@ -19,8 +59,8 @@ def read_lef(path):
     pins = set()
     owner = None
     layer = None
-    for line in text.splitlines():
-        words = line.split()
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.replace(";", " ").split()
         if not words:
             continue
         if words[0] == "PIN":
@@ -28,20 +68,16 @@ def read_lef(path):
             pins.add(owner)
         elif words[0] == "OBS":
             owner = "OBS"
-        elif words[0] == "LAYER" and owner:
+        elif words[0] == "END" and owner in ("OBS", *words[1:2]):
+            owner = None
+        elif owner and words[0] == "LAYER":
             layer = words[1]
-        elif words[0] == "RECT" and owner:
-            numbers = [float(word) for word in words[1:5] if word != "MASK"]
-            shapes.append((owner, layer, numbers))
+        elif owner and words[0] == "RECT":
+            numbers = words[3:7] if words[1] == "MASK" else words[1:5]
+            shapes.append((owner, layer, tuple(float(word) for word in numbers)))
+        elif owner and words[0] in ("POLYGON", "VIA", "PATH", "WIDTH"):
+            raise ValueError(f"{path}:{number}: {words[0]} is not read by this check")
     return float(size.group(1)), float(size.group(2)), pins, shapes
-
-
-def liberty_pins(path):
-    text = open(path).read()
-    cells = re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
-    pins = set(re.findall(r"^\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", text, re.M))
-    buses = re.findall(r"^\s*bus\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
-    return cells, pins, buses
 
 
 def netlist_ports(path):
@@ -60,54 +96,301 @@ def netlist_ports(path):
     return ports
 
 
+def check_abstract(arguments, ports):
+    width, height, lef_pins, shapes = read_lef(arguments.lef)
+    print(f"views: {len(ports)} ports, outline {width} x {height} um, {len(shapes)} LEF shapes")
+
+    # Corner free of shapes on every layer
+    x1, y1, x2, y2 = width - KEEPOUT_SIZE, 0.0, width, KEEPOUT_SIZE
+    inside = [(owner, layer) for owner, layer, (left, bottom, right, top) in shapes
+              if layer != "OVERLAP" and right > x1 and left < x2 and top > y1 and bottom < y2]
+    item(not inside, "keepout_shapes",
+         f"{len(inside)} pin or obstruction shapes in the PLL corner"
+         + (f", first {inside[0][0]} on {inside[0][1]}" if inside else ""))
+
+    # Chip's layer free over the whole block
+    chip = [owner for owner, layer, box in shapes if layer == CHIP_LAYER]
+    item(not chip, "chip_layer",
+         f"{len(chip)} pin or obstruction shapes on {CHIP_LAYER}"
+         + (f", first {chip[0]}" if chip else ""))
+
+    # Outline as an L
+    overlap = [box for owner, layer, box in shapes if layer == "OVERLAP"]
+    covered = sum((right - left) * (top - bottom) for left, bottom, right, top in overlap)
+    expected = width * height - KEEPOUT_SIZE * KEEPOUT_SIZE
+    item(abs(covered - expected) <= 1.0, "overlap_outline",
+         f"covers {covered:.1f} um2, expected {expected:.1f}")
+
+    signal_pins = lef_pins - {"VDD", "VSS"}
+    item(signal_pins == ports, "lef_pins",
+         f"{len(ports - signal_pins)} ports missing, {len(signal_pins - ports)} extra")
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+def parse_liberty(path):
+    """Nested groups as {"name", "args", "attributes", "groups"}."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+    position = 0
+
+    def group_body(group):
+        nonlocal position
+        while tokens[position] != "}":
+            name = tokens[position]
+            if tokens[position + 1] == ":":
+                group["attributes"][name] = tokens[position + 2].strip('"')
+                position += 3
+                if tokens[position] == ";":
+                    position += 1
+                continue
+            if tokens[position + 1] != "(":
+                raise ValueError(f"{path}: unexpected '{tokens[position + 1]}' after {name}")
+            end = tokens.index(")", position)
+            args = [token.strip('"') for token in tokens[position + 2:end] if token != ","]
+            position = end + 1
+            if tokens[position] == "{":
+                position += 1
+                child = {"name": name, "args": args, "attributes": {}, "groups": []}
+                group_body(child)
+                group["groups"].append(child)
+            else:
+                group["attributes"][name] = args
+                if tokens[position] == ";":
+                    position += 1
+        position += 1
+
+    if tokens[:2] != ["library", "("]:
+        raise ValueError(f"{path}: no library group")
+    library = {"name": "library", "args": [tokens[2].strip('"')], "attributes": {}, "groups": []}
+    position = tokens.index("{") + 1
+    group_body(library)
+    return library
+
+
+def children(group, name):
+    return [child for child in group["groups"] if child["name"] == name]
+
+
+def model_pins(library):
+    cells = children(library, "cell")
+    pins = {}
+    for cell in cells:
+        for pin in children(cell, "pin"):
+            pins[pin["args"][0]] = pin
+        for bus in children(cell, "bus"):
+            for pin in children(bus, "pin"):
+                pins[pin["args"][0]] = pin
+    return [cell["args"][0] for cell in cells], pins
+
+
+def numbers(value):
+    if isinstance(value, list):
+        value = ",".join(value)
+    return [float(word) for word in value.split(",") if word.strip()]
+
+
+def lookup(library, table, point):
+    """Table value at point {variable: value}, interpolated or extrapolated linearly."""
+    templates = {group["args"][0]: group for group in children(library, "lu_table_template")}
+    template = templates.get(table["args"][0], {"attributes": {}})
+    axes = []
+    for index in (1, 2):
+        variable = template["attributes"].get(f"variable_{index}")
+        if variable is None:
+            break
+        values = table["attributes"].get(f"index_{index}") or template["attributes"][f"index_{index}"]
+        if variable not in point:
+            raise ValueError(f"no {variable} given for table {table['args'][0]}")
+        axes.append((numbers(values), point[variable]))
+    rows = [numbers(row) for row in table["attributes"]["values"]]
+    if len(axes) == 1 and len(rows) > 1:
+        rows = [sum(rows, [])]
+
+    def weights(index, at):
+        if len(index) == 1:
+            return [(0, 1.0)]
+        low = max(0, min(len(index) - 2, sum(1 for value in index if value <= at) - 1))
+        share = (at - index[low]) / (index[low + 1] - index[low])
+        return [(low, 1.0 - share), (low + 1, share)]
+
+    if not axes:
+        return rows[0][0]
+    if len(axes) == 1:
+        return sum(weight * rows[0][column] for column, weight in weights(*axes[0]))
+    return sum(row_weight * column_weight * rows[row][column]
+               for row, row_weight in weights(*axes[0])
+               for column, column_weight in weights(*axes[1]))
+
+
+# ------------------------------------------------------------------------------
+# Timing against the block's own
+# ------------------------------------------------------------------------------
+
+def block_timing(arguments, corner, spef):
+    """Start the timer on the routed netlist for one corner."""
+    os.makedirs(arguments.work, exist_ok=True)
+    environment = dict(os.environ, VIEWS_CORNER=corner, VIEWS_NETLIST=arguments.netlist,
+                       VIEWS_SPEF=spef, VIEWS_SDC=arguments.sdc, VIEWS_INPUTS=" ".join(INPUTS),
+                       VIEWS_OUTPUTS=" ".join(OUTPUTS), VIEWS_CLOCKS=" ".join(CLOCKS))
+    log = open(os.path.join(arguments.work, f"timing_{corner}.log"), "w")
+    return subprocess.Popen(["sta", "-no_splash", "-threads", "1", "-exit", TIMING_SCRIPT],
+                            env=environment, stdout=log, stderr=subprocess.STDOUT), log.name
+
+
+def block_arcs(process, log):
+    status = process.wait()
+    arcs = {}
+    for line in open(log):
+        words = line.split()
+        if words[:1] == ["ARC"] and len(words) == 6:
+            kind, name, edge, clock, value = words[1:]
+            arcs[(kind, name, edge)] = (clock, float(value))
+    return status, arcs
+
+
+def sdc_loads(path):
+    loads = {}
+    for value, port in re.findall(r"^set_load -pin_load ([\d.]+) \[get_ports \{([^}]+)\}\]",
+                                  open(path).read(), re.M):
+        loads[port] = float(value)
+    return loads
+
+
+def model_arc(library, pins, kind, name, clock, table_name, loads):
+    """The model's value for one arc and edge, or an error text."""
+    timing_type, side, _ = MODEL_ARCS[kind]
+    pin = pins.get(name)
+    if pin is None:
+        return None, f"no pin {name}"
+    groups = [group for group in children(pin, "timing")
+              if group["attributes"].get("timing_type") == timing_type
+              and group["attributes"].get("related_pin", clock) == clock]
+    # Clock-to-output arcs come in pairs, and the early one carries an sdf_cond.
+    if side:
+        early = [group for group in groups if "sdf_cond" in group["attributes"]]
+        late = [group for group in groups if "sdf_cond" not in group["attributes"]]
+        if len(early) != 1 or len(late) != 1:
+            return None, f"{len(groups)} {timing_type} arcs from {clock}, expected an early and a late one"
+        groups = early if side == "early" else late
+    if len(groups) != 1:
+        return None, f"{len(groups)} {timing_type} arcs from {clock}"
+    tables = children(groups[0], table_name)
+    if len(tables) != 1:
+        return None, f"no {table_name} in the {timing_type} arc"
+
+    # Without a driving cell the ports see no transition time, and an output
+    # drives its own pin and the constraints' load.
+    capacitance = pin["attributes"].get(table_name.replace("cell_", "") + "_capacitance",
+                                        pin["attributes"].get("capacitance", "0"))
+    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+             "input_net_transition": 0.0}
+    if timing_type == "rising_edge":
+        if name not in loads:
+            return None, f"no set_load on {name} in the constraints"
+        point["total_output_net_capacitance"] = float(capacitance) + loads[name]
+    return lookup(library, tables[0], point), None
+
+
+def check_timing(corner, library, pins, arcs, loads):
+    names = [(kind, port) for port in INPUTS for kind in ("setup", "hold")]
+    names += [(kind, port) for port in OUTPUTS for kind in ("late", "early")]
+    names += [(kind, clock) for clock in CLOCKS for kind in ("insertion_min", "insertion_max")]
+    for kind, name in names:
+        label = f"{corner} {kind} {name}"
+        model, block, faults = [], [], []
+        for edge, table_name in zip(("rise", "fall"), MODEL_ARCS[kind][2]):
+            if (kind, name, edge) not in arcs:
+                faults.append(f"the block has no {edge} {kind} path at {name}")
+                continue
+            clock, value = arcs[(kind, name, edge)]
+            found, error = model_arc(library, pins, kind, name, clock, table_name, loads)
+            if error:
+                faults.append(f"model: {error}")
+                continue
+            model.append(found)
+            block.append(value)
+            allowed = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(value))
+            if abs(found - value) > allowed:
+                faults.append(f"{edge} off by {1000 * (found - value):+.1f} ps, "
+                              f"{1000 * allowed:.0f} ps allowed")
+        if faults:
+            item(False, label, "; ".join(dict.fromkeys(faults)))
+            continue
+        item(True, label, "model " + "/".join(f"{value:.3f}" for value in model)
+             + " ns, block " + "/".join(f"{value:.3f}" for value in block) + " ns (rise/fall)")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def corner_of(path):
+    found = re.search(r"_(slow|typ|fast)\.(lib|spef)$", path)
+    if not found:
+        raise ValueError(f"{path}: no corner in the file name")
+    return found.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--spef", nargs="+", required=True)
+    parser.add_argument("--sdc", required=True, help="the block's own constraints")
+    parser.add_argument("--resolved-sdc", required=True, help="the views' functional SDC")
+    parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
-    faults = []
-    width, height, lef_pins, shapes = read_lef(arguments.lef)
-    keepout = (width - KEEPOUT_SIZE, 0.0, width, KEEPOUT_SIZE)
+    try:
+        models = {corner_of(path): path for path in arguments.liberty}
+        spefs = {corner_of(path): path for path in arguments.spef}
+    except ValueError as error:
+        sys.exit(f"views: {error}")
+    if set(models) != set(CAPACITANCE_SCALE) or set(spefs) != set(CAPACITANCE_SCALE):
+        sys.exit(f"views: a model and a SPEF are needed for each of {', '.join(CAPACITANCE_SCALE)}")
 
-    # Corner free of shapes
-    inside = [(owner, layer) for owner, layer, (x1, y1, x2, y2) in shapes
-              if layer != "OVERLAP" and x2 > keepout[0] and x1 < keepout[2]
-              and y2 > keepout[1] and y1 < keepout[3]]
-    if inside:
-        faults.append(f"keepout_shapes {len(inside)} shapes in the PLL corner, "
-                      f"first {inside[0][0]} on {inside[0][1]}")
-
-    # Outline as an L
-    overlap = [rect for owner, layer, rect in shapes if layer == "OVERLAP"]
-    covered = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in overlap)
-    expected = width * height - KEEPOUT_SIZE * KEEPOUT_SIZE
-    if abs(covered - expected) > 1.0:
-        faults.append(f"overlap_outline covers {covered:.1f} um2, expected {expected:.1f}")
-
-    # Ports in every view
     ports = netlist_ports(arguments.netlist)
-    signal_pins = lef_pins - {"VDD", "VSS"}
-    if signal_pins != ports:
-        faults.append(f"lef_pins {len(ports - signal_pins)} ports missing, "
-                      f"{len(signal_pins - ports)} extra")
-    for path in arguments.liberty:
-        cells, pins, buses = liberty_pins(path)
-        if cells != ["fme"]:
-            faults.append(f"liberty_cell {path} holds {cells}")
-        bits = {pin for pin in pins if not any(pin == bus for bus in buses)}
-        missing = [port for port in ports if port not in bits]
-        if missing:
-            faults.append(f"liberty_pins {path} lacks {len(missing)} ports, first {missing[0]}")
+    try:
+        check_abstract(arguments, ports)
+    except ValueError as error:
+        item(False, "lef_read", str(error))
 
-    print(f"views: {len(ports)} ports, outline {width} x {height} um, "
-          f"{len(shapes)} LEF shapes, {len(arguments.liberty)} timing models")
-    for fault in faults:
-        print(f"FAIL {fault}")
-    if faults:
-        sys.exit(1)
-    print("PASS views")
+    for corner, path in spefs.items():
+        with open(path) as spef:
+            units = [line.split() for line in (next(spef) for _ in range(20)) if line.startswith("*C_UNIT")]
+        stated = float(units[0][1]) if units and units[0][2:] == ["PF"] else None
+        item(stated == CAPACITANCE_SCALE[corner], f"{corner} spef_unit",
+             f"capacitance unit {' '.join(units[0][1:]) if units else 'missing'}, "
+             f"sign-off scale {CAPACITANCE_SCALE[corner]} PF")
+
+    # The timer takes about a minute a corner, so the corners run side by side.
+    timing = {corner: block_timing(arguments, corner, spefs[corner]) for corner in spefs}
+
+    loads = sdc_loads(arguments.resolved_sdc)
+    for corner, path in models.items():
+        library = parse_liberty(path)
+        cells, pins = model_pins(library)
+        item(library["args"] == [f"fme_{corner}"] and cells == ["fme"], f"{corner} liberty_cell",
+             f"library {library['args'][0]}, cells {' '.join(cells)}")
+        missing = sorted(ports - set(pins))
+        item(not missing, f"{corner} liberty_pins",
+             f"{len(missing)} ports missing" + (f", first {missing[0]}" if missing else ""))
+
+        process, log = timing[corner]
+        status, arcs = block_arcs(process, log)
+        if status != 0 or not arcs:
+            item(False, f"{corner} timing", f"the timer ended with {status} and {len(arcs)} arcs, see {log}")
+            continue
+        check_timing(corner, library, pins, arcs, loads)
+
+    passed = sum(results)
+    print(f"views: {passed} passed, {len(results) - passed} failed")
+    sys.exit(0 if passed == len(results) else 1)
 
 
 if __name__ == "__main__":

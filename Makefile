@@ -16,6 +16,7 @@ include tools/simulation.mk
 include tests/loop/loop.mk
 include tests/checks.mk
 include tools/layout.mk
+include tools/extraction.mk
 
 export RESULTS_DIR  := $(BUILD_DIR)
 export REPORTS_DIR  := $(BUILD_DIR)/reports
@@ -117,9 +118,9 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Abstract, netlists, a SPEF for each corner and both modes' SDC from the
-# routed database, then a timing model for each corner from its own SPEF, in a
-# session of its own
+# A SPEF for each corner from the routed DEF, then abstract, netlists and both
+# modes' SDC from the routed database, then a timing model for each corner from
+# its own SPEF, in a session of its own
 VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(BUILD_DIR)/6_route.def
@@ -136,9 +137,13 @@ $(STAMP_DIR)/8_views: $(VIEW_INPUTS) FORCE
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_MODELS)
 	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --liberty $(VIEW_MODELS) --work $(BUILD_DIR)/checks/views
 
-$(VIEWS_DIR)/$(DESIGN).lef: export VIEW_STEP = extract
-$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/8_views
-	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_extract.log)
+$(VIEW_SPEFS): export VIEW_STEP = extract
+$(VIEW_SPEFS) &: $(STAMP_DIR)/8_views
+	$(call extraction_session,flow/views.tcl,$(BUILD_DIR)/6_route.def,$(LOG_DIR)/8_views_extract.log)
+
+$(VIEWS_DIR)/$(DESIGN).lef: export VIEW_STEP = abstract
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SPEFS)
+	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_abstract.log)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEW_STEP = $*
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef

@@ -3,8 +3,9 @@
 # Hand-off views of the routed fme block
 # ==============================================================================
 
-# VIEW_STEP is extract (a SPEF for each corner, LEF, netlist and both modes'
-# SDC) or a corner name (slow, typ or fast) for that corner's Liberty model.
+# VIEW_STEP is extract (a SPEF for each corner), abstract (LEF, netlist and
+# both modes' SDC) or a corner name (slow, typ or fast) for that corner's
+# Liberty model.
 # Each corner's model is written from its own SPEF in a session that loads only
 # that corner, because with several corners loaded the model of one takes
 # clock delays from another.
@@ -33,14 +34,20 @@ set corner_libraries {
     typ   {typ_1p20V_25C    typ_1p20V_25C}
     fast  {fast_1p32V_m40C  fast_1p32V_m55C}
 }
-set corner [expr {$step eq "extract" ? "typ" : $step}]
+set corner [expr {$step in {extract abstract} ? "typ" : $step}]
 lassign [dict get $corner_libraries $corner] cell_suffix sram_suffix
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 
-read_db $::env(FLOW_INPUT)
+# The extraction runs in OpenROAD, as in the sign-off, and reads the routed
+# DEF, because OpenROAD can't read the router's own database.
+if {$step eq "extract"} {
+    read_def $::env(FLOW_INPUT)
+} else {
+    read_db $::env(FLOW_INPUT)
+}
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -53,29 +60,9 @@ set capacitance_scale {slow 1.12  fast 0.88}
 set spef_prefix       $views_dir/${design}_
 
 if {$step eq "extract"} {
-    # Extraction takes via resistance from the database, where the flow's wire
-    # estimates left a tenth of the technology LEF's values. The cut layers
-    # get the LEF's own first, as in the sign-off.
-    set tech_lef [open $platform_dir/lef/sg13g2_tech.lef]
-    set layer ""
-    set cut_layers 0
-    foreach line [split [read $tech_lef] \n] {
-        if {[regexp {^LAYER (\w+)} $line -> layer]} {
-            set cut 0
-        } elseif {[regexp {^END } $line]} {
-            set layer ""
-        } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT} $line]} {
-            set cut 1
-        } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([\d.]+)} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            incr cut_layers
-        }
-    }
-    close $tech_lef
-    if {$cut_layers == 0} {
-        error "views: no via resistance in sg13g2_tech.lef"
-    }
-
+    # The cut layers keep the technology LEF's via resistance, since the
+    # layout is read as DEF. The router's database holds a tenth of it from
+    # Via1 up.
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef ${spef_prefix}typ.spef
 
@@ -94,6 +81,7 @@ if {$step eq "extract"} {
         close $nominal
         close $scaled
     }
+    exit
 }
 read_spef ${spef_prefix}$corner.spef
 
@@ -103,7 +91,7 @@ read_spef ${spef_prefix}$corner.spef
 
 set ::clock_tree_built 1
 
-if {$step eq "extract"} {
+if {$step eq "abstract"} {
     foreach mode {func shift} {
         set ::SIGNOFF_MODE $mode
         read_sdc -mode $mode $::env(SDC_FILE)

@@ -8,46 +8,488 @@ Tarporley-FME Integration Notes
 ``fme`` is a flat hard block with six single-port 256x64 SRAMs and one
 two-port 256x32 SRAM inside. It sits between the integer search block on its
 west side and the mode decision and transform blocks on its east side. Its
-function, floorplan and limits are given in the Tarporley-FME Specification
-(called the Specification below), and its ports and rules in the Tarporley-FME
-Interface Specification (called the Interface Specification below). Figures
-marked "from a run" are not yet available and will be taken from the first
-routed run of the block.
+function and floorplan are given in the Tarporley-FME Specification (called the
+Specification below), and its ports, formats and reset rules in the
+Tarporley-FME Interface Specification (called the Interface Specification
+below). Release 1.0 of the block was signed off in run 17, a whole
+``make signoff`` from an empty build folder with the release bars of the
+sign-off, whose record gives the commit. Figures measured on the layout name
+the run that made them.
+
+1.1 Outline and keep-out
+------------------------
+
+The outline was fixed at RTL freeze and is listed below in die coordinates,
+with the origin at the south-west corner. The placed positions of the macros
+and logic are given in the Specification, section 10.
+
+==========================  ==============================================
+Item                        Coordinates (µm)
+==========================  ==============================================
+Die                         0, 0 to 2216.16, 1583.82 (3.510 mm²)
+Core                        10.08, 11.34 to 2206.08, 1572.48
+Keep-out for the video PLL  2016.16, 0 to 2216.16, 200.00
+LEF outline (OVERLAP)       0, 0 to 2016.16, 1583.82 and
+                            2016.16, 200.00 to 2216.16, 1583.82
+==========================  ==============================================
+
+Nothing of the block lies inside the keep-out on any layer, the power grid
+included. The LEF gives the outline as an L on the OVERLAP layer and has no
+obstruction in the corner, so the chip's placer can put the PLL there.
+
+1.2 Layers
+----------
+
+The layers are shared between the block and the chip as listed below.
+
+============  ======================================  ========================
+Layer         Use in the block                        Left to the chip
+============  ======================================  ========================
+Metal1        cells and supply rails                  none
+Metal2        signals and clocks, north and south     none
+              pins
+Metal3        signals and clocks, west and east pins  none
+Metal4        signals and clocks, SRAM supply pins    none
+Metal5        signals and clocks, straps over the     none
+              SRAMs
+TopMetal1     supply straps, which are the ``VDD``    none
+              and ``VSS`` pins
+TopMetal2     not used                                the whole block
+============  ======================================  ========================
+
+The chip can therefore cross the block on TopMetal2 only, and it reaches the
+supply straps from there (section 6). The SRAM macros obstruct Metal1 to
+Metal4 over their own area.
+
+1.3 Fill and design rules
+-------------------------
+
+The rows are filled with the kit's plain filler cells, and the block holds no
+metal or active fill. TopMetal2 over the block is the chip's, and the density
+windows at the block's edges and around the PLL take in the chip's own shapes.
+Fill is therefore drawn over the block when the chip is filled, and density is
+checked on the chip.
+
+The physical checks of the sign-off in run 17 are listed below.
+
+===================================  ==========================================
+Check                                Result, run 17
+===================================  ==========================================
+DRC, the kit's main rules            passed with no marker, the SRAM macros
+                                     read as black boxes
+DRC, the kit's extra rules           not run (section 8)
+DRC, the kit's density rules         not run, no fill in the block (section 8)
+LVS                                  passed, 11 of 11 items
+Antennas                             passed, none found
+Router's rule check, opens, shorts   passed, 6 of 6 items, no marker
+===================================  ==========================================
 
 2 Clocks
 ========
 
-The block has two clock inputs, listed below. Neither is generated or divided
-inside the block.
+The block has two clock inputs, asynchronous to each other, and neither is
+generated or divided inside it. ``clk`` enters at the middle of the south edge
+and ``ring_clk`` at the north-west corner. Inside the block both are timed
+with 5% on-chip variation, 0.22 ns setup uncertainty and 0.05 ns hold
+uncertainty.
 
-The views are listed in the table below.
+The periods and the arrival of each clock at the registers on the block's
+port paths are listed below, as the sign-off's clock check measured them in
+run 17 with the sign-off's extracted parasitics. Insertion delay is the mean
+arrival at those registers after the block's clock pin, and spread is the
+largest distance of one of them from that mean.
 
-==================  =======================================================
-File                Content
-==================  =======================================================
-``fme.gds``         layout of the block with the cells and SRAM macros
-                    merged
-``fme.lef``         abstract with outline, signal and supply pins and
-                    obstructions, none in the PLL corner
-``fme_slow.lib``    timing model of the ports in the ``func`` mode at the
-                    slow corner
-``fme_typ.lib``     the same at the typical corner
-``fme_fast.lib``    the same at the fast corner
-``fme.v``           final gate-level netlist with scan chains, fill cells
-                    left out
-``fme_pg.v``        the same netlist with supply connections
-``fme.spef``        parasitics of the routed block, nominal
-``fme_func.sdc``    constraints of the ``func`` mode as the timer resolved
-                    them on the routed block, port budgets included
-``fme_shift.sdc``   the same for the ``shift`` mode
-==================  =======================================================
+========  ==========  ======  ==========  ======
+Clock     Period,     Corner  Insertion   Spread
+          func /              delay (ns)  (ns)
+          shift (ns)
+========  ==========  ======  ==========  ======
+clk       7.27 / 50   slow    1.911       0.284
+clk       7.27 / 50   typ     1.256       0.184
+clk       7.27 / 50   fast    0.875       0.128
+ring_clk  50 / 50     slow    1.209       0.070
+ring_clk  50 / 50     typ     0.779       0.040
+ring_clk  50 / 50     fast    0.535       0.016
+========  ==========  ======  ==========  ======
 
-Each timing model is written in a session that loads its corner alone.
-The timing models leave out the constraints' driving cell, so the chip's own
-drivers set the input transitions. They keep the block's clock insertion delay
-in their clock arcs. The extraction rules of the kit hold one nominal corner,
-so one SPEF serves all three models. The sign-off scales its capacitance by
-1.12 at the slow corner and by 0.88 at the fast one, and the models do not.
+The port budgets of section 4 count from this mean. The chip must therefore
+balance its own registers that exchange data with the block against the
+block's ``clk`` pin plus the insertion delay above. The worst clock slew at a
+register is 62 ps at the typical corner (run 17). The timing models carry the
+earliest and latest arrival at the block's registers in their clock arcs
+(section 7). ``ring_clk`` needs no balance with ``clk``, since its ports have
+budgets of 25 ns.
 
-The power figures at full load, idle and 1080p15, the block's clock insertion
-delay and its worst port slacks come from the run records.
+The whole ``clk`` tree, as the flow's clock report gives it after routing, is
+listed below. The flow times with its own wire estimates rather than the
+sign-off's extraction, so these figures show the shape of the tree and not the
+arrival that the chip balances against. Skew is over all 10,140 registers.
+
+========  ======  ===============  =========  ===================
+Clock     Corner  Register mean    Skew (ns)  SRAM clock pins
+                  arrival (ns)                early by (ns)
+========  ======  ===============  =========  ===================
+clk       slow    1.855            0.352      0.43 to 0.83
+clk       fast    0.767            0.154      0.15 to 0.32
+ring_clk  slow    1.222            0.098      no SRAM
+ring_clk  fast    0.491            0.028      no SRAM
+========  ======  ===============  =========  ===================
+
+The clock pins of the seven SRAMs are tapped from the ``clk`` tree ahead of
+the registers, because their inputs need up to 1.06 ns of hold at the slow
+corner. They lie inside the block, so the chip has nothing to balance against
+them.
+
+3 Resets and start-up
+=====================
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low, asserted asynchronously and released through a
+two-flop synchronizer of their own domain, so they can be released at any
+time and in either order while the clocks run. Each reset acts alone as listed
+below (Interface Specification, section 7).
+
+===============  ===========================================  ==================================
+Reset            Clears                                       Keeps
+===============  ===========================================  ==================================
+``rst_n``        every partial and queued macroblock, the     the ring register, its request
+                 core's configuration copy (mask 1111 and     flag and ``ring_dout``
+                 the reset lambda table), the left
+                 neighbour vectors
+``ring_rst_n``   the ring's request flag, hold counter and    the ring data, ``ring_dout``, the
+                 control                                      core's copy and every ``clk`` port
+===============  ===========================================  ==================================
+
+While ``rst_n`` is low, ``win_ready``, ``cur_ready``, ``desc_ready``,
+``res_valid`` and ``prd_valid`` are low, and the ready lines rise no earlier
+than the cycle after the synchronizer releases. After a core reset each stream
+starts again with the first beat of a macroblock.
+
+The configuration ring has no ready signal, so the controller must keep the
+rules below (Interface Specification, section 5.4).
+
+* ``ring_update`` is sampled 3 or more ``clk`` cycles after ``rst_n`` rises.
+  An update sampled while ``rst_n`` is low is ignored, and one sampled in the
+  first 3 cycles may be ignored and must be repeated.
+* ``ring_shift`` and ``ring_update`` are low at the first three ``ring_clk``
+  edges after ``ring_rst_n`` rises. The fourth edge is the first that may
+  shift or update.
+* ``ring_shift`` and ``ring_update`` are low at the two ``ring_clk`` edges that
+  follow an edge that sampled ``ring_update`` high.
+
+The copy into the core is complete no later than 8 ``clk`` cycles after the
+edge that sampled ``ring_update``. ``scan_out`` is held low while
+``test_mode`` is low, in reset and out of it.
+
+Without a configuration the block runs with all four modes enabled and the
+reset lambda table. The ring register has no reset and is unknown until 420
+bits have been shifted in. A configuration is loaded at start-up in the
+following order:
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low with the test controls in the
+   functional mode (section 5) and both clocks running.
+2. Release ``ring_rst_n``, and keep ``ring_shift`` and ``ring_update`` low for
+   three ``ring_clk`` edges.
+3. Shift the 420 bits in, ring bit 0 first.
+4. Release ``rst_n``. This can be done at any point after step 1.
+5. Raise ``ring_update`` for one ``ring_clk`` edge at least 3 ``clk`` cycles
+   after ``rst_n`` rose, and keep ``ring_shift`` low for the two edges after
+   it.
+6. Offer the first descriptor once the copy is complete. The window and
+   current streams can start as soon as their ready lines rise.
+
+A later core reset alone returns the core's copy to the reset values while the
+ring keeps its data, so step 5 is repeated after it. A later ring reset alone
+keeps the core's copy. Steps 3 and 5 are repeated if it interrupted a shift or
+came within two ``ring_clk`` cycles of an update.
+
+In a two-state simulation an asynchronous clear acts only on its edge, and
+registers that see neither that edge nor a clock during the first reset keep
+their random start values. The chip's testbench must give every clear a
+falling edge at the first reset. The block's own testbench holds ``test_mode``
+high for the first 2 ns, around the first assertion of both resets and before
+any clock edge, which passes the pin's fall to every clear (run 14).
+
+The block's simulation-only checks act only after a falling edge of their
+reset has cleared the registers, so a chip simulation can run both clocks from
+random start values before the first reset without stopping on them. The
+block's own random-start run does so for 100 ``clk`` cycles with both resets
+high, then resets the block and runs to the end with no check firing
+(``make sim-prereset``).
+
+4 Ports
+=======
+
+The pins are placed by edge as listed below, each group in bus order from bit
+0, south to north on the west and east edges and west to east on the north and
+south edges. Positions are pin centres on the die edge, and every pin is a
+0.20 x 0.72 µm shape. They are placed by the floorplan on the fixed outline
+and are the pins of the LEF.
+
+=====  ======  =====================================  =====  ===================
+Edge   Layer   Pins                                   Count  Centres (µm)
+=====  ======  =====================================  =====  ===================
+West   Metal3  ``desc_data``, ``desc_ready``,         66     y = 16.80 to 224.70
+               ``desc_valid``
+West   Metal3  ``win_data``, ``win_ready``,           130    y = 230.58 to
+               ``win_valid``                                 1353.24
+West   Metal3  ``cur_data``, ``cur_ready``,           34     y = 1360.80 to
+               ``cur_valid``                                 1565.76
+East   Metal3  ``prd_data``, ``prd_ready``,           34     y = 300.30 to 718.62
+               ``prd_valid``
+East   Metal3  ``res_data``, ``res_ready``,           66     y = 731.22 to
+               ``res_valid``                                 1554.84
+North  Metal2  ``ring_clk``, ``ring_din``,            6      x = 39.36 to 209.28
+               ``ring_dout``, ``ring_rst_n``,
+               ``ring_shift``, ``ring_update``
+South  Metal2  ``scan_en``, ``scan_in``,              24     x = 242.40 to
+               ``scan_out``, ``test_mode``                   1001.28
+South  Metal2  ``clk``, ``rst_n``                     2      x = 1103.04 and
+                                                             1113.12
+=====  ======  =====================================  =====  ===================
+
+The budgets of each mode are listed below. An input delay is the time after
+the clock edge at which the chip's logic delivers the input, and an output
+delay is the time that the chip's logic needs after the pin before the next
+edge. Both count from the mean register arrival of the block (section 2).
+
+==============================================  =====  ========  ============  ============
+Ports                                           Mode   Clock     Input delay,  Output
+                                                                 min / max     delay, min /
+                                                                 (ns)          max (ns)
+==============================================  =====  ========  ============  ============
+``win_*``, ``cur_*``, ``desc_*``                func   clk       0.1 / 2.9     0 / 2.9
+``res_*``, ``prd_*``                            func   clk       0.1 / 3.3     0 / 3.3
+``ring_din``, ``ring_shift``, ``ring_update``   func   ring_clk  0 / 25        none
+``ring_dout``                                   func   ring_clk  none          0 / 25
+``scan_in``                                     func   none      held at 0     none
+``scan_out``                                    func   clk,      none          0 / 0
+                                                       ring_clk
+Streams, ring and scan ports                    shift  as above  0 / 25        0 / 25
+``rst_n``, ``ring_rst_n``                       both   none      7.27 maximum  none
+                                                                 delay
+``scan_en``, ``test_mode``                      both   none      constant      none
+==============================================  =====  ========  ============  ============
+
+Ready lines take the budget of their edge, since every ready output is driven
+from a register and every ready input is registered at its port. In shift,
+``scan_in`` and ``scan_out`` of chains 0 to 9 are timed to ``clk`` and those of
+chain 10 to ``ring_clk``. The resets are bounded to one core period and have
+no hold check. The constraints drive every input with ``sg13g2_buf_4`` and
+load every output with 10 fF. Every port but ``clk`` and ``ring_clk`` meets a
+buffer inside the block. The timing models leave out the driving cell, so the
+chip's own driver sets the input transition.
+
+The worst slack of each port group in the ``func`` mode, against these
+budgets, is listed below (ns). The figures are the sign-off's own timing of
+run 17, grouped by ``flow/port_slacks.py``, which also lists the ``shift``
+mode. Every port group keeps positive slack at every corner.
+
+====================  ==================  ==================  ==================
+Ports                 Slow,               Typical,            Fast,
+                      setup / hold        setup / hold        setup / hold
+====================  ==================  ==================  ==================
+West inputs           +1.158 / +0.458     +2.340 / +0.280     +2.976 / +0.178
+West ready outputs    +2.906 / +0.794     +3.393 / +0.447     +3.664 / +0.268
+East ready inputs     +1.265 / +0.736     +2.243 / +0.486     +2.777 / +0.330
+East outputs          +1.963 / +0.524     +2.708 / +0.308     +3.129 / +0.177
+Ring inputs           +6.920 / +0.513     +7.059 / +0.268     +7.131 / +0.138
+Ring output           +23.154 / +1.303    +23.808 / +0.749    +24.174 / +0.461
+====================  ==================  ==================  ==================
+
+5 Scan
+======
+
+Every flip-flop is a scan flop on one of the 11 chains listed below. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
+The lengths are those of the routed netlist signed off in run 17, and the
+netlist gives the order of each chain.
+
+==================  ============  ===============
+Chains              Clock         Flip-flops
+==================  ============  ===============
+0, 2, 4, 6          ``clk``       971 each
+1, 3, 5, 7, 8, 9    ``clk``       972 each
+10                  ``ring_clk``  424
+==================  ============  ===============
+
+The test controls of each mode are listed below.
+
+=====  ===========  =============  =============  ========  ============
+Mode   ``scan_en``  ``test_mode``  ``scan_in``    ``clk``   ``ring_clk``
+=====  ===========  =============  =============  ========  ============
+func   0            0              0              7.27 ns   50 ns
+shift  1            1              chain data     50 ns     50 ns
+=====  ===========  =============  =============  ========  ============
+
+Both clocks shift at 20 MHz, so a load takes 972 shifts (48.6 µs). In shift the
+clock gates are held open by ``scan_en`` and both reset synchronizers are
+bypassed by ``test_mode``, so the resets follow their pins and must be held
+high. The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low in the
+functional mode, and the functional constraints assume this. No chain ends on
+the first stage of a synchronizer. A pattern flushed through every chain of
+the routed netlist came out with no wrong bit (run 17, 2009 shift edges).
+
+6 Power
+=======
+
+The block has one supply, ``VDD``, with ``VSS``. The SRAM supplies ``VDD!``
+and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS`` inside the
+block. The supply pins are the TopMetal1 straps listed below, as the floorplan
+draws them on the fixed outline.
+
+=====  =========  ======  ================
+Pin    Layer      Straps  Centres, x (µm)
+=====  =========  ======  ================
+VDD    TopMetal1  29      60.38 to 2178.28
+VSS    TopMetal1  29      22.58 to 2140.48
+=====  =========  ======  ================
+
+The straps run north-south over the core, from about y = 11 to 1573 µm, and
+alternate between ``VDD`` and ``VSS`` every 37.80 µm. Those over the keep-out
+(three of ``VDD`` and two of ``VSS``) start at y = 201.64 µm, above it. The chip
+can connect its TopMetal2 grid to the straps with vias at any point along them.
+
+The grid inside the block is listed below.
+
+============  =========  ==========  ==============  =======================
+Level         Layer      Width (µm)  Pitch (µm)      Connected to
+============  =========  ==========  ==============  =======================
+Rails         Metal1     0.44        one a row       TopMetal1 by via stacks
+Core straps   TopMetal1  2.20        75.60 per net   the chip
+SRAM straps   Metal5     2.40        20.00           SRAM Metal4 pins below,
+                                                     TopMetal1 above
+============  =========  ==========  ==============  =======================
+
+The rails run east-west along the rows, and the SRAM straps run east-west over
+each SRAM across its Metal4 supply pins.
+
+The static IR drop is listed below. It was computed at the power of the
+sign-off's full-load workload (64.01 mW, SRAMs included, typical corner), with
+each rail fed over its 29 TopMetal1 pin shapes.
+
+=====  ============  =====  ======
+Rail   Static drop   Limit  Run
+=====  ============  =====  ======
+VDD    0.08%         2%     15
+VSS    0.10%         2%     15
+=====  ============  =====  ======
+
+The drops of the chip's grid and the block's grid add. The figures above are
+the block's share, from its TopMetal1 straps down. The chip must count its own
+share from its supply to the straps, and the resistance of the straps between
+the chip's vias belongs to that share, because the block's figure feeds each
+strap over its whole length.
+
+The three power figures below are standard-cell power of the routed netlist in
+run 17. They are at the typical corner (typ_1p20V_25C), with
+the parasitics that the sign-off extracted from the routed layout and the
+activity of the testbench's ``workload``, ``idle`` and ``rate_1080p15`` runs
+on that netlist, each over its measurement window. The SRAM macros are not
+included.
+
+=============  ==========  ============  =====
+Workload       Power (mW)  Of full load  Limit
+=============  ==========  ============  =====
+Full load      56.825      100%          none
+Idle           4.308       7.6%          15%
+1080p15        30.552      53.8%         58%
+=============  ==========  ============  =====
+
+Full load is macroblocks back to back with no stall, idle is the block
+configured and drained with both clocks running, and 1080p15 offers one
+macroblock every 1,120 cycles. The sign-off's own power check, which includes
+the SRAM macros, gave 64.01 mW for its full-load workload in run 17. In the
+same check on the same layout in run 09, the SRAMs took 12.39 mW of 64.05 mW
+(recorded in run 10).
+
+7 Views
+=======
+
+The hand-off views are listed below. The corners are slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C, the SRAMs' fast library being at -55 °C.
+
+=================  =============================================  =======  =====
+File               Content                                        Corner   Mode
+=================  =============================================  =======  =====
+``fme.gds``        layout with the cells and SRAM macros merged   all      all
+``fme.lef``        abstract with the L-shaped OVERLAP outline,    all      all
+                   signal pins, supply straps and obstructions,
+                   TopMetal2 free over the whole block and every
+                   layer free over the PLL corner
+``fme.v``          netlist with the scan chains, without supply,  all      all
+                   filler cells left out
+``fme_pg.v``       the same netlist with supply connections       all      all
+``fme_slow.spef``  parasitics, capacitance scaled by 1.12         slow     all
+``fme_typ.spef``   parasitics, capacitance as extracted           typical  all
+``fme_fast.spef``  parasitics, capacitance scaled by 0.88         fast     all
+``fme_slow.lib``   timing model of the ports                      slow     func
+``fme_typ.lib``    timing model of the ports                      typical  func
+``fme_fast.lib``   timing model of the ports                      fast     func
+``fme_func.sdc``   constraints as resolved on the routed block    all      func
+``fme_shift.sdc``  constraints as resolved on the routed block    all      shift
+=================  =============================================  =======  =====
+
+The three SPEF files come from the kit's one nominal set of extraction rules,
+with the via resistance of the technology LEF. As in the sign-off, the slow
+and fast files scale the capacitance by 1.12 and 0.88 through their
+capacitance unit and keep the nominal resistance. Each timing model is built
+from its own corner's SPEF in a session that loads that corner alone, and
+without the constraints' driving cell. Its setup and hold checks carry the
+block's 5% derates, but its delay arcs carry none, so the chip applies its own
+on-chip variation to them. The models must be timed with propagated clocks,
+since their clock arcs hold the block's insertion delay. The earliest and
+latest ``clk`` arrival that the models give are listed below (ns, rising
+edge, run 17).
+
+======  ========  ========
+Corner  Earliest  Latest
+======  ========  ========
+Slow    0.977     2.068
+Typ     0.675     1.375
+Fast    0.499     0.975
+======  ========  ========
+
+``make views`` builds every view from the routed layout into
+``build/fme/views/`` and checks them with ``tests/check_views.py``. The check
+covers the ports of every view, the outline, an empty PLL corner on every
+layer and no shape on TopMetal2 in the LEF, the scale of each SPEF, and 14
+arcs of each timing model (west input setup and hold, east and ring
+clock-to-output, ``clk`` insertion) against the views netlist timed at the
+same corner, within 2% or 10 ps. In run 17 all 55 items passed. ``make
+views-fault`` must see the check fail on a LEF with shapes in the corner and
+on TopMetal2 and on a slow model built from the fast SPEF. ``make signoff``
+runs both. No view is committed, so a checkout rebuilds them with the installed
+tools and the IHP SG13G2 kit.
+
+8 Known limits
+==============
+
+The following were not checked, or hold only with the limit given.
+
+* The kit's extra DRC rules were not run, because they run on one core for
+  over an hour on this die and a release of a block over 10,000 cells leaves
+  them out (``[decks] extra_rules = false``).
+* The kit's density rules were not run, because fill is left to the chip.
+* The DRC deck reads the two SRAM macros as black boxes, so their insides rest
+  on the kit.
+* Equivalence treats unknown reference bits as free values, runs without the
+  glitch rule on clocks and resets, and compares with ``scan_en`` at 0.
+* The sign-off's RTL check rests on 20,000 random cycles for the 377 line
+  registers of the interpolator (run 09).
+* Mutants 4, 27 and 112 survive the sign-off bench, which may not read
+  internal signals, and are caught only by the white-box checks of
+  ``make sim-whitebox`` (run 04).
+* The timing models cover the ``func`` mode only, and the slow and fast SPEF
+  files are the nominal extraction with scaled capacitance, because the kit's
+  extraction rules hold one corner.
+* The timing models leave out path exceptions that name ``-through`` or
+  ``-to`` points, so the reset bound and the ring-to-core crossing are not in
+  them.
+* The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
+  not a sign-off mode, and no test patterns were generated.
+* The GDS holds records longer than 0x8000 bytes, which KLayout reads as
+  unsigned with a warning (run 11).
+* An intra coded neighbour C is taken as unavailable and replaced by D
+  (Interface Specification, section 4.3), which moves only the search centre
+  and the rate estimate.

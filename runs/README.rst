@@ -9,7 +9,8 @@ completed with the timing figures of the constrained and exceptions checks
 after run 12, against which later runs are held. Runs 12, 13 and 15 reuse the
 routed layout of run 09, whose stage stamps did not change. Run 16 rebuilt it
 from an empty build folder with the outline fixed in the floorplan stage, and
-every DEF and netlist came out byte-identical. Figures
+every DEF and netlist came out byte-identical. Run 17, release 1.0, repeated
+that in a fresh clone with the whole ``make signoff`` and the release bars. Figures
 come from the reports of the run named, on the commit given. Slack is at the
 slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -34,6 +35,7 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 14   `14_random_start`_          afafde2  RTL, netlist   -         -    -            -           -           -
 15   `15_final_signoff`_         afafde2  sign-off       +0.764    0    +0.052       -           0 \*\*\*\*  1.245 cells
 16   `16_fixed_outline`_         07708f2  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
+17   `17_release`_               47cf04f  GDS, release   +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -60,3 +62,4 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _14_random_start: 14_random_start.rst
 .. _15_final_signoff: 15_final_signoff.rst
 .. _16_fixed_outline: 16_fixed_outline.rst
+.. _17_release: 17_release.rst

@@ -485,6 +485,10 @@ The following were not checked, or hold only with the limit given.
 * The timing models leave out path exceptions that name ``-through`` or
   ``-to`` points, so the reset bound and the ring-to-core crossing are not in
   them.
+* The delay arcs of the timing models carry no derate, so the chip applies
+  its own on-chip variation to them.
+* The views check compares 14 arcs of each timing model with the block's own
+  timing, not every arc.
 * The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
   not a sign-off mode, and no test patterns were generated.
 * The GDS holds records longer than 0x8000 bytes, which KLayout reads as

@@ -25,3 +25,15 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/1_synth
 	    || { tail -20 $(SYNTH_DIR)/synthesis.log; exit 1; }
 	grep -E '^(Warning|ERROR|Note: \[FLOW-04)' $(SYNTH_DIR)/synthesis.log || true
 	cat $(SYNTH_DIR)/fme.count.txt
+
+# Synthesis of another copy of the RTL into a folder of its own, by the same
+# script and constraints: $(call synthesize,OUT_DIR,RTL_FILES)
+define synthesize
+	rm -rf $(1)
+	mkdir -p $(1)
+	SIGNOFF_MODE=func gatesyn tools/synthesis.tcl $(1) $(SDC_FILE) $(2) \
+	    > $(1)/synthesis.log 2>&1 \
+	    || { tail -20 $(1)/synthesis.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[FLOW-04)' $(1)/synthesis.log || true
+	cat $(1)/fme.count.txt
+endef

@@ -100,6 +100,12 @@ def route_boxes(statement, vias, scale):
         points = []
         index = 0
         while index < len(tokens):
+            # A patch is a rectangle around the last point, given as offsets
+            if tokens[index] == "RECT" and points and index + 6 < len(tokens):
+                x1, y1, x2, y2 = (float(value) / scale for value in tokens[index + 2:index + 6])
+                boxes.append((layer, points[-1][0] + x1, points[-1][1] + y1, points[-1][0] + x2, points[-1][1] + y2))
+                index += 7
+                continue
             if tokens[index] == "(":
                 x, y = tokens[index + 1], tokens[index + 2]
                 last = points[-1] if points else (0.0, 0.0)
@@ -166,10 +172,13 @@ def read_def(path):
     for statement in def_statements(text, "SPECIALNETS"):
         special.extend(route_boxes(statement, vias, scale))
     nets = {}
+    clock_nets = set()
     wires = []
     for statement in def_statements(text, "NETS"):
         name = statement.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+        if re.search(r"\+ USE CLOCK\b", statement):
+            clock_nets.add(name)
         wires.extend(route_boxes(statement, vias, scale))
     blockages = re.findall(r"- (LAYER \S+|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                            text[text.find("BLOCKAGES"):])
@@ -180,6 +189,7 @@ def read_def(path):
         "pins": pins,
         "special": special,
         "nets": nets,
+        "clock_nets": clock_nets,
         "wires": wires,
         "blockages": [(kind, *[float(value) / scale for value in box]) for kind, *box in blockages],
     }
@@ -311,10 +321,20 @@ def run_checks(layout, floorplan, settings, chains, lef):
                and floorplan["die"] == die,
                "%.1f %% at the floorplan (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), "
                "target %.0f +/- %.0f" % (utilization, cell_area, macro_area, free, UTILIZATION, UTILIZATION_BAND))
-    utilization, cell_area, macro_area = utilization_of(components.values())
+    # The band after repair was set for the placed layout. A routed layout
+    # also holds the clock tree, whose buffers are left out of the figure.
+    tree = {instance for net in layout["clock_nets"] for instance, pin in layout["nets"][net]
+            if pin in ("X", "Y") and re.match(r"sg13g2_(buf|inv)_", components.get(instance, {}).get("master", ""))}
+    utilization, cell_area, macro_area = utilization_of(
+        [component for name, component in components.items() if name not in tree])
+    tree_note = ""
+    if tree:
+        routed, routed_cells, _ = utilization_of(components.values())
+        tree_note = "; clock tree of %d cells (%.0f um2) left out, %.1f %% with it" % (
+            len(tree), routed_cells - cell_area, routed)
     report("placed_utilization", utilization <= UTILIZATION + PLACED_UTILIZATION_BAND,
-           "%.1f %% placed (cells %.0f um2), at most %.0f %% after repair"
-           % (utilization, cell_area, UTILIZATION + PLACED_UTILIZATION_BAND))
+           "%.1f %% placed (cells %.0f um2), at most %.0f %% after repair%s"
+           % (utilization, cell_area, UTILIZATION + PLACED_UTILIZATION_BAND, tree_note))
 
     # placement
     unplaced = [name for name, component in components.items() if not component["placed"]]
@@ -412,18 +432,27 @@ def run_checks(layout, floorplan, settings, chains, lef):
     report("chain_ends", not bad_ends and stages,
            "%d synchronizer first stages in the layout, none ends a chain%s" % (
                len(stages), (": " + ", ".join(bad_ends)) if bad_ends else ""))
-    # nets that test_mode reaches through buffers
+    # nets that test_mode reaches through buffers and inverter pairs, with
+    # whether they carry it inverted
     net_of = {member: net for net, members in layout["nets"].items() for member in members}
-    test_nets = {net_of.get(("PIN", "test_mode"))}
+    inverted = {net_of.get(("PIN", "test_mode")): False}
     grown = True
     while grown:
         grown = False
         for (instance, pin), net in list(net_of.items()):
-            if pin == "A" and net in test_nets and components.get(instance, {}).get("master", "").startswith("sg13g2_buf"):
-                output = net_of.get((instance, "X"))
-                if output and output not in test_nets:
-                    test_nets.add(output)
-                    grown = True
+            if pin != "A" or net not in inverted:
+                continue
+            master = components.get(instance, {}).get("master", "")
+            if master.startswith("sg13g2_buf"):
+                output, flipped = net_of.get((instance, "X")), inverted[net]
+            elif master.startswith("sg13g2_inv"):
+                output, flipped = net_of.get((instance, "Y")), not inverted[net]
+            else:
+                continue
+            if output and output not in inverted:
+                inverted[output] = flipped
+                grown = True
+    test_nets = {net for net, flipped in inverted.items() if not flipped}
     ungated = []
     for chain in chains["chains"]:
         out_net = net_of.get(("PIN", chain["scan_out"]))

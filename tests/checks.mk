@@ -14,6 +14,7 @@ SPEF    ?=
 CHECK_DIR   := build/fme/checks
 CHECK_NAME   = $(basename $(notdir $(NETLIST)))
 CHECK_SDC   ?= constraints/fme.sdc
+CHECK_BENCH ?=
 
 # ------------------------------------------------------------------------------
 # Cell models
@@ -52,4 +53,5 @@ scan-flush: check-netlist-given $(CHECK_CELLS)
 
 power: check-netlist-given $(CHECK_CELLS)
 	python3 tests/power/power.py --netlist $(NETLIST) $(if $(SPEF),--spef $(SPEF)) \
-	    --sdc $(CHECK_SDC) --models $(CHECK_MODELS) --work $(CHECK_DIR)/power/$(CHECK_NAME)
+	    $(if $(CHECK_BENCH),--bench $(CHECK_BENCH)) --sdc $(CHECK_SDC) \
+	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/power/$(CHECK_NAME)

@@ -253,6 +253,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--bench", default=BENCH, help="top-level testbench, the project's own by default")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--srams", type=int, default=7)
@@ -260,12 +261,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.sdc, BENCH] + args.models + ([args.spef] if args.spef else []):
+    for path in [args.netlist, args.sdc, args.bench] + args.models + ([args.spef] if args.spef else []):
         if not os.path.isfile(path):
             print(f"POWER FAIL: missing file {path}")
             sys.exit(1)
     os.makedirs(args.work, exist_ok=True)
-    binary = build(args, [SETTINGS, WRAPPER, BENCH] + args.models + [args.netlist])
+    binary = build(args, [SETTINGS, WRAPPER, args.bench] + args.models + [args.netlist])
     basis = "extracted parasitics" if args.spef else "no parasitics, an estimate"
     print(f"power: {args.netlist}, typical corner, {basis}")
 

@@ -95,15 +95,18 @@ extra_rules = false
 # ----------------------------------------------------------------------------
 
 # The floorplan check must see a macro moved into the PLL keep-out, and a die
-# that differs from the fixed outline
+# that differs from the fixed outline. The copy must hold the placed DEFs,
+# which a build folder of over 3 GB leaves out unless they are named.
 [[fault]]
 name    = "macro_in_keepout"
 build   = "python3 tests/faults/macro_in_keepout.py build/fme/4_place.def"
 command = "python3 tests/check_floorplan.py --def build/fme/4_place.def --floorplan-def build/fme/2_floorplan.def --settings build/fme/floorplan.json --chains build/fme/scan_chains.json"
 says    = "FAIL keepout_cells"
+needs   = ["build/fme/4_place.def", "build/fme/2_floorplan.def"]
 
 [[fault]]
 name    = "die_changed"
 build   = "python3 tests/faults/die_changed.py build/fme/4_place.def"
 command = "python3 tests/check_floorplan.py --def build/fme/4_place.def --floorplan-def build/fme/2_floorplan.def --settings build/fme/floorplan.json --chains build/fme/scan_chains.json"
 says    = "FAIL outline"
+needs   = ["build/fme/4_place.def", "build/fme/2_floorplan.def"]

@@ -42,3 +42,12 @@ define timing_session
 	FLOW_INPUT=$(2) $(TIMING_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(3) 2>&1 \
 	    || { grep -v '^Warning' $(3) | tail -30; exit 1; }
 endef
+
+# $(call layout_picture_gui,SCRIPT,DEF,PNG,LOG)
+# Highlights need the viewer's window, which is drawn off screen here.
+define layout_picture_gui
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	FLOW_DEF=$(2) FLOW_PICTURE=$(3) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -gui -no_splash -exit $(1) > $(4) 2>&1 \
+	    || { tail -20 $(4); exit 1; }
+endef

@@ -149,3 +149,26 @@ eco-signoff-power: $(ECO_SRC)/patched
 eco-check-floorplan:
 	python3 tests/check_floorplan.py --def $(ECO_DIR)/final.def --floorplan-def $(BUILD_DIR)/2_floorplan.def \
 	    --settings $(ECO_DIR)/floorplan.json --chains $(ECO_DIR)/scan_chains.json
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The whole routed die, small, and the area of the ECO's cells with those cells
+# highlighted: the stage's own names and the new registers
+ECO_PICTURE_DIR := $(ECO_DIR)/pictures
+ECO_PICTURES    := $(ECO_PICTURE_DIR)/fme_routed_small.png $(ECO_PICTURE_DIR)/fme_eco_cells.png
+.PHONY: eco-pictures
+
+eco-pictures: $(ECO_PICTURES)
+
+$(ECO_PICTURE_DIR)/fme_routed_small.png: export FLOW_PICTURE_WIDTH = 640
+$(ECO_PICTURE_DIR)/fme_routed_small.png: $(ECO_DIR)/6_eco.odb flow/picture_routed.tcl
+	$(call layout_picture,flow/picture_routed.tcl,$(ECO_DIR)/6_eco.def,$@.full.png,$(ECO_DIR)/logs/picture_routed_small.log)
+	convert $@.full.png -colors 128 PNG8:$@
+
+$(ECO_PICTURE_DIR)/fme_eco_cells.png: export FLOW_ECO_CELLS = eco1_* *_eco1_* u_res.sequence_number*
+$(ECO_PICTURE_DIR)/fme_eco_cells.png: export FLOW_PICTURE_WIDTH = 900
+$(ECO_PICTURE_DIR)/fme_eco_cells.png: $(ECO_DIR)/6_eco.odb flow/picture_eco.tcl
+	$(call layout_picture_gui,flow/picture_eco.tcl,$(ECO_DIR)/6_eco.def,$@.full.png,$(ECO_DIR)/logs/picture_eco.log)
+	convert $@.full.png -colors 64 PNG8:$@

@@ -173,7 +173,8 @@ Beat  Bits     Field
 1     63:60    zero
 2     19:0     vector of quadrant 2
 2     39:20    vector of quadrant 3
-2     63:40    zero
+2     47:40    sequence number
+2     63:48    zero
 ====  =======  =========================================================
 
 A result vector has 20 bits, with x in bits [9:0] and y in bits [19:10], in
@@ -190,6 +191,16 @@ Winning mode   Quadrant 0  Quadrant 1  Quadrant 2  Quadrant 3
 2, 8x16        V0          V1          V0          V1
 3, 8x8         Q0          Q1          Q2          Q3
 =============  ==========  ==========  ==========  ==========
+
+The sequence number counts the results from the last core reset. Result n
+after the release of ``rst_n``, counted from 0, carries n mod 256, so the first
+result after a core reset carries 0 and the number wraps from 255 to 0. A ring
+reset leaves the count unchanged. The count is held in ``u_res.sequence_number``
+(8 bits, cleared asynchronously by the core reset) and advances as the last
+beat of a result leaves the result buffer for the output stage, so the numbers
+follow the order in which results leave the block. Release 1.0 of the block
+sends zero in bits [47:40] of beat 2, and release 1.1 (ECO 1) carries the
+number there.
 
 3.5 Prediction stream
 ---------------------
@@ -598,6 +609,7 @@ synchronizer on ``clk``. A core reset alone does the following:
   current slots, descriptors, results and prediction beats.
 * It returns the core's configuration copy to its reset values (section 5.2).
 * It sets the left neighbour vectors A0 and A1 to (0, 0).
+* It restarts the result sequence number at 0 (section 3.4).
 * It leaves the ring register, the request flag and ``ring_dout`` unchanged.
 
 While ``rst_n`` is low, ``win_ready``, ``cur_ready``, ``desc_ready``,
@@ -619,7 +631,8 @@ reset synchronizer on ``ring_clk``. A ring reset alone does the following:
 
 * It clears the request flag, the hold counter and the ring's control.
 * It leaves the ring data R and ``ring_dout`` unchanged.
-* It leaves the core's copy and the ``clk`` ports unchanged.
+* It leaves the core's copy, the result sequence number and the ``clk`` ports
+  unchanged.
 
 The data bits are left out of the reset so that a copy under way takes stable
 data. The ring ignores ``ring_shift`` and ``ring_update`` while it is in

@@ -10,8 +10,12 @@ after run 12, against which later runs are held. Runs 12, 13 and 15 reuse the
 routed layout of run 09, whose stage stamps did not change. Run 16 rebuilt it
 from an empty build folder with the outline fixed in the floorplan stage, and
 every DEF and netlist came out byte-identical. Run 17, release 1.0, repeated
-that in a fresh clone with the whole ``make signoff`` and the release bars. Figures
-come from the reports of the run named, on the commit given. Slack is at the
+that in a fresh clone with the whole ``make signoff`` and the release bars.
+Run 18 made ECO 1 on release 1.0's routed database and signed it off as a
+level of its own, ``fme_eco1``, whose figures it wrote into ``signoff.csv``.
+Run 19, release 1.1, rebuilt both levels in a fresh clone with
+``make signoff`` and has a row for each. Figures come from the reports of the
+run named, on the commit given. Slack is at the
 slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
 otherwise. A dash means that the stage did not produce the figure.
@@ -36,10 +40,14 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 15   `15_final_signoff`_         afafde2  sign-off       +0.764    0    +0.052       -           0 \*\*\*\*  1.245 cells
 16   `16_fixed_outline`_         07708f2  GDS, sign-off  +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
 17   `17_release`_               47cf04f  GDS, release   +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
+18   `18_eco1`_                  c4a92b4  ECO, sign-off  +0.721    0    +0.052       2 \*\*\*    0 / 0       1.245 cells
+19   `19_release_1_1`_           01c1196  GDS, release   +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
+19   `19_release_1_1`_           01c1196  ECO, release   +0.721    0    +0.052       2 \*\*\*    0 / 0       1.245 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
 \*\*\* Tracks over the adjusted capacity, on edges with free tracks beside them.
+The ECO rows give the incremental global route of the ECO's touched nets.
 The DRC column gives the router's own count and the sign-off's router check.
 \*\*\*\* The DRC deck's main rules; the extra and density rules were not run.
 
@@ -63,3 +71,5 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _15_final_signoff: 15_final_signoff.rst
 .. _16_fixed_outline: 16_fixed_outline.rst
 .. _17_release: 17_release.rst
+.. _18_eco1: 18_eco1.rst
+.. _19_release_1_1: 19_release_1_1.rst

@@ -11,10 +11,13 @@ west side and the mode decision and transform blocks on its east side. Its
 function and floorplan are given in the Tarporley-FME Specification (called the
 Specification below), and its ports, formats and reset rules in the
 Tarporley-FME Interface Specification (called the Interface Specification
-below). Release 1.0 of the block was signed off in run 17, a whole
+below). This datasheet describes release 1.1, which is release 1.0 with ECO 1
+(section 8). ECO 1 adds a sequence number to the result stream and changes
+nothing else at the ports. Release 1.1 was signed off in run 19, a whole
 ``make signoff`` from an empty build folder with the release bars of the
-sign-off, whose record gives the commit. Figures measured on the layout name
-the run that made them.
+sign-off at both levels, whose record gives the commit. Release 1.0 was signed
+off in run 17, and its own figures are in that run's record. Figures measured
+on the layout name the run that made them.
 
 1.1 Outline and keep-out
 ------------------------
@@ -70,15 +73,16 @@ windows at the block's edges and around the PLL take in the chip's own shapes.
 Fill is therefore drawn over the block when the chip is filled, and density is
 checked on the chip.
 
-The physical checks of the sign-off in run 17 are listed below.
+The physical checks of the sign-off of release 1.1 in run 19 are listed
+below.
 
 ===================================  ==========================================
-Check                                Result, run 17
+Check                                Result, run 19
 ===================================  ==========================================
 DRC, the kit's main rules            passed with no marker, the SRAM macros
                                      read as black boxes
-DRC, the kit's extra rules           not run (section 8)
-DRC, the kit's density rules         not run, no fill in the block (section 8)
+DRC, the kit's extra rules           not run (section 9)
+DRC, the kit's density rules         not run, no fill in the block (section 9)
 LVS                                  passed, 11 of 11 items
 Antennas                             passed, none found
 Router's rule check, opens, shorts   passed, 6 of 6 items, no marker
@@ -95,7 +99,7 @@ uncertainty.
 
 The periods and the arrival of each clock at the registers on the block's
 port paths are listed below, as the sign-off's clock check measured them in
-run 17 with the sign-off's extracted parasitics. Insertion delay is the mean
+run 19 with the sign-off's extracted parasitics. Insertion delay is the mean
 arrival at those registers after the block's clock pin, and spread is the
 largest distance of one of them from that mean.
 
@@ -104,26 +108,30 @@ Clock     Period,     Corner  Insertion   Spread
           func /              delay (ns)  (ns)
           shift (ns)
 ========  ==========  ======  ==========  ======
-clk       7.27 / 50   slow    1.911       0.284
-clk       7.27 / 50   typ     1.256       0.184
+clk       7.27 / 50   slow    1.911       0.283
+clk       7.27 / 50   typ     1.256       0.183
 clk       7.27 / 50   fast    0.875       0.128
 ring_clk  50 / 50     slow    1.209       0.070
 ring_clk  50 / 50     typ     0.779       0.040
-ring_clk  50 / 50     fast    0.535       0.016
+ring_clk  50 / 50     fast    0.534       0.016
 ========  ==========  ======  ==========  ======
 
 The port budgets of section 4 count from this mean. The chip must therefore
 balance its own registers that exchange data with the block against the
 block's ``clk`` pin plus the insertion delay above. The worst clock slew at a
-register is 62 ps at the typical corner (run 17). The timing models carry the
+register is 62 ps at the typical corner (run 19). The timing models carry the
 earliest and latest arrival at the block's registers in their clock arcs
 (section 7). ``ring_clk`` needs no balance with ``clk``, since its ports have
 budgets of 25 ns.
 
 The whole ``clk`` tree, as the flow's clock report gives it after routing, is
-listed below. The flow times with its own wire estimates rather than the
-sign-off's extraction, so these figures show the shape of the tree and not the
-arrival that the chip balances against. Skew is over all 10,140 registers.
+listed below for release 1.0 (run 17). The ECO stage writes no clock report.
+It kept every buffer of the tree in place and added two leaf buffers for the
+eight new registers (section 8), and the sign-off's skew over all clock pins
+is 0.396 ns in both releases (run 19). The flow times with its own wire
+estimates rather than the sign-off's extraction, so these figures show the
+shape of the tree and not the arrival that the chip balances against. Skew is
+over the 10,140 registers of release 1.0.
 
 ========  ======  ===============  =========  ===================
 Clock     Corner  Register mean    Skew (ns)  SRAM clock pins
@@ -155,9 +163,11 @@ Reset            Clears                                       Keeps
 ``rst_n``        every partial and queued macroblock, the     the ring register, its request
                  core's configuration copy (mask 1111 and     flag and ``ring_dout``
                  the reset lambda table), the left
-                 neighbour vectors
+                 neighbour vectors, the result sequence
+                 number
 ``ring_rst_n``   the ring's request flag, hold counter and    the ring data, ``ring_dout``, the
-                 control                                      core's copy and every ``clk`` port
+                 control                                      core's copy, the result sequence
+                                                              number and every ``clk`` port
 ===============  ===========================================  ==================================
 
 While ``rst_n`` is low, ``win_ready``, ``cur_ready``, ``desc_ready``,
@@ -282,34 +292,45 @@ chip's own driver sets the input transition.
 
 The worst slack of each port group in the ``func`` mode, against these
 budgets, is listed below (ns). The figures are the sign-off's own timing of
-run 17, grouped by ``flow/port_slacks.py``, which also lists the ``shift``
-mode. Every port group keeps positive slack at every corner.
+release 1.1 in run 19, grouped by ``flow/port_slacks.py``, which also lists the
+``shift`` mode. Every port group keeps positive slack at every corner.
 
 ====================  ==================  ==================  ==================
 Ports                 Slow,               Typical,            Fast,
                       setup / hold        setup / hold        setup / hold
 ====================  ==================  ==================  ==================
-West inputs           +1.158 / +0.458     +2.340 / +0.280     +2.976 / +0.178
-West ready outputs    +2.906 / +0.794     +3.393 / +0.447     +3.664 / +0.268
-East ready inputs     +1.265 / +0.736     +2.243 / +0.486     +2.777 / +0.330
-East outputs          +1.963 / +0.524     +2.708 / +0.308     +3.129 / +0.177
+West inputs           +1.158 / +0.459     +2.340 / +0.280     +2.976 / +0.178
+West ready outputs    +2.907 / +0.793     +3.393 / +0.447     +3.664 / +0.268
+East ready inputs     +1.268 / +0.640     +2.246 / +0.433     +2.778 / +0.304
+East outputs          +1.961 / +0.524     +2.707 / +0.308     +3.128 / +0.177
 Ring inputs           +6.920 / +0.513     +7.059 / +0.268     +7.131 / +0.138
 Ring output           +23.154 / +1.303    +23.808 / +0.749    +24.174 / +0.461
 ====================  ==================  ==================  ==================
+
+Against release 1.0 (run 17), the hold slack of the east ready inputs fell by
+26 to 96 ps, to +0.640 ns at the slow corner. Its worst path still runs from
+``res_ready`` to ``u_res.u_port.out_valid``, and the wiring of the
+``res_ready`` net is unchanged. The clock leaf of ``u_res.u_port.out_valid``
+hangs from ``clknet_9_1__f_clk``, the tree net that also feeds the two clock
+leaf buffers that ECO 1 added, so that register is now clocked later and an
+input path into it has less hold slack. The other groups moved by 3 ps or
+less.
 
 5 Scan
 ======
 
 Every flip-flop is a scan flop on one of the 11 chains listed below. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
-The lengths are those of the routed netlist signed off in run 17, and the
-netlist gives the order of each chain.
+The lengths are those of the ECO's routed netlist signed off in run 19, and
+the netlist gives the order of each chain. ECO 1 put its eight new flops into
+chain 4, which held 971 flops in release 1.0.
 
 ==================  ============  ===============
 Chains              Clock         Flip-flops
 ==================  ============  ===============
-0, 2, 4, 6          ``clk``       971 each
+0, 2, 6             ``clk``       971 each
 1, 3, 5, 7, 8, 9    ``clk``       972 each
+4                   ``clk``       979
 10                  ``ring_clk``  424
 ==================  ============  ===============
 
@@ -322,13 +343,13 @@ func   0            0              0              7.27 ns   50 ns
 shift  1            1              chain data     50 ns     50 ns
 =====  ===========  =============  =============  ========  ============
 
-Both clocks shift at 20 MHz, so a load takes 972 shifts (48.6 µs). In shift the
+Both clocks shift at 20 MHz, so a load takes 979 shifts (48.95 µs). In shift the
 clock gates are held open by ``scan_en`` and both reset synchronizers are
 bypassed by ``test_mode``, so the resets follow their pins and must be held
 high. The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low in the
 functional mode, and the functional constraints assume this. No chain ends on
 the first stage of a synchronizer. A pattern flushed through every chain of
-the routed netlist came out with no wrong bit (run 17, 2009 shift edges).
+the routed netlist came out with no wrong bit (run 19, 2023 shift edges).
 
 6 Power
 =======
@@ -365,14 +386,14 @@ The rails run east-west along the rows, and the SRAM straps run east-west over
 each SRAM across its Metal4 supply pins.
 
 The static IR drop is listed below. It was computed at the power of the
-sign-off's full-load workload (64.01 mW, SRAMs included, typical corner), with
+sign-off's full-load workload (64.10 mW, SRAMs included, typical corner), with
 each rail fed over its 29 TopMetal1 pin shapes.
 
 =====  ============  =====  ======
 Rail   Static drop   Limit  Run
 =====  ============  =====  ======
-VDD    0.08%         2%     15
-VSS    0.10%         2%     15
+VDD    0.08%         2%     19
+VSS    0.10%         2%     19
 =====  ============  =====  ======
 
 The drops of the chip's grid and the block's grid add. The figures above are
@@ -381,26 +402,30 @@ share from its supply to the straps, and the resistance of the straps between
 the chip's vias belongs to that share, because the block's figure feeds each
 strap over its whole length.
 
-The three power figures below are standard-cell power of the routed netlist in
-run 17. They are at the typical corner (typ_1p20V_25C), with
-the parasitics that the sign-off extracted from the routed layout and the
-activity of the testbench's ``workload``, ``idle`` and ``rate_1080p15`` runs
-on that netlist, each over its measurement window. The SRAM macros are not
-included.
+The three power figures below are standard-cell power of the ECO's routed
+netlist in run 19. They are at the typical corner (typ_1p20V_25C), with the
+parasitics that the sign-off extracted from the routed layout and the
+activity of the patched testbench's ``workload``, ``idle`` and
+``rate_1080p15`` runs on that netlist, each over its measurement window. The
+SRAM macros are not included. Release 1.0's figures (run 17) are given for
+comparison.
 
-=============  ==========  ============  =====
-Workload       Power (mW)  Of full load  Limit
-=============  ==========  ============  =====
-Full load      56.825      100%          none
-Idle           4.308       7.6%          15%
-1080p15        30.552      53.8%         58%
-=============  ==========  ============  =====
+=============  ===========  ============  ===========  ============  =====
+Workload       Release 1.1  Of full load  Release 1.0  Of full load  Limit
+               (mW)                       (mW)
+=============  ===========  ============  ===========  ============  =====
+Full load      56.919       100%          56.825       100%          none
+Idle           4.406        7.7%          4.308        7.6%          15%
+1080p15        30.646       53.8%         30.552       53.8%         58%
+=============  ===========  ============  ===========  ============  =====
 
 Full load is macroblocks back to back with no stall, idle is the block
 configured and drained with both clocks running, and 1080p15 offers one
-macroblock every 1,120 cycles. The sign-off's own power check, which includes
-the SRAM macros, gave 64.01 mW for its full-load workload in run 17, of which
-the seven SRAMs took 12.38 mW (19%).
+macroblock every 1,120 cycles. ECO 1 added 0.098 mW to idle power, half in
+``u_res``, whose eight new registers are clocked without a clock gate, and
+half in the clock network. The sign-off's own power check, which includes the
+SRAM macros, gave 64.10 mW for its full-load workload in run 19, of which the
+seven SRAMs took 12.38 mW (19%).
 
 7 Views
 =======
@@ -439,7 +464,7 @@ block's 5% derates, but its delay arcs carry none, so the chip applies its own
 on-chip variation to them. The models must be timed with propagated clocks,
 since their clock arcs hold the block's insertion delay. The earliest and
 latest ``clk`` arrival that the models give are listed below (ns, rising
-edge, run 17).
+edge, run 19). They equal release 1.0's.
 
 ======  ========  ========
 Corner  Earliest  Latest
@@ -449,19 +474,55 @@ Typ     0.675     1.375
 Fast    0.499     0.975
 ======  ========  ========
 
-``make views`` builds every view from the routed layout into
-``build/fme/views/`` and checks them with ``tests/check_views.py``. The check
-covers the ports of every view, the outline, an empty PLL corner on every
-layer and no shape on TopMetal2 in the LEF, the scale of each SPEF, and 14
-arcs of each timing model (west input setup and hold, east and ring
-clock-to-output, ``clk`` insertion) against the views netlist timed at the
-same corner, within 2% or 10 ps. In run 17 all 55 items passed. ``make
-views-fault`` must see the check fail on a LEF with shapes in the corner and
-on TopMetal2 and on a slow model built from the fast SPEF. ``make signoff``
-runs both. No view is committed, so a checkout rebuilds them with the installed
-tools and the IHP SG13G2 kit.
+``make eco-views`` builds every view of release 1.1 from the ECO's routed
+layout into ``build/fme_eco1/views/`` and checks them with
+``tests/check_views.py``, as ``make views`` does for release 1.0 into
+``build/fme/views/``. The check covers the ports of every view, the outline,
+an empty PLL corner on every layer and no shape on TopMetal2 in the LEF, the
+scale of each SPEF, and 14 arcs of each timing model (west input setup and
+hold, east and ring clock-to-output, ``clk`` insertion) against the views
+netlist timed at the same corner, within 2% or 10 ps. In run 19 all 55 items
+passed on the views of both releases. ``make views-fault`` must see the check
+fail on a LEF with shapes in the corner and on TopMetal2 and on a slow model
+built from the fast SPEF. ``make signoff`` runs all three. No view is
+committed, so a checkout rebuilds them with the installed tools and the IHP
+SG13G2 kit.
 
-8 Known limits
+8 ECO 1
+=======
+
+ECO 1 adds the result sequence number in bits [47:40] of result beat 2
+(Interface Specification, section 3.4). It was made on release 1.0's routed
+layout, which is frozen, and is signed off as a level of its own. The changes
+are listed below, with the figures of run 19.
+
+=================  ==============================================================
+Item               Change
+=================  ==============================================================
+RTL                the register ``u_res.sequence_number`` (8 bits, cleared by the
+                   core reset) and its place in beat 2, bits [63:48] still zero
+Cells              77 added (8 scan flops, 65 gates, 2 split buffers, 2 clock leaf
+                   buffers) and 40 gates removed, none moved or resized, 261 nets
+                   changed
+Clock              two new leaf buffers on the ungated ``clk`` tree drive the
+                   eight new flops
+Scan               the eight new flops are in chain 4, now 979 flops long, ahead
+                   of their nearest chain flops
+LEF                antenna figures of ``desc_data[59]`` and obstruction shapes on
+                   Metal2 to Metal5, because wires were rerouted
+=================  ==============================================================
+
+Everything else stayed as in release 1.0: the outline, keep-out, pins and pin
+order, the place of every cell of release 1.0, the SRAMs, the supply grid,
+the constraints and every other bit of every stream. The sign-off's frozen
+check holds the ports, pins, pin order, outline and placement to release
+1.0's routed DEF, with only the 40 removed gates excepted. The pin shapes of
+the LEF are unchanged, but the chip must read release 1.1's LEF for its
+antenna and obstruction checks. The worst setup path of the block is now the
+ECO's own (section 9). The patches, the ECO stage and its make targets are
+described in Tarporley-FME ECO 1, sections 2 to 5.
+
+9 Known limits
 ==============
 
 The following were not checked, or hold only with the limit given.
@@ -474,11 +535,13 @@ The following were not checked, or hold only with the limit given.
   on the kit.
 * Equivalence treats unknown reference bits as free values, runs without the
   glitch rule on clocks and resets, and compares with ``scan_en`` at 0.
-* The sign-off's RTL check rests on 20,000 random cycles for the 377 line
-  registers of the interpolator (run 09).
+* The sign-off's RTL check rests on 20,000 random cycles for 378 compare
+  points of release 1.1, the line registers of the interpolator among them
+  (run 19, 377 in release 1.0).
 * Mutants 4, 27 and 112 survive the sign-off bench, which may not read
   internal signals, and are caught only by the white-box checks of
-  ``make sim-whitebox`` (run 04).
+  ``make sim-whitebox`` (run 04), which ``make eco-sim-whitebox`` repeats on
+  release 1.1 (run 19).
 * The timing models cover the ``func`` mode only, and the slow and fast SPEF
   files are the nominal extraction with scaled capacitance, because the kit's
   extraction rules hold one corner.
@@ -496,3 +559,23 @@ The following were not checked, or hold only with the limit given.
 * An intra coded neighbour C is taken as unavailable and replaced by D
   (Interface Specification, section 4.3), which moves only the search centre
   and the rate estimate.
+* The worst setup path is ECO 1's own, from ``u_res.beat[1]`` to
+  ``u_res.u_port.out_data[46]`` at +0.721 ns (``func``, slow corner, run 19).
+  Three of its new gates are minimum-size cells with slews of 0.5 to 0.7 ns,
+  and none was resized. Release 1.0's worst path, at +0.764 ns, is unchanged.
+* The ECO's final netlist was proved equal to the patched RTL by the
+  equivalence checker once (run 18). The proof is not part of
+  ``make signoff``, and run 19 relies on the sign-off's own equiv and rtl
+  checks, which passed.
+* The ECO stage writes no clock tree report, so the two new clock leaves are
+  covered only by the sign-off's clock check.
+* The LEF of release 1.1 differs from release 1.0's in the antenna figures of
+  ``desc_data[59]`` and in obstruction shapes on Metal2 to Metal5 (section 8).
+* Release 1.0's testbench expects zero in bits [47:40] of result beat 2 and
+  reads the sequence number as a mismatch, so release 1.1 is simulated with
+  the patched testbench.
+* The views check's own fault (``make views-fault``) is run on release 1.0's
+  views only.
+* The sign-off's lock check could not run in run 19, because the clone had no
+  lock folder beside it. The 26 locked files were compared byte by byte with
+  the lock after the run and found equal.

@@ -51,7 +51,8 @@
       "+test=edges",
       "+test=idle",
       "+test=rate_1080p15",
-      "+test=ring_reset +test_mode"
+      "+test=ring_reset +test_mode",
+      "+test=sequence_wrap +replays=257"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,6 +52,7 @@ QUADRANT_PARTITIONS = {
 
 DISABLED_COST = 0x1FFFF
 RESIDUE_LIMIT = 31
+SEQUENCE_MODULUS = 256
 
 # ----------------------------------------------------------------------------
 # Configuration
@@ -528,7 +529,7 @@ def quadrant_vectors(mode, searches):
 # Result and prediction streams
 # ----------------------------------------------------------------------------
 
-Result = namedtuple("Result", "mode clamped mask costs quadrants")
+Result = namedtuple("Result", "mode clamped mask costs quadrants sequence")
 
 
 def pack_result_vector(vector):
@@ -543,11 +544,12 @@ def pack_result(result):
     costs = result.costs
     for cost in costs:
         assert 0 <= cost <= DISABLED_COST
+    assert 0 <= result.sequence < SEQUENCE_MODULUS
     quads = [pack_result_vector(v) for v in result.quadrants]
     beat0 = (result.mode | int(result.clamped) << 2 | result.mask << 4
              | costs[0] << 8 | costs[1] << 25 | costs[2] << 42)
     beat1 = costs[3] | quads[0] << 20 | quads[1] << 40
-    beat2 = quads[2] | quads[3] << 20
+    beat2 = quads[2] | quads[3] << 20 | result.sequence << 40
     return [beat0, beat1, beat2]
 
 
@@ -563,6 +565,7 @@ def unpack_result(beats):
                    unpack_result_vector(field(beat1, 40, 20)),
                    unpack_result_vector(field(beat2, 0, 20)),
                    unpack_result_vector(field(beat2, 20, 20))),
+        sequence=field(beat2, 40, 8),
     )
 
 
@@ -589,8 +592,9 @@ def search_order(mask):
     return [part for part in SEARCH_ORDER if mask >> MODE_OF[part] & 1]
 
 
-def run_macroblock(window_words, current_words, descriptor_words, config, left):
-    """One macroblock from its input beats; left is (A0, A1) of the previous result."""
+def run_macroblock(window_words, current_words, descriptor_words, config, left, sequence):
+    """One macroblock from its input beats; left is (A0, A1) of the previous result,
+    and sequence the result's number since the last core reset."""
     window = unpack_window(window_words)
     current = unpack_current(current_words)
     descriptor = unpack_descriptor(descriptor_words)
@@ -613,7 +617,7 @@ def run_macroblock(window_words, current_words, descriptor_words, config, left):
     costs = mode_costs(searches, mask)
     mode = decide_mode(costs, mask)
     quadrants = quadrant_vectors(mode, searches)
-    result = Result(mode, clamped, mask, costs, quadrants)
+    result = Result(mode, clamped, mask, costs, quadrants, sequence)
     prediction = prediction_beats(window, mode, vectors, searches)
 
     # A0 and A1 of the next macroblock are quadrants 1 and 3 of this one
@@ -641,17 +645,21 @@ def config_in_force(meta_word, configs):
 def run_case(meta_words, configs, inputs):
     """Expected results of one run: a meta word and its inputs per macroblock."""
     left = ((0, 0), (0, 0))
+    sequence = 0
     outputs = []
     for word, macroblock in zip(meta_words, inputs):
         # After a core reset A0 and A1 are (0, 0) but still count as available
-        # when the descriptor says so. A reset in the middle of the search
-        # discards that attempt, and the macroblock is sent again. Ring resets
-        # and the update ignored during a core reset leave the core as it was.
+        # when the descriptor says so, and the sequence number starts again at
+        # 0. A reset in the middle of the search discards that attempt before
+        # its result leaves, and the macroblock is sent again. Ring resets and
+        # the update ignored during a core reset leave the core as it was.
         if word & (CORE_RESET | SEARCH_RESET):
             left = ((0, 0), (0, 0))
+            sequence = 0
         config = config_in_force(word, configs)
         output = run_macroblock(macroblock.window, macroblock.current,
-                                macroblock.descriptor, config, left)
+                                macroblock.descriptor, config, left, sequence)
         left = output.left
+        sequence = (sequence + 1) % SEQUENCE_MODULUS
         outputs.append(output)
     return outputs

@@ -455,6 +455,13 @@ def run_rate_1080p15(rng):
     return [default_spec(rng, t, ALL) for t in textures], []
 
 
+def run_sequence_wrap(rng):
+    # Without its left neighbour the macroblock gives the same result every
+    # time the bench sends it, and 16x16 alone keeps each one short.
+    spec = default_spec(rng, "smooth", B | C | D, 0)
+    return [spec], configs(rng, [(0b0001, "random")])
+
+
 RUNS = {
     "workload": (run_workload, 101),
     "stalls": (run_stalls, 202),
@@ -465,7 +472,12 @@ RUNS = {
     "edges": (run_edges, 707),
     "idle": (run_idle, 808),
     "rate_1080p15": (run_rate_1080p15, 909),
+    "sequence_wrap": (run_sequence_wrap, 1010),
 }
+
+# Runs that the bench sends several times in a row (+replays), raising each
+# result's sequence number by the run's length for every earlier pass
+REPLAYED = ("sequence_wrap",)
 
 # ----------------------------------------------------------------------------
 # Case files
@@ -494,6 +506,16 @@ def check_plan(specs, config_list):
         assert all(model.pack_ring(c) != model.pack_ring(model.RESET_CONFIG) for c in config_list)
 
 
+def check_replay(words, rings, inputs, outputs):
+    """A second pass of a replayed run repeats the first, numbers aside."""
+    assert not any(word & (model.CORE_RESET | model.SEARCH_RESET) for word in words)
+    twice = model.run_case(words * 2, rings, inputs * 2)
+    for first, second in zip(outputs, twice[len(words):]):
+        sequence = (first.result.sequence + len(words)) % model.SEQUENCE_MODULUS
+        assert second.result == first.result._replace(sequence=sequence)
+        assert second.prediction == first.prediction
+
+
 def hex_lines(words, digits):
     return "".join(f"{word:0{digits}x}\n" for word in words)
 
@@ -511,6 +533,8 @@ def case_files(name):
     meta = [len(specs), len(rings)] + [meta_word(spec) for spec in specs]
     outputs = model.run_case(meta[2:], rings, inputs)
     masks = [model.config_in_force(word, rings).mask for word in meta[2:]]
+    if name in REPLAYED:
+        check_replay(meta[2:], rings, inputs, outputs)
 
     files = {
         "meta.hex": hex_lines(meta, 8),
@@ -522,19 +546,20 @@ def case_files(name):
         "prd.hex": hex_lines((w for o in outputs for w in o.prediction), 8),
     }
     files = {file: HEADER + text for file, text in files.items()}
-    return files, masks, inputs, outputs
+    return files, meta[2:], masks, inputs, outputs
 
 
 def write_cases(folder, quiet):
     totals = Statistics()
     for name in RUNS:
-        files, masks, inputs, outputs = case_files(name)
+        files, words, masks, inputs, outputs = case_files(name)
         run_folder = folder / name
         run_folder.mkdir(parents=True, exist_ok=True)
         for file, text in files.items():
             (run_folder / file).write_text(text)
         statistics = Statistics()
         statistics.add(masks, inputs, outputs)
+        statistics.add_sequence(words, outputs)
         totals.merge(statistics)
         if not quiet:
             size = sum(len(text) for text in files.values())
@@ -619,6 +644,7 @@ class Statistics:
         self.availability = set()
         self.masks = set()
         self.rules = set()
+        self.highest_sequence = 0
 
     def add(self, masks, inputs, outputs):
         counts = self.counts
@@ -644,6 +670,23 @@ class Statistics:
             self.counts["winner small"] += sum(
                 abs(c - r) <= 8 for cr, rr in zip(target, reference) for c, r in zip(cr, rr))
 
+    def add_sequence(self, words, outputs):
+        """Restarts of the sequence number at core resets, and ring resets it passes."""
+        counts = self.counts
+        core_resets = model.CORE_RESET | model.SEARCH_RESET
+        for index in range(1, len(words)):
+            before = outputs[index - 1].result.sequence
+            after = outputs[index].result.sequence
+            if words[index] & core_resets:
+                assert after == 0
+                counts["sequence restarts"] += before > 0
+            else:
+                assert after == (before + 1) % model.SEQUENCE_MODULUS
+                if words[index] & model.RING_RESET:
+                    counts["sequence past ring resets"] += before > 0
+        self.highest_sequence = max([self.highest_sequence]
+                                    + [output.result.sequence for output in outputs])
+
     def count_search(self, search):
         counts = self.counts
         counts["partitions"] += 1
@@ -667,6 +710,7 @@ class Statistics:
         self.availability |= other.availability
         self.masks |= other.masks
         self.rules |= other.rules
+        self.highest_sequence = max(self.highest_sequence, other.highest_sequence)
 
     def share(self):
         return 100.0 * self.counts["saturated"] / max(1, self.counts["residues"])
@@ -697,6 +741,9 @@ class Statistics:
         print(f"availability   {len(self.availability)} of 16 combinations")
         print(f"masks          {len(self.masks)} of 16 configured")
         print(f"prediction     {len(self.rules)} partition and rule pairs")
+        print(f"sequence       {counts['sequence restarts']} restarts after a non-zero number, "
+              f"{counts['sequence past ring resets']} ring resets passed, "
+              f"highest {self.highest_sequence} before the bench replays")
 
     def require(self):
         """Coverage the cases promise; generation fails without it."""
@@ -706,6 +753,8 @@ class Statistics:
         assert not missing, sorted(missing)
         assert 0 < self.counts["saturated"] < self.counts["residues"] // 4
         assert self.counts["ties won above 0"] > 0 and self.counts["mode ties"] > 0
+        assert self.counts["sequence restarts"] > 0
+        assert self.counts["sequence past ring resets"] > 0
 
 # ----------------------------------------------------------------------------
 # Main

@@ -27,6 +27,7 @@ module fme_result (
     reg                   write_select;
     reg                   read_select;
     reg  [1:0]            beat;
+    reg  [7:0]            sequence_number;
     reg  [ENTRY_BITS-1:0] entry0;
     reg  [ENTRY_BITS-1:0] entry1;
     wire                  entry_clk0;
@@ -63,6 +64,15 @@ module fme_result (
             end else if (beat_sent) begin
                 beat <= beat + 2'd1;
             end
+        end
+    end
+
+    // Result sequence number
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_number <= 8'd0;
+        end else if (pop) begin
+            sequence_number <= sequence_number + 8'd1;
         end
     end
 
@@ -109,6 +119,7 @@ module fme_result (
             default: begin
                 beat_data[19:0]  = head[134:115];
                 beat_data[39:20] = head[154:135];
+                beat_data[47:40] = sequence_number;
             end
         endcase
     end

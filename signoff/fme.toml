@@ -110,3 +110,9 @@ build   = "python3 tests/faults/die_changed.py build/fme/4_place.def"
 command = "python3 tests/check_floorplan.py --def build/fme/4_place.def --floorplan-def build/fme/2_floorplan.def --settings build/fme/floorplan.json --chains build/fme/scan_chains.json"
 says    = "FAIL outline"
 needs   = ["build/fme/4_place.def", "build/fme/2_floorplan.def"]
+
+# The result sequence number must wrap from 255 to 0, which only the
+# sequence_wrap run reaches
+[[fault]]
+patch = "tests/faults/sequence_stuck.patch"
+fails = "bench"

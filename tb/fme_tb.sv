@@ -17,7 +17,7 @@ module fme_tb;
     localparam int RES_BEATS   = 3;
     localparam int PRD_BEATS   = 64;
     localparam int RING_BITS   = 420;
-    localparam int MAX_MB      = 128;
+    localparam int MAX_MB      = 320;
     localparam int MAX_CFG     = 32;
     localparam int RESET_CFG   = 255;
     localparam int DECOY_CFG   = 256;
@@ -31,6 +31,8 @@ module fme_tb;
     localparam int  READY_LIMIT = 16;
     localparam int  MAX_REPORTS = 10;
     localparam int  MAX_ERRORS  = 40;
+
+    localparam string CASES_DIR = "tests/cases/";
 
     // Core copy after a core reset, lambda for QP 0 to 51
     localparam logic [7:0] RESET_LAMBDA [0:51] = '{
@@ -119,6 +121,7 @@ module fme_tb;
     string test_name;
     int    mb_count;
     int    cfg_count;
+    int    replays;
     int    seed;
     int    stall_pct;
     real   period_ns;
@@ -151,6 +154,8 @@ module fme_tb;
     int     desc_sent = 0;
     int     res_got   = 0;
     int     prd_got   = 0;
+    int     sequence_last  = -1;
+    int     sequence_wraps = 0;
     int     res_bad  [0:MAX_MB-1];
     int     prd_bad  [0:MAX_MB-1];
     longint res_done [0:MAX_MB-1];
@@ -541,6 +546,11 @@ module fme_tb;
                 end else begin
                     if (res_data !== res_mem[res_got])
                         result_mismatch(res_got, res_data);
+                    if (res_got % RES_BEATS == 2) begin
+                        if (res_data[47:40] == 8'd0 && sequence_last == 255)
+                            sequence_wraps++;
+                        sequence_last = int'(res_data[47:40]);
+                    end
                     res_got++;
                     if (res_got % RES_BEATS == 0)
                         res_done[res_got / RES_BEATS - 1] = cycle;
@@ -810,10 +820,10 @@ module fme_tb;
         rst_n      = 1'b0;
         core_cfg   = RESET_CFG;
         if (search_reset_in(mb))
-            $display("note: core reset in the search of macroblock %0d, %0d cycles after its inputs, at %0.3f ns",
-                     mb, wait_cycles, $realtime);
+            $display("note: core reset in the search of macroblock %0d, %0d cycles after its inputs, at %0.3f ns, last sequence number %0d",
+                     mb, wait_cycles, $realtime, sequence_last);
         else
-            $display("note: core reset before macroblock %0d at %0.3f ns", mb, $realtime);
+            $display("note: core reset before macroblock %0d at %0.3f ns, last sequence number %0d", mb, $realtime, sequence_last);
         last_progress = cycle;
         ring_work_in_reset(mb);
         repeat (20) @(posedge clk);
@@ -872,7 +882,7 @@ module fme_tb;
         ring_shift_bits(partial, RING_BITS / 2, 1'b1);
         ring_rst_n = 1'b0;
         ring_holds = UNKNOWN_CFG;
-        $display("note: ring reset in a shift before macroblock %0d at %0.3f ns", mb, $realtime);
+        $display("note: ring reset in a shift before macroblock %0d at %0.3f ns, last sequence number %0d", mb, $realtime, sequence_last);
         for (int i = 0; i < 3; i++) begin
             ring_din = partial[RING_BITS / 2 + i];
             @(negedge ring_clk);
@@ -931,7 +941,7 @@ module fme_tb;
         int    fd;
         string names [7];
         names = '{"meta", "config", "win", "cur", "desc", "res", "prd"};
-        dir = {"tests/cases/", test_name, "/"};
+        dir = {CASES_DIR, test_name, "/"};
         foreach (names[i]) begin
             fd = $fopen({dir, names[i], ".hex"}, "r");
             if (fd == 0) begin
@@ -964,6 +974,47 @@ module fme_tb;
             end
         $display("note: test %s, %0d macroblocks, %0d configurations, clk %0.3f ns, seed %0d, stall %0d%%",
                  test_name, mb_count, cfg_count, period_ns, seed, stall_pct);
+    endtask
+
+    // The case is sent replays times in a row. Each pass gives the results of the
+    // first, with the sequence number carried on from the pass before, which the
+    // generator checks for every case that is replayed. A core reset would restart
+    // the numbers, so a replayed case must have none.
+    task automatic replay_case();
+        int target;
+        if (replays == 1)
+            return;
+        if (replays < 1 || mb_count * replays > MAX_MB) begin
+            $display("ERROR: %0d replays of %0d macroblocks, the bench takes 1 to %0d macroblocks",
+                     replays, mb_count, MAX_MB);
+            finish_run(1'b0);
+            return;
+        end
+        for (int mb = 0; mb < mb_count; mb++)
+            if (any_core_reset(mb)) begin
+                $display("ERROR: case %s has a core reset before macroblock %0d and cannot be replayed", test_name, mb);
+                finish_run(1'b0);
+                return;
+            end
+
+        for (int pass = 1; pass < replays; pass++)
+            for (int mb = 0; mb < mb_count; mb++) begin
+                target = pass * mb_count + mb;
+                meta_mem[2+target] = meta_mem[2+mb];
+                for (int beat = 0; beat < WIN_BEATS; beat++)
+                    win_mem[target*WIN_BEATS+beat] = win_mem[mb*WIN_BEATS+beat];
+                for (int beat = 0; beat < CUR_BEATS; beat++)
+                    cur_mem[target*CUR_BEATS+beat] = cur_mem[mb*CUR_BEATS+beat];
+                for (int beat = 0; beat < DESC_BEATS; beat++)
+                    desc_mem[target*DESC_BEATS+beat] = desc_mem[mb*DESC_BEATS+beat];
+                for (int beat = 0; beat < PRD_BEATS; beat++)
+                    prd_mem[target*PRD_BEATS+beat] = prd_mem[mb*PRD_BEATS+beat];
+                for (int beat = 0; beat < RES_BEATS; beat++)
+                    res_mem[target*RES_BEATS+beat] = res_mem[mb*RES_BEATS+beat];
+                res_mem[target*RES_BEATS+2][47:40] = res_mem[mb*RES_BEATS+2][47:40] + 8'(pass * mb_count);
+            end
+        $display("note: case sent %0d times, %0d macroblocks in all", replays, mb_count * replays);
+        mb_count = mb_count * replays;
     endtask
 
     task automatic pace_rate();
@@ -1013,6 +1064,8 @@ module fme_tb;
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("replays=%d", replays))
+            replays = 1;
         if (!$value$plusargs("stall=%d", stall_pct))
             stall_pct = (test_name == "stalls") ? 30 : 0;
 
@@ -1028,6 +1081,7 @@ module fme_tb;
         // The other initial blocks set their state before a failed load can end the run
         #0;
         load_case();
+        replay_case();
         cycle_cap = 200000 + longint'(mb_count) * 8000;
 
         // Both resets asserted before the first clock edges. A two-state simulator
@@ -1077,6 +1131,7 @@ module fme_tb;
         while (res_got < mb_count * RES_BEATS || prd_got < mb_count * PRD_BEATS)
             @(negedge clk);
         $display("note: all %0d macroblocks checked at clk cycle %0d", mb_count, cycle);
+        $display("note: last sequence number %0d, %0d wraps from 255 to 0", sequence_last, sequence_wraps);
         repeat (200) @(posedge clk);
         if (rate_run)
             wait (rate_done);

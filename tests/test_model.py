@@ -216,9 +216,9 @@ def test_empty_mask():
                               ((0, 0),) * 9, 0)
     output = model.run_macroblock(model.window_beats(window), model.current_beats(current),
                                   model.pack_descriptor(fields),
-                                  model.Config(0, model.RESET_LAMBDA), ((0, 0), (0, 0)))
+                                  model.Config(0, model.RESET_LAMBDA), ((0, 0), (0, 0)), 7)
     result = output.result
-    assert result.mask == 0b0001 and result.mode == 0
+    assert result.mask == 0b0001 and result.mode == 0 and result.sequence == 7
     # zero SATD plus lambda 7 at QP 30 times two one-bit differences
     assert result.costs == [14] + [model.DISABLED_COST] * 3
     assert list(output.searches) == [P16]
@@ -242,28 +242,52 @@ def test_ring_bit_map():
     assert model.unpack_ring(ring) == model.Config(0b1010, lambdas)
 
 
+def fake_macroblock(seen):
+    def record(window, current, descriptor, config, left, sequence):
+        seen.append((config.mask, left, sequence))
+        return model.Macroblock(None, None, None, None, ((4, -8), (12, 16)))
+    return record
+
+
 def test_core_resets_in_a_run():
     seen = []
-
-    def record(window, current, descriptor, config, left):
-        seen.append((config.mask, left))
-        return model.Macroblock(None, None, None, None, ((4, -8), (12, 16)))
 
     configs = [model.pack_ring(model.Config(0b0110, (0,) * 52))]
     words = [0, 0, model.NO_CONFIG | model.SEARCH_RESET, 0,
              model.NO_CONFIG | model.CORE_RESET, model.RING_RESET]
     inputs = [model.MacroblockInput((), (), ())] * len(words)
     original = model.run_macroblock
-    model.run_macroblock = record
+    model.run_macroblock = fake_macroblock(seen)
     try:
         model.run_case(words, configs, inputs)
     finally:
         model.run_macroblock = original
 
+    # both core resets restart the sequence number, the ring reset does not
     zero = ((0, 0), (0, 0))
     moved = ((4, -8), (12, 16))
-    assert seen == [(0b0110, zero), (0b0110, moved), (0b1111, zero),
-                    (0b0110, moved), (0b1111, zero), (0b0110, moved)]
+    assert seen == [(0b0110, zero, 0), (0b0110, moved, 1), (0b1111, zero, 0),
+                    (0b0110, moved, 1), (0b1111, zero, 0), (0b0110, moved, 1)]
+
+
+def test_sequence_number_wraps():
+    seen = []
+    words = [model.NO_CONFIG] * 300
+    words[3] |= model.RING_RESET
+    words[290] |= model.CORE_RESET
+    inputs = [model.MacroblockInput((), (), ())] * len(words)
+    original = model.run_macroblock
+    model.run_macroblock = fake_macroblock(seen)
+    try:
+        model.run_case(words, [], inputs)
+    finally:
+        model.run_macroblock = original
+
+    sequence = [number for _, _, number in seen]
+    assert sequence[:5] == [0, 1, 2, 3, 4]
+    assert sequence[254:259] == [254, 255, 0, 1, 2]
+    assert sequence[288:292] == [32, 33, 0, 1]
+    assert sequence[-1] == 9
 
 # ----------------------------------------------------------------------------
 # Streams
@@ -272,11 +296,27 @@ def test_core_resets_in_a_run():
 def test_result_round_trip():
     result = model.Result(mode=2, clamped=True, mask=0b0110,
                           costs=[model.DISABLED_COST, 65535, 1, model.DISABLED_COST],
-                          quadrants=((-149, -69), (152, 72), (-1, 0), (511, -512)))
+                          quadrants=((-149, -69), (152, 72), (-1, 0), (511, -512)),
+                          sequence=0xA5)
     beats = model.pack_result(result)
     assert beats[0] & 0xF == 0b0110 and (beats[0] >> 4) & 0xF == 0b0110
-    assert beats[0] >> 59 == 0 and beats[1] >> 60 == 0 and beats[2] >> 40 == 0
+    assert beats[0] >> 59 == 0 and beats[1] >> 60 == 0 and beats[2] >> 48 == 0
+    assert (beats[2] >> 40) & 0xFF == 0xA5
     assert model.unpack_result(beats) == result
+
+
+def test_sequence_number_field():
+    result = model.Result(mode=0, clamped=False, mask=0b0001,
+                          costs=[0] + [model.DISABLED_COST] * 3,
+                          quadrants=((0, 0),) * 4, sequence=255)
+    assert model.pack_result(result)[2] == 0xFF << 40
+    assert model.pack_result(result._replace(sequence=0))[2] == 0
+    try:
+        model.pack_result(result._replace(sequence=256))
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("sequence number 256 was packed")
 
 
 def test_descriptor_round_trip():

@@ -17,9 +17,7 @@ include tests/loop/loop.mk
 include tests/checks.mk
 include tools/layout.mk
 include tools/extraction.mk
-include eco/eco1.mk
-include eco/eco1_sim.mk
-include eco/eco1_checks.mk
+include eco/eco.mk
 
 export RESULTS_DIR  := $(BUILD_DIR)
 export REPORTS_DIR  := $(BUILD_DIR)/reports
@@ -233,11 +231,8 @@ $(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/6_route.odb flow/picture_route
 # runs, white-box checks of the RTL, runs from a random start ahead of the
 # first reset, the partition loop's worst hand-off, the flow through placement
 # with its gates, equivalence of the placed netlist, the floorplan targets,
-# the floorplan check's own fault, the early sign-off on the placed layout,
-# ECO 1's lock, design, bench and mutants on the patched copy, and its early
-# sign-off on the copy's synthesized netlist.
-CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early \
-            ci-eco1 ci-eco1-early
+# the floorplan check's own fault and the early sign-off on the placed layout.
+CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early
 .PHONY: $(CI_STEPS)
 
 # $(call counted_steps,NAME,STEPS)
@@ -285,41 +280,22 @@ ci-faults:
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
 
-ci-eco1: eco-src
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_eco1
-
-# CI does not lay out the ECO, so its early sign-off reads the patched copy's
-# synthesized netlist.
-ci-eco1-early: eco-synth
-	signoff run signoff/$(ECO_NAME).toml --early $(ECO_SYNTH_NETLIST)
-
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0 first: the whole block to GDS with its views, the sign-off
-# command, the timing margins, and the project's own checks on the final
-# netlist (scan flush, power with the extracted typical parasitics, four-state
-# runs, runs from a random start, the partition loop, the floorplan, the
-# specification's floorplan tables and the views check's fault). Then ECO 1 on
-# release 1.0's routed database: its GDS and views, the LEF against release
-# 1.0's, the sign-off command, the same checks on its layout, and the
-# simulations of the patched copy.
-SIGNOFF_STEPS     := signoff-run signoff-margins signoff-scan signoff-power sim-fourstate sim-prereset loop-figure \
-                     check-floorplan check-floorplan-tables views-fault
-ECO_SIGNOFF_STEPS := eco-compare-lef eco-signoff-run eco-signoff-margins eco-signoff-scan eco-signoff-power \
-                     eco-sim-fourstate eco-sim-prereset eco-loop-figure eco-sim-whitebox eco-check-floorplan
-SIGNOFF_SPEF      := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
-.PHONY: signoff signoff-1.0 signoff-eco1 $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
+# The whole block to GDS with its views, the sign-off command, the timing
+# margins, and the project's own checks on the final netlist (scan flush,
+# power with the extracted typical parasitics, four-state runs, white-box
+# checks, runs from a random start, the partition loop, the floorplan, the
+# specification's floorplan tables and the views check's fault).
+SIGNOFF_STEPS := signoff-run signoff-margins signoff-scan signoff-power sim-fourstate sim-whitebox sim-prereset \
+                 loop-figure check-floorplan check-floorplan-tables views-fault
+SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
+.PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff:
-	$(call counted_steps,signoff,gds views $(SIGNOFF_STEPS) eco-gds eco-views $(ECO_SIGNOFF_STEPS))
-
-signoff-1.0: gds views
-	$(call counted_steps,signoff,$(SIGNOFF_STEPS))
-
-signoff-eco1: eco-gds eco-views
-	$(call counted_steps,signoff,$(ECO_SIGNOFF_STEPS))
+	$(call counted_steps,signoff,gds views $(SIGNOFF_STEPS))
 
 # The release bars: every check, and nothing may be open
 signoff-run:

@@ -1,0 +1,4 @@
+# ==============================================================================
+# eco.mk
+# Functional ECO on a routed database
+# ==============================================================================

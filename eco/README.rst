@@ -1,27 +1,27 @@
-===================
-Tarporley-FME ECO 1
-===================
+=======================
+Tarporley-FME ECO stage
+=======================
 
-1 Change
-========
+1 ECO 1
+=======
 
 ECO 1 puts a sequence number into bits [47:40] of beat 2 of every result,
 which release 1.0 sends as zero. Result n after the release of a core reset,
 counted from 0, carries n mod 256, and a ring reset leaves the count alone
-(Interface Specification, section 3.4). The count is the new 8-bit register
+(Interface Specification, section 3.4). The count is the 8-bit register
 ``u_res.sequence_number``, cleared by the core reset and advanced as the last
 beat of a result leaves the result buffer. Every other bit of every stream is
 unchanged.
 
-The ECO is made on release 1.0's routed database, which is frozen. Release
-1.0's RTL, testbench, cases and scripts stay as they are, so ``make`` still
-rebuilds release 1.0 exactly, and the ECO level is built beside it in
-``build/fme_eco1/``. Release 1.0 with ECO 1 is release 1.1 of the block.
-
-2 Patches
-=========
-
-The changes to release 1.0's sources are kept as patches, listed below.
+The ECO was made on release 1.0's routed database, which was frozen, and
+release 1.0 with ECO 1 is release 1.1 of the block (commit 01c1196). In
+release 1.1 the sources of release 1.0 stayed as they were, so that ``make``
+still rebuilt release 1.0 exactly, and the changes were kept as the patches
+listed below. ``make eco-src`` copied the sources to ``build/fme_eco1/src/``
+and applied the patches there in the order of their names, and every later
+step of the ECO read that copy. Since release 1.2 the patches are applied in
+the sources themselves. They stay in this folder as the record of release
+1.1.
 
 ===================  ==================================  ==============================================
 Patch                Files                               Change
@@ -38,31 +38,71 @@ Patch                Files                               Change
                                                          ``+test=sequence_wrap +replays=257``
 ===================  ==================================  ==============================================
 
-``make eco-src`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``,
-``tests/whitebox/``, ``tests/loop/``, ``tests/power/``, ``tests/scan/`` and
-``tests/test_model.py`` to ``build/fme_eco1/src/`` and applies the patches
-there in the order of their names. It stops if a patch does not apply. Every
-later step of the ECO reads this copy. The copy is made again whenever a patch
-or one of the copied files changes.
-
 The ``sequence_wrap`` run sends one macroblock 257 times (89,712 cycles), so
 that the number wraps from 255 to 0. The ``core_reset`` and ``ring_reset``
-runs show the restart at 0 and the count carried over a ring reset. The fault
-``tests/faults/eco1_sequence_stuck.patch`` holds the number at 255 and must
-fail the bench.
+runs show the restart at 0 and the count carried over a ring reset. A fault
+that holds the number at 255 must fail the bench
+(``tests/faults/sequence_stuck.patch``, named ``eco1_sequence_stuck.patch``
+in release 1.1).
 
-3 Layout
-========
+The ECO stage of section 2 made ECO 1 in run 18. The patch held 8 new
+registers, 16 registers whose data input changed and 107 cells in the new
+fan-in cones, of which 65 had no equal net in the layout. With 2 split
+buffers and 2 clock leaf buffers, 77 cells were added, 40 gates were left
+without loads and removed, and no cell of release 1.0 moved. The eight new
+flops entered ``clk`` chain 4, which grew from 971 to 979 flops. In run 19 the
+patch script took 12 s, the stage 36 s and the GDS merge 24 s. The
+equivalence checker proved the ECO's final netlist equal to the patched RTL
+outside ``make signoff``, because the proof took about 40 minutes (run 18).
 
-The patched copy is synthesized by the same script and constraints as release
-1.0, into ``build/fme_eco1/synth/``. The ECO stage then edits release 1.0's
-routed database (``build/fme/6_route.odb``) in the following steps:
+In release 1.1, ``signoff/fme_eco1.toml`` signed the ECO level off with the
+same locked limits as ``fme``. Its design and bench were those of the patched
+copy, and its frozen start was release 1.0's routed DEF, with the ports,
+pins, pin order, outline and placement kept and the 40 removed gates excepted
+by name. Its goals, besides the block's own goals of cycles and outline, are
+listed below.
 
-1. ``flow/eco_patch.py`` compares the new netlist with release 1.0's routed
+===================  ================  ===============================================
+Figure               Goal              Reason
+===================  ================  ===============================================
+``cells_moved``      0                 no cell of release 1.0 moves
+``cells_added``      at most 214       twice the 107 cells of the new fan-in cones
+``cells_removed``    recorded          removed gates, listed in the frozen exceptions
+``cells_resized``    recorded          no cell is resized by the stage
+``nets_rerouted``    recorded          nets whose wires changed against release 1.0
+===================  ================  ===============================================
+
+2 ECO stage
+===========
+
+The ECO stage takes new RTL into a routed database without moving any of its
+cells. It is driven by ``eco/eco.mk``, whose inputs are the make variables
+listed below.
+
+==============  ==============  ===========================================================
+Variable        Default         Meaning
+==============  ==============  ===========================================================
+``ECO_NAME``    ``fme_eco``     name of the ECO, whose files go to ``build/ECO_NAME/``
+``ECO_START``   ``build/fme``   routed build folder of the start, holding ``6_route.odb``,
+                                ``final.v``, ``scan_chains.json`` and ``floorplan.json``
+``ECO_RTL``     ``rtl/*.v``     new RTL files
+``ECO_PREFIX``  none            prefix of the names of new cells and nets, required
+==============  ==============  ===========================================================
+
+The prefix has no default because every ECO needs its own. A name that an
+earlier ECO gave in the same database would clash. The start is read and never
+rebuilt, even where it is the block's own build folder, because an ECO edits a
+frozen database. Its files must therefore exist before the ECO is run.
+
+The new RTL is synthesized by the block's own script and constraints into
+``build/ECO_NAME/synth/``. The stage then edits the start's routed database
+(``6_route.odb``) in the following steps:
+
+1. ``flow/eco_patch.py`` compares the new netlist with the start's routed
    netlist by random simulation from the registers and ports, which keep their
    names in both. It finds the registers that are new or whose inputs changed
    function, and the cells of their new fan-in cones that have no equal net in
-   the layout. It writes them as a patch, ``build/fme_eco1/eco_patch.tcl``.
+   the layout. It writes them as a patch, ``build/ECO_NAME/eco_patch.tcl``.
 2. ``flow/eco.tcl`` reads the routed database and records every cell and fill
    cell of the start.
 3. New registers are added as the scan flops of their synthesized cells, and
@@ -89,77 +129,63 @@ routed database (``build/fme/6_route.odb``) in the following steps:
     timing on extracted parasitics and the figures in
     ``reports/6_eco_summary.txt``.
 
-The procedures for these steps are in ``flow/eco_edit.tcl``. In run 19 the
-patch script took 12 s, the stage 36 s and the GDS merge by ``flow/gds.py``
-24 s. The views
-are built by ``flow/views.tcl`` as for release 1.0, from the ECO's routed
-layout into ``build/fme_eco1/views/``.
+The procedures for these steps are in ``flow/eco_edit.tcl``. The targets of
+the stage are listed below. Each keeps its files under ``build/ECO_NAME/`` and
+reruns only when the content of its inputs or the prefix changes.
 
-4 Sign-off
-==========
+===============  ==============================================================
+Target           Action
+===============  ==============================================================
+``eco-synth``    synthesis of ``ECO_RTL``
+``eco``          patch and ECO stage on the start's routed database
+``eco-gds``      GDS of the ECO layout, merged by ``flow/gds.py``
+``eco-views``    hand-off views of the ECO layout by ``flow/views.tcl``, as for
+                 the block, and their check
+===============  ==============================================================
 
-``signoff/fme_eco1.toml`` signs the ECO level off with the same locked limits
-as ``fme``. Its design (``eco/fme_eco1.json``) and bench are those of the
-patched copy, ``files.synth`` is the copy's synthesized netlist, and the DEF
-and GDS are the ECO's. Its frozen start is release 1.0's routed DEF, with the
-ports, pins, pin order, outline and placement kept. The 40 removed gates are
-excepted by name, with their reason.
+3 A later ECO
+=============
 
-The goals of the ECO are listed below, besides the block's own goals of
-cycles and outline.
+A later ECO is made on the routed database of the release that it changes.
+That release's sources stay as they are, so that ``make`` still rebuilds its
+database, and the ECO's changes are kept as patches in this folder and applied
+to a copy, as in release 1.1. The copy's RTL files are given as ``ECO_RTL``.
+The copy is made before the ECO's make call, since ``eco/eco.mk`` has no step
+for it. With the release's routed build in ``build/fme`` and a hypothetical
+second ECO, the commands are:
 
-===================  ================  ===============================================
-Figure               Goal              Reason
-===================  ================  ===============================================
-``cells_moved``      0                 no cell of release 1.0 moves
-``cells_added``      at most 214       twice the 107 cells of the new fan-in cones
-``cells_removed``    recorded          removed gates, listed in the frozen exceptions
-``cells_resized``    recorded          no cell is resized by the stage
-``nets_rerouted``    recorded          nets whose wires changed against release 1.0
-===================  ================  ===============================================
+.. code-block:: sh
 
-The fault entry requires that the stuck sequence number fails the bench.
+   mkdir -p build/fme_eco2/src
+   cp -r rtl build/fme_eco2/src/
+   patch -p1 -d build/fme_eco2/src < eco/eco2_rtl.patch
+   make eco-views ECO_NAME=fme_eco2 ECO_PREFIX=eco2_ \
+       ECO_RTL="$(ls build/fme_eco2/src/rtl/*.v | LC_ALL=C sort)"
 
-5 Make targets
-==============
+The ECO also needs a sign-off configuration of its own, with the same limits,
+a ``[frozen]`` table whose start is the release's routed DEF and the goals of
+section 1.
 
-The targets of the ECO level are listed below. Each keeps its files under
-``build/fme_eco1/`` or ``build/signoff/fme_eco1/``, apart from release 1.0's.
+4 Rebuilding release 1.1
+========================
 
-=======================  =================================================================
-Target                   Action
-=======================  =================================================================
-``eco-src``              patched copy of the sources
-``eco-synth``            synthesis of the patched copy
-``eco``                  patch and ECO stage on release 1.0's routed database
-``eco-gds``              GDS of the ECO layout
-``eco-views``            hand-off views of the ECO layout and their check
-``eco-compare-lef``      the ECO's LEF against release 1.0's, section by section, header
-                         left out (a difference is reported, not failed)
-``eco-signoff-run``      ``signoff run signoff/fme_eco1.toml -j 8 --release``
-``eco-signoff-margins``  worst setup endpoints, hold at the SRAM inputs and port slacks,
-                         with the ECO sign-off's parasitics
-``eco-signoff-scan``     scan flush through every chain of the ECO's final netlist
-``eco-signoff-power``    full load, idle and 1080p15 power of the ECO's final netlist, with
-                         the patched bench
-``eco-check-floorplan``  floorplan and scan check of the ECO's routed DEF
-``eco-sim-fourstate``    four-state runs of the patched copy
-``eco-sim-whitebox``     white-box checks of the patched copy
-``eco-sim-prereset``     runs of the patched copy from a random start
-``eco-loop-figure``      worst partition-loop hand-off of the patched copy
-``signoff-eco1``         ``eco-gds``, ``eco-views``, then every step from
-                         ``eco-compare-lef`` to ``eco-check-floorplan`` above, counted
-``ci-eco1``              CI: lock, design, bench and mutants of ``fme_eco1``
-``ci-eco1-early``        CI: early sign-off on the patched copy's synthesized netlist
-=======================  =================================================================
+Release 1.1 is rebuilt from a checkout of commit 01c1196, which still holds
+release 1.0's sources, the patches, ``eco/eco1.mk``, ``eco/eco1_sim.mk``,
+``eco/eco1_checks.mk`` and ``signoff/fme_eco1.toml``. There ``make signoff``
+builds and signs off both levels. It first builds release 1.0 to GDS with its
+views, runs ``signoff run signoff/fme.toml -j 8 --release`` and release 1.0's
+own steps, and then makes ECO 1 on release 1.0's routed database with its GDS
+and views. It compares the ECO's LEF with release 1.0's, runs ``signoff run
+signoff/fme_eco1.toml -j 8 --release``, and runs the margins, scan flush,
+power, four-state, white-box, random-start, loop and floorplan steps on the
+ECO layout and the patched copy. In run 19, from an empty build folder, it
+took 167 minutes and every one of its 24 steps passed. The same work can be
+split into ``make signoff-1.0``, which builds and signs off release 1.0 alone,
+followed by ``make signoff-eco1``, which builds and signs off the ECO level in
+``build/fme_eco1/`` from release 1.0's routed database and views in
+``build/fme/``.
 
-``make signoff`` runs release 1.0's steps first and then those of
-``signoff-eco1``. ``make signoff-1.0`` runs release 1.0's steps alone. The
-makefiles are ``eco1.mk`` (copy, synthesis, ECO stage and GDS),
-``eco1_checks.mk`` (views, LEF, sign-off and checks) and ``eco1_sim.mk``
-(simulations of the copy).
-
-The ECO's final netlist is proved equal to the patched RTL by the equivalence
-checker outside ``make signoff``, because the proof takes about 40 minutes
-(run 18). The sign-off's own ``equiv`` and ``rtl`` checks run in every
-sign-off of the level.
+The README of that commit describes release 1.0 alone. The ECO level's targets
+are in its Makefile and in the three ``eco/eco1*.mk`` files. The sign-off's
+lock check is not applicable where no lock folder stands beside the checkout,
+as in run 19.

@@ -254,7 +254,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--inserted", nargs="*", default=["scan_in*", "scan_out*"],
                         help="ports that layout added or rewired")
-    parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
+    parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     args = parser.parse_args()
 

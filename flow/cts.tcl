@@ -131,6 +131,20 @@ check_constraints
 # are held to the slew, load and fanout limits first.
 set hold_margin 0.1
 
+# Repair can split a port buffer's loads and leave a register on the port's
+# own net, so that the port meets logic with no buffer between. The nets
+# from the ports to their buffers are kept as placed, here and at routing.
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {clk ring_clk} || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr kept_port_nets
+}
+puts "cts: $kept_port_nets port nets kept from repair"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

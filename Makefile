@@ -120,15 +120,18 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
 # ------------------------------------------------------------------------------
 
 # A SPEF for each corner from the routed DEF, then abstract, netlists and both
-# modes' SDC from the routed database, then a timing model for each corner from
-# its own SPEF, in a session of its own
+# modes' SDC from the routed database, then a timing model for each corner and
+# mode from that corner's SPEF, in a session of its own. The func models keep
+# the names fme_slow.lib, fme_typ.lib and fme_fast.lib.
 VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(BUILD_DIR)/6_route.def
-VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_CHECK   := python3 tests/check_views.py --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(SDC_FILE) \
-                --resolved-sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc --spef $(VIEW_SPEFS)
+                --resolved-sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
+                --spef $(VIEW_SPEFS)
 export VIEWS_DIR
 .PHONY: views views-fault
 
@@ -155,9 +158,12 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	cp $< $@
 
 # The views check must fail on an abstract with shapes on TopMetal2 and in the
-# PLL corner, and on a slow model written from the fast SPEF
-VIEWS_FAULT_DIR  := $(BUILD_DIR)/views_fault
-VIEWS_FAULT_SAYS := 'FAIL keepout_shapes' 'FAIL chip_layer' 'FAIL slow '
+# PLL corner, on a slow model written from the fast SPEF, and on a typical
+# shift model that is in fact the func model, as the constraints give when no
+# mode is set
+VIEWS_FAULT_DIR    := $(BUILD_DIR)/views_fault
+VIEWS_FAULT_MODELS := $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib $(VIEWS_FAULT_DIR)/$(DESIGN)_shift_typ.lib
+VIEWS_FAULT_SAYS   := 'FAIL keepout_shapes' 'FAIL chip_layer' 'FAIL slow ' 'FAIL shift typ setup scan_in'
 
 views-fault: $(VIEW_MODELS)
 	rm -rf $(VIEWS_FAULT_DIR)
@@ -165,8 +171,10 @@ views-fault: $(VIEW_MODELS)
 	python3 tests/faults/views_lef_shapes.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_FAULT_DIR)/$(DESIGN).lef
 	cp $(VIEWS_DIR)/$(DESIGN)_fast.spef $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.spef
 	$(MAKE) --no-print-directory $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib
+	sed 's/^library ($(DESIGN)_typ)/library ($(DESIGN)_shift_typ)/' $(VIEWS_DIR)/$(DESIGN)_typ.lib \
+	    > $(VIEWS_FAULT_DIR)/$(DESIGN)_shift_typ.lib
 	! $(VIEW_CHECK) --lef $(VIEWS_FAULT_DIR)/$(DESIGN).lef \
-	    --liberty $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib $(filter-out %_slow.lib,$(VIEW_MODELS)) \
+	    --liberty $(VIEWS_FAULT_MODELS) $(filter-out %/$(DESIGN)_slow.lib %/$(DESIGN)_shift_typ.lib,$(VIEW_MODELS)) \
 	    --work $(VIEWS_FAULT_DIR) > $(VIEWS_FAULT_DIR)/check.log
 	@grep -E '^(FAIL|views:)' $(VIEWS_FAULT_DIR)/check.log
 	@for says in $(VIEWS_FAULT_SAYS); do \

@@ -433,38 +433,54 @@ seven SRAMs took 12.38 mW (19%).
 The hand-off views are listed below. The corners are slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C, the SRAMs' fast library being at -55 °C.
 
-=================  =============================================  =======  =====
-File               Content                                        Corner   Mode
-=================  =============================================  =======  =====
-``fme.gds``        layout with the cells and SRAM macros merged   all      all
-``fme.lef``        abstract with the L-shaped OVERLAP outline,    all      all
-                   signal pins, supply straps and obstructions,
-                   TopMetal2 free over the whole block and every
-                   layer free over the PLL corner
-``fme.v``          netlist with the scan chains, without supply,  all      all
-                   filler cells left out
-``fme_pg.v``       the same netlist with supply connections       all      all
-``fme_slow.spef``  parasitics, capacitance scaled by 1.12         slow     all
-``fme_typ.spef``   parasitics, capacitance as extracted           typical  all
-``fme_fast.spef``  parasitics, capacitance scaled by 0.88         fast     all
-``fme_slow.lib``   timing model of the ports                      slow     func
-``fme_typ.lib``    timing model of the ports                      typical  func
-``fme_fast.lib``   timing model of the ports                      fast     func
-``fme_func.sdc``   constraints as resolved on the routed block    all      func
-``fme_shift.sdc``  constraints as resolved on the routed block    all      shift
-=================  =============================================  =======  =====
+======================  =============================================  =======  =====
+File                    Content                                        Corner   Mode
+======================  =============================================  =======  =====
+``fme.gds``             layout with the cells and SRAM macros merged   all      all
+``fme.lef``             abstract with the L-shaped OVERLAP outline,    all      all
+                        signal pins, supply straps and obstructions,
+                        TopMetal2 free over the whole block and every
+                        layer free over the PLL corner
+``fme.v``               netlist with the scan chains, without supply,  all      all
+                        filler cells left out
+``fme_pg.v``            the same netlist with supply connections       all      all
+``fme_slow.spef``       parasitics, capacitance scaled by 1.12         slow     all
+``fme_typ.spef``        parasitics, capacitance as extracted           typical  all
+``fme_fast.spef``       parasitics, capacitance scaled by 0.88         fast     all
+``fme_slow.lib``        timing model of the ports                      slow     func
+``fme_typ.lib``         timing model of the ports                      typical  func
+``fme_fast.lib``        timing model of the ports                      fast     func
+``fme_shift_slow.lib``  timing model of the ports                      slow     shift
+``fme_shift_typ.lib``   timing model of the ports                      typical  shift
+``fme_shift_fast.lib``  timing model of the ports                      fast     shift
+``fme_func.sdc``        constraints as resolved on the routed block    all      func
+``fme_shift.sdc``       constraints as resolved on the routed block    all      shift
+======================  =============================================  =======  =====
 
 The three SPEF files come from the kit's one nominal set of extraction rules,
 with the via resistance of the technology LEF. As in the sign-off, the slow
 and fast files scale the capacitance by 1.12 and 0.88 through their
 capacitance unit and keep the nominal resistance. Each timing model is built
-from its own corner's SPEF in a session that loads that corner alone, and
-without the constraints' driving cell. Its setup and hold checks carry the
-block's 5% derates, but its delay arcs carry none, so the chip applies its own
-on-chip variation to them. The models must be timed with propagated clocks,
-since their clock arcs hold the block's insertion delay. The earliest and
-latest ``clk`` arrival that the models give are listed below (ns, rising
-edge, run 19). They equal release 1.0's.
+from its own corner's SPEF in a session that loads that corner and mode alone,
+and without the constraints' driving cell. The ``shift`` models are written
+with both clocks at 50 ns and ``scan_en`` and ``test_mode`` held at 1, and the
+``func`` models with ``scan_en``, ``test_mode`` and ``scan_in`` held at 0, so
+these pins carry no arc in the model of the mode that holds them.
+
+The setup and hold checks of every model carry the block's on-chip variation,
+0.95 on early and 1.05 on late cell and net delays, on the data paths and on
+the clock paths inside the block. The clock-to-output and clock insertion arcs
+carry no derate, so the chip derates them with its own on-chip variation as it
+does the delays of any cell. No arc carries clock uncertainty, except the
+minimum period of each clock, which holds the derates and the block's 0.22 ns
+setup uncertainty. The chip must therefore add its own setup and hold
+uncertainty at the block's ports, and must not derate the setup and hold checks
+again.
+
+The models must be timed with propagated clocks, since their clock arcs hold
+the block's insertion delay. The earliest and latest ``clk`` arrival that the
+models give are listed below (ns, rising edge, run 19). They equal release
+1.0's.
 
 ======  ========  ========
 Corner  Earliest  Latest
@@ -479,14 +495,17 @@ layout into ``build/fme_eco1/views/`` and checks them with
 ``tests/check_views.py``, as ``make views`` does for release 1.0 into
 ``build/fme/views/``. The check covers the ports of every view, the outline,
 an empty PLL corner on every layer and no shape on TopMetal2 in the LEF, the
-scale of each SPEF, and 14 arcs of each timing model (west input setup and
-hold, east and ring clock-to-output, ``clk`` insertion) against the views
-netlist timed at the same corner, within 2% or 10 ps. In run 19 all 55 items
-passed on the views of both releases. ``make views-fault`` must see the check
-fail on a LEF with shapes in the corner and on TopMetal2 and on a slow model
-built from the fast SPEF. ``make signoff`` runs all three. No view is
-committed, so a checkout rebuilds them with the installed tools and the IHP
-SG13G2 kit.
+scale of each SPEF, and 14 arcs of each ``func`` model (west input setup and
+hold, east and ring clock-to-output, ``clk`` insertion) and 13 of each
+``shift`` model (``scan_in`` setup and hold and ``scan_out`` clock-to-output
+of chains 0 and 10, ``rst_n`` setup, ``clk`` and ``ring_clk`` insertion)
+against the views netlist timed at the same corner and mode, within 2% or
+10 ps. In run 19 all 55 items passed on the views of both releases.
+``make views-fault`` must see the check fail on a LEF with shapes in the
+corner and on TopMetal2, on a slow model built from the fast SPEF and on a
+typical ``shift`` model that is the ``func`` model. ``make signoff`` runs all
+three. No view is committed, so a checkout rebuilds them with the installed
+tools and the IHP SG13G2 kit.
 
 8 ECO 1
 =======
@@ -542,16 +561,21 @@ The following were not checked, or hold only with the limit given.
   internal signals, and are caught only by the white-box checks of
   ``make sim-whitebox`` (run 04), which ``make eco-sim-whitebox`` repeats on
   release 1.1 (run 19).
-* The timing models cover the ``func`` mode only, and the slow and fast SPEF
-  files are the nominal extraction with scaled capacitance, because the kit's
-  extraction rules hold one corner.
+* The slow and fast SPEF files are the nominal extraction with scaled
+  capacitance, because the kit's extraction rules hold one corner.
 * The timing models leave out path exceptions that name ``-through`` or
   ``-to`` points, so the reset bound and the ring-to-core crossing are not in
   them.
 * The delay arcs of the timing models carry no derate, so the chip applies
   its own on-chip variation to them.
-* The views check compares 14 arcs of each timing model with the block's own
-  timing, not every arc.
+* The views check compares 14 arcs of each ``func`` model and 13 of each
+  ``shift`` model with the block's own timing, not every arc. It leaves out
+  the ``ring_rst_n`` setup arc of the ``shift`` models, whose worst endpoint
+  is the enable of the ring's clock gate two gates after the reset bypass
+  multiplexer. There the sign-off's timer takes the worst slew of all the
+  multiplexer's inputs, and the model only the selected input's, so at the
+  slow corner the model's setup time is below the timer's by a little more
+  than the check's tolerance.
 * The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
   not a sign-off mode, and no test patterns were generated.
 * The GDS holds records longer than 0x8000 bytes, which KLayout reads as

@@ -105,7 +105,8 @@ $(ECO_DIR)/final.gds: $(ECO_STAMPS)/7_gds
 ECO_VIEWS_DIR    := $(ECO_DIR)/views
 ECO_VIEW_CORNERS := slow typ fast
 ECO_VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(ECO_DIR)/6_eco.def
-ECO_VIEW_MODELS  := $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+ECO_VIEW_MODELS  := $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+                    $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 ECO_VIEW_SPEFS   := $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 ECO_VIEW_FILES   := $(ECO_VIEW_SPEFS) $(ECO_VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEW_MODELS)
 
@@ -114,7 +115,8 @@ $(ECO_STAMPS)/8_views: $(ECO_VIEW_INPUTS) FORCE
 
 eco-views: $(ECO_VIEWS_DIR)/$(DESIGN).gds $(ECO_VIEW_MODELS)
 	python3 tests/check_views.py --netlist $(ECO_VIEWS_DIR)/$(DESIGN).v --sdc $(SDC_FILE) \
-	    --resolved-sdc $(ECO_VIEWS_DIR)/$(DESIGN)_func.sdc --spef $(ECO_VIEW_SPEFS) \
+	    --resolved-sdc $(ECO_VIEWS_DIR)/$(DESIGN)_func.sdc $(ECO_VIEWS_DIR)/$(DESIGN)_shift.sdc \
+	    --spef $(ECO_VIEW_SPEFS) \
 	    --lef $(ECO_VIEWS_DIR)/$(DESIGN).lef --liberty $(ECO_VIEW_MODELS) --work $(ECO_DIR)/checks/views
 
 $(ECO_VIEW_FILES): private export VIEWS_DIR   = $(ECO_VIEWS_DIR)

@@ -4,11 +4,12 @@
 # ==============================================================================
 
 # VIEW_STEP is extract (a SPEF for each corner), abstract (LEF, netlist and
-# both modes' SDC) or a corner name (slow, typ or fast) for that corner's
-# Liberty model.
-# Each corner's model is written from its own SPEF in a session that loads only
-# that corner, because with several corners loaded the model of one takes
-# clock delays from another.
+# both modes' SDC), a corner name (slow, typ or fast) for that corner's Liberty
+# model of the func mode, or shift_ and a corner name for its model of the
+# shift mode.
+# Each model is written from its own corner's SPEF in a session that loads
+# only that corner and mode, because with several corners loaded the model of
+# one takes clock delays from another.
 set step      $::env(VIEW_STEP)
 set views_dir $::env(VIEWS_DIR)
 set design    fme
@@ -34,7 +35,7 @@ set corner_libraries {
     typ   {typ_1p20V_25C    typ_1p20V_25C}
     fast  {fast_1p32V_m40C  fast_1p32V_m55C}
 }
-set corner [expr {$step in {extract abstract} ? "typ" : $step}]
+set corner [expr {$step in {extract abstract} ? "typ" : [string map {shift_ ""} $step]}]
 lassign [dict get $corner_libraries $corner] cell_suffix sram_suffix
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
 foreach master $sram_masters {
@@ -134,11 +135,11 @@ if {$step eq "abstract"} {
     # clock insertion included, and hides hold misses at the chip level.
     rename set_driving_cell views_set_driving_cell
     proc set_driving_cell {args} {}
-    set ::SIGNOFF_MODE func
+    set ::SIGNOFF_MODE [expr {[string match shift_* $step] ? "shift" : "func"}]
     read_sdc $::env(SDC_FILE)
     rename set_driving_cell {}
     rename views_set_driving_cell set_driving_cell
 
-    write_timing_model -library_name ${design}_$corner -cell_name $design \
-        $views_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$step -cell_name $design \
+        $views_dir/${design}_$step.lib
 }

@@ -35,10 +35,10 @@ read_spef $::env(VIEWS_SPEF)
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The functional mode after the clock tree, without the driving cell, as the
+# The model's mode after the clock tree, without the driving cell, as the
 # timing models are written. The models leave clock uncertainty to the chip.
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $::env(VIEWS_MODE)
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(VIEWS_SDC)
@@ -61,6 +61,10 @@ proc print_arc {kind name edge clock time} {
 # so the arrival at the input port, which the constraints count from a
 # register's clock, is taken off the slack. Port paths are single-cycle, so
 # setup is checked at the next edge and hold at the same one.
+# The resets are bounded by a maximum delay that leaves out the clock latency,
+# so their worst slack need not be the model's worst arc. Each reset endpoint
+# is taken instead as its delay and recovery time less its clock latency, and
+# the largest is kept.
 foreach port $::env(VIEWS_INPUTS) {
     foreach edge {rise fall} {
         foreach {kind delay} {setup max hold min} {
@@ -71,7 +75,17 @@ foreach port $::env(VIEWS_INPUTS) {
             set end     [lindex $ends 0]
             set clock   [$end target_clk]
             set arrival [[[$end path] start_path] arrival]
-            if {$kind eq "setup"} {
+            if {[$end is_path_delay] && $kind eq "setup"} {
+                set value -1e30
+                foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay max \
+                                 -group_path_count 100000 -endpoint_path_count 1] {
+                    if {[$end target_clk] ne $clock} {
+                        continue
+                    }
+                    set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                    set value [expr {max($value, $delay + [$end margin] - [$end target_clk_delay])}]
+                }
+            } elseif {$kind eq "setup"} {
                 set value [expr {[$clock period] - $arrival - [$end slack]}]
             } else {
                 set value [expr {$arrival - [$end slack]}]

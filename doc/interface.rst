@@ -199,8 +199,8 @@ reset leaves the count unchanged. The count is held in ``u_res.sequence_number``
 (8 bits, cleared asynchronously by the core reset) and advances as the last
 beat of a result leaves the result buffer for the output stage, so the numbers
 follow the order in which results leave the block. Release 1.0 of the block
-sends zero in bits [47:40] of beat 2, and release 1.1 (ECO 1) carries the
-number there.
+sends zero in bits [47:40] of beat 2. Release 1.1 (ECO 1) and release 1.2,
+whose sources hold the change, carry the number there.
 
 3.5 Prediction stream
 ---------------------

@@ -11,13 +11,14 @@ west side and the mode decision and transform blocks on its east side. Its
 function and floorplan are given in the Tarporley-FME Specification (called the
 Specification below), and its ports, formats and reset rules in the
 Tarporley-FME Interface Specification (called the Interface Specification
-below). This datasheet describes release 1.1, which is release 1.0 with ECO 1
-(section 8). ECO 1 adds a sequence number to the result stream and changes
-nothing else at the ports. Release 1.1 was signed off in run 19, a whole
-``make signoff`` from an empty build folder with the release bars of the
-sign-off at both levels, whose record gives the commit. Release 1.0 was signed
-off in run 17, and its own figures are in that run's record. Figures measured
-on the layout name the run that made them.
+below). This datasheet describes release 1.2, which holds ECO 1 in its
+sources and was laid out afresh from them (section 8). ECO 1 adds a sequence
+number to the result stream and changes nothing else at the ports. Release 1.2
+was signed off in run 20, whose record gives the commit. Release 1.0 (run 17)
+and release 1.1, which is release 1.0 with ECO 1 made on its routed layout
+(run 19), are described in the records of those runs, and ECO 1 also in
+Tarporley-FME ECO stage. Figures of those releases appear here only for
+comparison. Figures measured on the layout name the run that made them.
 
 1.1 Outline and keep-out
 ------------------------
@@ -73,11 +74,11 @@ windows at the block's edges and around the PLL take in the chip's own shapes.
 Fill is therefore drawn over the block when the chip is filled, and density is
 checked on the chip.
 
-The physical checks of the sign-off of release 1.1 in run 19 are listed
+The physical checks of the sign-off of release 1.2 in run 20 are listed
 below.
 
 ===================================  ==========================================
-Check                                Result, run 19
+Check                                Result, run 20
 ===================================  ==========================================
 DRC, the kit's main rules            passed with no marker, the SRAM macros
                                      read as black boxes
@@ -99,7 +100,7 @@ uncertainty.
 
 The periods and the arrival of each clock at the registers on the block's
 port paths are listed below, as the sign-off's clock check measured them in
-run 19 with the sign-off's extracted parasitics. Insertion delay is the mean
+run 20 with the sign-off's extracted parasitics. Insertion delay is the mean
 arrival at those registers after the block's clock pin, and spread is the
 largest distance of one of them from that mean.
 
@@ -108,39 +109,40 @@ Clock     Period,     Corner  Insertion   Spread
           func /              delay (ns)  (ns)
           shift (ns)
 ========  ==========  ======  ==========  ======
-clk       7.27 / 50   slow    1.911       0.283
-clk       7.27 / 50   typ     1.256       0.183
-clk       7.27 / 50   fast    0.875       0.128
-ring_clk  50 / 50     slow    1.209       0.070
-ring_clk  50 / 50     typ     0.779       0.040
-ring_clk  50 / 50     fast    0.534       0.016
+clk       7.27 / 50   slow    1.719       0.142
+clk       7.27 / 50   typ     1.097       0.093
+clk       7.27 / 50   fast    0.744       0.073
+ring_clk  50 / 50     slow    1.214       0.042
+ring_clk  50 / 50     typ     0.782       0.033
+ring_clk  50 / 50     fast    0.537       0.016
 ========  ==========  ======  ==========  ======
 
 The port budgets of section 4 count from this mean. The chip must therefore
 balance its own registers that exchange data with the block against the
-block's ``clk`` pin plus the insertion delay above. The worst clock slew at a
-register is 62 ps at the typical corner (run 19). The timing models carry the
-earliest and latest arrival at the block's registers in their clock arcs
+block's ``clk`` pin plus the insertion delay above. Release 1.1's ``clk``
+insertion delay was 1.911 ns at the slow corner (run 19), so a chip balanced
+for release 1.1 must be balanced again for release 1.2. The worst clock slew
+at a register is 54 ps at the typical corner (run 20). The timing models carry
+the earliest and latest arrival at the block's registers in their clock arcs
 (section 7). ``ring_clk`` needs no balance with ``clk``, since its ports have
 budgets of 25 ns.
 
 The whole ``clk`` tree, as the flow's clock report gives it after routing, is
-listed below for release 1.0 (run 17). The ECO stage writes no clock report.
-It kept every buffer of the tree in place and added two leaf buffers for the
-eight new registers (section 8), and the sign-off's skew over all clock pins
-is 0.396 ns in both releases (run 19). The flow times with its own wire
+listed below for release 1.2 (run 20). The flow times with its own wire
 estimates rather than the sign-off's extraction, so these figures show the
 shape of the tree and not the arrival that the chip balances against. Skew is
-over the 10,140 registers of release 1.0.
+over the registers of each clock, 9,724 on ``clk`` and 424 on ``ring_clk``.
+The sign-off's skew over all clock pins is 0.321 ns (run 20), against
+0.396 ns in release 1.1 (run 19).
 
 ========  ======  ===============  =========  ===================
 Clock     Corner  Register mean    Skew (ns)  SRAM clock pins
                   arrival (ns)                early by (ns)
 ========  ======  ===============  =========  ===================
-clk       slow    1.855            0.352      0.43 to 0.83
-clk       fast    0.767            0.154      0.15 to 0.32
-ring_clk  slow    1.222            0.098      no SRAM
-ring_clk  fast    0.491            0.028      no SRAM
+clk       slow    1.710            0.341      0.43 to 0.74
+clk       fast    0.676            0.124      0.18 to 0.27
+ring_clk  slow    1.225            0.062      no SRAM
+ring_clk  fast    0.491            0.019      no SRAM
 ========  ======  ===============  =========  ===================
 
 The clock pins of the seven SRAMs are tapped from the ``clk`` tree ahead of
@@ -292,45 +294,41 @@ chip's own driver sets the input transition.
 
 The worst slack of each port group in the ``func`` mode, against these
 budgets, is listed below (ns). The figures are the sign-off's own timing of
-release 1.1 in run 19, grouped by ``flow/port_slacks.py``, which also lists the
+release 1.2 in run 20, grouped by ``flow/port_slacks.py``, which also lists the
 ``shift`` mode. Every port group keeps positive slack at every corner.
 
 ====================  ==================  ==================  ==================
 Ports                 Slow,               Typical,            Fast,
                       setup / hold        setup / hold        setup / hold
 ====================  ==================  ==================  ==================
-West inputs           +1.158 / +0.459     +2.340 / +0.280     +2.976 / +0.178
-West ready outputs    +2.907 / +0.793     +3.393 / +0.447     +3.664 / +0.268
-East ready inputs     +1.268 / +0.640     +2.246 / +0.433     +2.778 / +0.304
-East outputs          +1.961 / +0.524     +2.707 / +0.308     +3.128 / +0.177
-Ring inputs           +6.920 / +0.513     +7.059 / +0.268     +7.131 / +0.138
-Ring output           +23.154 / +1.303    +23.808 / +0.749    +24.174 / +0.461
+West inputs           +1.336 / +0.440     +2.463 / +0.290     +3.077 / +0.201
+West ready outputs    +2.901 / +0.570     +3.402 / +0.329     +3.667 / +0.202
+East ready inputs     +1.224 / +0.611     +2.213 / +0.424     +2.758 / +0.306
+East outputs          +1.877 / +0.483     +2.660 / +0.272     +3.100 / +0.155
+Ring inputs           +6.923 / +0.363     +7.060 / +0.191     +7.131 / +0.096
+Ring output           +23.295 / +1.221    +23.900 / +0.697    +24.238 / +0.419
 ====================  ==================  ==================  ==================
 
-Against release 1.0 (run 17), the hold slack of the east ready inputs fell by
-26 to 96 ps, to +0.640 ns at the slow corner. Its worst path still runs from
-``res_ready`` to ``u_res.u_port.out_valid``, and the wiring of the
-``res_ready`` net is unchanged. The clock leaf of ``u_res.u_port.out_valid``
-hangs from ``clknet_9_1__f_clk``, the tree net that also feeds the two clock
-leaf buffers that ECO 1 added, so that register is now clocked later and an
-input path into it has less hold slack. The other groups moved by 3 ps or
-less.
+Against release 1.1 (run 19), the new layout moved these setup slacks by
+-0.084 to +0.178 ns and the hold slacks by -0.223 to +0.023 ns. The largest
+changes are at the slow corner, where the west inputs gained 0.178 ns of setup
+slack and the west ready outputs lost 0.223 ns of hold slack, to +0.570 ns.
 
 5 Scan
 ======
 
 Every flip-flop is a scan flop on one of the 11 chains listed below. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
-The lengths are those of the ECO's routed netlist signed off in run 19, and
-the netlist gives the order of each chain. ECO 1 put its eight new flops into
-chain 4, which held 971 flops in release 1.0.
+The lengths are those of the routed netlist signed off in run 20, and the
+netlist gives the order of each chain. The eight flops of the result sequence
+number are stitched with the others, so the ``clk`` chains are balanced again.
+In release 1.1, ECO 1 had put them into chain 4, which grew to 979 flops.
 
 ==================  ============  ===============
 Chains              Clock         Flip-flops
 ==================  ============  ===============
-0, 2, 6             ``clk``       971 each
-1, 3, 5, 7, 8, 9    ``clk``       972 each
-4                   ``clk``       979
+0, 1, 2, 4, 6, 8    ``clk``       972 each
+3, 5, 7, 9          ``clk``       973 each
 10                  ``ring_clk``  424
 ==================  ============  ===============
 
@@ -343,13 +341,13 @@ func   0            0              0              7.27 ns   50 ns
 shift  1            1              chain data     50 ns     50 ns
 =====  ===========  =============  =============  ========  ============
 
-Both clocks shift at 20 MHz, so a load takes 979 shifts (48.95 µs). In shift the
+Both clocks shift at 20 MHz, so a load takes 973 shifts (48.65 µs). In shift the
 clock gates are held open by ``scan_en`` and both reset synchronizers are
 bypassed by ``test_mode``, so the resets follow their pins and must be held
 high. The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low in the
 functional mode, and the functional constraints assume this. No chain ends on
 the first stage of a synchronizer. A pattern flushed through every chain of
-the routed netlist came out with no wrong bit (run 19, 2023 shift edges).
+the routed netlist came out with no wrong bit (run 20, 2011 shift edges).
 
 6 Power
 =======
@@ -386,14 +384,14 @@ The rails run east-west along the rows, and the SRAM straps run east-west over
 each SRAM across its Metal4 supply pins.
 
 The static IR drop is listed below. It was computed at the power of the
-sign-off's full-load workload (64.10 mW, SRAMs included, typical corner), with
+sign-off's full-load workload (64.78 mW, SRAMs included, typical corner), with
 each rail fed over its 29 TopMetal1 pin shapes.
 
 =====  ============  =====  ======
 Rail   Static drop   Limit  Run
 =====  ============  =====  ======
-VDD    0.08%         2%     19
-VSS    0.10%         2%     19
+VDD    0.06%         2%     20
+VSS    0.08%         2%     20
 =====  ============  =====  ======
 
 The drops of the chip's grid and the block's grid add. The figures above are
@@ -402,30 +400,32 @@ share from its supply to the straps, and the resistance of the straps between
 the chip's vias belongs to that share, because the block's figure feeds each
 strap over its whole length.
 
-The three power figures below are standard-cell power of the ECO's routed
-netlist in run 19. They are at the typical corner (typ_1p20V_25C), with the
-parasitics that the sign-off extracted from the routed layout and the
-activity of the patched testbench's ``workload``, ``idle`` and
-``rate_1080p15`` runs on that netlist, each over its measurement window. The
-SRAM macros are not included. Release 1.0's figures (run 17) are given for
-comparison.
+The three power figures below are standard-cell power of the routed netlist
+of release 1.2 in run 20. They are at the typical corner (typ_1p20V_25C), with
+the parasitics that the sign-off extracted from the routed layout and the
+activity of the testbench's ``workload``, ``idle`` and ``rate_1080p15`` runs
+on that netlist, each over its measurement window. The SRAM macros are not
+included. Release 1.1's figures (run 19) are given for comparison.
 
 =============  ===========  ============  ===========  ============  =====
-Workload       Release 1.1  Of full load  Release 1.0  Of full load  Limit
+Workload       Release 1.2  Of full load  Release 1.1  Of full load  Limit
                (mW)                       (mW)
 =============  ===========  ============  ===========  ============  =====
-Full load      56.919       100%          56.825       100%          none
-Idle           4.406        7.7%          4.308        7.6%          15%
-1080p15        30.646       53.8%         30.552       53.8%         58%
+Full load      57.686       100%          56.919       100%          none
+Idle           4.266        7.4%          4.406        7.7%          15%
+1080p15        30.885       53.5%         30.646       53.8%         58%
 =============  ===========  ============  ===========  ============  =====
 
 Full load is macroblocks back to back with no stall, idle is the block
 configured and drained with both clocks running, and 1080p15 offers one
-macroblock every 1,120 cycles. ECO 1 added 0.098 mW to idle power, half in
-``u_res``, whose eight new registers are clocked without a clock gate, and
-half in the clock network. The sign-off's own power check, which includes the
-SRAM macros, gave 64.10 mW for its full-load workload in run 19, of which the
-seven SRAMs took 12.38 mW (19%).
+macroblock every 1,120 cycles. Against release 1.1 the new layout's clock
+network takes 0.140 mW less at idle and 0.580 mW more at full load, and the
+registers and logic take 0.185 mW more at full load. The eight registers of
+the result sequence number are clocked without a clock gate, as in release
+1.1, and ``u_res`` takes 0.117 mW of idle power in both releases. The
+sign-off's own power check, which includes the SRAM macros, gave 64.78 mW for
+its full-load workload in run 20, of which the seven SRAMs took 12.38 mW
+(19%).
 
 7 Views
 =======
@@ -479,67 +479,68 @@ again.
 
 The models must be timed with propagated clocks, since their clock arcs hold
 the block's insertion delay. The earliest and latest ``clk`` arrival that the
-models give are listed below (ns, rising edge, run 19). They equal release
-1.0's.
+models give are listed below (ns, rising edge, run 20), with release 1.1's
+(run 19) for comparison. The ``shift`` models give the same arrivals as the
+``func`` models.
 
-======  ========  ========
-Corner  Earliest  Latest
-======  ========  ========
-Slow    0.977     2.068
-Typ     0.675     1.375
-Fast    0.499     0.975
-======  ========  ========
+======  ===========  ===========  ===========  ===========
+Corner  Earliest,    Latest,      Earliest,    Latest,
+        release 1.2  release 1.2  release 1.1  release 1.1
+======  ===========  ===========  ===========  ===========
+Slow    0.948        1.844        0.977        2.068
+Typ     0.624        1.186        0.675        1.375
+Fast    0.441        0.821        0.499        0.975
+======  ===========  ===========  ===========  ===========
 
-``make eco-views`` builds every view of release 1.1 from the ECO's routed
-layout into ``build/fme_eco1/views/`` and checks them with
-``tests/check_views.py``, as ``make views`` does for release 1.0 into
-``build/fme/views/``. The check covers the ports of every view, the outline,
-an empty PLL corner on every layer and no shape on TopMetal2 in the LEF, the
-scale of each SPEF, and 14 arcs of each ``func`` model (west input setup and
-hold, east and ring clock-to-output, ``clk`` insertion) and 13 of each
-``shift`` model (``scan_in`` setup and hold and ``scan_out`` clock-to-output
-of chains 0 and 10, ``rst_n`` setup, ``clk`` and ``ring_clk`` insertion)
-against the views netlist timed at the same corner and mode, within 2% or
-10 ps. In run 19 all 55 items passed on the views of both releases.
-``make views-fault`` must see the check fail on a LEF with shapes in the
-corner and on TopMetal2, on a slow model built from the fast SPEF and on a
-typical ``shift`` model that is the ``func`` model. ``make signoff`` runs all
-three. No view is committed, so a checkout rebuilds them with the installed
-tools and the IHP SG13G2 kit.
+``make views`` builds every view from the routed layout into
+``build/fme/views/`` and checks them with ``tests/check_views.py``. The check
+covers the ports of every view, the outline, an empty PLL corner on every
+layer and no shape on TopMetal2 in the LEF, the scale of each SPEF, and 14 arcs
+of each ``func`` model (west input setup and hold, east and ring
+clock-to-output, ``clk`` insertion) and 13 of each ``shift`` model
+(``scan_in`` setup and hold and ``scan_out`` clock-to-output of chains 0 and
+10, ``rst_n`` setup, ``clk`` and ``ring_clk`` insertion) against the views
+netlist timed at the same corner and mode, within 2% or 10 ps. In run 20 all
+100 items passed. ``make views-fault`` must see the check fail on a LEF with
+shapes in the corner and on TopMetal2, on a slow model built from the fast
+SPEF and on a typical ``shift`` model that is the ``func`` model, and in run 20
+the check failed 23 of its 100 items there. ``make signoff`` runs all three. No
+view is committed, so a checkout rebuilds them with the installed tools and the
+IHP SG13G2 kit.
 
-8 ECO 1
-=======
+8 Releases
+==========
+
+The releases of the block are listed below. All three have the same outline,
+keep-out, pins and pin order, SRAM placement, supply grid and constraints. At
+the ports they differ only in bits [47:40] of result beat 2.
+
+=======  ===============================================================  ======
+Release  Content                                                          Run
+=======  ===============================================================  ======
+1.0      first release, bits [47:40] of result beat 2 are zero            17
+1.1      release 1.0 with ECO 1, made on release 1.0's routed layout      19
+         without moving any cell
+1.2      ECO 1 in the sources, laid out afresh                            20
+=======  ===============================================================  ======
 
 ECO 1 adds the result sequence number in bits [47:40] of result beat 2
-(Interface Specification, section 3.4). It was made on release 1.0's routed
-layout, which is frozen, and is signed off as a level of its own. The changes
-are listed below, with the figures of run 19.
+(Interface Specification, section 3.4). It is held in the register
+``u_res.sequence_number`` (8 bits, cleared by the core reset). In release 1.1
+the ECO stage added 77 cells to release 1.0's routed layout and removed 40, and
+put the eight new flops into chain 4. Release 1.2 takes the same change from
+its sources. Its synthesized netlist is the one that release 1.1's patched
+copy gave (58,424 cells, 60,741 with buffers and ties, 10,148 flops), and it
+was placed, clocked and routed afresh with the scripts and settings of release
+1.0. The only change to the layout scripts keeps the nets from the ports to
+their port buffers out of timing repair at the clock tree stage, so that every
+port but the clocks still meets a buffer inside the block (section 4).
 
-=================  ==============================================================
-Item               Change
-=================  ==============================================================
-RTL                the register ``u_res.sequence_number`` (8 bits, cleared by the
-                   core reset) and its place in beat 2, bits [63:48] still zero
-Cells              77 added (8 scan flops, 65 gates, 2 split buffers, 2 clock leaf
-                   buffers) and 40 gates removed, none moved or resized, 261 nets
-                   changed
-Clock              two new leaf buffers on the ungated ``clk`` tree drive the
-                   eight new flops
-Scan               the eight new flops are in chain 4, now 979 flops long, ahead
-                   of their nearest chain flops
-LEF                antenna figures of ``desc_data[59]`` and obstruction shapes on
-                   Metal2 to Metal5, because wires were rerouted
-=================  ==============================================================
-
-Everything else stayed as in release 1.0: the outline, keep-out, pins and pin
-order, the place of every cell of release 1.0, the SRAMs, the supply grid,
-the constraints and every other bit of every stream. The sign-off's frozen
-check holds the ports, pins, pin order, outline and placement to release
-1.0's routed DEF, with only the 40 removed gates excepted. The pin shapes of
-the LEF are unchanged, but the chip must read release 1.1's LEF for its
-antenna and obstruction checks. The worst setup path of the block is now the
-ECO's own (section 9). The patches, the ECO stage and its make targets are
-described in Tarporley-FME ECO 1, sections 2 to 5.
+The pin shapes of release 1.2's LEF are those of releases 1.0 and 1.1, but
+its obstructions and antenna figures come from the new layout, so the chip
+must read release 1.2's LEF. The ECO stage, which made ECO 1 and can make a
+later ECO on release 1.2's routed layout, is described in Tarporley-FME ECO
+stage.
 
 9 Known limits
 ==============
@@ -554,13 +555,12 @@ The following were not checked, or hold only with the limit given.
   on the kit.
 * Equivalence treats unknown reference bits as free values, runs without the
   glitch rule on clocks and resets, and compares with ``scan_en`` at 0.
-* The sign-off's RTL check rests on 20,000 random cycles for 378 compare
-  points of release 1.1, the line registers of the interpolator among them
-  (run 19, 377 in release 1.0).
+* The sign-off's RTL check rests on 20,000 random cycles for 383 of its
+  32,546 compare points, the line registers of the interpolator among them
+  (run 20, 378 in release 1.1 and 377 in release 1.0).
 * Mutants 4, 27 and 112 survive the sign-off bench, which may not read
   internal signals, and are caught only by the white-box checks of
-  ``make sim-whitebox`` (run 04), which ``make eco-sim-whitebox`` repeats on
-  release 1.1 (run 19).
+  ``make sim-whitebox`` (run 04), which passed on release 1.2 in run 20.
 * The slow and fast SPEF files are the nominal extraction with scaled
   capacitance, because the kit's extraction rules hold one corner.
 * The timing models leave out path exceptions that name ``-through`` or
@@ -583,23 +583,3 @@ The following were not checked, or hold only with the limit given.
 * An intra coded neighbour C is taken as unavailable and replaced by D
   (Interface Specification, section 4.3), which moves only the search centre
   and the rate estimate.
-* The worst setup path is ECO 1's own, from ``u_res.beat[1]`` to
-  ``u_res.u_port.out_data[46]`` at +0.721 ns (``func``, slow corner, run 19).
-  Three of its new gates are minimum-size cells with slews of 0.5 to 0.7 ns,
-  and none was resized. Release 1.0's worst path, at +0.764 ns, is unchanged.
-* The ECO's final netlist was proved equal to the patched RTL by the
-  equivalence checker once (run 18). The proof is not part of
-  ``make signoff``, and run 19 relies on the sign-off's own equiv and rtl
-  checks, which passed.
-* The ECO stage writes no clock tree report, so the two new clock leaves are
-  covered only by the sign-off's clock check.
-* The LEF of release 1.1 differs from release 1.0's in the antenna figures of
-  ``desc_data[59]`` and in obstruction shapes on Metal2 to Metal5 (section 8).
-* Release 1.0's testbench expects zero in bits [47:40] of result beat 2 and
-  reads the sequence number as a mismatch, so release 1.1 is simulated with
-  the patched testbench.
-* The views check's own fault (``make views-fault``) is run on release 1.0's
-  views only.
-* The sign-off's lock check could not run in run 19, because the clone had no
-  lock folder beside it. The 26 locked files were compared byte by byte with
-  the lock after the run and found equal.

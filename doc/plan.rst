@@ -80,7 +80,8 @@ Instance                    Module                   Function
                                                      fractional vector, left neighbour vectors
 ``u_mode``                  ``fme_mode_decision``    mode cost sums and winner, motion
                                                      compensation offsets
-``u_res``                   ``fme_result``           result packing and a two-result buffer
+``u_res``                   ``fme_result``           result packing, result sequence number
+                                                     (``sequence_number``), two-result buffer
 ``u_prd``                   ``fme_prediction_out``   prediction buffer of 64 beats
 ``u_ring``                  ``fme_config_ring``      ring register on ``ring_clk`` and the core's
                                                      copy
@@ -409,7 +410,9 @@ typical corner, from the activity of the testbench, as standard-cell power
 without the macros. Full load is macroblocks back to back with no stall on any
 stream. Idle is the block configured and drained, with both clocks running and
 no traffic. The 1080p15 run offers one macroblock every 1,120 cycles. All three
-figures and both ratios are reported on each full run.
+figures and both ratios are reported on each full run. Release 1.2 takes
+57.686 mW at full load, 4.266 mW idle (7.4% of full load) and 30.885 mW at
+1080p15 (53.5%) in run 20.
 
 9 Scan
 ======
@@ -424,7 +427,9 @@ longest chain. A load then takes about 830 shifts, or 42 µs.
 No chain ends on the first stage of a synchronizer. The scan outputs are held
 low outside ``test_mode``, so they carry no functional timing. Clock gates are
 forced open by ``scan_en`` during shift. A project script flushes a pattern
-through each chain of the final netlist.
+through each chain of the final netlist. In release 1.2 chains 0 to 9 hold 972
+or 973 flops and chain 10 holds 424, so a load takes 973 shifts, or 48.65 µs
+(run 20).
 
 10 Floorplan
 ============
@@ -518,6 +523,11 @@ places the die and the core at these fixed figures and stops if either differs
 from them. It still logs the synthesized areas and the utilization, so that a
 change of the netlist's size shows in every run. An RTL change needs a reason
 from a report, a review or a failing test.
+
+Release 1.2, which adds the result sequence number, synthesizes to 58,424
+cells but buffers and ties, 2,317 buffers and ties and 10,148 flops. Its
+floorplan stage logged 1,141,033 µm² of cells with scan and a utilization of
+53.0%, and its routed layout reaches 56.0% (run 20).
 
 Coordinates in this section are die coordinates in µm, with the origin at the
 south-west corner. The tables of the outline, the keep-out, the macros and the
@@ -672,7 +682,9 @@ registered at its port, so each ready line takes its edge's budget. Hold is
 repaired at both corners in the flow. Each timing exception has a written
 reason beside it. Project scripts check the power ratios, utilization, clock
 skew and insertion delay, the keep-out, pin sides, macro orientation, routing
-layers and scan chains.
+layers and scan chains. In the sign-off of release 1.2 (run 20) the worst
+setup slack is +0.862 ns (``func``, slow corner) and the worst hold slack
++0.082 ns (fast corner).
 
 12 Sizing
 =========
@@ -696,7 +708,7 @@ size of the block is 59,717 cells. The count is 1.93 times the first estimate.
 The ten SATD units take about 30,000 cells (about 3,000 each, mostly adders
 built from simple gates, since the library has no full-adder cell), and the
 interpolator and candidate unit about 10,500. The count stays below the
-sign-off ceiling of 62,000 cells.
+sign-off ceiling of 62,000 cells. Release 1.2 counts 58,424 cells (run 20).
 
 13 Risks
 ========

@@ -339,3 +339,30 @@ signoff-power:
 clean-layout:
 	rm -rf $(BUILD_DIR)/[2-7]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \
 	    $(BUILD_DIR)/floorplan.json $(BUILD_DIR)/scan_chains.json $(BUILD_DIR)/final.*
+
+# ------------------------------------------------------------------------------
+# Speed grade study
+# ------------------------------------------------------------------------------
+
+# The routed layout timed with the sign-off's parasitics at a shorter clk
+# period, with the port budgets and the crossing bound scaled with it, one
+# session a mode and corner. Each session first times the constraints as they
+# stand and stops unless that matches the sign-off's slack. Negative slack is
+# reported, not failed.
+STUDY_SESSIONS := func_slow func_fast shift_slow shift_fast
+STUDY_PERIOD   ?= 6.25
+STUDY_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+STUDY_SIGNOFF  ?= build/signoff/$(DESIGN)/report.json
+STUDY_DIR      := $(REPORTS_DIR)/speed_study
+STUDY_REPORT   := $(STUDY_DIR)/speed_study.txt
+export STUDY_PERIOD STUDY_SPEF_DIR STUDY_SIGNOFF STUDY_DIR STUDY_REPORT
+.PHONY: speed-study
+
+speed-study: $(foreach session,$(STUDY_SESSIONS),$(STUDY_DIR)/$(session).tsv)
+	$(call timing_session,flow/speed_study_report.tcl,$(STUDY_DIR),$(LOG_DIR)/speed_study_report.log)
+	@cat $(STUDY_REPORT)
+
+$(STUDY_DIR)/%.tsv: export STUDY_STEP = $*
+$(STUDY_DIR)/%.tsv: FORCE
+	@rm -f $(STUDY_REPORT)
+	$(call timing_session,flow/speed_study.tcl,$(BUILD_DIR)/final.v,$(LOG_DIR)/speed_study_$*.log)

@@ -14,9 +14,12 @@ that in a fresh clone with the whole ``make signoff`` and the release bars.
 Run 18 made ECO 1 on release 1.0's routed database and signed it off as a
 level of its own, ``fme_eco1``, whose figures it wrote into ``signoff.csv``.
 Run 19, release 1.1, rebuilt both levels in a fresh clone with
-``make signoff`` and has a row for each. Figures come from the reports of the
-run named, on the commit given. Slack is at the
-slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
+``make signoff`` and has a row for each. Run 20, release 1.2, laid the block
+out afresh from sources that hold ECO 1, wrote its figures into
+``signoff.csv`` in place of both earlier levels' figures, and rebuilt it in a
+fresh clone. Run 21 timed run 20's routed database at 160 MHz as a study.
+Figures come from the reports of the run named, on the commit given. Slack is
+at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
 otherwise. A dash means that the stage did not produce the figure.
 
@@ -43,6 +46,8 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 18   `18_eco1`_                  c4a92b4  ECO, sign-off  +0.721    0    +0.052       2 \*\*\*    0 / 0       1.245 cells
 19   `19_release_1_1`_           01c1196  GDS, release   +0.764    0    +0.052       280 \*\*\*  0 / 0       1.245 cells
 19   `19_release_1_1`_           01c1196  ECO, release   +0.721    0    +0.052       2 \*\*\*    0 / 0       1.245 cells
+20   `20_release_1_2`_           330d383  GDS, release   +0.862    0    +0.082       573 \*\*\*  0 / 0       1.245 cells
+21   `21_speed_grade_study`_     330d383  study †        -0.158    †    +0.082       -           -           -
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -50,6 +55,9 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 The ECO rows give the incremental global route of the ECO's touched nets.
 The DRC column gives the router's own count and the sign-off's router check.
 \*\*\*\* The DRC deck's main rules; the extra and density rules were not run.
+† A study, which changed nothing. Run 20's routed database was timed at a
+``clk`` period of 6.25 ns (160 MHz), with the port budgets and the crossing
+bound scaled with it. TNS was -1.867 ns over 27 endpoints.
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
 by fan-out alone the same netlist shows -1.04 ns before any repair.
@@ -73,3 +81,5 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _17_release: 17_release.rst
 .. _18_eco1: 18_eco1.rst
 .. _19_release_1_1: 19_release_1_1.rst
+.. _20_release_1_2: 20_release_1_2.rst
+.. _21_speed_grade_study: 21_speed_grade_study.rst

@@ -10,6 +10,11 @@ LOG_DIR      := $(BUILD_DIR)/logs
 PICTURE_DIR  := $(BUILD_DIR)/pictures
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
+# The netlist and layout are built for the 160 MHz grade, whose clk period the
+# constraints take from FME_GRADE, and are signed off at both grades.
+LAYOUT_GRADE := 160
+export FME_GRADE := $(LAYOUT_GRADE)
+
 include tools/synthesis.mk
 include tools/equivalence.mk
 include tools/simulation.mk
@@ -33,12 +38,13 @@ export PLATFORM_DIR
 # ------------------------------------------------------------------------------
 
 # A stage reruns only when the content of its inputs changes. Its stamp lists
-# their hashes and the layout tool's version, and is rewritten only when that
-# list differs.
+# their hashes, the layout tool's version and the speed grade, and is rewritten
+# only when that list differs.
 define update_stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(1) > $@.new
 	@echo "$(LAYOUT_VERSION)" >> $@.new
+	@echo "grade $(LAYOUT_GRADE)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 

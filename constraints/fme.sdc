@@ -14,6 +14,25 @@ if {$mode ni {func shift}} {
     error "fme.sdc: unknown mode '$mode'"
 }
 
+# Speed grade from FME_GRADE, a Tcl or environment variable, in MHz of clk:
+# 137.5 (the specification's grade) or 160. It sets the core period and the
+# crossing bound below, and nothing else. There is no default, so that no
+# reader times the block at a grade it did not choose.
+if {[info exists ::FME_GRADE]} {
+    set grade $::FME_GRADE
+} elseif {[info exists ::env(FME_GRADE)]} {
+    set grade $::env(FME_GRADE)
+} else {
+    error "fme.sdc: no speed grade, set FME_GRADE to 137.5 or 160"
+}
+#                    grade   clk period (ns)
+set grade_periods {  137.5   7.27
+                     160     6.25  }
+if {![dict exists $grade_periods $grade]} {
+    error "fme.sdc: unknown speed grade '$grade'"
+}
+set grade_period [dict get $grade_periods $grade]
+
 # Clocks are ideal until the flow sets clock_tree_built after the tree
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
@@ -23,10 +42,13 @@ if {![info exists ::clock_tree_built]} {
 # Clocks
 # ----------------------------------------------------------------------------
 
-#                      func    shift
-set core_period [dict get {func 7.27  shift 50.0} $mode]
+# clk runs at the grade's period in the functional mode and at the tester's
+# 20 MHz in scan shift. Crossings and reset inputs are bounded to one core
+# period of the grade in both modes.
+#                      func             shift
+set core_period [dict get [list func $grade_period  shift 50.0] $mode]
 set ring_period [dict get {func 50.0  shift 50.0} $mode]
-set crossing_bound 7.27
+set crossing_bound $grade_period
 
 create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -11,7 +11,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/fme.v
 synth: $(SYNTH_NETLIST)
 
 # Netlist, stages for eqcheck, cell count and slow-corner timing reports.
-# Synthesis runs in the functional mode of the SDC, at 7.27 ns.
+# Synthesis runs in the functional mode of the SDC, at the grade of FME_GRADE.
 SYNTH_INPUTS  := tools/synthesis.tcl $(SDC_FILE) $(RTL_FILES)
 
 $(STAMP_DIR)/1_synth: $(SYNTH_INPUTS) FORCE

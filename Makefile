@@ -125,18 +125,22 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# A SPEF for each corner from the routed DEF, then abstract, netlists and both
-# modes' SDC from the routed database, then a timing model for each corner and
-# mode from that corner's SPEF, in a session of its own. The func models keep
-# the names fme_slow.lib, fme_typ.lib and fme_fast.lib.
+# A SPEF for each corner from the routed DEF, then abstract, netlists and the
+# SDC of each grade and mode from the routed database, then a timing model for
+# each corner and mode from that corner's SPEF, in a session of its own. The
+# func models keep the names fme_slow.lib, fme_typ.lib and fme_fast.lib.
+# The SDC files are named after each grade's sign-off configuration, so those
+# of 137.5 MHz keep the names fme_func.sdc and fme_shift.sdc, and those of
+# 160 MHz are fme_160_func.sdc and fme_160_shift.sdc. One set of models serves
+# both grades, and the check times every model against the block at both.
 VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(BUILD_DIR)/6_route.def
 VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_SDCS    := $(foreach name,$(DESIGN) $(DESIGN)_160,$(VIEWS_DIR)/$(name)_func.sdc $(VIEWS_DIR)/$(name)_shift.sdc)
 VIEW_CHECK   := python3 tests/check_views.py --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(SDC_FILE) \
-                --resolved-sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
                 --spef $(VIEW_SPEFS)
 export VIEWS_DIR
 .PHONY: views views-fault
@@ -145,7 +149,8 @@ $(STAMP_DIR)/8_views: $(VIEW_INPUTS) FORCE
 	$(call update_stamp,$(VIEW_INPUTS))
 
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_MODELS)
-	$(VIEW_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef --liberty $(VIEW_MODELS) --work $(BUILD_DIR)/checks/views
+	$(VIEW_CHECK) --resolved-sdc $(VIEW_SDCS) --lef $(VIEWS_DIR)/$(DESIGN).lef --liberty $(VIEW_MODELS) \
+	    --work $(BUILD_DIR)/checks/views
 
 $(VIEW_SPEFS): export VIEW_STEP = extract
 $(VIEW_SPEFS) &: $(STAMP_DIR)/8_views
@@ -164,12 +169,16 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	cp $< $@
 
 # The views check must fail on an abstract with shapes on TopMetal2 and in the
-# PLL corner, on a slow model written from the fast SPEF, and on a typical
-# shift model that is in fact the func model, as the constraints give when no
-# mode is set
+# PLL corner, on a slow model written from the fast SPEF, on a typical shift
+# model that is in fact the func model, as the constraints give when no mode
+# is set, and on a 137.5 MHz func SDC that is in fact the 160 MHz one, as the
+# abstract step writes when it leaves the grade to the one that the build exports
 VIEWS_FAULT_DIR    := $(BUILD_DIR)/views_fault
 VIEWS_FAULT_MODELS := $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib $(VIEWS_FAULT_DIR)/$(DESIGN)_shift_typ.lib
-VIEWS_FAULT_SAYS   := 'FAIL keepout_shapes' 'FAIL chip_layer' 'FAIL slow ' 'FAIL shift typ setup scan_in'
+VIEWS_FAULT_SDCS   := $(VIEWS_FAULT_DIR)/$(DESIGN)_func.sdc $(filter-out %/$(DESIGN)_func.sdc,$(VIEW_SDCS))
+VIEWS_FAULT_SAYS   := 'FAIL keepout_shapes' 'FAIL chip_layer' 'FAIL 137.5 slow ' 'FAIL 160 slow ' \
+                      'FAIL 137.5 shift typ setup scan_in' 'FAIL 160 shift typ setup scan_in' \
+                      'FAIL 137.5 func resolved_sdc'
 
 views-fault: $(VIEW_MODELS)
 	rm -rf $(VIEWS_FAULT_DIR)
@@ -179,7 +188,8 @@ views-fault: $(VIEW_MODELS)
 	$(MAKE) --no-print-directory $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib
 	sed 's/^library ($(DESIGN)_typ)/library ($(DESIGN)_shift_typ)/' $(VIEWS_DIR)/$(DESIGN)_typ.lib \
 	    > $(VIEWS_FAULT_DIR)/$(DESIGN)_shift_typ.lib
-	! $(VIEW_CHECK) --lef $(VIEWS_FAULT_DIR)/$(DESIGN).lef \
+	cp $(VIEWS_DIR)/$(DESIGN)_160_func.sdc $(VIEWS_FAULT_DIR)/$(DESIGN)_func.sdc
+	! $(VIEW_CHECK) --resolved-sdc $(VIEWS_FAULT_SDCS) --lef $(VIEWS_FAULT_DIR)/$(DESIGN).lef \
 	    --liberty $(VIEWS_FAULT_MODELS) $(filter-out %/$(DESIGN)_slow.lib %/$(DESIGN)_shift_typ.lib,$(VIEW_MODELS)) \
 	    --work $(VIEWS_FAULT_DIR) > $(VIEWS_FAULT_DIR)/check.log
 	@grep -E '^(FAIL|views:)' $(VIEWS_FAULT_DIR)/check.log
@@ -339,8 +349,16 @@ $(MARGINS_DIR)/%.tsv: FORCE
 signoff-scan:
 	$(MAKE) scan-flush NETLIST=$(BUILD_DIR)/final.v
 
+# Power at both grades, or at one (signoff-power-137.5, signoff-power-160), and
+# the power check's own fault
 signoff-power:
 	$(MAKE) power NETLIST=$(BUILD_DIR)/final.v SPEF=$(SIGNOFF_SPEF)
+
+signoff-power-%:
+	$(MAKE) power-$* NETLIST=$(BUILD_DIR)/final.v SPEF=$(SIGNOFF_SPEF)
+
+signoff-power-fault:
+	$(MAKE) power-fault NETLIST=$(BUILD_DIR)/final.v
 
 clean-layout:
 	rm -rf $(BUILD_DIR)/[2-7]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \

@@ -4,9 +4,9 @@
 # ==============================================================================
 
 # VIEW_STEP is extract (a SPEF for each corner), abstract (LEF, netlist and
-# both modes' SDC), a corner name (slow, typ or fast) for that corner's Liberty
-# model of the func mode, or shift_ and a corner name for its model of the
-# shift mode.
+# the SDC of each grade and mode), a corner name (slow, typ or fast) for that
+# corner's Liberty model of the func mode, or shift_ and a corner name for its
+# model of the shift mode.
 # Each model is written from its own corner's SPEF in a session that loads
 # only that corner and mode, because with several corners loaded the model of
 # one takes clock delays from another.
@@ -93,10 +93,18 @@ read_spef ${spef_prefix}$corner.spef
 set ::clock_tree_built 1
 
 if {$step eq "abstract"} {
-    foreach mode {func shift} {
-        set ::SIGNOFF_MODE $mode
-        read_sdc -mode $mode $::env(SDC_FILE)
-        write_sdc -mode $mode -digits 4 $views_dir/${design}_$mode.sdc
+    # Each grade's SDC takes the name of its sign-off configuration. The grade
+    # is set here for each file, since the build exports the layout's grade.
+    #                grade   name
+    set grade_names {137.5   fme
+                     160     fme_160}
+    dict for {grade name} $grade_names {
+        set ::FME_GRADE $grade
+        foreach mode {func shift} {
+            set ::SIGNOFF_MODE $mode
+            read_sdc -mode ${name}_$mode $::env(SDC_FILE)
+            write_sdc -mode ${name}_$mode -digits 4 $views_dir/${name}_$mode.sdc
+        }
     }
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views_dir/$design.v
     write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} \
@@ -133,6 +141,9 @@ if {$step eq "abstract"} {
     # The model must leave the input drive to the chip, so the constraints'
     # driving cell is left out. Otherwise its delay is counted into every arc,
     # clock insertion included, and hides hold misses at the chip level.
+    # The models are written at the layout's grade. None of their arcs depends
+    # on the clk period, so the same models serve both grades, and the views
+    # check holds them to the block's timing at each grade.
     rename set_driving_cell views_set_driving_cell
     proc set_driving_cell {args} {}
     set ::SIGNOFF_MODE [expr {[string match shift_* $step] ? "shift" : "func"}]

@@ -18,6 +18,15 @@ CHIP_LAYER = "TopMetal2"
 # Sign-off's capacitance scale of each corner's extraction
 CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 
+# Speed grades and the name of each grade's sign-off configuration, which
+# starts the names of its SDC files. One set of timing models serves both.
+GRADES = {"137.5": "fme", "160": "fme_160"}
+
+# Statements of the views' SDC that the grade can change, compared with the
+# constraints as the timer reads them at that grade
+GRADE_STATEMENTS = ("create_clock", "set_clock_uncertainty", "set_max_delay", "set_min_delay",
+                    "set_false_path", "set_multicycle_path")
+
 # Arcs compared with the block's own timing in each mode. In shift the scan
 # ports of chain 0 are timed to clk and those of chain 10 to ring_clk, and
 # rst_n, which has no hold relation, is checked for setup alone.
@@ -50,6 +59,9 @@ SAMPLES = {
 
 # Timer sessions run side by side
 TIMING_SESSIONS = 3
+
+# Sessions whose own SDC is compared with the views' SDC of their grade and mode
+SDC_CORNER = "typ"
 
 # A model arc must lie within 2% or 10 ps of the block's, whichever is larger
 TOLERANCE_NS = 0.010
@@ -258,29 +270,85 @@ def lookup(library, table, point):
 # Timing against the block's own
 # ------------------------------------------------------------------------------
 
-def block_timing(arguments, mode, corner, spef):
-    """Start the timer on the routed netlist for one mode and corner."""
+def block_timing(arguments, grade, mode, corner, spef):
+    """Start the timer on the routed netlist for one grade, mode and corner."""
     os.makedirs(arguments.work, exist_ok=True)
     ports = {kind: " ".join(port for port, kinds in SAMPLES[mode] if kind in kinds)
              for kind in ("setup", "late", "insertion_min")}
-    environment = dict(os.environ, VIEWS_MODE=mode, VIEWS_CORNER=corner,
+    session = f"{grade}_{mode}_{corner}"
+    own_sdc = os.path.join(arguments.work, f"constraints_{session}.sdc")
+    if os.path.exists(own_sdc):
+        os.remove(own_sdc)
+    environment = dict(os.environ, FME_GRADE=grade, VIEWS_MODE=mode, VIEWS_CORNER=corner,
                        VIEWS_NETLIST=arguments.netlist, VIEWS_SPEF=spef, VIEWS_SDC=arguments.sdc,
-                       VIEWS_INPUTS=ports["setup"], VIEWS_OUTPUTS=ports["late"],
+                       VIEWS_OWN_SDC=own_sdc, VIEWS_INPUTS=ports["setup"], VIEWS_OUTPUTS=ports["late"],
                        VIEWS_CLOCKS=ports["insertion_min"])
-    log = open(os.path.join(arguments.work, f"timing_{mode}_{corner}.log"), "w")
+    log = open(os.path.join(arguments.work, f"timing_{session}.log"), "w")
     return subprocess.Popen(["sta", "-no_splash", "-threads", "1", "-exit", TIMING_SCRIPT],
-                            env=environment, stdout=log, stderr=subprocess.STDOUT), log.name
+                            env=environment, stdout=log, stderr=subprocess.STDOUT), log.name, own_sdc
 
 
 def block_arcs(process, log):
     status = process.wait()
     arcs = {}
+    clocks = {}
     for line in open(log):
         words = line.split()
         if words[:1] == ["ARC"] and len(words) == 6:
             kind, name, edge, clock, value = words[1:]
             arcs[(kind, name, edge)] = (clock, float(value))
-    return status, arcs
+        elif words[:1] == ["CLOCK"] and len(words) == 3:
+            clocks[words[1]] = float(words[2])
+    return status, arcs, clocks
+
+
+def sdc_statements(path):
+    """The statements of GRADE_STATEMENTS in an SDC, continuation lines joined."""
+    text = open(path).read().replace("\\\n", " ")
+    statements = []
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] and words[0] in GRADE_STATEMENTS:
+            statements.append(" ".join(words))
+    return statements
+
+
+def check_sdc(grade, mode, resolved, own):
+    """The views' SDC of a grade and mode against the constraints at that grade."""
+    label = f"{grade} {mode} resolved_sdc"
+    if not os.path.isfile(own):
+        item(False, label, f"the timer wrote no SDC at grade {grade}")
+        return
+    views, block = sdc_statements(resolved), sdc_statements(own)
+    clocks = [statement for statement in block if statement.startswith("create_clock")]
+    if not clocks:
+        item(False, label, f"no clock in the constraints at grade {grade}")
+        return
+    missing = [statement for statement in block if statement not in views]
+    extra = [statement for statement in views if statement not in block]
+    if missing or extra:
+        item(False, label, f"{os.path.basename(resolved)} differs from the constraints at grade {grade}: "
+             + "; ".join([f"has '{text}'" for text in extra[:2]] + [f"lacks '{text}'" for text in missing[:2]]))
+        return
+    periods = [re.search(r"-name (\S+) -period (\S+)", statement) for statement in clocks]
+    item(True, label, f"{len(views)} clock and exception statements as at grade {grade}, "
+         + ", ".join(f"{found.group(1)} {found.group(2)} ns" for found in periods if found))
+
+
+def check_period(prefix, pins, clocks):
+    """The model's minimum period of each clock against the grade's period."""
+    for clock, period in sorted(clocks.items()):
+        label = f"{prefix} min_period {clock}"
+        pin = pins.get(clock)
+        groups = [group for group in children(pin, "timing")
+                  if group["attributes"].get("timing_type") == "minimum_period"] if pin else []
+        values = [numbers(table["attributes"]["values"])[0] for group in groups
+                  for table in group["groups"] if table["name"] in ("rise_constraint", "fall_constraint")]
+        if not values:
+            item(False, label, f"the model has no minimum period for {clock}")
+            continue
+        least = max(values)
+        item(least <= period, label, f"model {least:.3f} ns, {period:.3f} ns in the constraints")
 
 
 def sdc_loads(path):
@@ -382,6 +450,11 @@ def mode_of(path, pattern, default):
     return found.group(1) if found and found.group(1) else default
 
 
+def grade_mode_of(path):
+    names = {f"{name}_{mode}.sdc": (grade, mode) for grade, name in GRADES.items() for mode in SAMPLES}
+    return names.get(os.path.basename(path))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -389,7 +462,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--spef", nargs="+", required=True)
     parser.add_argument("--sdc", required=True, help="the block's own constraints")
-    parser.add_argument("--resolved-sdc", nargs="+", required=True, help="the views' SDC of each mode")
+    parser.add_argument("--resolved-sdc", nargs="+", required=True, help="the views' SDC of each grade and mode")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -399,13 +472,14 @@ def main():
         spefs = {corner_of(path): path for path in arguments.spef}
     except ValueError as error:
         sys.exit(f"views: {error}")
-    sdcs = {mode_of(path, r"_(func|shift)\.sdc$", None): path for path in arguments.resolved_sdc}
+    sdcs = {grade_mode_of(path): path for path in arguments.resolved_sdc}
     needed = [(mode, corner) for mode in SAMPLES for corner in CAPACITANCE_SCALE]
     if sorted(models) != sorted(needed) or set(spefs) != set(CAPACITANCE_SCALE):
         sys.exit(f"views: a model of each of {', '.join(SAMPLES)} and a SPEF are needed "
                  f"for each of {', '.join(CAPACITANCE_SCALE)}")
-    if set(sdcs) != set(SAMPLES):
-        sys.exit(f"views: a resolved SDC is needed for each of {', '.join(SAMPLES)}")
+    if set(sdcs) != {(grade, mode) for grade in GRADES for mode in SAMPLES}:
+        sys.exit("views: a resolved SDC is needed for each grade and mode, named "
+                 + ", ".join(f"{name}_{mode}.sdc" for name in GRADES.values() for mode in SAMPLES))
 
     ports = netlist_ports(arguments.netlist)
     try:
@@ -421,39 +495,49 @@ def main():
              f"capacitance unit {' '.join(units[0][1:]) if units else 'missing'}, "
              f"sign-off scale {CAPACITANCE_SCALE[corner]} PF")
 
-    # The timer takes about a minute a session, so three sessions run side by
-    # side, and each one that ends makes room for the next.
-    waiting = list(needed)
+    # Each model is timed against the block at every grade. The timer takes
+    # about a minute a session, so three sessions run side by side, and each
+    # one that ends makes room for the next.
+    sessions = [(grade, mode, corner) for grade in GRADES for mode, corner in needed]
+    waiting = list(sessions)
     timing = {}
 
     def start_timing():
         if waiting:
-            mode, corner = waiting.pop(0)
-            timing[(mode, corner)] = block_timing(arguments, mode, corner, spefs[corner])
+            grade, mode, corner = waiting.pop(0)
+            timing[(grade, mode, corner)] = block_timing(arguments, grade, mode, corner, spefs[corner])
 
     for _ in range(TIMING_SESSIONS):
         start_timing()
 
-    for mode, corner in needed:
+    libraries = {}
+    for grade, mode, corner in sessions:
         path = models[(mode, corner)]
         name = f"fme_{corner}" if mode == "func" else f"fme_{mode}_{corner}"
         prefix = corner if mode == "func" else f"{mode} {corner}"
-        loads = sdc_loads(sdcs[mode])
-        library = parse_liberty(path)
-        cells, pins = model_pins(library)
-        item(library["args"] == [name] and cells == ["fme"], f"{prefix} liberty_cell",
-             f"library {library['args'][0]}, cells {' '.join(cells)}")
-        missing = sorted(ports - set(pins))
-        item(not missing, f"{prefix} liberty_pins",
-             f"{len(missing)} ports missing" + (f", first {missing[0]}" if missing else ""))
+        loads = sdc_loads(sdcs[(grade, mode)])
+        if (mode, corner) not in libraries:
+            library = parse_liberty(path)
+            cells, pins = model_pins(library)
+            libraries[(mode, corner)] = library, pins
+            item(library["args"] == [name] and cells == ["fme"], f"{prefix} liberty_cell",
+                 f"library {library['args'][0]}, cells {' '.join(cells)}")
+            missing = sorted(ports - set(pins))
+            item(not missing, f"{prefix} liberty_pins",
+                 f"{len(missing)} ports missing" + (f", first {missing[0]}" if missing else ""))
+        library, pins = libraries[(mode, corner)]
 
-        process, log = timing[(mode, corner)]
-        status, arcs = block_arcs(process, log)
+        process, log, own_sdc = timing[(grade, mode, corner)]
+        status, arcs, clocks = block_arcs(process, log)
         start_timing()
-        if status != 0 or not arcs:
-            item(False, f"{prefix} timing", f"the timer ended with {status} and {len(arcs)} arcs, see {log}")
+        if status != 0 or not arcs or not clocks:
+            item(False, f"{grade} {prefix} timing",
+                 f"the timer ended with {status}, {len(arcs)} arcs and {len(clocks)} clocks, see {log}")
             continue
-        check_timing(prefix, mode, library, pins, arcs, loads)
+        if corner == SDC_CORNER:
+            check_sdc(grade, mode, sdcs[(grade, mode)], own_sdc)
+        check_timing(f"{grade} {prefix}", mode, library, pins, arcs, loads)
+        check_period(f"{grade} {prefix}", pins, clocks)
 
     passed = sum(results)
     print(f"views: {passed} passed, {len(results) - passed} failed")

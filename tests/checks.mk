@@ -6,10 +6,25 @@
 # Usage:
 #   make scan-flush NETLIST=build/fme/4_place.v CHAINS=build/fme/scan_chains.json
 #   make power NETLIST=build/fme/6_final.v SPEF=build/fme/6_final.spef
+#   make power-160 NETLIST=build/fme/6_final.v SPEF=build/fme/6_final.spef
 
 NETLIST ?=
 CHAINS  ?= build/fme/scan_chains.json
 SPEF    ?=
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+# Each grade has the design description that its sign-off reads, and the
+# bench runs clk at that file's period_ns.
+GRADES             := 137.5 160
+GRADE_DESIGN_137.5 := design.json
+GRADE_DESIGN_160   := design_160.json
+
+# $(call grade_period,GRADE)
+grade_period = $(shell python3 -c "import json; \
+    print(next(c['period_ns'] for c in json.load(open('$(GRADE_DESIGN_$(1))'))['clocks'] if c['port'] == 'clk'))")
 
 CHECK_DIR   := build/fme/checks
 CHECK_NAME   = $(basename $(notdir $(NETLIST)))
@@ -42,7 +57,7 @@ $(CHECK_CELLS): $(CHECK_LIBERTY) $(CHECK_OWN_MODELS) tests/checks.mk
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: scan-flush power check-netlist-given
+.PHONY: scan-flush power power-fault check-netlist-given
 
 check-netlist-given:
 	@test -n "$(NETLIST)" || { echo "NETLIST names no netlist"; exit 1; }
@@ -51,7 +66,31 @@ scan-flush: check-netlist-given $(CHECK_CELLS)
 	python3 tests/scan/scan_flush.py --netlist $(NETLIST) --chains $(CHAINS) \
 	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan/$(CHECK_NAME)
 
+# Both grades run one after the other, since they share the simulator's model,
+# and each one runs whatever the other gave.
 power: check-netlist-given $(CHECK_CELLS)
+	@failed=0; \
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory power-$$grade || failed=$$((failed + 1)); \
+	done; \
+	for grade in $(GRADES); do \
+	    cat $(CHECK_DIR)/power/$(CHECK_NAME)/grade_$$grade/power.txt 2>/dev/null \
+	        || echo "power: grade $$grade gave no report"; \
+	done; \
+	test $$failed -eq 0
+
+power-%: check-netlist-given $(CHECK_CELLS)
+	@test -n "$(GRADE_DESIGN_$*)" || { echo "power: no speed grade $*"; exit 1; }
 	python3 tests/power/power.py --netlist $(NETLIST) $(if $(SPEF),--spef $(SPEF)) \
 	    $(if $(CHECK_BENCH),--bench $(CHECK_BENCH)) --sdc $(CHECK_SDC) \
-	    --models $(CHECK_MODELS) --work $(CHECK_DIR)/power/$(CHECK_NAME)
+	    --grade $* --design $(or $(POWER_DESIGN),$(GRADE_DESIGN_$*)) \
+	    --models $(CHECK_MODELS) --work $(or $(POWER_WORK),$(CHECK_DIR)/power/$(CHECK_NAME))
+
+# The power check must stop on a bench that runs clk at another grade's period
+# than the constraints, here the 137.5 MHz bench against the 160 MHz constraints.
+power-fault: check-netlist-given $(CHECK_CELLS)
+	! $(MAKE) --no-print-directory power-160 POWER_DESIGN=$(GRADE_DESIGN_137.5) \
+	    POWER_WORK=$(CHECK_DIR)/power_fault > $(CHECK_DIR)/power_fault.log 2>&1
+	@grep '^POWER FAIL' $(CHECK_DIR)/power_fault.log
+	@grep -q '^POWER FAIL: grade 160: the bench runs clk at 7.27 ns and the constraints at 6.25 ns' \
+	    $(CHECK_DIR)/power_fault.log || { echo "power fault: the period mismatch was not caught"; exit 1; }

@@ -44,6 +44,13 @@ proc set_driving_cell {args} {}
 read_sdc $::env(VIEWS_SDC)
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
+
+# Clock periods and constraints of the grade, for the check of the views' SDC
+foreach clock [all_clocks] {
+    puts [format "CLOCK %s %.5f" [get_name $clock] [sta::time_sta_ui [$clock period]]]
+}
+write_sdc -digits 4 $::env(VIEWS_OWN_SDC)
+
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold  0 [all_clocks]
 

@@ -6,6 +6,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -17,7 +18,6 @@ WRAPPER = os.path.join(HERE, "power_dump.sv")
 SETTINGS = os.path.join(HERE, "power.vlt")
 SCRIPT = os.path.join(HERE, "power.tcl")
 BENCH = "tb/fme_tb.sv"
-PERIOD_NS = 7.27
 SCOPE = "fme_tb/dut"
 ANNOTATION_LIMIT = 0.95
 
@@ -87,8 +87,51 @@ def build(args, sources):
     return binary
 
 
+def bench_period(path):
+    """clk period_ns of a design description, the period of its bench."""
+    try:
+        clocks = json.load(open(path))["clocks"]
+        return float(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk"))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"POWER FAIL: no clk period_ns in {path} ({error})")
+        sys.exit(1)
+
+
+def session(args, extra, log):
+    environment = dict(os.environ, POWER_NETLIST=args.netlist, POWER_SCOPE=SCOPE, POWER_SDC=args.sdc,
+                       FME_GRADE=args.grade, **extra)
+    if args.spef:
+        environment["POWER_SPEF"] = args.spef
+    with open(log, "w") as handle:
+        status = subprocess.call(["sta", "-no_splash", "-exit", SCRIPT], env=environment,
+                                 stdout=handle, stderr=subprocess.STDOUT)
+    return status, open(log).read()
+
+
+def constraints_period(text):
+    match = re.search(r"^POWER clk_period ([\d.]+)$", text, re.M)
+    return float(match.group(1)) if match else None
+
+
+def check_period(args):
+    # The constraints of the grade are read once before anything is built, so
+    # that a bench period that is not the grade's stops the run at once.
+    log = os.path.join(args.runs, "constraints.log")
+    status, text = session(args, {}, log)
+    period = constraints_period(text)
+    if status != 0 or re.search(r"^Error", text, re.M) or period is None:
+        print(f"POWER FAIL: the constraints of grade {args.grade} gave no clk period, see {log}")
+        sys.exit(1)
+    # The bench may run clk up to 1% faster than the constraints, never slower,
+    # since power grows with the clock.
+    if not period * 0.99 - 1e-6 <= args.period_ns <= period + 1e-6:
+        print(f"POWER FAIL: grade {args.grade}: the bench runs clk at {args.period_ns} ns "
+              f"and the constraints at {period} ns")
+        sys.exit(1)
+
+
 def simulate(args, binary, name, plusargs, extra, log):
-    command = [binary] + plusargs.split() + [f"+period_ns={PERIOD_NS}", "+verilator+rand+reset+2"] + extra
+    command = [binary] + plusargs.split() + [f"+period_ns={args.period_ns}", "+verilator+rand+reset+2"] + extra
     start = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -101,7 +144,13 @@ def simulate(args, binary, name, plusargs, extra, log):
     if result.returncode != 0:
         fail(f"{name}: simulator ended with {result.returncode}, see {log}")
         return None
-    return result.stdout.splitlines()
+    lines = result.stdout.splitlines()
+    stated = [float(match.group(1)) for line in lines
+              for match in [re.match(r"note: test .*, clk ([\d.]+) ns,", line)] if match]
+    if len(stated) != 1 or abs(stated[0] - args.period_ns) > 0.0005:
+        fail(f"{name}: the bench states clk {stated or 'nowhere'}, not {args.period_ns} ns")
+        return None
+    return lines
 
 
 def trim_trace(source, target):
@@ -154,20 +203,17 @@ def figures(lines):
 
 
 def analyse(args, name, vcd):
-    instances = os.path.join(args.work, f"{name}.instances.txt")
-    environment = dict(os.environ, POWER_NETLIST=args.netlist, POWER_VCD=vcd, POWER_SCOPE=SCOPE,
-                       POWER_SDC=args.sdc, POWER_INSTANCES=instances)
-    if args.spef:
-        environment["POWER_SPEF"] = args.spef
-    log = os.path.join(args.work, f"{name}.power.log")
+    instances = os.path.join(args.runs, f"{name}.instances.txt")
+    log = os.path.join(args.runs, f"{name}.power.log")
     start = time.time()
-    with open(log, "w") as handle:
-        status = subprocess.call(["sta", "-no_splash", "-exit", SCRIPT], env=environment,
-                                 stdout=handle, stderr=subprocess.STDOUT)
+    status, text = session(args, {"POWER_VCD": vcd, "POWER_INSTANCES": instances}, log)
     print(f"power: {name} analysis ran {time.time() - start:.0f} s")
-    text = open(log).read()
     if status != 0 or re.search(r"^Error", text, re.M):
         fail(f"{name}: power analysis failed, see {log}")
+        return None
+    period = constraints_period(text)
+    if period is None or abs(period - args.period_ns) > 1e-6:
+        fail(f"{name}: the analysis ran with clk at {period} ns, not {args.period_ns} ns")
         return None
 
     # Annotated pins
@@ -253,6 +299,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade, the constraints' FME_GRADE")
+    parser.add_argument("--design", required=True, help="design description of the grade, with the bench's clk")
     parser.add_argument("--bench", default=BENCH, help="top-level testbench, the project's own by default")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
     parser.add_argument("--work", required=True, help="build folder")
@@ -261,11 +309,21 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.sdc, args.bench] + args.models + ([args.spef] if args.spef else []):
+    paths = [args.netlist, args.sdc, args.design, args.bench] + args.models + ([args.spef] if args.spef else [])
+    for path in paths:
         if not os.path.isfile(path):
             print(f"POWER FAIL: missing file {path}")
             sys.exit(1)
-    os.makedirs(args.work, exist_ok=True)
+
+    # The model serves every grade, and each grade's runs have a folder of their own.
+    args.period_ns = bench_period(args.design)
+    args.runs = os.path.join(args.work, f"grade_{args.grade}")
+    os.makedirs(args.runs, exist_ok=True)
+    if os.path.exists(os.path.join(args.runs, "power.txt")):
+        os.remove(os.path.join(args.runs, "power.txt"))
+    check_period(args)
+    print(f"power: grade {args.grade} MHz, clk {args.period_ns} ns in the bench ({args.design}) "
+          f"and in the constraints")
     binary = build(args, [SETTINGS, WRAPPER, args.bench] + args.models + [args.netlist])
     basis = "extracted parasitics" if args.spef else "no parasitics, an estimate"
     print(f"power: {args.netlist}, typical corner, {basis}")
@@ -273,7 +331,7 @@ def main():
     results = {}
     for name, plusargs, start_figure, end_figure in WORKLOADS:
         # Whole bench first, which must pass and gives the window
-        lines = simulate(args, binary, name, plusargs, [], os.path.join(args.work, f"{name}.bench.log"))
+        lines = simulate(args, binary, name, plusargs, [], os.path.join(args.runs, f"{name}.bench.log"))
         if lines is None:
             continue
         verdicts = [line for line in lines if line.startswith("BENCH ")]
@@ -288,15 +346,15 @@ def main():
         if end_ns <= start_ns:
             fail(f"{name}: empty window {start_ns} to {end_ns} ns")
             continue
-        print(f"power: {name} window {start_ns} to {end_ns} ns ({(end_ns - start_ns) / PERIOD_NS:.0f} cycles)")
+        print(f"power: {name} window {start_ns} to {end_ns} ns ({(end_ns - start_ns) / args.period_ns:.0f} cycles)")
 
         # Window alone, traced
-        vcd = os.path.join(args.work, f"{name}.vcd")
+        vcd = os.path.join(args.runs, f"{name}.vcd")
         if os.path.exists(vcd):
             os.remove(vcd)
         lines = simulate(args, binary, name, plusargs,
                          [f"+dump={vcd}", f"+from_ns={start_ns}", f"+to_ns={end_ns}"],
-                         os.path.join(args.work, f"{name}.dump.log"))
+                         os.path.join(args.runs, f"{name}.dump.log"))
         if lines is None:
             continue
         # The bench may end on the window's last edge, before the dump module
@@ -304,7 +362,7 @@ def main():
         if not ended or not os.path.isfile(vcd):
             fail(f"{name}: the trace did not cover the window")
             continue
-        design_vcd = os.path.join(args.work, f"{name}.design.vcd")
+        design_vcd = os.path.join(args.runs, f"{name}.design.vcd")
         signals = trim_trace(vcd, design_vcd)
         os.remove(vcd)
         if signals == 0:
@@ -315,25 +373,30 @@ def main():
             results[name] = power
             os.remove(design_vcd)
 
-    # Figures and ratios
+    # Figures and ratios, also kept in the grade's folder
+    summary = [f"power: grade {args.grade} MHz, clk {args.period_ns} ns, {args.netlist}, {basis}"]
     for name, _, _, _ in WORKLOADS:
         if name in results:
-            print(f"FIGURE power_{name}_mw {results[name]:.3f}")
+            summary.append(f"FIGURE power_{name}_mw {results[name]:.3f}")
     for ratio, name, limit in RATIOS:
         if name in results and "full" in results:
             value = results[name] / results["full"]
             verdict = "PASS" if value <= limit else "FAIL"
-            print(f"FIGURE power_{ratio} {value:.4f}")
-            print(f"{verdict}: {name} / full = {100 * value:.1f}% (limit {100 * limit:.0f}%)")
+            summary.append(f"FIGURE power_{ratio} {value:.4f}")
+            summary.append(f"{verdict}: grade {args.grade} {name} / full = {100 * value:.1f}% "
+                           f"(limit {100 * limit:.0f}%)")
             if verdict == "FAIL":
                 failures.append(ratio)
         else:
             fail(f"{ratio}: figures missing")
-
     if failures:
-        print(f"POWER FAIL: {len(failures)} problems")
-        sys.exit(1)
-    print("POWER PASS")
+        summary.append(f"POWER FAIL: grade {args.grade}, {len(failures)} problems")
+    else:
+        summary.append(f"POWER PASS: grade {args.grade}")
+    print("\n".join(summary))
+    with open(os.path.join(args.runs, "power.txt"), "w") as report:
+        report.write("\n".join(summary) + "\n")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,6 @@
 # ==============================================================================
 
 set netlist $::env(POWER_NETLIST)
-set vcd     $::env(POWER_VCD)
 set scope   $::env(POWER_SCOPE)
 set sdc     $::env(POWER_SDC)
 set spef    [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
@@ -26,6 +25,11 @@ link_design fme
 
 set ::SIGNOFF_MODE func
 read_sdc $sdc
+puts "POWER clk_period [get_property [get_clocks clk] period]"
+# A session without a trace only gives the period of the grade
+if {![info exists ::env(POWER_VCD)]} {
+    exit
+}
 if {$spef ne ""} {
     read_spef $spef
 }
@@ -34,7 +38,7 @@ if {$spef ne ""} {
 # Activity
 # ------------------------------------------------------------------------------
 
-read_vcd -scope $scope $vcd
+read_vcd -scope $scope $::env(POWER_VCD)
 
 # Pins of the standard cells by the source of their activity
 set srams {}

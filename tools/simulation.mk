@@ -13,16 +13,21 @@ SIM_FILES    := tb/fme_tb.sv $(wildcard tb/models/*.v) $(wildcard rtl/*.v) \
                 $(foreach m,$(SIM_SRAMS),$(SIM_SRAM_DIR)/$(m).v)
 SIM_TESTS    ?= workload core_reset ring_reset
 
+# These runs are made once, with clk at the period of the layout's grade.
+SIM_PERIOD_NS ?= $(call grade_period,$(LAYOUT_GRADE))
+
 # $(call sim_runs,LABEL,TOP,FILES,TESTS,LOG_PREFIX)
 # A run passes when poppy exits 0 and the last line of its log is BENCH PASS.
 define sim_runs
 	@mkdir -p build/sim
 	@command -v $(SIM_TOOL) >/dev/null || { echo "$(SIM_TOOL) is not installed"; exit 1; }
+	@test -n "$(SIM_PERIOD_NS)" || { echo "$(1): no clk period for grade $(LAYOUT_GRADE)"; exit 1; }
 	@for test in $(4); do \
-	    $(SIM_TOOL) sim -DFUNCTIONAL --top $(2) --threads 4 $(3) +test=$$test +period_ns=7.27 \
+	    $(SIM_TOOL) sim -DFUNCTIONAL --top $(2) --threads 4 $(3) +test=$$test +period_ns=$(SIM_PERIOD_NS) \
 	        > build/sim/$(5)$$test.log 2>&1; \
 	    status=$$?; \
 	    tail -1 build/sim/$(5)$$test.log | grep -qx 'BENCH PASS' && test $$status -eq 0 \
+	        && grep -q "^note: test $$test, .* clk $$(printf '%.3f' $(SIM_PERIOD_NS)) ns," build/sim/$(5)$$test.log \
 	        || { echo "$(1) $$test: FAIL"; tail -5 build/sim/$(5)$$test.log; exit 1; }; \
 	    echo "$(1) $$test: PASS"; \
 	done
@@ -57,16 +62,18 @@ PRERESET_SEEDS  ?= $(shell seq 1 32) 87
 sim-prereset:
 	@mkdir -p build/sim
 	@command -v $(SIM_TOOL) >/dev/null || { echo "$(SIM_TOOL) is not installed"; exit 1; }
+	@test -n "$(SIM_PERIOD_NS)" || { echo "pre-reset: no clk period for grade $(LAYOUT_GRADE)"; exit 1; }
 	@failed=0; \
 	for seed in $(PRERESET_SEEDS); do \
 	    log=build/sim/prereset_$$seed.log; \
 	    $(SIM_TOOL) sim -DFUNCTIONAL --top fme_prereset_tb --threads 4 $(PRERESET_FILES) \
 	        --seed $$seed --two-state=random:$$seed --two-state-module fme \
-	        +test=$(PRERESET_TEST) +seed=$$seed +prereset_cycles=$(PRERESET_CYCLES) +period_ns=7.27 \
+	        +test=$(PRERESET_TEST) +seed=$$seed +prereset_cycles=$(PRERESET_CYCLES) +period_ns=$(SIM_PERIOD_NS) \
 	        > $$log 2>&1; \
 	    status=$$?; \
 	    if test $$status -eq 0 && tail -1 $$log | grep -qx 'BENCH PASS' \
-	        && grep -qx 'note: $(PRERESET_CYCLES) clk cycles before the first reset' $$log; then \
+	        && grep -qx 'note: $(PRERESET_CYCLES) clk cycles before the first reset' $$log \
+	        && grep -q "^note: test $(PRERESET_TEST), .* clk $$(printf '%.3f' $(SIM_PERIOD_NS)) ns," $$log; then \
 	        echo "pre-reset $(PRERESET_TEST) seed $$seed: PASS"; \
 	    else \
 	        echo "pre-reset $(PRERESET_TEST) seed $$seed: FAIL (exit $$status)"; \

@@ -112,6 +112,37 @@ foreach iterm $sram_clock_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Search-row registers
+# ------------------------------------------------------------------------------
+
+# Each SATD unit's search_row register sits on the free tree, many buffers
+# below the branch of its clock gate, and drives the row pairs behind that
+# gate, whose clock arrives up to 0.24 ns earlier. It is clocked from the net
+# that clocks the unit's gate instead, so that launch and capture share the
+# tree down to the gate. The row pairs stay behind the gate.
+set search_rows {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_satd[0-9]+)\.search_row\$} [$inst getName] -> unit]} {
+        lappend search_rows $unit $inst
+    }
+}
+if {[llength $search_rows] != 20} {
+    error "cts: [expr {[llength $search_rows] / 2}] search_row registers found, 10 expected"
+}
+foreach {unit inst} $search_rows {
+    set gate_net [[[$block findInst $unit.u_gate.u_cell] findITerm CLK] getNet]
+    if {[llength [$gate_net getITerms]] - 1 >= $tree_fanout} {
+        error "cts: the clock gate net of $unit drives $tree_fanout pins already"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+    remove_idle_branch $leaf
+    puts [format "cts: %s moved to %s, %.3f ns" [$inst getName] [$gate_net getName] [net_arrival $gate_net]]
+}
+
+# ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
 
@@ -126,10 +157,15 @@ check_constraints
 # ------------------------------------------------------------------------------
 
 # Setup is repaired at the slow corner and hold at both, in both modes. The
-# margin covers the SRAM inputs, whose hold grows most from placement to
-# extraction. The tree's leaves and the tie nets of registers without a reset
-# are held to the slew, load and fanout limits first.
-set hold_margin 0.1
+# hold margin covers the SRAM inputs, whose hold grows most from placement to
+# extraction, and the setup margin the flow's optimism against the sign-off.
+# The tree's leaves and the tie nets of registers without a reset are held to
+# the slew, load and fanout limits first. The slew margin covers test control
+# nets, which are constant in both modes, so that the timer gives them no slew
+# while the sign-off judges them on their wires.
+set slew_margin 20
+set hold_margin  0.1
+set setup_margin 0.15
 
 # Repair can split a port buffer's loads and leave a register on the port's
 # own net, so that the port meets logic with no buffer between. The nets
@@ -146,8 +182,8 @@ foreach bterm [$block getBTerms] {
 puts "cts: $kept_port_nets port nets kept from repair"
 
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

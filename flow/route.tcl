@@ -35,8 +35,10 @@ global_route \
 # Timing on global routes
 # ------------------------------------------------------------------------------
 
-# The same hold margin as after the tree, for the SRAM inputs
-set hold_margin 0.1
+# The same margins as after the tree
+set hold_margin  0.1
+set setup_margin 0.15
+set slew_margin  20
 
 proc worst_hold {} {
     return [tcl::mathfunc::min {*}[lmap scene $::hold_scenes {corner_slack $scene min}]]
@@ -54,10 +56,10 @@ puts [format "route: on global routes setup %.3f ns, hold %.3f ns" $global_setup
 # estimate fell short of on long nets. Edits are made inside an incremental
 # session, so that the router takes up every net they touch.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 estimate_parasitics -global_routing
-if {[corner_slack slow max] < 0.0 || [worst_hold] < $hold_margin} {
-    repair_timing -setup
+if {[corner_slack slow max] < $setup_margin || [worst_hold] < $hold_margin} {
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement

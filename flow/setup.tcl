@@ -75,6 +75,22 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set constraint_modes {func shift}
 set hold_scenes      {slow fast shift_slow shift_fast}
 
+# Hold at the SRAM inputs falls by up to 0.05 ns more than elsewhere between
+# repair on global routes and the sign-off's extraction. The flow alone times
+# the SRAM clock pins with that much more hold uncertainty than the
+# constraints give, so that repair leaves it in hand.
+set sram_hold_uncertainty 0.10
+set sram_clock_pin_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        foreach pin {A_CLK B_CLK} {
+            if {[$inst findITerm $pin] ne "NULL"} {
+                lappend sram_clock_pin_names [$inst getName]/$pin
+            }
+        }
+    }
+}
+
 # Any warning while the constraints are read means a name that matches nothing
 # or a command that was dropped, so the stage stops there. The timer's notes on
 # a mode without scenes yet (STA-3373) and on commands that name no scene
@@ -86,6 +102,10 @@ proc read_constraints {} {
         read_sdc -mode $mode $::env(SDC_FILE)
     }
     unset ::SIGNOFF_MODE
+    foreach mode $::constraint_modes {
+        set_mode $mode
+        set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins $::sram_clock_pin_names]
+    }
     set_mode func
     if {[llength [sta::scenes]] == 2} {
         foreach corner {slow fast} {
@@ -119,6 +139,32 @@ check_constraints
 # ------------------------------------------------------------------------------
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The sign-off extracts nominal wires and times the slow corner with their
+# capacitance times 1.12 and the fast corner with 0.88. The estimates that
+# repair works on are scaled alike, corner by corner, so that long wires at the
+# slow corner are not repaired against 12% less load than they are judged by.
+set rc_corner_scale {slow 1.12 fast 0.88}
+
+proc scale_corner_rc {rc_script} {
+    set file [open $rc_script]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line] || [string first -capacitance $line] < 0} {
+            continue
+        }
+        set command [lindex $line 0]
+        set options [lrange $line 1 end]
+        set index [expr {[lsearch -exact $options -capacitance] + 1}]
+        set capacitance [lindex $options $index]
+        dict for {corner scale} $::rc_corner_scale {
+            $command {*}[lreplace $options $index $index [expr {$capacitance * $scale}]] -corner $corner
+        }
+    }
+}
+
+scale_corner_rc $::env(PLATFORM_DIR)/setRC.tcl
 
 # ------------------------------------------------------------------------------
 # Checks and figures

@@ -17,23 +17,29 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # buffer_ports can leave out ports that a mode holds constant, such as the
-# scan and test controls, yet each of these switches in the other mode. Every
-# port but the clocks must meet a buffer, so any left bare gets one here.
+# scan and test controls, yet each of these switches in the other mode. Their
+# fan-out trees from scan insertion start at the pin, so the pin's own net can
+# run hundreds of microns to several tree buffers, where switching neighbours
+# can flip a quiet test_mode. Every port but the clocks must meet exactly one
+# buffer, placed at the pin, so any other port net gets one here.
 set port_buffer sg13g2_buf_4
 set clock_ports {clk ring_clk}
 set held_ports  0
+set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
         continue
     }
     set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[lsearch -all -inline -not $masters sg13g2_buf_*] eq {}} {
+    if {[llength $masters] == 1 && [string match sg13g2_buf_* [lindex $masters 0]]} {
         continue
     }
+    set pin [$bterm getBBox]
+    set location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]]
     set name [string map {[ _ ] {}} [$bterm getName]]
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
-        -buffer_name port_buffer_$name -net_name port_net_$name
+        -location $location -buffer_name port_buffer_$name -net_name port_net_$name
     incr held_ports
 }
 puts "place: $held_ports held ports buffered"

@@ -215,6 +215,25 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 	    --floorplan-def $(BUILD_DIR)/2_floorplan.def \
 	    --settings $(BUILD_DIR)/floorplan.json --chains $(BUILD_DIR)/scan_chains.json
 
+# Registers behind clock gates and on the free tree, in the routed netlist,
+# and the check's own fault: one SATD unit's row pairs taken off its gate
+GATING_SRAMS     := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
+GATING_CHECK     := python3 tests/check_gating.py --liberty $(CHECK_LIBERTY) --macro-liberty $(GATING_SRAMS)
+GATING_FAULT_DIR := $(BUILD_DIR)/gating_fault
+.PHONY: check-gating gating-fault
+
+check-gating: $(BUILD_DIR)/final.v
+	$(GATING_CHECK) --netlist $(BUILD_DIR)/final.v
+
+gating-fault: $(BUILD_DIR)/final.v
+	rm -rf $(GATING_FAULT_DIR)
+	mkdir -p $(GATING_FAULT_DIR)
+	python3 tests/faults/ungate_row_pairs.py $(BUILD_DIR)/final.v $(GATING_FAULT_DIR)/final.v --unit u_satd0
+	! $(GATING_CHECK) --netlist $(GATING_FAULT_DIR)/final.v > $(GATING_FAULT_DIR)/check.log
+	@grep -E '^(FAIL|gating:)' $(GATING_FAULT_DIR)/check.log
+	@grep -q '^FAIL row_pairs' $(GATING_FAULT_DIR)/check.log || { echo "gating fault: no 'FAIL row_pairs'"; exit 1; }
+
 # The specification's floorplan tables, written from the routed DEF, and the
 # check that the copy in doc/ still matches them
 FLOORPLAN_TABLES := $(BUILD_DIR)/floorplan_placed.rst
@@ -251,13 +270,24 @@ $(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/6_route.odb flow/picture_route
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Model self-test and cases, bench with coverage and mutants, four-state
-# runs, white-box checks of the RTL, runs from a random start ahead of the
-# first reset, the partition loop's worst hand-off, the flow through placement
-# with its gates, equivalence of the placed netlist, the floorplan targets,
-# the floorplan check's own fault and the early sign-off on the placed layout.
-CI_STEPS := ci-model ci-cases ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-flow ci-equiv ci-floorplan ci-faults ci-early
-.PHONY: $(CI_STEPS)
+# The one layout is signed off in two configurations, each at the speed grade
+# (FME_GRADE) that its modes set.
+SIGNOFF_CONFIGS := fme fme_160
+GRADE_fme       := 137.5
+GRADE_fme_160   := 160
+
+# Model self-test and cases, the lock of both configurations, bench with
+# coverage and mutants, four-state runs, white-box checks of the RTL, runs
+# from a random start ahead of the first reset, the partition loop's worst
+# hand-off, the speed grades of the configurations, the flow through placement
+# at the layout's grade with its gates, equivalence of the placed netlist, the
+# floorplan targets, the faults of the project's own checks and the early
+# sign-off of both configurations on the placed layout.
+CI_STEPS := ci-model ci-cases ci-lock ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-grades \
+            ci-flow ci-equiv ci-floorplan ci-faults ci-early
+CI_CORES       ?= 8
+CI_EARLY_CORES ?= 4
+.PHONY: $(CI_STEPS) check-grades
 
 # $(call counted_steps,NAME,STEPS)
 # Every step runs whatever the others gave, and the last line counts them.
@@ -280,8 +310,14 @@ ci-model:
 ci-cases:
 	python3 model/gen_cases.py --check
 
+ci-lock: $(addprefix ci-lock-,$(SIGNOFF_CONFIGS))
+
+ci-lock-%:
+	signoff run signoff/$*.toml --only lock --out build/signoff/ci_lock_$*
+
+# The bench runs on the RTL, where the two grades differ only in the clock
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci
 
 ci-fourstate: sim-fourstate
 
@@ -290,6 +326,11 @@ ci-whitebox: sim-whitebox
 ci-prereset: sim-prereset
 
 ci-loop: loop-figure
+
+ci-grades: check-grades
+
+check-grades:
+	python3 tests/check_grades.py --sdc $(SDC_FILE) $(foreach config,$(SIGNOFF_CONFIGS),$(config)=$(GRADE_$(config)))
 
 ci-flow: flow-gate place
 
@@ -301,50 +342,105 @@ ci-floorplan: check-floorplan
 ci-faults:
 	signoff run signoff/$(DESIGN).toml --only faults --out build/signoff/faults
 
+# Both configurations side by side, each into its own build/signoff/NAME.early
 ci-early:
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.def
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix ci-early-,$(SIGNOFF_CONFIGS))
+
+ci-early-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --early $(BUILD_DIR)/4_place.def -j $(CI_EARLY_CORES) > build/signoff/$*.early.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|N/A|ERROR|SIGNOFF)' build/signoff/$*.early.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole block to GDS with its views, the sign-off command, the timing
-# margins, and the project's own checks on the final netlist (scan flush,
-# power with the extracted typical parasitics, four-state runs, white-box
-# checks, runs from a random start, the partition loop, the floorplan, the
-# specification's floorplan tables and the views check's fault).
+# The whole block to GDS with its views, once, then both configurations
+# signed off side by side, the timing margins at both grades, and the
+# project's own checks on the final netlist (scan flush, power with the
+# extracted typical parasitics, four-state runs, white-box checks, runs from a
+# random start, the partition loop, the floorplan, the specification's
+# floorplan tables, the gated registers, the views check's fault and the speed
+# grades).
 SIGNOFF_STEPS := signoff-run signoff-margins signoff-scan signoff-power sim-fourstate sim-whitebox sim-prereset \
-                 loop-figure check-floorplan check-floorplan-tables views-fault
+                 loop-figure check-floorplan check-floorplan-tables check-gating gating-fault views-fault \
+                 check-grades
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
-.PHONY: signoff $(SIGNOFF_STEPS)
+SIGNOFF_CORES ?= 7
+.PHONY: signoff signoff-record $(SIGNOFF_STEPS)
 
 signoff:
 	$(call counted_steps,signoff,gds views $(SIGNOFF_STEPS))
 
-# The release bars: every check, and nothing may be open
+# The release bars, every check with nothing open, in each configuration. A
+# run empties its out folder first, so each has its own, and its log lies
+# beside it. Both must end in SIGNOFF PASS.
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j 8 --release
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
-# Worst setup endpoints by unit and hold at every SRAM input, timed again on
-# the routed layout with the sign-off's parasitics, one session a mode and
-# corner, and the worst slack of each port group from the sign-off's own
-# timing tables. Negative slack is reported, not failed.
+signoff-run-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	    grep -E '^(PASS|FAIL|N/A|ERROR|SIGNOFF)' build/signoff/$*.log; \
+	    tail -1 build/signoff/$*.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $* did not end in SIGNOFF PASS, see build/signoff/$*.log"; exit 1; }
+
+# runs/signoff.csv from a whole run of each configuration, which the release
+# runs then compare against. Its rows carry the configuration's name, and a
+# run rewrites only the rows of its own name, so the two can run side by
+# side. A release run can't record, so these runs have out folders of their own.
+signoff-record:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-record-,$(SIGNOFF_CONFIGS))
+
+signoff-record-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$*.record \
+	    > build/signoff/$*.record.log 2>&1; \
+	    grep -E '^(PASS|FAIL|N/A|ERROR|SIGNOFF|figures:)' build/signoff/$*.record.log; \
+	    tail -1 build/signoff/$*.record.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: the record run of $* did not end in SIGNOFF PASS, see build/signoff/$*.record.log"; exit 1; }
+
+# Worst setup endpoints by unit, hold at every SRAM input, the worst slack of
+# each port group and the clock insertion delay of the port registers, timed
+# again on the routed layout at each grade with that configuration's
+# sign-off parasitics, one session a mode and corner, and the worst slack of
+# each port group from the sign-off's own timing tables. Negative slack is
+# reported, not failed. A port register clocked outside the specification's
+# window around the block's mean arrival, or a mean arrival above its limit,
+# fails (Tarporley-FME Specification, section 14.4).
+PORT_EARLY_SLOW_NS   := 0.17
+PORT_LATE_SLOW_NS    := 0.43
+PORT_EARLY_FAST_NS   := 0.18
+PORT_LATE_FAST_NS    := 0.19
+MEAN_ARRIVAL_SLOW_NS := 3.37
 MARGIN_SESSIONS := func_slow shift_slow func_typ func_fast
-MARGIN_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
-MARGINS_DIR     := $(REPORTS_DIR)/margins
-MARGIN_REPORT   := $(REPORTS_DIR)/margins.txt
-export MARGIN_SPEF_DIR MARGINS_DIR MARGIN_REPORT
+MARGINS_ROOT    := $(REPORTS_DIR)/margins
+export PORT_EARLY_SLOW_NS PORT_LATE_SLOW_NS PORT_EARLY_FAST_NS PORT_LATE_FAST_NS MEAN_ARRIVAL_SLOW_NS
+.PRECIOUS: $(MARGINS_ROOT)/%.tsv
 
-signoff-margins: $(foreach session,$(MARGIN_SESSIONS),$(MARGINS_DIR)/$(session).tsv)
-	$(call timing_session,flow/margins_report.tcl,$(MARGINS_DIR),$(LOG_DIR)/margins_report.log)
+signoff-margins: $(addprefix signoff-margins-,$(SIGNOFF_CONFIGS))
+
+signoff-margins-%: export MARGIN_CONFIG = $*
+signoff-margins-%: export FME_GRADE = $(GRADE_$*)
+signoff-margins-%: export MARGINS_DIR = $(MARGINS_ROOT)/$*
+signoff-margins-%: export MARGIN_REPORT = $(MARGINS_ROOT)/$*/margins.txt
+signoff-margins-%: export MARGIN_SPEF_DIR = build/signoff/$*/parasitics
+signoff-margins-%: $(foreach session,$(MARGIN_SESSIONS),$(MARGINS_ROOT)/%/$(session).tsv)
+	$(call timing_session,flow/margins_report.tcl,$(MARGINS_DIR),$(LOG_DIR)/margins_$*_report.log)
 	@cat $(MARGIN_REPORT)
-	python3 flow/port_slacks.py --timing build/signoff/$(DESIGN)/timing > $(REPORTS_DIR)/port_slacks.txt \
-	    || { cat $(REPORTS_DIR)/port_slacks.txt; exit 1; }
-	@cat $(REPORTS_DIR)/port_slacks.txt
+	python3 flow/port_slacks.py --timing build/signoff/$*/timing --limits signoff/$*.limits.toml \
+	    > $(MARGINS_DIR)/port_slacks.txt || { cat $(MARGINS_DIR)/port_slacks.txt; exit 1; }
+	@cat $(MARGINS_DIR)/port_slacks.txt
+	@tail -1 $(MARGIN_REPORT) | grep -qx 'Port register insertion delay: pass' \
+	    || { echo "margins: the port register insertion delay of $* is not held at the figure"; exit 1; }
 
-$(MARGINS_DIR)/%.tsv: export MARGIN_STEP = $*
-$(MARGINS_DIR)/%.tsv: FORCE
-	$(call timing_session,flow/margins.tcl,$(BUILD_DIR)/final.v,$(LOG_DIR)/margins_$*.log)
+$(MARGINS_ROOT)/%.tsv: export MARGIN_STEP = $(notdir $*)
+$(MARGINS_ROOT)/%.tsv: export MARGIN_CONFIG = $(patsubst %/,%,$(dir $*))
+$(MARGINS_ROOT)/%.tsv: export FME_GRADE = $(GRADE_$(MARGIN_CONFIG))
+$(MARGINS_ROOT)/%.tsv: export MARGINS_DIR = $(MARGINS_ROOT)/$(MARGIN_CONFIG)
+$(MARGINS_ROOT)/%.tsv: export MARGIN_SPEF_DIR = build/signoff/$(MARGIN_CONFIG)/parasitics
+$(MARGINS_ROOT)/%.tsv: FORCE
+	$(call timing_session,flow/margins.tcl,$(BUILD_DIR)/final.v,$(LOG_DIR)/margins_$(subst /,_,$*).log)
 
 signoff-scan:
 	$(MAKE) scan-flush NETLIST=$(BUILD_DIR)/final.v
@@ -363,30 +459,3 @@ signoff-power-fault:
 clean-layout:
 	rm -rf $(BUILD_DIR)/[2-7]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \
 	    $(BUILD_DIR)/floorplan.json $(BUILD_DIR)/scan_chains.json $(BUILD_DIR)/final.*
-
-# ------------------------------------------------------------------------------
-# Speed grade study
-# ------------------------------------------------------------------------------
-
-# The routed layout timed with the sign-off's parasitics at a shorter clk
-# period, with the port budgets and the crossing bound scaled with it, one
-# session a mode and corner. Each session first times the constraints as they
-# stand and stops unless that matches the sign-off's slack. Negative slack is
-# reported, not failed.
-STUDY_SESSIONS := func_slow func_fast shift_slow shift_fast
-STUDY_PERIOD   ?= 6.25
-STUDY_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
-STUDY_SIGNOFF  ?= build/signoff/$(DESIGN)/report.json
-STUDY_DIR      := $(REPORTS_DIR)/speed_study
-STUDY_REPORT   := $(STUDY_DIR)/speed_study.txt
-export STUDY_PERIOD STUDY_SPEF_DIR STUDY_SIGNOFF STUDY_DIR STUDY_REPORT
-.PHONY: speed-study
-
-speed-study: $(foreach session,$(STUDY_SESSIONS),$(STUDY_DIR)/$(session).tsv)
-	$(call timing_session,flow/speed_study_report.tcl,$(STUDY_DIR),$(LOG_DIR)/speed_study_report.log)
-	@cat $(STUDY_REPORT)
-
-$(STUDY_DIR)/%.tsv: export STUDY_STEP = $*
-$(STUDY_DIR)/%.tsv: FORCE
-	@rm -f $(STUDY_REPORT)
-	$(call timing_session,flow/speed_study.tcl,$(BUILD_DIR)/final.v,$(LOG_DIR)/speed_study_$*.log)

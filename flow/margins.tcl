@@ -1,12 +1,13 @@
 # ==============================================================================
 # margins.tcl
-# Worst setup endpoints and SRAM input hold, one corner
+# Routed timing margins of one speed grade, mode and corner
 # ==============================================================================
 
 # MARGIN_STEP names the mode and corner of this session (func_slow, shift_slow,
 # func_typ or func_fast). Only that corner is loaded, as in the sign-off's own
 # timing, because with several corners loaded a generated clock's latency and
-# the port budgets mix them.
+# the port budgets mix them. The grade comes from FME_GRADE, as in the
+# sign-off's modes.
 set step        $::env(MARGIN_STEP)
 set margins_dir $::env(MARGINS_DIR)
 set spef_dir    $::env(MARGIN_SPEF_DIR)
@@ -63,6 +64,7 @@ proc slack_of {path_end} {
 }
 
 set rows {}
+lappend rows [list clock clk $core_period $grade]
 
 # Worst slack of the session on each side
 foreach path_delay {max min} {
@@ -151,6 +153,119 @@ foreach sram $srams {
 }
 
 # ------------------------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold path of each port group, with the budgets as the
+# constraints set them. Reset inputs have no hold check.
+set port_groups [list \
+    west_input   -from  $west_inputs \
+    west_output  -to    $west_outputs \
+    east_input   -from  $east_inputs \
+    east_output  -to    $east_outputs \
+    ring_input   -from  $ring_inputs \
+    ring_output  -to    $ring_outputs \
+    reset_input  -from  $reset_inputs \
+]
+if {$mode eq "shift"} {
+    lappend port_groups \
+        scan_input   -from  [concat $core_scan_inputs $ring_scan_inputs] \
+        scan_output  -to    [concat $core_scan_outputs $ring_scan_outputs]
+}
+
+foreach {group direction ports} $port_groups {
+    foreach path_delay {max min} {
+        set ends [find_timing_paths -path_delay $path_delay $direction $ports -group_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} {
+            if {$path_delay eq "min" && $group eq "reset_input"} {
+                continue
+            }
+            error "margins: no $path_delay path of the $group ports is timed in $step"
+        }
+        set worst [lindex $ends 0]
+        lappend rows [list port $group $path_delay [format %.4f [slack_of $worst]] \
+            [plain_name [get_property $worst endpoint]] \
+            [plain_name [get_property $worst startpoint]]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Port register insertion delay
+# ------------------------------------------------------------------------------
+
+# The clk registers that capture a west or east input or launch an output,
+# with the clock's arrival at each, midway between early and late as in the
+# sign-off's mean arrival. Clock gates and SRAMs are no sinks of the tree and
+# are left out, as the sign-off leaves them out.
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL"} {
+            error "margins: no clock arrives at [plain_name $pin]"
+        }
+        lappend times [sta::time_sta_ui [$path arrival]]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+if {$mode eq "func"} {
+    set register_clocks [dict create]
+    foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $sram_masters} {
+            continue
+        }
+        dict set register_clocks [get_full_name $cell] $pin
+    }
+
+    # The mean over every register must be the sign-off's, or the figures below measure something else
+    set total 0.0
+    dict for {name pin} $register_clocks {
+        set total [expr {$total + [clock_arrival $pin]}]
+    }
+    set mean_arrival [mean_clock_arrival clk]
+    set own_mean [expr {$total / [dict size $register_clocks]}]
+    if {abs($own_mean - $mean_arrival) > 0.002} {
+        error [format "margins: mean clk arrival %.4f ns over %d registers, the sign-off's helper gives %.4f ns" \
+            $own_mean [dict size $register_clocks] $mean_arrival]
+    }
+    lappend rows [list insertion clock [dict size $register_clocks] [format %.4f $mean_arrival] - -]
+
+    set port_registers [dict create]
+    foreach {group direction ports} $port_groups {
+        if {$group ni {west_input west_output east_input east_output}} {
+            continue
+        }
+        if {$direction eq "-from"} {
+            set pins [get_fanout -from $ports -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $ports -startpoints_only -flat]
+        }
+        set arrivals [dict create]
+        foreach pin $pins {
+            set name [get_full_name [get_cells -quiet -of_objects $pin]]
+            if {$name ne "" && [dict exists $register_clocks $name]} {
+                dict set arrivals $name [clock_arrival [dict get $register_clocks $name]]
+            }
+        }
+        if {[dict size $arrivals] == 0} {
+            error "margins: no clk register on the $group ports in $step"
+        }
+        set times [dict values $arrivals]
+        lappend rows [list insertion $group [llength $times] \
+            [format %.4f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \
+            [format %.4f [tcl::mathfunc::min {*}$times]] [format %.4f [tcl::mathfunc::max {*}$times]]]
+        set port_registers [dict merge $port_registers $arrivals]
+    }
+    set times [dict values $port_registers]
+    lappend rows [list insertion all_ports [llength $times] \
+        [format %.4f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \
+        [format %.4f [tcl::mathfunc::min {*}$times]] [format %.4f [tcl::mathfunc::max {*}$times]]]
+}
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
@@ -162,10 +277,10 @@ report_checks -path_delay min -to $sram_inputs -group_path_count 1 -format full_
     -fields {capacitance slew fanout} -digits 4 >> $margins_dir/${step}_paths.rpt
 
 set table [open $margins_dir/$step.tsv.new w]
-puts $table "# Generated by flow/margins.tcl from [file tail $::env(FLOW_INPUT)] and [file tail $spef_file]"
+puts $table "# Generated by flow/margins.tcl from [file tail $::env(FLOW_INPUT)] and $spef_file at grade $grade"
 foreach row $rows {
     puts $table [join $row \t]
 }
 close $table
 file rename -force $margins_dir/$step.tsv.new $margins_dir/$step.tsv
-puts "margins: $step, [llength $setup_ends] setup endpoints, [llength $srams] SRAMs"
+puts "margins: grade $grade, $step, [llength $setup_ends] setup endpoints, [llength $srams] SRAMs"

@@ -1,13 +1,41 @@
 # ==============================================================================
 # margins_report.tcl
-# Timing margin tables from the corner sessions
+# Timing margin tables of one speed grade
 # ==============================================================================
 
 set margins_dir $::env(MARGINS_DIR)
 set report_file $::env(MARGIN_REPORT)
+set config      $::env(MARGIN_CONFIG)
+set grade       $::env(FME_GRADE)
 set rtl_top     [file dirname [file dirname [file normalize [info script]]]]/rtl/fme.v
 set sessions    {func_slow shift_slow func_typ func_fast}
 set hold_steps  {func_slow func_typ func_fast}
+set func_steps  {func_slow func_typ func_fast}
+
+# ------------------------------------------------------------------------------
+# Port register insertion delay figure
+# ------------------------------------------------------------------------------
+
+# The specification's window for the clock arrival of every port register,
+# as offsets from the block's mean arrival, and the largest mean at the slow
+# corner. Each figure is a time in ns.
+set insertion_figure [dict create]
+foreach {name variable} {
+    slow_early  PORT_EARLY_SLOW_NS
+    slow_late   PORT_LATE_SLOW_NS
+    fast_early  PORT_EARLY_FAST_NS
+    fast_late   PORT_LATE_FAST_NS
+    slow_mean   MEAN_ARRIVAL_SLOW_NS
+} {
+    set value [string trim [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]]
+    if {$value eq ""} {
+        error "margins: no $variable is given"
+    }
+    if {![string is double -strict $value] || $value < 0.0} {
+        error "margins: $variable '$value' is no time in ns"
+    }
+    dict set insertion_figure $name $value
+}
 
 # ------------------------------------------------------------------------------
 # Units of the top level
@@ -46,10 +74,10 @@ proc unit_of {pin_name} {
 # Session tables
 # ------------------------------------------------------------------------------
 
-# Every field that holds a slack must be a number
-proc checked_slack {value where} {
+# Every field that holds a time must be a number
+proc checked_time {value where} {
     if {![regexp {^[-+]?\d+\.\d+$} $value]} {
-        error "margins: '$value' in $where is no slack"
+        error "margins: '$value' in $where is no time"
     }
     return $value
 }
@@ -70,28 +98,49 @@ foreach step $sessions {
         }
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
+            clock {
+                lassign $fields - name period session_grade
+                dict set data $step period [checked_time $period $path]
+                dict set data $step grade $session_grade
+            }
             worst {
                 lassign $fields - side slack
-                dict set data $step worst $side [checked_slack $slack $path]
+                dict set data $step worst $side [checked_time $slack $path]
             }
             setup {
                 lassign $fields - rank slack endpoint startpoint
-                lappend setup_paths($step) [list [checked_slack $slack $path] $endpoint $startpoint]
+                lappend setup_paths($step) [list [checked_time $slack $path] $endpoint $startpoint]
             }
             hold {
                 lassign $fields - sram group pins timed slack endpoint startpoint
                 if {$slack ne "tied"} {
-                    checked_slack $slack $path
+                    checked_time $slack $path
                 }
                 dict set data $step hold $sram $group [list $pins $timed $slack $endpoint $startpoint]
+            }
+            port {
+                lassign $fields - group side slack endpoint startpoint
+                dict set data $step port $group $side [list [checked_time $slack $path] $endpoint $startpoint]
+            }
+            insertion {
+                lassign $fields - group count mean low high
+                checked_time $mean $path
+                dict set data $step insertion $group [list $count $mean $low $high]
             }
             default {
                 error "margins: cannot read '$line' in $path"
             }
         }
     }
+    if {![dict exists $data $step grade] || [dict get $data $step grade] ne $grade} {
+        error "margins: the $step table is not of grade $grade"
+    }
     if {![info exists setup_paths($step)] || ($step in $hold_steps && ![dict exists $data $step hold])} {
         error "margins: the $step table has no setup or no hold rows"
+    }
+    if {![dict exists $data $step port]
+        || ($step in $func_steps && ![dict exists $data $step insertion all_ports])} {
+        error "margins: the $step table has no port or no insertion rows"
     }
     foreach side {max min} {
         if {![dict exists $data $step worst $side]} {
@@ -102,6 +151,7 @@ foreach step $sessions {
         }
     }
 }
+set period [dict get $data func_slow period]
 
 # ------------------------------------------------------------------------------
 # Report
@@ -128,7 +178,8 @@ proc table_lines {header rows} {
 }
 
 set out {}
-lappend out "Timing margins of fme, routed netlist with the parasitics in $::env(MARGIN_SPEF_DIR)"
+lappend out "Timing margins of fme at $grade MHz (configuration $config, clk $period ns)," \
+    "routed netlist with the parasitics in $::env(MARGIN_SPEF_DIR)"
 lappend out ""
 
 lappend out "Worst slack of each session, all path groups (ns)"
@@ -161,6 +212,87 @@ foreach {step count title} {
     lappend out {*}[table_lines {rank slack unit "start unit" endpoint startpoint} $rows] ""
 }
 
+# ------------------------------------------------------------------------------
+# Port groups
+# ------------------------------------------------------------------------------
+
+lappend out "Worst slack of each port group with the constraints' budgets (ns)" ""
+set rows {}
+foreach group [dict keys [dict get $data shift_slow port]] {
+    set row [list $group]
+    foreach {step side} {func_slow max  func_slow min  func_fast min  shift_slow max  shift_slow min} {
+        if {[dict exists $data $step port $group $side]} {
+            lappend row [slack_text [lindex [dict get $data $step port $group $side] 0]]
+        } else {
+            lappend row -
+        }
+    }
+    if {[dict exists $data func_slow port $group max]} {
+        lassign [dict get $data func_slow port $group max] slack endpoint startpoint
+    } else {
+        lassign [dict get $data shift_slow port $group max] slack endpoint startpoint
+    }
+    lappend rows [list {*}$row $startpoint $endpoint]
+}
+lappend out {*}[table_lines {"port group" "func setup slow" "func hold slow" "func hold fast" \
+    "shift setup slow" "shift hold slow" "worst setup path from" "to"} $rows] ""
+lappend out "The worst setup path is that of func at the slow corner, and of shift for the" \
+    "scan ports. Reset inputs are bounded by a maximum delay and have no hold check." ""
+
+# ------------------------------------------------------------------------------
+# Port register insertion delay
+# ------------------------------------------------------------------------------
+
+lappend out "Clock insertion delay of the clk port registers, func mode (ns)" ""
+set rows {}
+foreach step $func_steps {
+    set corner [lindex [split $step _] 1]
+    lassign [dict get $data $step insertion clock] count block_mean
+    lappend rows [list $corner "every register" $count [format %.3f $block_mean] - - -]
+    foreach group {west_input west_output east_input east_output all_ports} {
+        if {![dict exists $data $step insertion $group]} {
+            error "margins: the $step table has no insertion delay of $group"
+        }
+        lassign [dict get $data $step insertion $group] count mean low high
+        lappend rows [list $corner $group $count [format %.3f $mean] [format %.3f $low] [format %.3f $high] \
+            [format %+.3f [expr {$mean - $block_mean}]]]
+    }
+}
+lappend out {*}[table_lines {corner registers count mean least most "mean less the block's"} $rows] ""
+lappend out "The arrival at each register is midway between its early and late clock, as" \
+    "in the sign-off's mean arrival, from which the port budgets count." ""
+
+set judged {}
+set insertion_failed 0
+foreach corner {slow fast} {
+    set block_mean [lindex [dict get $data func_$corner insertion clock] 1]
+    set early [dict get $insertion_figure ${corner}_early]
+    set late  [dict get $insertion_figure ${corner}_late]
+    foreach group {west_input west_output east_input east_output} {
+        lassign [dict get $data func_$corner insertion $group] count mean low high
+        set passed [expr {$low >= $block_mean - $early - 1e-6 && $high <= $block_mean + $late + 1e-6}]
+        if {!$passed} {
+            incr insertion_failed
+        }
+        lappend judged [format "%s %s %s: %+.3f to %+.3f ns from the mean of %.3f ns (window %+.3f to %+.3f ns)" \
+            [expr {$passed ? "PASS" : "FAIL"}] $corner $group [expr {$low - $block_mean}] \
+            [expr {$high - $block_mean}] $block_mean [expr {-$early}] $late]
+    }
+}
+set block_mean [lindex [dict get $data func_slow insertion clock] 1]
+set mean_limit [dict get $insertion_figure slow_mean]
+set passed [expr {$block_mean <= $mean_limit + 1e-6}]
+if {!$passed} {
+    incr insertion_failed
+}
+lappend judged [format "%s slow mean arrival at the registers: %.3f ns (at most %.3f ns)" \
+    [expr {$passed ? "PASS" : "FAIL"}] $block_mean $mean_limit]
+lappend out "Port register insertion delay against the specification's figure" "" {*}$judged ""
+
+# ------------------------------------------------------------------------------
+# SRAM inputs
+# ------------------------------------------------------------------------------
+
 lappend out "Worst hold slack at the SRAM inputs by pin group, func mode (ns)" ""
 set rows {}
 set tied {}
@@ -190,10 +322,19 @@ dict for {group srams} $tied {
 }
 lappend out ""
 
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
 if {[llength $negative] == 0} {
     lappend out "No slack is negative."
 } else {
     lappend out "Negative slack:" {*}[lmap entry $negative {string cat "  " $entry}]
+}
+if {$insertion_failed == 0} {
+    lappend out "Port register insertion delay: pass"
+} else {
+    lappend out "Port register insertion delay: fail, $insertion_failed items"
 }
 
 set file [open $report_file w]

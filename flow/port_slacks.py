@@ -5,9 +5,11 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 GROUPS = [
     ("west inputs", "start", r"^(win|cur|desc)_"),
@@ -23,11 +25,26 @@ MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 
+def locked_period(path):
+    """clk period of the functional mode in a limits file, from the first entry that names it."""
+    with open(path, "rb") as file:
+        limits = tomllib.load(file)
+    for clock in limits.get("timing", {}).get("clock", []):
+        names = clock.get("name", [])
+        names = [names] if isinstance(names, str) else names
+        if any(fnmatch.fnmatchcase("clk", name) for name in names) and "func" in clock.get("modes", ["func"]):
+            return float(clock["period_ns"])
+    raise ValueError("%s gives no clk period for func" % path)
+
+
 def worst_slacks(path):
     worst = {}
+    periods = {}
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
+            if fields[0] == "clock" and len(fields) >= 3:
+                periods[fields[1]] = float(fields[2])
             if fields[0] != "slack":
                 continue
             if len(fields) < 7:
@@ -37,21 +54,32 @@ def worst_slacks(path):
                 if re.match(pattern, start if side == "start" else end):
                     key = (name, kind)
                     worst[key] = min(worst.get(key, slack), slack)
-    return worst
+    return worst, periods
 
 
 def main():
     parser = argparse.ArgumentParser(description="Worst slack of each port group from the sign-off's timing tables.")
     parser.add_argument("--timing", required=True, help="the sign-off's timing folder")
+    parser.add_argument("--limits", required=True, help="the configuration's limits, for the clk period of func")
     arguments = parser.parse_args()
+    try:
+        period = locked_period(arguments.limits)
+    except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as fault:
+        print("port slacks: %s" % fault)
+        return 1
+    print("Worst slack of each port group in %s, clk %.2f ns in func (ns)" % (arguments.timing, period))
+    print()
     print("%-22s %-5s %-16s %9s %9s" % ("Ports", "Mode", "Corner", "Setup", "Hold"))
     for mode in MODES:
         for corner in CORNERS:
             path = os.path.join(arguments.timing, mode, corner, "sta.tsv")
             try:
-                worst = worst_slacks(path)
+                worst, periods = worst_slacks(path)
             except (OSError, ValueError) as fault:
                 print("port slacks: %s" % fault)
+                return 1
+            if mode == "func" and abs(periods.get("clk", 0.0) - period) > 1e-4:
+                print("port slacks: %s times clk at %s ns, the limits give %.2f ns" % (path, periods.get("clk"), period))
                 return 1
             for name, _, _ in GROUPS:
                 if mode == "func" and name.startswith("scan"):

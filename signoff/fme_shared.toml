@@ -104,3 +104,10 @@ needs   = ["build/fme/4_place.def", "build/fme/2_floorplan.def"]
 [[fault]]
 patch = "tests/faults/sequence_stuck.patch"
 fails = "bench"
+
+# The grade check must see a mode that selects the other configuration's grade
+[[fault]]
+name    = "grade_swapped"
+build   = "python3 tests/faults/grade_swapped.py signoff/fme_160.toml"
+command = "make --no-print-directory check-grades"
+says    = "FAIL grade/fme_160/shift"

@@ -127,6 +127,13 @@ foreach step $sessions {
                 checked_time $mean $path
                 dict set data $step insertion $group [list $count $mean $low $high]
             }
+            read {
+                lassign $fields - sram port slack access macro_clock capture_clock endpoint startpoint
+                foreach value [list $slack $access $macro_clock $capture_clock] {
+                    checked_time $value $path
+                }
+                dict set data $step read $sram [list $port $slack $access $macro_clock $capture_clock $endpoint]
+            }
             default {
                 error "margins: cannot read '$line' in $path"
             }
@@ -141,6 +148,13 @@ foreach step $sessions {
     if {![dict exists $data $step port]
         || ($step in $func_steps && ![dict exists $data $step insertion all_ports])} {
         error "margins: the $step table has no port or no insertion rows"
+    }
+    if {$step in $func_steps} {
+        foreach sram [dict keys [dict get $data $step hold]] {
+            if {![dict exists $data $step read $sram]} {
+                error "margins: the $step table has no read path of $sram"
+            }
+        }
     }
     foreach side {max min} {
         if {![dict exists $data $step worst $side]} {
@@ -321,6 +335,30 @@ dict for {group srams} $tied {
     lappend out "  $group on [join $srams {, }]"
 }
 lappend out ""
+
+# ------------------------------------------------------------------------------
+# SRAM read paths
+# ------------------------------------------------------------------------------
+
+lappend out "Worst read path of each SRAM into a clk register, func mode (ns)" ""
+set rows {}
+foreach step $func_steps {
+    set corner [lindex [split $step _] 1]
+    foreach sram [dict keys [dict get $data func_slow hold]] {
+        if {![dict exists $data $step read $sram]} {
+            error "margins: $sram is missing from the read paths of the $step table"
+        }
+        lassign [dict get $data $step read $sram] port slack access macro_clock capture_clock endpoint
+        lappend rows [list $corner $sram $port [slack_text $slack] [format %.3f $access] \
+            [format %.3f $macro_clock] [format %.3f $capture_clock] \
+            [format %+.3f [expr {$capture_clock - $macro_clock}]] $endpoint]
+    }
+}
+lappend out {*}[table_lines {corner SRAM port slack access "macro clock" "capture clock" tap endpoint} \
+    $rows] ""
+lappend out "The access is the read output's arrival less the late clock at the macro, as" \
+    "the path is timed. Clock arrivals are midway between early and late, and the" \
+    "tap is the capture register's arrival less the macro's." ""
 
 # ------------------------------------------------------------------------------
 # Summary

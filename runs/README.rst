@@ -18,6 +18,12 @@ Run 19, release 1.1, rebuilt both levels in a fresh clone with
 out afresh from sources that hold ECO 1, wrote its figures into
 ``signoff.csv`` in place of both earlier levels' figures, and rebuilt it in a
 fresh clone. Run 21 timed run 20's routed database at 160 MHz as a study.
+Runs 22 to 25 laid the block out for the 160 MHz grade and settled the flow of
+release 2.0. Run 22 kept release 1.2's flow, runs 23 and 24 set the flow's
+margins for 6.25 ns, and run 25 gave every port but the clocks one buffer at
+its pin. Their slack is the sign-off's at 160 MHz (``fme_160``). Run 25's
+layout is that of release 2.0, and its record runs wrote the figures of both
+configurations into ``signoff.csv``.
 Figures come from the reports of the run named, on the commit given. Slack is
 at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -48,6 +54,10 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 19   `19_release_1_1`_           01c1196  ECO, release   +0.721    0    +0.052       2 \*\*\*    0 / 0       1.245 cells
 20   `20_release_1_2`_           330d383  GDS, release   +0.862    0    +0.082       573 \*\*\*  0 / 0       1.245 cells
 21   `21_speed_grade_study`_     330d383  study †        -0.158    †    +0.082       -           -           -
+22   `22_first_layout_160`_      40ba546  GDS, timing ‡  +0.079    0    +0.082       495 \*\*\*  0 / -       1.266 cells
+23   `23_scaled_estimates`_      a33aa97  GDS, timing ‡  +0.311    0    +0.052       246 \*\*\*  0 / -       1.263 cells
+24   `24_sram_clock_hold`_       a33aa97  GDS, timing ‡  +0.247    0    +0.064       199 \*\*\*  0 / -       1.282 cells
+25   `25_port_buffers`_          5d5d744  GDS, sign-off  +0.324    0    +0.050       154 \*\*\*  0 / 0       1.262 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -58,6 +68,9 @@ The DRC column gives the router's own count and the sign-off's router check.
 † A study, which changed nothing. Run 20's routed database was timed at a
 ``clk`` period of 6.25 ns (160 MHz), with the port budgets and the crossing
 bound scaled with it. TNS was -1.867 ns over 27 endpoints.
+‡ The sign-off's timing checks alone. Run 23's flow is that of a33aa97
+without its SRAM hold uncertainty lines, which was never committed on its own.
+Hold in runs 22 to 25 is the worst of both modes at the fast corner.
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
 by fan-out alone the same netlist shows -1.04 ns before any repair.
@@ -83,3 +96,7 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _19_release_1_1: 19_release_1_1.rst
 .. _20_release_1_2: 20_release_1_2.rst
 .. _21_speed_grade_study: 21_speed_grade_study.rst
+.. _22_first_layout_160: 22_first_layout_160.rst
+.. _23_scaled_estimates: 23_scaled_estimates.rst
+.. _24_sram_clock_hold: 24_sram_clock_hold.rst
+.. _25_port_buffers: 25_port_buffers.rst

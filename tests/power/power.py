@@ -128,6 +128,7 @@ def check_period(args):
         print(f"POWER FAIL: grade {args.grade}: the bench runs clk at {args.period_ns} ns "
               f"and the constraints at {period} ns")
         sys.exit(1)
+    args.constraints_period_ns = period
 
 
 def simulate(args, binary, name, plusargs, extra, log):
@@ -212,8 +213,8 @@ def analyse(args, name, vcd):
         fail(f"{name}: power analysis failed, see {log}")
         return None
     period = constraints_period(text)
-    if period is None or abs(period - args.period_ns) > 1e-6:
-        fail(f"{name}: the analysis ran with clk at {period} ns, not {args.period_ns} ns")
+    if period is None or abs(period - args.constraints_period_ns) > 1e-6:
+        fail(f"{name}: the analysis ran with clk at {period} ns, not {args.constraints_period_ns} ns")
         return None
 
     # Annotated pins
@@ -322,8 +323,8 @@ def main():
     if os.path.exists(os.path.join(args.runs, "power.txt")):
         os.remove(os.path.join(args.runs, "power.txt"))
     check_period(args)
-    print(f"power: grade {args.grade} MHz, clk {args.period_ns} ns in the bench ({args.design}) "
-          f"and in the constraints")
+    print(f"power: grade {args.grade} MHz, clk {args.period_ns} ns in the bench ({args.design}), "
+          f"{args.constraints_period_ns} ns in the constraints")
     binary = build(args, [SETTINGS, WRAPPER, args.bench] + args.models + [args.netlist])
     basis = "extracted parasitics" if args.spef else "no parasitics, an estimate"
     print(f"power: {args.netlist}, typical corner, {basis}")
@@ -374,7 +375,8 @@ def main():
             os.remove(design_vcd)
 
     # Figures and ratios, also kept in the grade's folder
-    summary = [f"power: grade {args.grade} MHz, clk {args.period_ns} ns, {args.netlist}, {basis}"]
+    summary = [f"power: grade {args.grade} MHz, clk {args.period_ns} ns in the bench "
+               f"({args.constraints_period_ns} ns in the constraints), {args.netlist}, {basis}"]
     for name, _, _, _ in WORKLOADS:
         if name in results:
             summary.append(f"FIGURE power_{name}_mw {results[name]:.3f}")

@@ -246,3 +246,103 @@ is fixed at its cause, and the run or check that shows the fix is named.
        for, since no figure is below zero.
      - The margins table in the run record of each whole sign-off run, which
        agrees with the sign-off's slack check within 0.4 ps.
+
+4 Findings on the speed grade
+=============================
+
+The plan of the 160 MHz speed grade (the plan, section 15) was reviewed
+against the requirements, the whole plan and the kit's files before work on
+the grade began. Every finding was shown with a concrete case, checked against
+the plan, the Specification and the timing study of release 1.2's layout at
+6.25 ns (run 21), and the plan was fixed. The findings are listed below with
+the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The study at 6.25 ns scaled the port budgets with the period, to
+       2.49 ns on the west edge and 2.84 ns on the east, while ``fme_160``
+       keeps 2.9 and 3.3 ns. At the locked budgets every port path has 0.41
+       or 0.46 ns less, and the same layout keeps only +0.204 ns at the east
+       ready inputs, +0.317 ns at the west inputs and +0.856 ns at the east
+       outputs. A clock tree change that moves the port registers could fail
+       a port group that the list of failing classes did not name.
+     - Serious
+     - The port groups are a class of their own in the plan, and every run
+       at 6.25 ns is timed with the locked budgets. The port registers stay
+       at their pins, and their clock arrival is held within the window
+       that the Specification derives (section 14.4).
+     - The port budget and slack checks of the ``fme_160`` sign-off, and the
+       slack of every port group and the insertion delay of the port
+       registers in each run record at 6.25 ns, from the
+       ``signoff-margins`` report at both grades.
+   * - S2
+     - The fallback register stage in the SATD units would have summed the
+       last 4x4 block of a partition one cycle after the unit's clock gate
+       had closed, so every partition cost would differ from the model, and
+       rate cost, compare and mode decision would take the hand-off a cycle
+       early. A stage on the sixteen absolute values of all ten units would
+       also need about 1,440 flops, with 1,259 cells left under the ceiling.
+     - Serious
+     - A stage, if one is needed, registers the two 8-term partial sums
+       (about 240 flops). The SATD gate enable then covers five cycles after
+       the last residue row, and the hand-off enable opens one cycle later
+       (Specification, section 14.6). No stage was added: from run 23 on
+       the layout met 6.25 ns with the RTL of release 1.2, and in run 25 the
+       16-term sums kept +0.730 ns.
+     - The locked testbench on the RTL and on the netlists with the gates
+       in, the white-box gating checks, both loop assertions,
+       ``bench_mb_cycles``, and mutants of the SATD unit.
+   * - S3
+     - The plan said that a ring reset clears the ring register. If
+       ``ring_rst_n`` falls while an update's flag is already in the
+       synchronizer, the core would copy zeros (lambda 0 and an empty mask)
+       or a register caught while it changes. The RTL and the Interface
+       Specification already keep the ring data out of the reset.
+     - Serious
+     - The plan now says that a ring reset keeps the ring data, as the
+       Interface Specification, section 7.2, does.
+     - The testbench's ``ring_reset`` run, in which ``ring_rst_n`` falls 1.4
+       ``clk`` periods after an update, on the RTL and, in the gate
+       simulation of the ``fme_160`` sign-off, on the netlist at 160 MHz.
+   * - S4
+     - The change for the ``search_row`` class could be read as clocking the
+       SATD row registers from ahead of the unit's clock gate. The
+       ``row_pairs`` of ``u_satd0``, ``u_satd1`` and ``u_satd3`` would then
+       take every clock edge in the idle run, against the rule that each
+       SATD unit stops toggling when idle and the limit of 3% ungated
+       registers.
+     - Serious
+     - Only each unit's own ``search_row`` is clocked from the buffer that
+       drives the unit's clock gate, and ``row_pairs`` stay behind the gate.
+     - The idle power ratio at both grades, the count of ungated registers
+       (3% at most), and the white-box gating checks.
+   * - S5
+     - The throughput margin at 160 MHz was given as 22%. A macroblock of
+       544 cycles takes 3.40 µs at 6.25 ns, against the 4.085 µs that
+       1080p30 allows, which is 16.8% under.
+     - Minor
+     - Corrected to 16.8% (Specification, section 14.2).
+     - ``bench_mb_cycles`` against the goal of 544.
+   * - S6
+     - Six failing classes at 6.25 ns were named and five were listed,
+       because the candidate-row and search-register classes shared a row.
+     - Minor
+     - Each class has its own row.
+     - The class table of the run record at 6.25 ns.
+   * - S7
+     - The read access was given for the window SRAMs alone. The two-port
+       current SRAM is about 0.1 ns slower, 5.64 ns with the late derate,
+       or 90% of the period.
+     - Minor
+     - The access and the clock tap of both macros are given (Specification,
+       section 14.3).
+     - The read path slack, access and tap of each macro in the run record
+       at 6.25 ns.

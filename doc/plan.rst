@@ -15,7 +15,8 @@ modes, selects the mode with the lowest cost and sends out the prediction of
 that mode. Smaller partitions are not searched. The block is the only
 fractional motion estimation engine of a 1080p30 H.264 encoder. It is one flat
 level in IHP SG13G2 at 137.5 MHz (7.27 ns) and contains six single-port 256x64
-SRAMs and one two-port 256x32 SRAM.
+SRAMs and one two-port 256x32 SRAM. A second speed grade at 160 MHz (6.25 ns)
+uses the same netlist and layout (section 14).
 
 A 1080p30 picture sequence carries 244,800 macroblocks a second, which leaves
 561.7 cycles per macroblock at 137.5 MHz. The block sustains one macroblock in
@@ -290,7 +291,8 @@ the SATD array.
 At the slow corner the read access of the macros is 5.2 to 5.5 ns of the
 7.27 ns period, depending on input slew and load. After the setup uncertainty,
 5% OCV and the capture setup about 1.1 ns remain, so each read output goes
-straight into a capture register beside the macro with no logic between them. At the slow corner the hold requirement
+straight into a capture register beside the macro with no logic between them.
+At 6.25 ns only 0.1 to 0.2 ns remain (section 14.3). At the slow corner the hold requirement
 of the 256x64 macro is 1.03 to 1.06 ns on ``A_DIN`` and 0.70 to 0.85 ns on
 ``A_ADDR``, against a clock-to-output of about 0.40 ns from a write register
 beside the pins. At the fast corner it is about 0.41 ns. The SRAM clock pins are
@@ -307,7 +309,8 @@ width. The wrappers tie the BIST inputs inactive, the bit masks to ones and
 ==========================
 
 The block has two clocks, asynchronous to each other. ``clk`` runs at 7.27 ns
-in the functional mode and ``ring_clk`` at 50 ns. No clock is generated or
+in the functional mode (6.25 ns in the 160 MHz grade of section 14) and
+``ring_clk`` at 50 ns. No clock is generated or
 divided inside the block. Gated clocks come from ``fme_clock_gate`` and belong
 to their master clock. The sign-off modes are listed below.
 
@@ -684,7 +687,8 @@ reason beside it. Project scripts check the power ratios, utilization, clock
 skew and insertion delay, the keep-out, pin sides, macro orientation, routing
 layers and scan chains. In the sign-off of release 1.2 (run 20) the worst
 setup slack is +0.862 ns (``func``, slow corner) and the worst hold slack
-+0.082 ns (fast corner).
++0.082 ns (fast corner). The 160 MHz grade changes only the ``clk`` period and
+the bound of crossings and asynchronous inputs, both to 6.25 ns (section 14).
 
 12 Sizing
 =========
@@ -739,4 +743,347 @@ Configuration crossing                               one synchronized flag, data
                                                      hold rule and checked by an assertion
 Cell area differs from the estimate                  outline recomputed from the first synthesis
                                                      before RTL freeze, sizing rule of section 12
+Port groups keep 0.2 ns at 160 MHz                   port registers held within 0.17 ns before and
+                                                     0.43 ns after the mean arrival (section 14.4)
+SRAM access takes 87 to 89% of 6.25 ns               capture beside each macro, macro clocks tapped
+                                                     0.6 ns ahead of the mean (section 14.5)
 ===================================================  ================================================
+
+14 Speed grade at 160 MHz
+=========================
+
+14.1 Grades
+-----------
+
+The block has a second speed grade, with ``clk`` at 160 MHz (6.25 ns) at the
+slow corner. Both grades share one synthesized netlist and one routed layout,
+which is built for 160 MHz in the fixed outline of section 10.1. That layout is
+signed off twice, as ``fme`` against the limits of section 11 and as
+``fme_160`` against the limits of the faster grade. The constraints take the
+grade from ``FME_GRADE`` (137.5 or 160) and stop when it is not set. The
+grades are listed below.
+
+==========  =============  =========================  ==================
+Grade       ``clk``        Sign-off configuration     Testbench ``clk``
+            period, slow
+            corner
+==========  =============  =========================  ==================
+137.5 MHz   7.27 ns        ``fme``                    7.27 ns
+160 MHz     6.25 ns        ``fme_160``                6.24 ns
+==========  =============  =========================  ==================
+
+The testbench of the 160 MHz grade runs ``clk`` at 6.24 ns, 0.16% faster than
+the grade. At exactly 6.25 ns, ``ring_clk`` (50 ns) is eight ``clk`` periods,
+so the two clocks keep one phase for the whole run, and the testbench's core
+release, which waits for a ``ring_clk`` edge a little after its own edge, never
+finds one. Five runs then stop on the watchdog. The block itself does not
+depend on the phase, since the ring crosses to ``clk`` through a synchronized
+flag (section 7).
+
+Only the core period and the bound tied to it differ between the grades, as
+listed below.
+
+============================================  ==========  ==========
+Limit                                         137.5 MHz   160 MHz
+============================================  ==========  ==========
+``clk`` period in ``func``                    7.27 ns     6.25 ns
+Crossings and asynchronous inputs             7.27 ns     6.25 ns
+============================================  ==========  ==========
+
+Every other limit of section 11 is the same at both grades. This includes the
+uncertainty of 0.22 ns for setup and 0.05 ns for hold, the 5% on-chip
+variation, the port budgets in nanoseconds, ``ring_clk`` at 50 ns, scan shift
+at 20 MHz with 25 ns budgets, the outline, the keep-out, the layers, the 2%
+static IR drop, the ceiling of 62,000 cells, the 544 cycles a macroblock and
+both power ratios. The synthesized netlist of release 1.2 counts 60,741 cells
+with buffers and ties (run 20), which leaves 1,259 under the ceiling, so
+timing at 6.25 ns is recovered in the layout first, and a register stage is
+added only where a run at 6.25 ns shows that the layout cannot close a path
+(section 14.6). Synthesized at 6.25 ns, the same RTL counts 59,282 cells, or
+61,445 with buffers and ties (run 26), 555 under the ceiling.
+
+14.2 Throughput and power
+-------------------------
+
+Cycle counts do not depend on the grade. At 160 MHz a 1080p30 sequence leaves
+4.085 µs, or 653.6 cycles, for each macroblock. The goal of 544 cycles takes
+3.40 µs, 16.8% under that, and the 536 cycles sustained in release 1.2
+(run 20) take 3.35 µs. ``bench_mb_cycles`` is held to 544 at both grades.
+
+At 160 MHz real 1080p15 brings one macroblock every 1,307 cycles, against
+1,123 at 137.5 MHz. The run that offers one macroblock every 1,120 cycles
+keeps the block busier than either, so it stays the measure of the 1080p15
+target at both grades, and the estimate of section 8.2 holds unchanged.
+
+The three power figures and both ratios are measured at each grade on the same
+routed netlist, from the same testbench runs with ``clk`` at the grade's
+period. Energy per cycle does not change with the period, so both ratios
+should agree between the grades, and full-load power at 160 MHz should be
+about 7.27 / 6.25 times that at 137.5 MHz. From run 20 that is an estimate of
+67.1 mW at full load and, for the static IR drop, 0.07% on ``VDD`` and 0.09%
+on ``VSS``. The figures of the layout of release 2.0 are listed below, from
+its power script (run 26, typical corner, extracted parasitics) and, for the
+IR drop, the sign-off at each grade's full-load power (65.19 and 75.92 mW with
+the SRAMs). Both ratios agree between the grades to 0.02 points.
+
+======================================  ===========  ===========  =====
+Figure                                  137.5 MHz    160 MHz      Limit
+======================================  ===========  ===========  =====
+Full load (mW)                          58.088       67.660       none
+Idle, of full load                      7.9%         7.9%         15%
+1,120-cycle interval, of full load      54.0%        54.0%        58%
+Static IR drop, ``VDD`` / ``VSS``       0.07/0.11%   0.08/0.13%   2%
+======================================  ===========  ===========  =====
+
+14.3 SRAM read paths
+--------------------
+
+The read access of the SRAMs is the longest delay in the block. Each read
+output goes into a capture register beside its macro with no logic between
+them (section 5), and the macro's clock pin is tapped from the tree ahead of
+that register's clock. The budget of a read at the slow corner and 6.25 ns is
+listed below. The access is taken from the kit's slow Liberty
+(slow_1p08V_125C) for the slower output edge, at a clock slew of 0.1 ns and a
+load of 5 fF, with the late derate of 5%. The setup time is that of the
+capture flop ``sg13g2_sdfrbpq_1`` at a data slew of 0.1 ns and a clock slew
+of 0.05 ns.
+
+==================================================  ===========  ===========
+Item (ns)                                           Window       Current
+                                                    SRAM,        SRAM,
+                                                    ``A_DOUT``   ``B_DOUT``
+==================================================  ===========  ===========
+Read access, kit's Liberty                          5.201        5.305
+Read access with the late derate                    5.461        5.570
+Share of the period                                 87.4%        89.1%
+Capture setup                                       0.36         0.36
+Setup uncertainty                                   0.22         0.22
+Left with the macro clocked level with its capture  +0.21        +0.10
+==================================================  ===========  ===========
+
+The window SRAM is ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and the current SRAM
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. Timed on the layout of release 1.2, the
+access with the late derate was 5.45 to 5.48 ns at the window SRAMs and
+5.64 ns at the current SRAM, at the slews and loads found there (run 21).
+
+A read that meets its capture register directly fits in the period without a
+lead, but three items are added to it. The derates on the parts of the two
+clock paths that are not shared cost 0.04 ns at the window SRAMs and 0.07 ns
+at the current SRAM (run 21). The worst read path of each window SRAM in
+run 21 passes one buffer, and at ``u_win_c0_b1`` a ``buf_1`` that drives
+58 fF adds 0.37 ns and raises the capture setup to 0.43 ns. The setup guard
+band of section 14.5 adds 0.15 ns. The least lead by which the macro clock
+must arrive ahead of the capture register's clock is therefore as listed
+below.
+
+====================================================  ==========
+Read path                                             Lead (ns)
+====================================================  ==========
+Window SRAM, capture register at the pins             none
+Window SRAM, one buffer on the read output            0.42
+Current SRAM, capture register at the pins            0.12
+====================================================  ==========
+
+In run 20 the read ports were clocked 0.60 to 0.85 ns ahead of their capture
+registers at the slow corner, by the sign-off's timing with each arrival taken
+midway between early and late, and at 6.25 ns the
+worst read path kept +0.443 ns (``u_win_c0_b1``) and the current SRAM
++0.588 ns (run 21). A larger lead costs setup at the SRAM inputs, which keep
++2.45 ns or more at 6.25 ns (run 21), and hold at the capture registers,
+whose read access is about 2.0 ns at the fast corner. Neither bounds the lead.
+Hold at the SRAM inputs does not depend on the period, and section 5 holds at
+both grades. The worst read path of each SRAM in the layout of release 2.0 at
+the slow corner and 160 MHz is listed below, from ``make signoff-margins`` on
+run 25's layout, which run 26 rebuilt byte for byte. The lead is the capture
+register's clock less the macro's, each midway between early and late. Every
+lead lies above the 0.42 ns that a window read with a buffer needs.
+
+====================  ===========  ===========  ===========
+SRAM                  Access,      Lead (ns)    Slack (ns)
+                      late (ns)
+====================  ===========  ===========  ===========
+``u_cur``, port B     5.565        0.672        +0.464
+``u_win_c0_b0``       5.474        0.751        +0.737
+``u_win_c0_b1``       5.454        0.675        +0.696
+``u_win_c0_b2``       5.466        0.701        +0.624
+``u_win_c1_b0``       5.472        0.650        +0.714
+``u_win_c1_b1``       5.457        0.614        +0.512
+``u_win_c1_b2``       5.468        0.722        +0.530
+====================  ===========  ===========  ===========
+
+14.4 Port budgets
+-----------------
+
+The port budgets stay at their figures in nanoseconds, so the block's own share
+of the period shrinks by 1.02 ns on every port path. The share of each group
+at the slow corner is listed below with its worst path. The path is that of
+the layout of run 20, timed at 6.25 ns with the locked budgets and the
+sign-off's parasitics. The input and output cells are the port's net, with its
+driving cell or its 10 fF load, and the port buffer.
+
+======================  =======  =======  ============  ============  ==========
+Group                   Budget   Share    Less          Input or      Slack,
+                        (ns)     (ns)     uncertainty   output        6.25 ns
+                                          (ns)          cells (ns)    (ns)
+======================  =======  =======  ============  ============  ==========
+West inputs             2.9      3.35     3.13          0.19          +0.317
+West ready outputs      2.9      3.35     3.13          0.21          +1.880
+East ready inputs       3.3      2.95     2.73          0.21          +0.204
+East outputs            3.3      2.95     2.73          0.29          +0.856
+======================  =======  =======  ============  ============  ==========
+
+The worst west input runs from ``cur_valid`` to the enable of the current
+writer's clock gate, the worst east ready input from ``prd_ready`` through 10
+cells to ``u_prd.prd_room``, the worst west output from
+``u_cur_wr.cur_ready`` and the worst east output from
+``u_res.u_port.out_data[25]``, whose register drives 130 fF. Against run 20's
+sign-off at 7.27 ns each slack is 1.02 ns lower, to within 1 ps.
+
+The budgets count from the mean clock arrival at the registers. In setup
+checks the timer applies the late derate to that reference on both input and
+output paths, with no pessimism removed against it. A port register that is clocked 1 ns earlier
+than the mean therefore costs its input paths 0.95 ns of setup slack, one that
+is clocked 1 ns later costs its output paths 1.05 ns, and each nanosecond of
+the mean itself costs every input path 0.1 ns. Hold at the ports moves the
+other way and does not depend on the period. The limits on the clock arrival
+of the port registers that follow from run 20 are listed below, as offsets
+from the mean arrival at the registers (1.719 ns at the slow corner and
+0.744 ns at the fast corner, run 20). Each arrival is taken midway between
+early and late, as the sign-off's clock check takes it.
+
+===========================  ===============================  =======  ========  ===========
+Check and group              Worst register                   Slack    Its       Limit on
+                                                              (ns)     offset    offset (ns)
+                                                                       (ns)
+===========================  ===============================  =======  ========  ===========
+Slow setup, east ready in    ``u_prd.prd_room``               +0.204   +0.041    -0.17
+Slow setup, east out         ``u_res.u_port.out_data[25]``    +0.856   +0.013    +0.82
+Slow hold, west in           ``u_cur_wr.skid_data[23]``       +0.440   +0.019    +0.43
+Slow hold, east out          ``u_res.u_port.out_data[37]``    +0.483   -0.053    -0.56
+Fast hold, west in           ``u_cur_wr.skid_data[16]``       +0.201   +0.004    +0.19
+Fast hold, east out          ``u_res.u_port.out_data[37]``    +0.155   -0.023    -0.18
+===========================  ===============================  =======  ========  ===========
+
+At the slow corner a port register may therefore be clocked at most 0.43 ns
+later than the mean, set by hold at the west inputs, and at most 0.17 ns
+earlier, set by setup at the east ready inputs. On the tree of run 20 that is
+1.55 to 2.15 ns. Setup alone would allow 0.82 ns later (2.54 ns), which the
+east outputs set. At the fast corner the window is 0.18 ns earlier to 0.19 ns
+later than the mean. With the port registers at the mean, the east ready
+inputs allow a mean arrival of up to 3.37 ns at the slow corner. The
+sign-off's clock check holds the port registers within 0.5 ns of the mean at
+both grades, since 3% of either period is less, so the window above is the
+tighter limit.
+
+Clock gates are not counted among the port registers, yet they end port paths.
+The gate of the current writer takes ``cur_valid`` and is clocked at 0.79 ns
+at the slow corner, 0.93 ns ahead of the mean, as every gate sits at the root
+of its group. Its clock must not arrive earlier than 0.46 ns.
+
+These limits rest on the port paths of run 20. A new layout changes the paths,
+and its own window follows from its slacks and offsets in the same way. The
+figures of the release 2.0 layout at the slow corner, from
+``make signoff-margins`` in run 26 and, for the clock gate, the sign-off's
+timing of ``fme_160``, are listed below. Every figure lies inside its limit.
+
+====================================  ===========  ======================
+Figure                                160 MHz      Limit
+                                      layout
+====================================  ===========  ======================
+West inputs, setup slack              +0.876 ns    above 0
+West ready outputs, setup slack       +2.075 ns    above 0
+East ready inputs, setup slack        +0.662 ns    above 0
+East outputs, setup slack             +1.183 ns    above 0
+Mean arrival at the registers         2.053 ns     3.37 ns at most
+Earliest port register                mean less    mean less 0.17 ns
+                                      0.097 ns
+Latest port register                  mean plus    mean plus 0.43 ns
+                                      0.019 ns
+Earliest clock gate on a port path    1.008 ns     0.46 ns
+====================================  ===========  ======================
+
+14.5 Margins of the layout flow
+-------------------------------
+
+The layout flow repairs setup, hold and the electrical limits against the
+margins listed below. Each was derived again for 6.25 ns from the runs named.
+
+=======================================  ==========  ==========
+Margin                                   7.27 ns     6.25 ns
+=======================================  ==========  ==========
+Wire capacitance, slow / fast estimates  nominal     1.12 / 0.88
+Setup guard band of repair               none        0.15 ns
+Hold margin, both corners                0.1 ns      0.1 ns
+Added hold uncertainty, SRAM clock pins  none        0.05 ns
+Slew margin of limit repair              none        20%
+SRAM clock lead before the mean          0.6 ns      0.6 ns
+Skew bound of the tree builder           0.15 ns     0.15 ns
+=======================================  ==========  ==========
+
+The sign-off extracts nominal wires and times the slow corner with 1.12 times
+their capacitance and the fast corner with 0.88. The flow's estimates had used
+nominal values at both corners. At 7.27 ns no path came near its limit and the
+difference did not show, but in run 22, the first layout at 6.25 ns, the flow
+read +0.354 ns where the sign-off read +0.079 ns, on paths from the window
+reader into the aligner that drive long wires from weak cells. The flow's
+estimates are therefore scaled in the same way at each corner.
+
+At 7.27 ns repair worked to zero slack in the flow's own estimate. At 6.25 ns
+its target must lie above zero by as much as extraction can take away. The
+flow's worst setup slack after routing was above the sign-off's by 0.074 ns
+in run 20 and 0.132 ns in run 09, and after repair on global routes by
+0.136 ns in run 20. The guard band is therefore 0.15 ns at the slow corner, for
+the clock tree and routing stages alike.
+
+Hold does not depend on the period. The worst hold at the fast corner fell
+from the flow's figure to the sign-off's by 0.018 ns in run 20 and 0.031 ns in
+run 09, at SRAM inputs, so a margin of 0.1 ns serves elsewhere. With the
+scaled estimates of run 23, hold at the window SRAM data inputs fell from
++0.096 ns on global routes to +0.052 ns at sign-off. The flow alone therefore
+times the SRAM clock pins with 0.05 ns more hold uncertainty than the
+constraints give, so that repair keeps 0.15 ns in hand there. Setup repair
+must not take delay cells out of the SRAM input paths, whose setup keeps
++2.45 ns or more.
+
+The scan and test controls are constant in both modes, so the timer gives
+their nets no slew, while the sign-off judges slew on the extracted wires
+without case analysis. In run 22 a repair buffer drove six clock gate test
+enables across the die at 3.06 ns against the limit of 2.51 ns. Limit repair
+therefore keeps a margin of 20% on slew, which covers the 12% of capacitance
+at the slow corner and the difference between estimate and extraction.
+
+The SRAM clock lead is measured in the flow from the registers' mean. The
+window read paths need 0.42 ns ahead of their capture registers with a buffer
+on the read output (section 14.3), and the capture registers lay 0.05 ns
+before to 0.16 ns after the mean in run 20. There a lead of 0.6 ns came out as
+0.52 to 0.72 ns at the read ports by the sign-off's timing, so a tap can land
+0.08 ns short of the target and still leaves 0.47 ns ahead of the earliest
+capture register. The lead of 0.6 ns therefore stays. Hold at the SRAM inputs
+asks for more lead, not less.
+
+The skew bound applies within each tree that the tree builder makes. With
+this bound every port register of run 20 lay within 0.142 ns of the mean at
+the slow corner, inside the 0.17 ns by which the east ready inputs allow one
+to be early, so the bound stays at 0.15 ns. Skew between the ungated tree and
+the gated trees, which sets the ``search_row`` class of run 21, is outside this
+bound. There each SATD unit's ``search_row`` register is clocked from the net
+that clocks the unit's gate instead, and its row pairs stay behind the gate.
+
+14.6 A pipeline stage in the SATD units
+---------------------------------------
+
+No stage was added. Once the flow repaired at 6.25 ns with the sign-off's wire
+loads (run 23), the 16-term sums kept +0.73 ns in the layout of release 2.0
+(run 25), and the RTL, the schedule of section 3 and the partition loop of
+section 4 are those of release 1.2 at both grades.
+
+Had a register stage on the two 8-term partial sums of each SATD unit been
+needed, the following would have moved by one cycle. The partition sum would
+be valid in cycle 13 instead of 12 (section 3.3), and every later stage with
+it. The partition loop would take 13 of its 14 cycles (section 4), and
+``DEP_GAP`` would grow from 6 to 7 cycles. The drain before motion
+compensation would take 17 cycles, the worst-case schedule 529 and the
+sustained figure about 537 cycles of the 544 (section 3.1). Each SATD unit's
+clock gate enable would cover five cycles after the last residue row instead
+of four, and the enable of rate cost, compare tree and mode decision would
+open one cycle later (section 8.1). The stage would add about 240 flops.

@@ -11,14 +11,18 @@ west side and the mode decision and transform blocks on its east side. Its
 function and floorplan are given in the Tarporley-FME Specification (called the
 Specification below), and its ports, formats and reset rules in the
 Tarporley-FME Interface Specification (called the Interface Specification
-below). This datasheet describes release 1.2, which holds ECO 1 in its
-sources and was laid out afresh from them (section 8). ECO 1 adds a sequence
-number to the result stream and changes nothing else at the ports. Release 1.2
-was signed off in run 20, whose record gives the commit. Release 1.0 (run 17)
-and release 1.1, which is release 1.0 with ECO 1 made on its routed layout
-(run 19), are described in the records of those runs, and ECO 1 also in
-Tarporley-FME ECO stage. Figures of those releases appear here only for
-comparison. Figures measured on the layout name the run that made them.
+below). This datasheet describes release 2.0, which comes in two speed
+grades, with ``clk`` at 137.5 MHz (7.27 ns) or at 160 MHz (6.25 ns) at the
+slow corner. The 137.5 MHz grade is the Specification's and keeps its limits.
+Both grades are one netlist and one routed layout, built for 160 MHz from the
+sources of release 1.2 and signed off once at each grade (section 8). The
+function, ports and pins are those of release 1.2, and only the timing, the
+power and the IR drop depend on the grade. Release 2.0 was signed off in
+run 26, whose record gives the commit. Releases 1.0 (run 17), 1.1 (run 19) and
+1.2 (run 20) are described in the records of those runs, and ECO 1, which
+added a sequence number to the result stream, also in Tarporley-FME ECO
+stage. Figures of earlier releases appear here only for comparison. Figures
+measured on the layout name the run that made them.
 
 1.1 Outline and keep-out
 ------------------------
@@ -74,11 +78,11 @@ windows at the block's edges and around the PLL take in the chip's own shapes.
 Fill is therefore drawn over the block when the chip is filled, and density is
 checked on the chip.
 
-The physical checks of the sign-off of release 1.2 in run 20 are listed
-below.
+The physical checks of the sign-off of release 2.0 in run 26 are listed
+below. They gave the same result in the sign-off of each grade.
 
 ===================================  ==========================================
-Check                                Result, run 20
+Check                                Result, run 26
 ===================================  ==========================================
 DRC, the kit's main rules            passed with no marker, the SRAM macros
                                      read as black boxes
@@ -96,59 +100,89 @@ The block has two clock inputs, asynchronous to each other, and neither is
 generated or divided inside it. ``clk`` enters at the middle of the south edge
 and ``ring_clk`` at the north-west corner. Inside the block both are timed
 with 5% on-chip variation, 0.22 ns setup uncertainty and 0.05 ns hold
-uncertainty.
+uncertainty at both grades.
 
-The periods and the arrival of each clock at the registers on the block's
-port paths are listed below, as the sign-off's clock check measured them in
-run 20 with the sign-off's extracted parasitics. Insertion delay is the mean
-arrival at those registers after the block's clock pin, and spread is the
-largest distance of one of them from that mean.
+The periods of each grade are listed below. The chip selects the grade by the
+period at which it runs ``clk`` in the functional mode. The grade also sets
+the bound of the reset inputs and of the crossing from ``ring_clk`` to
+``clk``, and nothing else.
 
-========  ==========  ======  ==========  ======
-Clock     Period,     Corner  Insertion   Spread
-          func /              delay (ns)  (ns)
-          shift (ns)
-========  ==========  ======  ==========  ======
-clk       7.27 / 50   slow    1.719       0.142
-clk       7.27 / 50   typ     1.097       0.093
-clk       7.27 / 50   fast    0.744       0.073
-ring_clk  50 / 50     slow    1.214       0.042
-ring_clk  50 / 50     typ     0.782       0.033
-ring_clk  50 / 50     fast    0.537       0.016
-========  ==========  ======  ==========  ======
+=========  ==========  ==========  ============  ===============
+Grade      ``clk``,    ``clk``,    ``ring_clk``  Reset inputs
+           func (ns)   shift (ns)  (ns)          and crossing,
+                                                 bound (ns)
+=========  ==========  ==========  ============  ===============
+137.5 MHz  7.27        50          50            7.27
+160 MHz    6.25        50          50            6.25
+=========  ==========  ==========  ============  ===============
+
+The ring's request flag enters the ``clk`` domain through a two-flop
+synchronizer, and the core copies the ring register only after that flag.
+The paths from ``ring_clk`` to ``clk`` are therefore bounded to one core
+period of the grade instead of timed, in both modes, and the reset inputs in
+the same way (section 3).
+
+The arrival of each clock at the registers is listed below, as the sign-off's
+clock check measured it in run 26 with the sign-off's extracted parasitics. It
+is the same at both grades. Insertion delay is the mean arrival over the
+registers of the clock after the block's clock pin, and spread is the largest
+distance of a register on a port path from that mean.
+
+========  ======  ==========  ======
+Clock     Corner  Insertion   Spread
+                  delay (ns)  (ns)
+========  ======  ==========  ======
+clk       slow    2.054       0.097
+clk       typ     1.314       0.070
+clk       fast    0.890       0.050
+ring_clk  slow    1.182       0.043
+ring_clk  typ     0.757       0.027
+ring_clk  fast    0.511       0.012
+========  ======  ==========  ======
 
 The port budgets of section 4 count from this mean. The chip must therefore
 balance its own registers that exchange data with the block against the
-block's ``clk`` pin plus the insertion delay above. Release 1.1's ``clk``
-insertion delay was 1.911 ns at the slow corner (run 19), so a chip balanced
-for release 1.1 must be balanced again for release 1.2. The worst clock slew
-at a register is 54 ps at the typical corner (run 20). The timing models carry
-the earliest and latest arrival at the block's registers in their clock arcs
-(section 7). ``ring_clk`` needs no balance with ``clk``, since its ports have
-budgets of 25 ns.
+block's ``clk`` pin plus the insertion delay above. Release 1.2's ``clk``
+insertion delay was 1.719 ns at the slow corner (run 20), so a chip balanced
+for release 1.2 must be balanced again for release 2.0. At the slow corner the
+port registers lie between 0.097 ns before and 0.019 ns after the mean
+(run 26), inside the window of 0.17 ns before to 0.43 ns after it that the
+Specification derives in section 14.4. The timing models carry the earliest
+and latest arrival at the block's registers in their clock arcs (section 7).
+``ring_clk`` needs no balance with ``clk``, since its ports have budgets of
+25 ns.
 
 The whole ``clk`` tree, as the flow's clock report gives it after routing, is
-listed below for release 1.2 (run 20). The flow times with its own wire
+listed below for release 2.0 (run 26). The flow times with its own wire
 estimates rather than the sign-off's extraction, so these figures show the
 shape of the tree and not the arrival that the chip balances against. Skew is
 over the registers of each clock, 9,724 on ``clk`` and 424 on ``ring_clk``.
-The sign-off's skew over all clock pins is 0.321 ns (run 20), against
-0.396 ns in release 1.1 (run 19).
 
 ========  ======  ===============  =========  ===================
 Clock     Corner  Register mean    Skew (ns)  SRAM clock pins
                   arrival (ns)                early by (ns)
 ========  ======  ===============  =========  ===================
-clk       slow    1.710            0.341      0.43 to 0.74
-clk       fast    0.676            0.124      0.18 to 0.27
-ring_clk  slow    1.225            0.062      no SRAM
-ring_clk  fast    0.491            0.019      no SRAM
+clk       slow    2.031            0.948      0.59 to 0.72
+clk       fast    0.805            0.369      0.22 to 0.27
+ring_clk  slow    1.192            0.067      no SRAM
+ring_clk  fast    0.473            0.015      no SRAM
 ========  ======  ===============  =========  ===================
+
+The sign-off's skew over all clock pins is 0.925 ns (run 26), against
+0.321 ns in release 1.2 (run 20). It includes the early clock of the ten
+``search_row`` registers, one in each SATD unit. Each is clocked from the net
+that clocks its unit's clock gate, 7 or 8 buffers below ``clk`` instead of
+11, so that its paths into the row registers behind the gate share the tree
+down to that gate. The worst clock slew at a register, 113 ps at the typical
+corner against 54 ps in release 1.2, is at the clock pin of
+``u_satd4.search_row`` (run 26).
 
 The clock pins of the seven SRAMs are tapped from the ``clk`` tree ahead of
 the registers, because their inputs need up to 1.06 ns of hold at the slow
-corner. They lie inside the block, so the chip has nothing to balance against
-them.
+corner and their read access takes most of the period. The read access of
+the current SRAM with the late derate is 5.57 ns, 89% of the 160 MHz period
+(run 26). The ``search_row`` registers and the SRAM clock pins lie inside
+the block, so the chip has nothing to balance against them.
 
 3 Resets and start-up
 =====================
@@ -156,8 +190,14 @@ them.
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Both are active low, asserted asynchronously and released through a
 two-flop synchronizer of their own domain, so they can be released at any
-time and in either order while the clocks run. Each reset acts alone as listed
-below (Interface Specification, section 7).
+time and in either order while the clocks run. The constraints bound each
+reset input from its pin to one core period of the grade, 7.27 ns at
+137.5 MHz and 6.25 ns at 160 MHz, in both modes. At 160 MHz and the slow
+corner the paths keep 5.285 ns of that bound in the functional mode, where
+each input reaches its synchronizer, and 1.158 ns in shift, where the
+synchronizers are bypassed and ``rst_n`` reaches every register that it
+clears (run 26). Each reset acts alone as listed below (Interface
+Specification, section 7).
 
 ===============  ===========================================  ==================================
 Reset            Clears                                       Keeps
@@ -278,7 +318,8 @@ Ports                                           Mode   Clock     Input delay,  O
 ``scan_out``                                    func   clk,      none          0 / 0
                                                        ring_clk
 Streams, ring and scan ports                    shift  as above  0 / 25        0 / 25
-``rst_n``, ``ring_rst_n``                       both   none      7.27 maximum  none
+``rst_n``, ``ring_rst_n``                       both   none      7.27 or 6.25  none
+                                                                 maximum
                                                                  delay
 ``scan_en``, ``test_mode``                      both   none      constant      none
 ==============================================  =====  ========  ============  ============
@@ -286,43 +327,72 @@ Streams, ring and scan ports                    shift  as above  0 / 25        0
 Ready lines take the budget of their edge, since every ready output is driven
 from a register and every ready input is registered at its port. In shift,
 ``scan_in`` and ``scan_out`` of chains 0 to 9 are timed to ``clk`` and those of
-chain 10 to ``ring_clk``. The resets are bounded to one core period and have
-no hold check. The constraints drive every input with ``sg13g2_buf_4`` and
-load every output with 10 fF. Every port but ``clk`` and ``ring_clk`` meets a
-buffer inside the block. The timing models leave out the driving cell, so the
-chip's own driver sets the input transition.
+chain 10 to ``ring_clk``. The budgets are the same at both grades, so the
+block's share of a ``clk`` port path is 1.02 ns shorter at 160 MHz. The resets
+are bounded to one core period of the grade and have no hold check. The
+constraints drive every input with ``sg13g2_buf_4`` and load every output with
+10 fF. Every port but ``clk`` and ``ring_clk`` meets one buffer, placed at its
+pin. The timing models leave out the driving cell, so the chip's own driver
+sets the input transition.
 
-The worst slack of each port group in the ``func`` mode, against these
-budgets, is listed below (ns). The figures are the sign-off's own timing of
-release 1.2 in run 20, grouped by ``flow/port_slacks.py``, which also lists the
-``shift`` mode. Every port group keeps positive slack at every corner.
+The worst setup slack of each port group in the ``func`` mode, against these
+budgets, is listed below for both grades (ns). The figures are the sign-off's
+own timing of release 2.0 in run 26, grouped by ``flow/port_slacks.py``, which
+also lists the ``shift`` mode. Every port group keeps positive slack at every
+corner and grade.
 
 ====================  ==================  ==================  ==================
 Ports                 Slow,               Typical,            Fast,
-                      setup / hold        setup / hold        setup / hold
+                      137.5 / 160 MHz     137.5 / 160 MHz     137.5 / 160 MHz
 ====================  ==================  ==================  ==================
-West inputs           +1.336 / +0.440     +2.463 / +0.290     +3.077 / +0.201
-West ready outputs    +2.901 / +0.570     +3.402 / +0.329     +3.667 / +0.202
-East ready inputs     +1.224 / +0.611     +2.213 / +0.424     +2.758 / +0.306
-East outputs          +1.877 / +0.483     +2.660 / +0.272     +3.100 / +0.155
-Ring inputs           +6.923 / +0.363     +7.060 / +0.191     +7.131 / +0.096
-Ring output           +23.295 / +1.221    +23.900 / +0.697    +24.238 / +0.419
+West inputs           +1.895 / +0.875     +2.780 / +1.760     +3.273 / +2.253
+West ready outputs    +3.096 / +2.076     +3.480 / +2.460     +3.704 / +2.684
+East ready inputs     +1.681 / +0.661     +2.449 / +1.429     +2.888 / +1.868
+East outputs          +2.204 / +1.184     +2.819 / +1.799     +3.168 / +2.148
+Ring inputs           +6.914 / +5.894     +7.055 / +6.035     +7.128 / +6.108
+Ring output           +22.702 / +22.702   +23.566 / +23.566   +24.052 / +24.052
 ====================  ==================  ==================  ==================
 
-Against release 1.1 (run 19), the new layout moved these setup slacks by
--0.084 to +0.178 ns and the hold slacks by -0.223 to +0.023 ns. The largest
-changes are at the slow corner, where the west inputs gained 0.178 ns of setup
-slack and the west ready outputs lost 0.223 ns of hold slack, to +0.570 ns.
+Each ``clk`` group loses the 1.02 ns between the periods, to the
+picosecond. The ring inputs lose it too, because their worst paths cross into
+``clk`` and are bounded by the core period of the grade. Hold does not depend
+on the grade, and the worst hold slack of each group is listed below (ns,
+run 26).
+
+====================  ========  ========  ========
+Ports                 Slow      Typical   Fast
+====================  ========  ========  ========
+West inputs           +0.375    +0.252    +0.151
+West ready outputs    +0.680    +0.386    +0.225
+East ready inputs     +0.690    +0.440    +0.302
+East outputs          +0.608    +0.354    +0.212
+Ring inputs           +0.396    +0.213    +0.113
+Ring output           +1.645    +0.917    +0.546
+====================  ========  ========  ========
+
+Against release 1.2 (run 20), the new layout raised the setup slacks of the
+``clk`` groups at 137.5 MHz by 0.037 to 0.559 ns, the most at the west inputs
+at the slow corner. The setup slack of the ring inputs moved by less than
+0.01 ns, and the ring output lost up to 0.593 ns of setup slack and gained up
+to 0.424 ns of hold slack. The hold slacks of the other groups moved
+by -0.065 to +0.125 ns, and the west inputs, at +0.151 ns at the fast corner,
+are the tightest group.
+
+The gates on port paths are not port registers, yet they end port paths. The
+clock gate of the current writer, whose enable takes ``cur_valid``, has its
+clock pin reached at about 1.00 ns at the slow corner by the early clock
+(run 26), against the limit of 0.46 ns at the earliest that the Specification
+gives in section 14.4.
 
 5 Scan
 ======
 
 Every flip-flop is a scan flop on one of the 11 chains listed below. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
-The lengths are those of the routed netlist signed off in run 20, and the
-netlist gives the order of each chain. The eight flops of the result sequence
-number are stitched with the others, so the ``clk`` chains are balanced again.
-In release 1.1, ECO 1 had put them into chain 4, which grew to 979 flops.
+The lengths are those of the routed netlist signed off in run 26, the same
+as in release 1.2, and the netlist gives the order of each chain. The eight
+flops of the result sequence number are stitched with the others, where
+release 1.1 had them in chain 4 (979 flops).
 
 ==================  ============  ===============
 Chains              Clock         Flip-flops
@@ -334,12 +404,12 @@ Chains              Clock         Flip-flops
 
 The test controls of each mode are listed below.
 
-=====  ===========  =============  =============  ========  ============
-Mode   ``scan_en``  ``test_mode``  ``scan_in``    ``clk``   ``ring_clk``
-=====  ===========  =============  =============  ========  ============
-func   0            0              0              7.27 ns   50 ns
-shift  1            1              chain data     50 ns     50 ns
-=====  ===========  =============  =============  ========  ============
+=====  ===========  =============  =============  ===============  ============
+Mode   ``scan_en``  ``test_mode``  ``scan_in``    ``clk``          ``ring_clk``
+=====  ===========  =============  =============  ===============  ============
+func   0            0              0              7.27 or 6.25 ns  50 ns
+shift  1            1              chain data     50 ns            50 ns
+=====  ===========  =============  =============  ===============  ============
 
 Both clocks shift at 20 MHz, so a load takes 973 shifts (48.65 µs). In shift the
 clock gates are held open by ``scan_en`` and both reset synchronizers are
@@ -347,7 +417,7 @@ bypassed by ``test_mode``, so the resets follow their pins and must be held
 high. The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low in the
 functional mode, and the functional constraints assume this. No chain ends on
 the first stage of a synchronizer. A pattern flushed through every chain of
-the routed netlist came out with no wrong bit (run 20, 2011 shift edges).
+the routed netlist came out with no wrong bit (run 26, 2011 shift edges).
 
 6 Power
 =======
@@ -383,16 +453,17 @@ SRAM straps   Metal5     2.40        20.00           SRAM Metal4 pins below,
 The rails run east-west along the rows, and the SRAM straps run east-west over
 each SRAM across its Metal4 supply pins.
 
-The static IR drop is listed below. It was computed at the power of the
-sign-off's full-load workload (64.78 mW, SRAMs included, typical corner), with
-each rail fed over its 29 TopMetal1 pin shapes.
+The static IR drop at each grade is listed below. It was computed at the
+power of the sign-off's full-load workload at that grade (65.19 mW at
+137.5 MHz and 75.92 mW at 160 MHz, SRAMs included, typical corner), with each
+rail fed over its 29 TopMetal1 pin shapes.
 
-=====  ============  =====  ======
-Rail   Static drop   Limit  Run
-=====  ============  =====  ======
-VDD    0.06%         2%     20
-VSS    0.08%         2%     20
-=====  ============  =====  ======
+=====  ===========  ===========  =====  ======
+Rail   137.5 MHz    160 MHz      Limit  Run
+=====  ===========  ===========  =====  ======
+VDD    0.070%       0.082%       2%     26
+VSS    0.110%       0.128%       2%     26
+=====  ===========  ===========  =====  ======
 
 The drops of the chip's grid and the block's grid add. The figures above are
 the block's share, from its TopMetal1 straps down. The chip must count its own
@@ -400,62 +471,70 @@ share from its supply to the straps, and the resistance of the straps between
 the chip's vias belongs to that share, because the block's figure feeds each
 strap over its whole length.
 
-The three power figures below are standard-cell power of the routed netlist
-of release 1.2 in run 20. They are at the typical corner (typ_1p20V_25C), with
-the parasitics that the sign-off extracted from the routed layout and the
-activity of the testbench's ``workload``, ``idle`` and ``rate_1080p15`` runs
-on that netlist, each over its measurement window. The SRAM macros are not
-included. Release 1.1's figures (run 19) are given for comparison.
+The three power figures of each grade below are standard-cell power of the
+routed netlist of release 2.0 in run 26. They are at the typical corner
+(typ_1p20V_25C), with the parasitics that the sign-off extracted from the
+routed layout and the activity of the testbench's ``workload``, ``idle`` and
+``rate_1080p15`` runs on that netlist, each over its measurement window. The
+testbench runs ``clk`` at 7.27 ns for the 137.5 MHz grade and at 6.24 ns for
+the 160 MHz grade (section 9). The SRAM macros are not included. Release
+1.2's figures (run 20) are given for comparison.
 
-=============  ===========  ============  ===========  ============  =====
-Workload       Release 1.2  Of full load  Release 1.1  Of full load  Limit
-               (mW)                       (mW)
-=============  ===========  ============  ===========  ============  =====
-Full load      57.686       100%          56.919       100%          none
-Idle           4.266        7.4%          4.406        7.7%          15%
-1080p15        30.885       53.5%         30.646       53.8%         58%
-=============  ===========  ============  ===========  ============  =====
+=============  ===========  ============  ===========  ============  ===========  =====
+Workload       137.5 MHz    Of full load  160 MHz      Of full load  Release 1.2  Limit
+               (mW)                       (mW)                       (mW)
+=============  ===========  ============  ===========  ============  ===========  =====
+Full load      58.088       100%          67.660       100%          57.686       none
+Idle           4.596        7.9%          5.339        7.9%          4.266        15%
+1080p15        31.358       54.0%         36.519       54.0%         30.885       58%
+=============  ===========  ============  ===========  ============  ===========  =====
 
 Full load is macroblocks back to back with no stall, idle is the block
 configured and drained with both clocks running, and 1080p15 offers one
-macroblock every 1,120 cycles. Against release 1.1 the new layout's clock
-network takes 0.140 mW less at idle and 0.580 mW more at full load, and the
-registers and logic take 0.185 mW more at full load. The eight registers of
-the result sequence number are clocked without a clock gate, as in release
-1.1, and ``u_res`` takes 0.117 mW of idle power in both releases. The
-sign-off's own power check, which includes the SRAM macros, gave 64.78 mW for
-its full-load workload in run 20, of which the seven SRAMs took 12.38 mW
-(19%).
+macroblock every 1,120 cycles. The cycle counts do not depend on the grade,
+so the energy of each run is the same at both grades and the power grows with
+the clock frequency. Both ratios therefore agree between the grades. Against
+release 1.2 at 137.5 MHz, the logic of the new layout takes 0.80 mW more at
+full load and its clock network 0.35 mW less. At idle the clock network takes
+0.33 mW more, which raises the idle ratio from 7.4% to 7.9%. The sign-off's
+own power check, which includes the SRAM macros, gave 65.19 mW at 137.5 MHz
+and 75.92 mW at 160 MHz for its full-load workload in run 26, of which the
+seven SRAMs took 12.38 mW and 14.41 mW (19%).
 
 7 Views
 =======
 
 The hand-off views are listed below. The corners are slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C, the SRAMs' fast library being at -55 °C.
+Every view but the constraints serves both grades.
 
-======================  =============================================  =======  =====
-File                    Content                                        Corner   Mode
-======================  =============================================  =======  =====
-``fme.gds``             layout with the cells and SRAM macros merged   all      all
-``fme.lef``             abstract with the L-shaped OVERLAP outline,    all      all
-                        signal pins, supply straps and obstructions,
-                        TopMetal2 free over the whole block and every
-                        layer free over the PLL corner
-``fme.v``               netlist with the scan chains, without supply,  all      all
-                        filler cells left out
-``fme_pg.v``            the same netlist with supply connections       all      all
-``fme_slow.spef``       parasitics, capacitance scaled by 1.12         slow     all
-``fme_typ.spef``        parasitics, capacitance as extracted           typical  all
-``fme_fast.spef``       parasitics, capacitance scaled by 0.88         fast     all
-``fme_slow.lib``        timing model of the ports                      slow     func
-``fme_typ.lib``         timing model of the ports                      typical  func
-``fme_fast.lib``        timing model of the ports                      fast     func
-``fme_shift_slow.lib``  timing model of the ports                      slow     shift
-``fme_shift_typ.lib``   timing model of the ports                      typical  shift
-``fme_shift_fast.lib``  timing model of the ports                      fast     shift
-``fme_func.sdc``        constraints as resolved on the routed block    all      func
-``fme_shift.sdc``       constraints as resolved on the routed block    all      shift
-======================  =============================================  =======  =====
+==========================  ===========================================  =======  =====  =========
+File                        Content                                      Corner   Mode   Grade
+==========================  ===========================================  =======  =====  =========
+``fme.gds``                 layout with the cells and SRAM macros        all      all    both
+                            merged
+``fme.lef``                 abstract with the L-shaped OVERLAP outline,  all      all    both
+                            signal pins, supply straps and
+                            obstructions, TopMetal2 free over the whole
+                            block and every layer free over the PLL
+                            corner
+``fme.v``                   netlist with the scan chains, without        all      all    both
+                            supply, filler cells left out
+``fme_pg.v``                the same netlist with supply connections     all      all    both
+``fme_slow.spef``           parasitics, capacitance scaled by 1.12       slow     all    both
+``fme_typ.spef``            parasitics, capacitance as extracted         typical  all    both
+``fme_fast.spef``           parasitics, capacitance scaled by 0.88       fast     all    both
+``fme_slow.lib``            timing model of the ports                    slow     func   both
+``fme_typ.lib``             timing model of the ports                    typical  func   both
+``fme_fast.lib``            timing model of the ports                    fast     func   both
+``fme_shift_slow.lib``      timing model of the ports                    slow     shift  both
+``fme_shift_typ.lib``       timing model of the ports                    typical  shift  both
+``fme_shift_fast.lib``      timing model of the ports                    fast     shift  both
+``fme_func.sdc``            constraints as resolved on the routed block  all      func   137.5 MHz
+``fme_shift.sdc``           constraints as resolved on the routed block  all      shift  137.5 MHz
+``fme_160_func.sdc``        constraints as resolved on the routed block  all      func   160 MHz
+``fme_160_shift.sdc``       constraints as resolved on the routed block  all      shift  160 MHz
+==========================  ===========================================  =======  =====  =========
 
 The three SPEF files come from the kit's one nominal set of extraction rules,
 with the via resistance of the technology LEF. As in the sign-off, the slow
@@ -465,7 +544,18 @@ from its own corner's SPEF in a session that loads that corner and mode alone,
 and without the constraints' driving cell. The ``shift`` models are written
 with both clocks at 50 ns and ``scan_en`` and ``test_mode`` held at 1, and the
 ``func`` models with ``scan_en``, ``test_mode`` and ``scan_in`` held at 0, so
-these pins carry no arc in the model of the mode that holds them.
+these pins carry no arc in the model of the mode that holds them. The two SDC
+files of a grade hold the constraints with which that grade was signed off,
+and they differ from those of the other grade only in the ``clk`` period of
+``func`` and in the bound of the reset inputs and the crossing.
+
+One set of six timing models serves both grades, because no arc of a model
+depends on the ``clk`` period. The setup and hold arcs of the single-cycle
+port paths count from the clock edge at the port, and the clock-to-output and
+insertion arcs are plain delays. The minimum period of ``clk`` is the block's
+own worst register-to-register cycle, 5.925 ns at the slow corner (run 26),
+which lies under the periods of both grades. A chip that runs ``clk`` at
+6.25 ns or slower can therefore time the block with these models.
 
 The setup and hold checks of every model carry the block's on-chip variation,
 0.95 on early and 1.05 on late cell and net delays, on the data paths and on
@@ -479,68 +569,84 @@ again.
 
 The models must be timed with propagated clocks, since their clock arcs hold
 the block's insertion delay. The earliest and latest ``clk`` arrival that the
-models give are listed below (ns, rising edge, run 20), with release 1.1's
-(run 19) for comparison. The ``shift`` models give the same arrivals as the
+models give are listed below (ns, rising edge, run 26), with release 1.2's
+(run 20) for comparison. The ``shift`` models give the same arrivals as the
 ``func`` models.
 
 ======  ===========  ===========  ===========  ===========
 Corner  Earliest,    Latest,      Earliest,    Latest,
-        release 1.2  release 1.2  release 1.1  release 1.1
+        release 2.0  release 2.0  release 1.2  release 1.2
 ======  ===========  ===========  ===========  ===========
-Slow    0.948        1.844        0.977        2.068
-Typ     0.624        1.186        0.675        1.375
-Fast    0.441        0.821        0.499        0.975
+Slow    1.203        2.128        0.948        1.844
+Typ     0.778        1.346        0.624        1.186
+Fast    0.537        0.937        0.441        0.821
 ======  ===========  ===========  ===========  ===========
 
 ``make views`` builds every view from the routed layout into
 ``build/fme/views/`` and checks them with ``tests/check_views.py``. The check
 covers the ports of every view, the outline, an empty PLL corner on every
-layer and no shape on TopMetal2 in the LEF, the scale of each SPEF, and 14 arcs
-of each ``func`` model (west input setup and hold, east and ring
-clock-to-output, ``clk`` insertion) and 13 of each ``shift`` model
-(``scan_in`` setup and hold and ``scan_out`` clock-to-output of chains 0 and
-10, ``rst_n`` setup, ``clk`` and ``ring_clk`` insertion) against the views
-netlist timed at the same corner and mode, within 2% or 10 ps. In run 20 all
-100 items passed. ``make views-fault`` must see the check fail on a LEF with
+layer and no shape on TopMetal2 in the LEF, and the scale of each SPEF. It
+times every model at both grades against the views netlist at the same
+corner, mode and grade, within 2% or 10 ps. Each ``func`` model is checked on
+16 arcs (west and ring input setup and hold, east and ring clock-to-output,
+``clk`` insertion, the minimum period of both clocks) and each ``shift`` model
+on 15 (``scan_in`` setup and hold and ``scan_out`` clock-to-output of chains 0
+and 10, ``rst_n`` setup, ``clk`` and ``ring_clk`` insertion, the minimum
+period of both clocks). A minimum period above the period of a grade fails
+the model at that grade. The check also holds each resolved SDC file to the
+clock and exception statements of its grade and mode. In run 26 all 209
+items passed. ``make views-fault`` must see the check fail on a LEF with
 shapes in the corner and on TopMetal2, on a slow model built from the fast
-SPEF and on a typical ``shift`` model that is the ``func`` model, and in run 20
-the check failed 23 of its 100 items there. ``make signoff`` runs all three. No
-view is committed, so a checkout rebuilds them with the installed tools and the
-IHP SG13G2 kit.
+SPEF, on a typical ``shift`` model that is the ``func`` model and on a
+137.5 MHz ``func`` SDC file that is the 160 MHz one, and in run 26 the check
+failed 43 of its 209 items there. ``make signoff`` runs all three. No view is
+committed, so a checkout rebuilds them with the installed tools and the IHP
+SG13G2 kit.
 
 8 Releases
 ==========
 
-The releases of the block are listed below. All three have the same outline,
-keep-out, pins and pin order, SRAM placement, supply grid and constraints. At
-the ports they differ only in bits [47:40] of result beat 2.
+The releases of the block are listed below. All four have the same outline,
+keep-out, pins and pin order, SRAM placement and supply grid. At the ports
+they differ only in bits [47:40] of result beat 2, and release 2.0 adds the
+160 MHz grade.
 
-=======  ===============================================================  ======
-Release  Content                                                          Run
-=======  ===============================================================  ======
-1.0      first release, bits [47:40] of result beat 2 are zero            17
-1.1      release 1.0 with ECO 1, made on release 1.0's routed layout      19
-         without moving any cell
-1.2      ECO 1 in the sources, laid out afresh                            20
-=======  ===============================================================  ======
+=======  =======  ========================================================  ======
+Release  Commit   Content                                                   Run
+=======  =======  ========================================================  ======
+1.0      47cf04f  first release, bits [47:40] of result beat 2 are zero     17
+1.1      01c1196  release 1.0 with ECO 1, made on release 1.0's routed      19
+                  layout without moving any cell
+1.2      330d383  ECO 1 in the sources, laid out afresh                     20
+2.0      da7fc0b  release 1.2's sources on one layout built for 160 MHz,    26
+                  signed off at 137.5 MHz and at 160 MHz
+=======  =======  ========================================================  ======
+
+Release 2.0 keeps the RTL of release 1.2 without change, and no pipeline
+stage was added for the faster grade. Its netlist was synthesized at 6.25 ns
+and counts 59,282 cells (61,445 with buffers and ties, 10,148 flops), against
+58,424 (60,741) in release 1.2. The layout flow was changed for 6.25 ns, as
+the Specification derives in section 14.5 and runs 22 to 25 record. It scales
+its wire estimates by 1.12 at the slow corner and 0.88 at the fast corner as
+the sign-off does, repairs setup to a guard band of 0.15 ns and slew with a
+margin of 20%, and times the SRAM clock pins with 0.05 ns more hold
+uncertainty than the constraints give. Each SATD unit's ``search_row``
+register is clocked from the net of its unit's clock gate (section 2), and
+every port but the clocks meets one buffer placed at its pin (section 4).
+
+The pin shapes of release 2.0's LEF are those of release 1.2, but its
+obstructions and antenna figures come from the new layout, so the chip must
+read release 2.0's LEF. Its clock insertion delay is longer than release
+1.2's by 0.335 ns at the slow corner (section 2).
 
 ECO 1 adds the result sequence number in bits [47:40] of result beat 2
 (Interface Specification, section 3.4). It is held in the register
 ``u_res.sequence_number`` (8 bits, cleared by the core reset). In release 1.1
 the ECO stage added 77 cells to release 1.0's routed layout and removed 40, and
-put the eight new flops into chain 4. Release 1.2 takes the same change from
-its sources. Its synthesized netlist is the one that release 1.1's patched
-copy gave (58,424 cells, 60,741 with buffers and ties, 10,148 flops), and it
-was placed, clocked and routed afresh with the scripts and settings of release
-1.0. The only change to the layout scripts keeps the nets from the ports to
-their port buffers out of timing repair at the clock tree stage, so that every
-port but the clocks still meets a buffer inside the block (section 4).
-
-The pin shapes of release 1.2's LEF are those of releases 1.0 and 1.1, but
-its obstructions and antenna figures come from the new layout, so the chip
-must read release 1.2's LEF. The ECO stage, which made ECO 1 and can make a
-later ECO on release 1.2's routed layout, is described in Tarporley-FME ECO
-stage.
+put the eight new flops into chain 4. Release 1.2 took the same change into
+its sources and was laid out afresh. The ECO stage, which made ECO 1 and can
+make a later ECO on a routed layout of the block, is described in
+Tarporley-FME ECO stage.
 
 9 Known limits
 ==============
@@ -555,20 +661,20 @@ The following were not checked, or hold only with the limit given.
   on the kit.
 * Equivalence treats unknown reference bits as free values, runs without the
   glitch rule on clocks and resets, and compares with ``scan_en`` at 0.
-* The sign-off's RTL check rests on 20,000 random cycles for 383 of its
+* The sign-off's RTL check rests on 20,000 random cycles for 382 of its
   32,546 compare points, the line registers of the interpolator among them
-  (run 20, 378 in release 1.1 and 377 in release 1.0).
+  (run 26, 383 in release 1.2).
 * Mutants 4, 27 and 112 survive the sign-off bench, which may not read
   internal signals, and are caught only by the white-box checks of
-  ``make sim-whitebox`` (run 04), which passed on release 1.2 in run 20.
+  ``make sim-whitebox`` (run 04), which passed on release 2.0 in run 26.
 * The slow and fast SPEF files are the nominal extraction with scaled
   capacitance, because the kit's extraction rules hold one corner.
 * The timing models leave out path exceptions that name ``-through`` or
-  ``-to`` points, so the reset bound and the ring-to-core crossing are not in
-  them.
+  ``-to`` points, so the reset bound and the ring-to-core crossing of either
+  grade are not in them.
 * The delay arcs of the timing models carry no derate, so the chip applies
   its own on-chip variation to them.
-* The views check compares 14 arcs of each ``func`` model and 13 of each
+* The views check compares 16 arcs of each ``func`` model and 15 of each
   ``shift`` model with the block's own timing, not every arc. It leaves out
   the ``ring_rst_n`` setup arc of the ``shift`` models, whose worst endpoint
   is the enable of the ring's clock gate two gates after the reset bypass
@@ -576,6 +682,18 @@ The following were not checked, or hold only with the limit given.
   multiplexer's inputs, and the model only the selected input's, so at the
   slow corner the model's setup time is below the timer's by a little more
   than the check's tolerance.
+* The testbench runs the 160 MHz grade with ``clk`` at 6.24 ns, 0.16% faster
+  than 160 MHz and inside the sign-off's tolerance of 1% on the bench period.
+  At 6.25 ns ``ring_clk`` is 8 ``clk`` periods and the two clocks keep one
+  phase. The bench's core release then waits for a ring edge in a window that
+  never comes, and five of its runs do not end. Every simulation of the
+  160 MHz grade, those for power included, was therefore run at 6.24 ns. The
+  four-state, white-box and random-start runs were made at 6.24 ns alone, and
+  not at 7.27 ns.
+* The worst hold slack is +0.050 ns at the fast corner at both grades
+  (run 26), against +0.082 ns in release 1.2. It lies on a scan hop between
+  two gated trees in ``u_win_wr`` in both modes, and the ``cur_data`` ports
+  follow at +0.051 ns in ``shift``. The SRAM inputs keep +0.105 ns or more.
 * The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
   not a sign-off mode, and no test patterns were generated.
 * The GDS holds records longer than 0x8000 bytes, which KLayout reads as

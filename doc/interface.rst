@@ -27,7 +27,7 @@ clock to which a port is timed in the functional mode.
 =================  =====  ===  =====  ==============  ==============================================
 Port               Width  Dir  Edge   Clock           Function
 =================  =====  ===  =====  ==============  ==============================================
-``clk``            1      in   south                  core clock, 137.5 MHz
+``clk``            1      in   south                  core clock, 137.5 or 160 MHz (speed grade)
 ``rst_n``          1      in   south  asynchronous    core reset, active low
 ``win_valid``      1      in   west   ``clk``         window beat offered
 ``win_ready``      1      out  west   ``clk``         window beat accepted

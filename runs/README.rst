@@ -23,7 +23,9 @@ release 2.0. Run 22 kept release 1.2's flow, runs 23 and 24 set the flow's
 margins for 6.25 ns, and run 25 gave every port but the clocks one buffer at
 its pin. Their slack is the sign-off's at 160 MHz (``fme_160``). Run 25's
 layout is that of release 2.0, and its record runs wrote the figures of both
-configurations into ``signoff.csv``.
+configurations into ``signoff.csv``. Run 26, release 2.0, rebuilt that layout
+in a fresh clone and signed it off as ``fme`` at 137.5 MHz and as ``fme_160``
+at 160 MHz, with a row for each.
 Figures come from the reports of the run named, on the commit given. Slack is
 at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -58,6 +60,8 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 23   `23_scaled_estimates`_      a33aa97  GDS, timing ‡  +0.311    0    +0.052       246 \*\*\*  0 / -       1.263 cells
 24   `24_sram_clock_hold`_       a33aa97  GDS, timing ‡  +0.247    0    +0.064       199 \*\*\*  0 / -       1.282 cells
 25   `25_port_buffers`_          5d5d744  GDS, sign-off  +0.324    0    +0.050       154 \*\*\*  0 / 0       1.262 cells
+26   `26_release_2_0`_           da7fc0b  GDS, release   +1.344    0    +0.050       154 \*\*\*  0 / 0       1.262 cells
+26   `26_release_2_0`_           da7fc0b  160 MHz grade  +0.324 §  0    +0.050       154 \*\*\*  0 / 0       1.262 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -71,6 +75,9 @@ bound scaled with it. TNS was -1.867 ns over 27 endpoints.
 ‡ The sign-off's timing checks alone. Run 23's flow is that of a33aa97
 without its SRAM hold uncertainty lines, which was never committed on its own.
 Hold in runs 22 to 25 is the worst of both modes at the fast corner.
+§ The second row of run 26 is the same layout and release run, signed off
+as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed off as ``fme``
+at 7.27 ns.
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
 by fan-out alone the same netlist shows -1.04 ns before any repair.
@@ -100,3 +107,4 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _23_scaled_estimates: 23_scaled_estimates.rst
 .. _24_sram_clock_hold: 24_sram_clock_hold.rst
 .. _25_port_buffers: 25_port_buffers.rst
+.. _26_release_2_0: 26_release_2_0.rst

@@ -26,3 +26,13 @@ vars = { FME_GRADE = "137.5" }
 name = "shift"
 sdc  = ["constraints/fme.sdc"]
 vars = { FME_GRADE = "137.5" }
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The sign-off's own power must not rise above release 2.0's, 65.19 mW at
+# 137.5 MHz in run 26 (whole workload run, SRAMs in).
+[[goal]]
+figure = "power_mw"
+max    = 65.194

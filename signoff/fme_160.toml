@@ -26,3 +26,13 @@ vars = { FME_GRADE = "160" }
 name = "shift"
 sdc  = ["constraints/fme.sdc"]
 vars = { FME_GRADE = "160" }
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The sign-off's own power must not rise above release 2.0's, 75.92 mW at
+# 160 MHz in run 26 (whole workload run, SRAMs in).
+[[goal]]
+figure = "power_mw"
+max    = 75.922

@@ -7,6 +7,7 @@
 #   make scan-flush NETLIST=build/fme/4_place.v CHAINS=build/fme/scan_chains.json
 #   make power NETLIST=build/fme/6_final.v SPEF=build/fme/6_final.spef
 #   make power-160 NETLIST=build/fme/6_final.v SPEF=build/fme/6_final.spef
+#   make power-input-fault NETLIST=build/fme/6_final.v, after make power on it
 
 NETLIST ?=
 CHAINS  ?= build/fme/scan_chains.json
@@ -57,7 +58,7 @@ $(CHECK_CELLS): $(CHECK_LIBERTY) $(CHECK_OWN_MODELS) tests/checks.mk
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: scan-flush power power-fault check-netlist-given
+.PHONY: scan-flush power power-fault power-input-fault check-netlist-given
 
 check-netlist-given:
 	@test -n "$(NETLIST)" || { echo "NETLIST names no netlist"; exit 1; }
@@ -84,7 +85,8 @@ power-%: check-netlist-given $(CHECK_CELLS)
 	python3 tests/power/power.py --netlist $(NETLIST) $(if $(SPEF),--spef $(SPEF)) \
 	    $(if $(CHECK_BENCH),--bench $(CHECK_BENCH)) --sdc $(CHECK_SDC) \
 	    --grade $* --design $(or $(POWER_DESIGN),$(GRADE_DESIGN_$*)) \
-	    --models $(CHECK_MODELS) --work $(or $(POWER_WORK),$(CHECK_DIR)/power/$(CHECK_NAME))
+	    --models $(CHECK_MODELS) --work $(or $(POWER_WORK),$(CHECK_DIR)/power/$(CHECK_NAME)) \
+	    $(if $(POWER_RUNS),--runs $(POWER_RUNS)) $(POWER_OPTIONS)
 
 # The power check must stop on a bench that runs clk at another grade's period
 # than the constraints, here the 137.5 MHz bench against the 160 MHz constraints.
@@ -94,3 +96,36 @@ power-fault: check-netlist-given $(CHECK_CELLS)
 	@grep '^POWER FAIL' $(CHECK_DIR)/power_fault.log
 	@grep -q '^POWER FAIL: grade 160: the bench runs clk at 7.27 ns and the constraints at 6.25 ns' \
 	    $(CHECK_DIR)/power_fault.log || { echo "power fault: the period mismatch was not caught"; exit 1; }
+
+# The power check must also stop on a netlist and on a trace that are cut in
+# half. The trace is taken over the full-load window with the power check's
+# own model of NETLIST, so make power must have run on NETLIST before.
+POWER_FAULT_DIR   := $(CHECK_DIR)/power_input_fault
+POWER_FAULT_MODEL  = $(CHECK_DIR)/power/$(CHECK_NAME)/obj/Vpower_dump
+POWER_FAULT_BENCH  = $(CHECK_DIR)/power/$(CHECK_NAME)/grade_137.5/full.bench.log
+
+power-input-fault: check-netlist-given $(CHECK_CELLS)
+	@test -x $(POWER_FAULT_MODEL) -a -f $(POWER_FAULT_BENCH) \
+	    || { echo "power input fault: no model or window of $(NETLIST), run make power first"; exit 1; }
+	@rm -rf $(POWER_FAULT_DIR) && mkdir -p $(POWER_FAULT_DIR)
+
+	python3 tests/faults/truncated_input.py $(NETLIST) $(POWER_FAULT_DIR)/netlist.v
+	! $(MAKE) --no-print-directory power-137.5 NETLIST=$(POWER_FAULT_DIR)/netlist.v \
+	    POWER_WORK=$(POWER_FAULT_DIR)/netlist > $(POWER_FAULT_DIR)/netlist.log 2>&1
+	@grep '^POWER FAIL' $(POWER_FAULT_DIR)/netlist.log
+	@grep -q '^POWER FAIL: the timer cannot read the netlist $(POWER_FAULT_DIR)/netlist.v' \
+	    $(POWER_FAULT_DIR)/netlist.log || { echo "power input fault: the cut netlist was not caught"; exit 1; }
+
+	$(POWER_FAULT_MODEL) +test=workload +period_ns=$(call grade_period,137.5) +verilator+rand+reset+2 \
+	    +dump=$(POWER_FAULT_DIR)/full.vcd \
+	    $$(sed -n 's/^FIGURE load_start_ns /+from_ns=/p; s/^FIGURE load_end_ns /+to_ns=/p' $(POWER_FAULT_BENCH)) \
+	    > $(POWER_FAULT_DIR)/dump.log
+	python3 tests/faults/truncated_input.py $(POWER_FAULT_DIR)/full.vcd $(POWER_FAULT_DIR)/full_cut.vcd
+	rm -f $(POWER_FAULT_DIR)/full.vcd
+	! $(MAKE) --no-print-directory power-137.5 POWER_RUNS=$(POWER_FAULT_DIR)/trace \
+	    POWER_OPTIONS="--workloads full --trace full=$(POWER_FAULT_DIR)/full_cut.vcd" \
+	    > $(POWER_FAULT_DIR)/trace.log 2>&1
+	@grep '^POWER FAIL' $(POWER_FAULT_DIR)/trace.log
+	@grep -q '^POWER FAIL: full: the trace runs from .* does not cover the window' \
+	    $(POWER_FAULT_DIR)/trace.log || { echo "power input fault: the cut trace was not caught"; exit 1; }
+	rm -f $(POWER_FAULT_DIR)/full_cut.vcd $(POWER_FAULT_DIR)/trace/*.vcd

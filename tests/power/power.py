@@ -13,6 +13,8 @@ import subprocess
 import sys
 import time
 
+import breakdown
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 WRAPPER = os.path.join(HERE, "power_dump.sv")
 SETTINGS = os.path.join(HERE, "power.vlt")
@@ -33,6 +35,15 @@ RATIOS = [
     ("idle_ratio",    "idle",    0.15),
     ("1080p15_ratio", "1080p15", 0.58),
 ]
+
+# Full-load limit in mW by grade, from the specification's power recovery section
+TARGETS = {
+    "137.5": 52.3,
+    "160":   60.9,
+}
+
+# Share of the total that the groups and the units may miss
+SPLIT_LIMIT = 0.001
 
 failures = []
 
@@ -118,6 +129,11 @@ def check_period(args):
     # that a bench period that is not the grade's stops the run at once.
     log = os.path.join(args.runs, "constraints.log")
     status, text = session(args, {}, log)
+    cells = re.search(r"^POWER cells (\d+)$", text, re.M)
+    if not cells or int(cells.group(1)) == 0:
+        print(f"POWER FAIL: the timer cannot read the netlist {args.netlist}, see {log}")
+        sys.exit(1)
+    read_structure(args, re.findall(r"^POWER liberty (\S+)$", text, re.M), int(cells.group(1)))
     period = constraints_period(text)
     if status != 0 or re.search(r"^Error", text, re.M) or period is None:
         print(f"POWER FAIL: the constraints of grade {args.grade} gave no clk period, see {log}")
@@ -129,6 +145,24 @@ def check_period(args):
               f"and the constraints at {period} ns")
         sys.exit(1)
     args.constraints_period_ns = period
+
+
+def read_structure(args, libraries, count):
+    # The netlist is read here as well, for the cells that the units are
+    # built from, and must give the timer's instance count
+    try:
+        args.cells = {}
+        for library in libraries:
+            breakdown.read_liberty(library, args.cells)
+        args.instances, args.ports = breakdown.read_netlist(args.netlist, args.cells)
+    except (OSError, ValueError) as error:
+        print(f"POWER FAIL: cannot read the netlist {args.netlist} ({error})")
+        sys.exit(1)
+    if not libraries or len(args.instances) != count:
+        print(f"POWER FAIL: cannot read the netlist {args.netlist}: {len(args.instances)} instances "
+              f"here, {count} in the timer")
+        sys.exit(1)
+    args.attribution = None
 
 
 def simulate(args, binary, name, plusargs, extra, log):
@@ -155,16 +189,27 @@ def simulate(args, binary, name, plusargs, extra, log):
 
 
 def trim_trace(source, target):
+    """Signals kept, and the first and last time of the trace in ns."""
     # The trace holds the whole bench, reals included, which the power tool
     # can't read. Keep the design's scope alone.
     path = []
     keep = set()
     header = []
     inside = SCOPE.split("/")
-    with open(source) as reader, open(target, "w") as writer:
+    scale = None
+    ended = False
+    times = []
+    with open(source, errors="replace") as reader, open(target, "w") as writer:
         for line in reader:
             words = line.split()
-            if words[:1] == ["$scope"]:
+            if words[:1] == ["$timescale"]:
+                while "$end" not in words:
+                    words += next(reader, "$end").split()
+                header.append(" ".join(words) + "\n")
+                match = re.match(r"(\d+)\s*(s|ms|us|ns|ps|fs)$", " ".join(words[1:-1]))
+                units = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+                scale = int(match.group(1)) * units[match.group(2)] if match else None
+            elif words[:1] == ["$scope"]:
                 path.append(words[2])
                 if path[:len(inside)] == inside[:len(path)]:
                     header.append(line)
@@ -179,19 +224,26 @@ def trim_trace(source, target):
             elif words[:1] == ["$enddefinitions"]:
                 header.append(line)
                 writer.writelines(header)
+                ended = True
                 break
             elif not path:
                 header.append(line)
         for line in reader:
             first = line[:1]
-            if first in "01xzXZ" and line[1:].strip() in keep:
+            if first == "#" and line[1:].strip().isdigit():
+                times.append(int(line[1:]))
+                del times[1:-1]
+                writer.write(line)
+            elif first in "01xzXZ" and line[1:].strip() in keep:
                 writer.write(line)
             elif first in "bBrR":
                 if line.split()[-1] in keep:
                     writer.write(line)
             elif line.strip():
                 writer.write(line)
-    return len(keep)
+    if not ended or scale is None or not times:
+        return 0, None, None
+    return len(keep), times[0] * scale, times[-1] * scale
 
 
 def figures(lines):
@@ -205,9 +257,10 @@ def figures(lines):
 
 def analyse(args, name, vcd):
     instances = os.path.join(args.runs, f"{name}.instances.txt")
+    listing = os.path.join(args.runs, f"{name}.cells.txt")
     log = os.path.join(args.runs, f"{name}.power.log")
     start = time.time()
-    status, text = session(args, {"POWER_VCD": vcd, "POWER_INSTANCES": instances}, log)
+    status, text = session(args, {"POWER_VCD": vcd, "POWER_INSTANCES": instances, "POWER_CELLS": listing}, log)
     print(f"power: {name} analysis ran {time.time() - start:.0f} s")
     if status != 0 or re.search(r"^Error", text, re.M):
         fail(f"{name}: power analysis failed, see {log}")
@@ -229,6 +282,7 @@ def analyse(args, name, vcd):
           f"{clock} clock default, {other} without activity ({100 * share:.2f}% annotated)")
     if share < ANNOTATION_LIMIT:
         fail(f"{name}: only {100 * share:.2f}% of the pins are annotated")
+        return None
 
     # Groups in watts
     groups = {}
@@ -238,7 +292,7 @@ def analyse(args, name, vcd):
     if "Total" not in groups or "Macro" not in groups:
         fail(f"{name}: no power report in {log}")
         return None
-    srams = set(re.findall(r"^POWER sram (\S+)$", text, re.M))
+    srams = set(sram.replace("\\", "") for sram in re.findall(r"^POWER sram (\S+)$", text, re.M))
     if len(srams) != args.srams:
         fail(f"{name}: expected {args.srams} SRAM instances, found {len(srams)}")
         return None
@@ -260,8 +314,10 @@ def analyse(args, name, vcd):
         internal, switching, leakage, total = groups.get(group, [0.0] * 4)
         print(f"power: {name} {group.lower():13s} {1e3 * total:9.3f} mW "
               f"(internal {1e3 * internal:.3f}, switching {1e3 * switching:.3f}, leakage {1e3 * leakage:.3f})")
-    units(name, instances_power, srams)
-    return cells * 1e3
+    rows = split(args, name, groups, instances_power, srams, listing)
+    if rows is None:
+        return None
+    return cells * 1e3, rows
 
 
 def read_instances(path):
@@ -275,24 +331,81 @@ def read_instances(path):
         if len(fields) != 5:
             continue
         try:
-            power[fields[4]] = float(fields[3])
+            power[fields[4].replace("\\", "")] = float(fields[3])
         except ValueError:
             continue
     return power
 
 
-def units(name, instances_power, srams):
-    # Registers and clock gates keep their unit's name; synthesized gates
-    # and buffers mostly don't, so they are counted apart
-    totals = {}
+def split(args, name, groups, instances_power, srams, listing):
+    clock_network = set()
+    registers = []
+    try:
+        for line in open(listing):
+            fields = line.split()
+            if fields[:1] == ["clock"] and len(fields) == 2:
+                clock_network.add(fields[1].replace("\\", ""))
+            elif fields[:1] == ["register"] and len(fields) == 6:
+                registers.append((fields[1].replace("\\", ""), fields[2], *(float(value) for value in fields[3:])))
+            else:
+                raise ValueError(f"unparsed line {line.strip()!r}")
+    except (OSError, ValueError) as error:
+        fail(f"{name}: cannot read the cell listing {listing} ({error})")
+        return None
+
+    # Clock group to clock network, u_ names to their unit, other cells to the unit they feed most, else ports
+    if args.attribution is None or args.attribution[0] != clock_network:
+        units = breakdown.Attribution(args.instances, args.ports, args.cells, clock_network, srams)
+        args.attribution = (clock_network, units)
+    units = args.attribution[1]
+    missing = [instance for instance in instances_power if instance not in srams and instance not in units.unit]
+    if missing:
+        fail(f"{name}: {len(missing)} instances of the power report are not in the netlist, {missing[0]} first")
+        return None
+    listed = set(register for register, *_ in registers)
+    if listed != set(units.registers):
+        fail(f"{name}: the timer lists {len(listed)} register clock pins, the netlist has "
+             f"{len(units.registers)} registers")
+        return None
+    bare = sorted(set(cell for _, cell, *_ in registers if not args.cells[cell].clock_power["rise"]))
+    if bare:
+        fail(f"{name}: no clock-pin power in the library for {', '.join(bare)}")
+        return None
+    clock_pins = breakdown.clock_pin_power(registers, args.cells)
+
+    # Rows in mW, with the register clock pins beside them
+    total = 1e3 * sum(power for instance, power in instances_power.items() if instance not in srams)
+    rows = [("group", "clock network", 1e3 * groups.get("Clock", [0.0] * 4)[3], None),
+            ("group", "sequential", 1e3 * groups.get("Sequential", [0.0] * 4)[3], 1e3 * sum(clock_pins.values())),
+            ("group", "combinational", 1e3 * groups.get("Combinational", [0.0] * 4)[3], None)]
+    by_unit = {}
+    pins_by_unit = {}
     for instance, power in instances_power.items():
-        if instance in srams:
-            continue
-        plain = instance.lstrip("\\")
-        unit = plain.split(".")[0] if plain.startswith("u_") else "unnamed"
-        totals[unit] = totals.get(unit, 0.0) + power
-    ranked = sorted(totals.items(), key=lambda item: -item[1])[:10]
-    print(f"power: {name} by unit (mW) " + ", ".join(f"{unit} {1e3 * value:.3f}" for unit, value in ranked))
+        if instance not in srams:
+            unit = units.unit[instance]
+            by_unit[unit] = by_unit.get(unit, 0.0) + 1e3 * power
+    for register, power in clock_pins.items():
+        unit = units.registers[register]
+        pins_by_unit[unit] = pins_by_unit.get(unit, 0.0) + 1e3 * power
+    for unit in sorted(by_unit, key=lambda unit: (unit in ("ports", "no endpoint"), -by_unit[unit])):
+        rows.append(("unit", unit, by_unit[unit], pins_by_unit.get(unit)))
+    rows.append(("macro", "SRAMs", 1e3 * groups["Macro"][3], None))
+
+    print(f"power: {name} breakdown at grade {args.grade} MHz in mW, register clock pins beside")
+    print(f"  {'':6s} {'':14s} {'power':>9s} {'clk pins':>9s}")
+    for kind, row, value, pins in rows:
+        print(f"  {kind:6s} {row:14s} {value:9.3f}" + (f" {pins:9.3f}" if pins is not None else ""))
+    print(f"  {'total':6s} {'':14s} {total:9.3f}")
+    for kind in ("group", "unit"):
+        summed = sum(value for row_kind, _, value, _ in rows if row_kind == kind)
+        if abs(summed - total) > SPLIT_LIMIT * total:
+            fail(f"{name}: the {kind}s add up to {summed:.3f} mW, not the total of {total:.3f} mW")
+            return None
+    if abs(rows[0][2] - by_unit.get("clock network", 0.0)) > SPLIT_LIMIT * total:
+        fail(f"{name}: the clock network row gives {by_unit.get('clock network', 0.0):.3f} mW "
+             f"and the timer's clock group {rows[0][2]:.3f} mW")
+        return None
+    return rows
 
 
 def main():
@@ -305,12 +418,22 @@ def main():
     parser.add_argument("--bench", default=BENCH, help="top-level testbench, the project's own by default")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
     parser.add_argument("--work", required=True, help="build folder")
+    parser.add_argument("--runs", help="folder of the runs, grade_GRADE in the build folder by default")
+    parser.add_argument("--workloads", nargs="+", choices=[name for name, *_ in WORKLOADS],
+                        default=[name for name, *_ in WORKLOADS])
+    parser.add_argument("--trace", action="append", default=[], metavar="WORKLOAD=VCD",
+                        help="trace of the workload's window to analyse instead of tracing the bench")
     parser.add_argument("--srams", type=int, default=7)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
+    traces = dict(trace.split("=", 1) for trace in args.trace if "=" in trace)
+    if len(traces) != len(args.trace) or not set(traces) <= set(args.workloads):
+        print(f"POWER FAIL: --trace takes one of {', '.join(args.workloads)}=FILE")
+        sys.exit(1)
     paths = [args.netlist, args.sdc, args.design, args.bench] + args.models + ([args.spef] if args.spef else [])
+    paths += list(traces.values())
     for path in paths:
         if not os.path.isfile(path):
             print(f"POWER FAIL: missing file {path}")
@@ -318,10 +441,11 @@ def main():
 
     # The model serves every grade, and each grade's runs have a folder of their own.
     args.period_ns = bench_period(args.design)
-    args.runs = os.path.join(args.work, f"grade_{args.grade}")
+    args.runs = args.runs or os.path.join(args.work, f"grade_{args.grade}")
     os.makedirs(args.runs, exist_ok=True)
-    if os.path.exists(os.path.join(args.runs, "power.txt")):
-        os.remove(os.path.join(args.runs, "power.txt"))
+    for report in ("power.txt", "breakdown.tsv"):
+        if os.path.exists(os.path.join(args.runs, report)):
+            os.remove(os.path.join(args.runs, report))
     check_period(args)
     print(f"power: grade {args.grade} MHz, clk {args.period_ns} ns in the bench ({args.design}), "
           f"{args.constraints_period_ns} ns in the constraints")
@@ -330,7 +454,10 @@ def main():
     print(f"power: {args.netlist}, typical corner, {basis}")
 
     results = {}
+    breakdowns = {}
     for name, plusargs, start_figure, end_figure in WORKLOADS:
+        if name not in args.workloads:
+            continue
         # Whole bench first, which must pass and gives the window
         lines = simulate(args, binary, name, plusargs, [], os.path.join(args.runs, f"{name}.bench.log"))
         if lines is None:
@@ -350,28 +477,37 @@ def main():
         print(f"power: {name} window {start_ns} to {end_ns} ns ({(end_ns - start_ns) / args.period_ns:.0f} cycles)")
 
         # Window alone, traced
-        vcd = os.path.join(args.runs, f"{name}.vcd")
-        if os.path.exists(vcd):
-            os.remove(vcd)
-        lines = simulate(args, binary, name, plusargs,
-                         [f"+dump={vcd}", f"+from_ns={start_ns}", f"+to_ns={end_ns}"],
-                         os.path.join(args.runs, f"{name}.dump.log"))
-        if lines is None:
-            continue
-        # The bench may end on the window's last edge, before the dump module
-        ended = any(line.startswith("DUMP END") for line in lines) or figures(lines).get(end_figure) == end_ns
-        if not ended or not os.path.isfile(vcd):
-            fail(f"{name}: the trace did not cover the window")
-            continue
+        vcd = traces.get(name, os.path.join(args.runs, f"{name}.vcd"))
+        if name in traces:
+            print(f"power: {name} trace {vcd}")
+        else:
+            if os.path.exists(vcd):
+                os.remove(vcd)
+            lines = simulate(args, binary, name, plusargs,
+                             [f"+dump={vcd}", f"+from_ns={start_ns}", f"+to_ns={end_ns}"],
+                             os.path.join(args.runs, f"{name}.dump.log"))
+            if lines is None:
+                continue
+            # The bench may end on the window's last edge, before the dump module
+            ended = any(line.startswith("DUMP END") for line in lines) or figures(lines).get(end_figure) == end_ns
+            if not ended or not os.path.isfile(vcd):
+                fail(f"{name}: the trace did not cover the window")
+                continue
         design_vcd = os.path.join(args.runs, f"{name}.design.vcd")
-        signals = trim_trace(vcd, design_vcd)
-        os.remove(vcd)
+        signals, first_ns, last_ns = trim_trace(vcd, design_vcd)
+        if name not in traces:
+            os.remove(vcd)
         if signals == 0:
-            fail(f"{name}: the trace holds nothing of {SCOPE}")
+            fail(f"{name}: the trace holds nothing of {SCOPE}, or no header and times")
             continue
-        power = analyse(args, name, design_vcd)
-        if power is not None:
-            results[name] = power
+        # A trace cut short still gives plausible rates, over a shorter time
+        if first_ns > start_ns + args.period_ns or last_ns < end_ns - args.period_ns:
+            fail(f"{name}: the trace runs from {first_ns:.0f} to {last_ns:.0f} ns and does not cover "
+                 f"the window {start_ns} to {end_ns} ns")
+            continue
+        analysed = analyse(args, name, design_vcd)
+        if analysed is not None:
+            results[name], breakdowns[name] = analysed
             os.remove(design_vcd)
 
     # Figures and ratios, also kept in the grade's folder
@@ -380,6 +516,17 @@ def main():
     for name, _, _, _ in WORKLOADS:
         if name in results:
             summary.append(f"FIGURE power_{name}_mw {results[name]:.3f}")
+    target = TARGETS.get(args.grade)
+    if target is None:
+        fail(f"no full-load target for grade {args.grade}")
+    elif "full" in results:
+        verdict = "PASS" if results["full"] <= target else "FAIL"
+        summary.append(f"FIGURE power_full_target_mw {target:.1f}")
+        summary.append(f"{verdict}: grade {args.grade} full = {results['full']:.3f} mW (target {target:.1f} mW)")
+        if verdict == "FAIL":
+            failures.append("full_target")
+    else:
+        fail("full-load target: figure missing")
     for ratio, name, limit in RATIOS:
         if name in results and "full" in results:
             value = results[name] / results["full"]
@@ -398,6 +545,12 @@ def main():
     print("\n".join(summary))
     with open(os.path.join(args.runs, "power.txt"), "w") as report:
         report.write("\n".join(summary) + "\n")
+    with open(os.path.join(args.runs, "breakdown.tsv"), "w") as table:
+        table.write("workload\tgrade\tkind\trow\tmw\tclock_pins_mw\n")
+        for name in breakdowns:
+            for kind, row, value, pins in breakdowns[name] + [("total", "standard cells", results[name], None)]:
+                table.write(f"{name}\t{args.grade}\t{kind}\t{row}\t{value:.3f}\t"
+                            f"{'' if pins is None else f'{pins:.3f}'}\n")
     sys.exit(1 if failures else 0)
 
 

@@ -116,10 +116,10 @@ foreach iterm $sram_clock_pins {
 # ------------------------------------------------------------------------------
 
 # Each SATD unit's search_row register sits on the free tree, many buffers
-# below the branch of its clock gate, and drives the row pairs behind that
-# gate, whose clock arrives up to 0.24 ns earlier. It is clocked from the net
-# that clocks the unit's gate instead, so that launch and capture share the
-# tree down to the gate. The row pairs stay behind the gate.
+# below the branch of its row gate, and drives that gate's enable and the row
+# pairs behind it, whose clock arrives earlier. It is clocked from the net
+# that clocks the row gate instead, so that launch and capture share the tree
+# down to the gate. The row pairs stay behind the gate.
 set search_rows {}
 foreach inst [$block getInsts] {
     if {[regexp {^(u_satd[0-9]+)\.search_row\$} [$inst getName] -> unit]} {
@@ -130,9 +130,9 @@ if {[llength $search_rows] != 20} {
     error "cts: [expr {[llength $search_rows] / 2}] search_row registers found, 10 expected"
 }
 foreach {unit inst} $search_rows {
-    set gate_net [[[$block findInst $unit.u_gate.u_cell] findITerm CLK] getNet]
+    set gate_net [[[$block findInst $unit.u_gate_row_pairs.u_cell] findITerm CLK] getNet]
     if {[llength [$gate_net getITerms]] - 1 >= $tree_fanout} {
-        error "cts: the clock gate net of $unit drives $tree_fanout pins already"
+        error "cts: the row gate net of $unit drives $tree_fanout pins already"
     }
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]

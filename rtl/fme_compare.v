@@ -41,6 +41,7 @@ module fme_compare (
     reg  [15:0]  cmp_mv;
     wire [159:0] cost_next;
     wire         compare_clk;
+    wire         cost_clk;
 
     // ---- Clock gate ---------------------------------------------------------
 
@@ -75,13 +76,18 @@ module fme_compare (
         end
     end
 
-    always @(posedge compare_clk) begin
-        if (satd_done) begin
-            cost      <= cost_next;
-            cost_part <= part;
-            cost_frac <= frac;
-            cost_mv   <= mv;
-        end
+    fme_clock_gate u_gate_cost (
+        .clk         (clk),
+        .enable      (satd_done),
+        .test_enable (scan_en),
+        .gated_clk   (cost_clk)
+    );
+
+    always @(posedge cost_clk) begin
+        cost      <= cost_next;
+        cost_part <= part;
+        cost_frac <= frac;
+        cost_mv   <= mv;
     end
 
     // ---- Group minimum ------------------------------------------------------

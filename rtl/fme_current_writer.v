@@ -54,7 +54,10 @@ module fme_current_writer (
     reg                     dout_valid;
     reg                     capture_valid;
     reg  [31:0]             capture_data;
+    reg                     registered_drain;
     wire                    writer_clk;
+    wire                    write_data_clk;
+    wire                    row_clk;
 
     // ---- Clock gate ---------------------------------------------------------
 
@@ -127,19 +130,27 @@ module fme_current_writer (
         end
     end
 
-    always @(posedge writer_clk) begin
-        if (drain) begin
-            a_addr <= {fill_slot, fill_beat};
-            a_din  <= stage_data;
-        end
+    fme_clock_gate u_gate_write_data (
+        .clk         (clk),
+        .enable      (registered_drain),
+        .test_enable (scan_en),
+        .gated_clk   (write_data_clk)
+    );
+
+    always @(posedge write_data_clk) begin
+        a_addr <= {fill_slot, fill_beat};
+        a_din  <= stage_data;
     end
 
     // ---- Slot bookkeeping ---------------------------------------------------
 
     // A slot counts as used from its last beat entering the write register
     // until release, and as ready from that beat's write until it is taken.
-    wire slot_filled = drain & (fill_beat == 6'd63);
-    wire slot_written = write_enable & (a_addr[5:0] == 6'd63);
+    wire       slot_filled = drain & (fill_beat == 6'd63);
+    wire       slot_written = write_enable & (a_addr[5:0] == 6'd63);
+    wire       stage_valid_next = stage_load ? (skid_valid | accept) : stage_valid;
+    wire [2:0] used_count_next = (slot_filled & ~cur_release) ? used_count + 3'd1 :
+                                 (~slot_filled & cur_release) ? used_count - 3'd1 : used_count;
 
     always @(posedge writer_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,11 +158,7 @@ module fme_current_writer (
             ready_count <= 3'd0;
             take_slot   <= 2'd0;
         end else begin
-            if (slot_filled & ~cur_release) begin
-                used_count <= used_count + 3'd1;
-            end else if (~slot_filled & cur_release) begin
-                used_count <= used_count - 3'd1;
-            end
+            used_count <= used_count_next;
             if (slot_written & ~cur_take) begin
                 ready_count <= ready_count + 3'd1;
             end else if (~slot_written & cur_take) begin
@@ -160,6 +167,18 @@ module fme_current_writer (
             if (cur_take) begin
                 take_slot <= take_slot + 2'd1;
             end
+        end
+    end
+
+    // The write data gate needs its enable from a flop, so drain is also
+    // computed a cycle ahead from the next stage and slot state. The copy runs
+    // on the writer clock like the state that it follows, so it equals drain
+    // in every cycle.
+    always @(posedge writer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            registered_drain <= 1'b0;
+        end else begin
+            registered_drain <= stage_valid_next & (used_count_next != 3'd4);
         end
     end
 
@@ -197,10 +216,18 @@ module fme_current_writer (
             b_addr <= delay_addr[READ_DELAY*8-1 -: 8];
         end
         capture_data <= b_dout;
-        if (capture_valid) begin
-            cur_row_a <= capture_data;
-            cur_row_b <= capture_data;
-        end
+    end
+
+    fme_clock_gate u_gate_row (
+        .clk         (clk),
+        .enable      (capture_valid),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always @(posedge row_clk) begin
+        cur_row_a <= capture_data;
+        cur_row_b <= capture_data;
     end
 
 endmodule

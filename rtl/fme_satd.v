@@ -67,6 +67,10 @@ module fme_satd #(
     wire [LANES*160-1:0]           accumulator_next;
     wire [LANES*SUM_BITS-1:0]      lane_sum;
     wire                           unit_clk;
+    wire                           row_pairs_clk;
+    wire                           accumulator_clk;
+    wire                           block_sum_clk;
+    wire                           satd_clk;
 
     // ---- Clock gate and operand isolation -----------------------------------
 
@@ -137,14 +141,22 @@ module fme_satd #(
         end
     end
 
-    always @(posedge unit_clk) begin
-        if (row_in) begin
-            row_pairs       <= row_pairs_next;
-            row_first       <= cand_tag[3];
-            row_last        <= cand_tag[2];
-            row_block_first <= cand_tag[1];
-            row_block_last  <= cand_tag[0];
-        end
+    // row_in is set in exactly the cycles in which search_row is, because the
+    // candidate tag loads with every candidate row. The row gate takes
+    // search_row, which is a flop.
+    fme_clock_gate u_gate_row_pairs (
+        .clk         (clk),
+        .enable      (search_row),
+        .test_enable (scan_en),
+        .gated_clk   (row_pairs_clk)
+    );
+
+    always @(posedge row_pairs_clk) begin
+        row_pairs       <= row_pairs_next;
+        row_first       <= cand_tag[3];
+        row_last        <= cand_tag[2];
+        row_block_first <= cand_tag[1];
+        row_block_last  <= cand_tag[0];
     end
 
     // ---- Column accumulation ------------------------------------------------
@@ -186,10 +198,23 @@ module fme_satd #(
         end
     end
 
+    // The result registers load on their valid bits through gates of their
+    // own. A valid bit is on the unit clock and would hold while it stops, so
+    // the unit enable must cover every cycle after a valid bit is set.
+    fme_clock_gate u_gate_accumulator (
+        .clk         (clk),
+        .enable      (row_valid),
+        .test_enable (scan_en),
+        .gated_clk   (accumulator_clk)
+    );
+
+    always @(posedge accumulator_clk) begin
+        accumulator <= accumulator_next;
+    end
+
     always @(posedge unit_clk) begin
         if (row_valid) begin
-            accumulator <= accumulator_next;
-            block_row   <= index + 2'd1;
+            block_row <= index + 2'd1;
         end
         if (row_valid & row_block_first) begin
             block_first <= row_first;
@@ -255,12 +280,17 @@ module fme_satd #(
         end
     end
 
-    always @(posedge unit_clk) begin
-        if (block_valid) begin
-            block_sum <= total_sum;
-            sum_first <= block_first;
-            sum_last  <= block_last;
-        end
+    fme_clock_gate u_gate_block_sum (
+        .clk         (clk),
+        .enable      (block_valid),
+        .test_enable (scan_en),
+        .gated_clk   (block_sum_clk)
+    );
+
+    always @(posedge block_sum_clk) begin
+        block_sum <= total_sum;
+        sum_first <= block_first;
+        sum_last  <= block_last;
     end
 
     // ---- Partition sum ------------------------------------------------------
@@ -273,10 +303,15 @@ module fme_satd #(
         end
     end
 
-    always @(posedge unit_clk) begin
-        if (sum_valid) begin
-            satd <= (sum_first ? 16'd0 : satd) + {{(16-SUM_BITS){1'b0}}, block_sum};
-        end
+    fme_clock_gate u_gate_satd (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (satd_clk)
+    );
+
+    always @(posedge satd_clk) begin
+        satd <= (sum_first ? 16'd0 : satd) + {{(16-SUM_BITS){1'b0}}, block_sum};
     end
 
 endmodule

@@ -17,7 +17,23 @@ SATD_UNIT = re.compile(r"^u_satd\d+$")
 ROW_PAIRS = re.compile(r"^(u_satd\d+)\.row_pairs\[\d+\]")
 SEARCH_ROW = re.compile(r"^(u_satd\d+)\.search_row\$")
 
-LATER_CHECKS = ["netlist", "clock_traces", "ungated_share", "row_pairs", "search_row", "macro_clock_pins"]
+# Register groups that load through a gate of their own: unit, gate, register
+# pattern and bit count. Only unit 0's satd_done is read, so synthesis removes
+# sum_last from the other nine SATD units.
+GROUP_GATES = [("u_satd%d" % unit, gate, registers, bits)
+               for unit in range(SATD_UNITS)
+               for gate, registers, bits in (
+                   ("u_gate_accumulator", r"accumulator\[\d+\]", 160),
+                   ("u_gate_block_sum", r"block_sum\[\d+\]|sum_first\$|sum_last\$", 13 if unit == 0 else 12),
+                   ("u_gate_satd", r"satd\[\d+\]", 16))]
+GROUP_GATES += [
+    ("u_cur_wr", "u_gate_write_data", r"a_din\[\d+\]|a_addr\[\d+\]", 40),
+    ("u_cur_wr", "u_gate_row", r"cur_row_a\[\d+\]|cur_row_b\[\d+\]", 64),
+    ("u_cmp", "u_gate_cost", r"cost\[\d+\]|cost_part\[\d+\]|cost_frac\[\d+\]|cost_mv\[\d+\]", 184),
+]
+
+LATER_CHECKS = ["netlist", "clock_traces", "ungated_share", "row_pairs", "search_row", "group_gates",
+                "macro_clock_pins"]
 
 # ------------------------------------------------------------------------------
 # Liberty
@@ -572,7 +588,7 @@ def run_checks(args, report):
                                                      len(gated), unresolved, len(latches)),
                  details)
 
-    # Row pairs behind their own unit's gate
+    # Row pairs behind their own row gate
     units = sorted(set(unit_of(name) for name in design.instances if SATD_UNIT.match(unit_of(name))),
                    key=lambda unit: int(unit[6:]))
     rows = collections.defaultdict(list)
@@ -587,22 +603,22 @@ def run_checks(args, report):
     for unit in units:
         if not rows[unit]:
             problems.append("%s has no row_pairs registers" % unit)
-        gate = unit + ".u_gate.u_cell"
+        gate = unit + ".u_gate_row_pairs.u_cell"
         for name, result in rows[unit]:
             if result[0] != "gate" or result[1] != gate:
                 outside.append((unit, name, result))
     if outside:
         count = collections.Counter(unit for unit, _, _ in outside)
-        problems.append("%d of %d registers not behind their unit's clock gate (%s)" %
+        problems.append("%d of %d registers not behind their unit's row gate (%s)" %
                         (len(outside), sum(len(items) for items in rows.values()),
                          ", ".join("%s %d" % item for item in sorted(count.items()))))
     total_rows = sum(len(rows[unit]) for unit in units)
     report.check("row_pairs", not problems,
                  "; ".join(problems) if problems else
-                 "%d registers in %d SATD units, each behind its unit's clock gate" % (total_rows, len(units)),
+                 "%d registers in %d SATD units, each behind its unit's row gate" % (total_rows, len(units)),
                  [describe(name, result) for _, name, result in outside[:4]])
 
-    # Search-row registers on the net of their unit's gate clock
+    # Search-row registers on the clock net of their unit's row gate
     search = collections.defaultdict(list)
     for name, pin, result in registers:
         match = SEARCH_ROW.match(name)
@@ -616,7 +632,7 @@ def run_checks(args, report):
             problems.append("%s has %d search_row registers" % (unit, len(search[unit])))
             continue
         name, pin, result = search[unit][0]
-        gate = unit + ".u_gate.u_cell"
+        gate = unit + ".u_gate_row_pairs.u_cell"
         gate_net = design.pin_net(gate, cells[design.instances[gate][0]]["clocks"][0]) \
             if gate in design.instances else None
         if gate_net is not None and design.pin_net(name, pin) == gate_net and result[0] == "port":
@@ -627,15 +643,38 @@ def run_checks(args, report):
         sources = collections.Counter("the free tree of " + result[1] if result[0] == "port" else
                                       "behind " + result[1] if result[0] == "gate" else "a failed trace"
                                       for _, _, result in elsewhere)
-        problems.append("%d of %d not on the clock net of their unit's gate, but on %s, %s buffers deep" %
+        problems.append("%d of %d not on the clock net of their unit's row gate, but on %s, %s buffers deep" %
                         (len(elsewhere), len(elsewhere) + len(placed),
                          ", ".join("%s (%d)" % item for item in sorted(sources.items())),
                          depth_range([result for _, _, result in elsewhere])))
     report.check("search_row", not problems,
                  "; ".join(problems) if problems else
-                 "%d registers, each on the clock net of its unit's gate (%s buffers below %s)" %
+                 "%d registers, each on the clock net of its unit's row gate (%s buffers below %s)" %
                  (len(placed), depth_range(placed), "/".join(sorted(set(result[1] for result in placed)))),
                  [describe(name, result) for _, name, result in elsewhere[:3]])
+
+    # Register groups behind their own gates
+    problems = []
+    outside = []
+    total = 0
+    for unit, gate, names, bits in GROUP_GATES:
+        pattern = re.compile(r"^%s\.(%s)" % (unit, names))
+        cell = unit + "." + gate + ".u_cell"
+        if cell not in design.instances or cells[design.instances[cell][0]]["kind"] != "gate":
+            problems.append("no clock gate %s" % cell)
+            continue
+        group = [(name, result) for name, _, result in registers if pattern.match(name)]
+        total += len(group)
+        if len(group) != bits:
+            problems.append("%s.%s has %d registers, %d expected" % (unit, gate, len(group), bits))
+        outside += [(name, result) for name, result in group if result[0] != "gate" or result[1] != cell]
+    if outside:
+        problems.append("%d registers not behind their group's clock gate" % len(outside))
+    report.check("group_gates", not problems,
+                 "; ".join(problems[:6]) + (" and %d more" % (len(problems) - 6) if len(problems) > 6 else "")
+                 if problems else
+                 "%d registers in %d groups, each behind its group's clock gate" % (total, len(GROUP_GATES)),
+                 [describe(name, result) for name, result in outside[:4]])
 
     # SRAM clock pins
     macros = collections.defaultdict(list)

@@ -17,14 +17,14 @@ args = parser.parse_args()
 text = open(args.netlist).read()
 
 # Net on the clock input of the unit's gate
-gate = re.search(r"^ sg13g2_slgcp_1 \\%s\.u_gate\.u_cell +\([^;]*?\.CLK\((\\\S+ |[^\s()]+)\)" % args.unit,
+gate = re.search(r"^ +sg13g2_slgcp_1 \\%s\.u_gate\.u_cell +\([^;]*?\.CLK\((\\\S+ |[^\s()]+)\)" % args.unit,
                  text, re.S | re.M)
 if not gate:
     sys.exit("ungate_row_pairs: no clock gate %s.u_gate.u_cell in %s" % (args.unit, args.netlist))
 free_net = gate.group(1)
 
 # Row-pair registers moved onto that net
-pattern = re.compile(r"^( \w+ \\%s\.row_pairs\[\d+\]\S* +\()(.*?)(\);)$" % args.unit, re.S | re.M)
+pattern = re.compile(r"^( +\w+ \\%s\.row_pairs\[\d+\]\S* +\()(.*?)(\);)$" % args.unit, re.S | re.M)
 
 
 def reconnect(match):

@@ -106,4 +106,69 @@ module fme_whitebox_tb;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Register group gates
+    // ------------------------------------------------------------------------
+
+    // A group behind a gate of its own must load on exactly the edges on
+    // which its old hold multiplexer loaded it: where its load condition
+    // held and the clock of its unit ran.
+`define FME_GATE_CHECK(INSTANCE, GROUP, SELECT, UNIT_ENABLE, GATE_ENABLE) \
+    fme_gate_load_check #(.NAME(GROUP)) INSTANCE ( \
+        .clk(bench.clk), .select(SELECT), .unit_enable(UNIT_ENABLE), .enable(GATE_ENABLE));
+
+`define FME_SATD_GATE_CHECKS(unit) \
+    `FME_GATE_CHECK(unit``_row_pairs_check, `"unit.row_pairs`", bench.dut.unit.cand_valid & ~bench.dut.unit.cand_tag[8], \
+                    bench.dut.unit.u_gate.enable, bench.dut.unit.u_gate_row_pairs.enable) \
+    `FME_GATE_CHECK(unit``_accumulator_check, `"unit.accumulator`", bench.dut.unit.row_valid, \
+                    bench.dut.unit.u_gate.enable, bench.dut.unit.u_gate_accumulator.enable) \
+    `FME_GATE_CHECK(unit``_block_sum_check, `"unit.block_sum`", bench.dut.unit.block_valid, \
+                    bench.dut.unit.u_gate.enable, bench.dut.unit.u_gate_block_sum.enable) \
+    `FME_GATE_CHECK(unit``_satd_check, `"unit.satd`", bench.dut.unit.sum_valid, \
+                    bench.dut.unit.u_gate.enable, bench.dut.unit.u_gate_satd.enable)
+
+    `FME_SATD_GATE_CHECKS(u_satd0)
+    `FME_SATD_GATE_CHECKS(u_satd1)
+    `FME_SATD_GATE_CHECKS(u_satd2)
+    `FME_SATD_GATE_CHECKS(u_satd3)
+    `FME_SATD_GATE_CHECKS(u_satd4)
+    `FME_SATD_GATE_CHECKS(u_satd5)
+    `FME_SATD_GATE_CHECKS(u_satd6)
+    `FME_SATD_GATE_CHECKS(u_satd7)
+    `FME_SATD_GATE_CHECKS(u_satd8)
+    `FME_SATD_GATE_CHECKS(u_satd9)
+
+    `FME_GATE_CHECK(write_data_check, "u_cur_wr.a_din", bench.dut.u_cur_wr.drain,
+                    bench.dut.u_cur_wr.u_gate.enable, bench.dut.u_cur_wr.u_gate_write_data.enable)
+    `FME_GATE_CHECK(current_row_check, "u_cur_wr.cur_row", bench.dut.u_cur_wr.capture_valid,
+                    bench.dut.u_cur_wr.u_gate.enable, bench.dut.u_cur_wr.u_gate_row.enable)
+    `FME_GATE_CHECK(cost_check, "u_cmp.cost", bench.dut.u_cmp.satd_done,
+                    bench.dut.u_cmp.u_gate.enable, bench.dut.u_cmp.u_gate_cost.enable)
+
+`undef FME_SATD_GATE_CHECKS
+`undef FME_GATE_CHECK
+
+endmodule
+
+// ============================================================================
+// Old load against gate enable
+// ============================================================================
+
+module fme_gate_load_check #(
+    parameter string NAME = ""
+) (
+    input logic clk,
+    input logic select,
+    input logic unit_enable,
+    input logic enable
+);
+
+    // Enables are sampled on the falling edge, where each gate's latch passes
+    // them to the next rising edge.
+    always @(negedge clk)
+        if (fme_whitebox_tb.bench.armed && fme_whitebox_tb.bench.rst_n === 1'b1 &&
+            (select & unit_enable) !== enable)
+            fme_whitebox_tb.bench.report_error($sformatf("register_gating: %s gate enable %b where the old load was %b",
+                                                         NAME, enable, select & unit_enable));
+
 endmodule

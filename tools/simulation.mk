@@ -47,6 +47,26 @@ WHITEBOX_TESTS ?= workload core_reset
 sim-whitebox:
 	$(call sim_runs,white-box,fme_whitebox_tb,$(WHITEBOX_FILES),$(WHITEBOX_TESTS),whitebox_)
 
+# The white-box bench must fail on RTL whose SATD accumulator gates open a
+# cycle after their rows, with the register gating message of u_satd0.
+WHITEBOX_FAULT_DIR   := build/sim/whitebox_fault
+WHITEBOX_FAULT_PATCH := tests/faults/accumulator_enable_late.patch
+WHITEBOX_FAULT_FILES  = tests/whitebox/fme_whitebox_tb.sv $(subst rtl/,$(WHITEBOX_FAULT_DIR)/rtl/,$(SIM_FILES))
+WHITEBOX_FAULT_LOG   := $(WHITEBOX_FAULT_DIR)/workload.log
+.PHONY: sim-whitebox-fault
+
+sim-whitebox-fault:
+	@command -v $(SIM_TOOL) >/dev/null || { echo "$(SIM_TOOL) is not installed"; exit 1; }
+	rm -rf $(WHITEBOX_FAULT_DIR) && mkdir -p $(WHITEBOX_FAULT_DIR)
+	cp -r rtl $(WHITEBOX_FAULT_DIR)/
+	patch -s -d $(WHITEBOX_FAULT_DIR) -p1 < $(WHITEBOX_FAULT_PATCH)
+	-$(SIM_TOOL) sim -DFUNCTIONAL --top fme_whitebox_tb --threads 4 $(WHITEBOX_FAULT_FILES) \
+	    +test=workload +period_ns=$(SIM_PERIOD_NS) > $(WHITEBOX_FAULT_LOG) 2>&1
+	@! tail -1 $(WHITEBOX_FAULT_LOG) | grep -qx 'BENCH PASS' \
+	    || { echo "white-box fault: the bench passed on the late accumulator gate"; exit 1; }
+	@grep -m1 'register_gating: u_satd0.accumulator gate enable 0 where the old load was 1' $(WHITEBOX_FAULT_LOG) \
+	    || { echo "white-box fault: no register_gating message for u_satd0.accumulator"; exit 1; }
+
 # Runs from a random start. The block starts in two states with values drawn
 # from the seed, and both clocks run ahead of the first reset. A run passes
 # when poppy exits 0, the early clocks ran and the bench ends in BENCH PASS.

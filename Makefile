@@ -216,7 +216,8 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 	    --settings $(BUILD_DIR)/floorplan.json --chains $(BUILD_DIR)/scan_chains.json
 
 # Registers behind clock gates and on the free tree, in the routed netlist,
-# and the check's own fault: one SATD unit's row pairs taken off its gate
+# and the check's own faults: one SATD unit's row pairs, and its accumulator,
+# taken off their gates
 GATING_SRAMS     := $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
                         $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
 GATING_CHECK     := python3 tests/check_gating.py --liberty $(CHECK_LIBERTY) --macro-liberty $(GATING_SRAMS)
@@ -233,6 +234,10 @@ gating-fault: $(BUILD_DIR)/final.v
 	! $(GATING_CHECK) --netlist $(GATING_FAULT_DIR)/final.v > $(GATING_FAULT_DIR)/check.log
 	@grep -E '^(FAIL|gating:)' $(GATING_FAULT_DIR)/check.log
 	@grep -q '^FAIL row_pairs' $(GATING_FAULT_DIR)/check.log || { echo "gating fault: no 'FAIL row_pairs'"; exit 1; }
+	python3 tests/faults/ungate_group.py $(BUILD_DIR)/final.v $(GATING_FAULT_DIR)/group.v --unit u_satd0 --group accumulator
+	! $(GATING_CHECK) --netlist $(GATING_FAULT_DIR)/group.v > $(GATING_FAULT_DIR)/group.log
+	@grep -E '^(FAIL|gating:)' $(GATING_FAULT_DIR)/group.log
+	@grep -q '^FAIL group_gates' $(GATING_FAULT_DIR)/group.log || { echo "gating fault: no 'FAIL group_gates'"; exit 1; }
 
 # The specification's floorplan tables, written from the routed DEF, and the
 # check that the copy in doc/ still matches them
@@ -277,11 +282,11 @@ GRADE_fme       := 137.5
 GRADE_fme_160   := 160
 
 # Model self-test and cases, the lock of both configurations, bench with
-# coverage and mutants, four-state runs, white-box checks of the RTL, runs
-# from a random start ahead of the first reset, the partition loop's worst
-# hand-off, the speed grades of the configurations, the flow through placement
-# at the layout's grade with its gates, equivalence of the placed netlist, the
-# floorplan targets, the faults of the project's own checks and the early
+# coverage and mutants, four-state runs, white-box checks of the RTL and their
+# fault, runs from a random start ahead of the first reset, the partition
+# loop's worst hand-off, the speed grades of the configurations, the flow
+# through placement at the layout's grade with its gates, equivalence of the
+# placed netlist, the floorplan targets, the faults of the project's own checks and the early
 # sign-off of both configurations on the placed layout.
 CI_STEPS := ci-model ci-cases ci-lock ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-grades \
             ci-flow ci-equiv ci-floorplan ci-faults ci-early
@@ -321,7 +326,7 @@ ci-signoff:
 
 ci-fourstate: sim-fourstate
 
-ci-whitebox: sim-whitebox
+ci-whitebox: sim-whitebox sim-whitebox-fault
 
 ci-prereset: sim-prereset
 
@@ -358,13 +363,13 @@ ci-early-%:
 # The whole block to GDS with its views, once, then both configurations
 # signed off side by side, the timing margins at both grades, and the
 # project's own checks on the final netlist (scan flush, power with the
-# extracted typical parasitics, four-state runs, white-box checks, runs from a
-# random start, the partition loop, the floorplan, the specification's
-# floorplan tables, the gated registers, the views check's fault and the speed
-# grades).
-SIGNOFF_STEPS := signoff-run signoff-margins signoff-scan signoff-power sim-fourstate sim-whitebox sim-prereset \
-                 loop-figure check-floorplan check-floorplan-tables check-gating gating-fault views-fault \
-                 check-grades
+# extracted typical parasitics and its faults, four-state runs, white-box
+# checks and their fault, runs from a random start, the partition loop, the
+# floorplan, the specification's floorplan tables, the gated registers and
+# their faults, the views check's fault and the speed grades).
+SIGNOFF_STEPS := signoff-run signoff-margins signoff-scan signoff-power signoff-power-fault signoff-power-input-fault \
+                 sim-fourstate sim-whitebox sim-whitebox-fault sim-prereset loop-figure check-floorplan \
+                 check-floorplan-tables check-gating gating-fault views-fault check-grades
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_CORES ?= 7
 .PHONY: signoff signoff-record $(SIGNOFF_STEPS)
@@ -455,6 +460,9 @@ signoff-power-%:
 
 signoff-power-fault:
 	$(MAKE) power-fault NETLIST=$(BUILD_DIR)/final.v
+
+signoff-power-input-fault:
+	$(MAKE) power-input-fault NETLIST=$(BUILD_DIR)/final.v
 
 clean-layout:
 	rm -rf $(BUILD_DIR)/[2-7]_* $(STAMP_DIR) $(LOG_DIR) $(REPORTS_DIR) $(PICTURE_DIR) \

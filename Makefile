@@ -66,8 +66,8 @@ $(STAMP_DIR)/4_place: $(PLACE_INPUTS) FORCE
 $(STAMP_DIR)/5_cts: $(CTS_INPUTS) FORCE
 	$(call update_stamp,$(CTS_INPUTS))
 
-ROUTE_INPUTS     := $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl flow/figures.tcl \
-                    $(BUILD_DIR)/5_cts.odb
+ROUTE_INPUTS     := $(FLOW_COMMON) flow/route.tcl flow/route_report.tcl flow/clock_report.tcl \
+                    flow/figures.tcl $(BUILD_DIR)/5_cts.odb
 GDS_INPUTS       := flow/gds.py $(BUILD_DIR)/6_route.def
 
 $(STAMP_DIR)/6_route: $(ROUTE_INPUTS) FORCE
@@ -286,8 +286,8 @@ GRADE_fme_160   := 160
 # fault, runs from a random start ahead of the first reset, the partition
 # loop's worst hand-off, the speed grades of the configurations, the flow
 # through placement at the layout's grade with its gates, equivalence of the
-# placed netlist, the floorplan targets, the faults of the project's own checks and the early
-# sign-off of both configurations on the placed layout.
+# placed netlist, the floorplan targets, the faults of the project's own
+# checks and the early sign-off of both configurations on the placed layout.
 CI_STEPS := ci-model ci-cases ci-lock ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-grades \
             ci-flow ci-equiv ci-floorplan ci-faults ci-early
 CI_CORES       ?= 8
@@ -411,16 +411,19 @@ signoff-record-%:
 # sign-off parasitics, one session a mode and corner, and the worst slack of
 # each port group from the sign-off's own timing tables. Negative slack is
 # reported, not failed. A port register clocked outside the specification's
-# window around the block's mean arrival, or a mean arrival above its limit,
-# fails (Tarporley-FME Specification, section 14.4).
-PORT_EARLY_SLOW_NS   := 0.17
-PORT_LATE_SLOW_NS    := 0.43
-PORT_EARLY_FAST_NS   := 0.18
-PORT_LATE_FAST_NS    := 0.19
-MEAN_ARRIVAL_SLOW_NS := 3.37
+# window around the block's mean arrival, a mean arrival above its limit, or
+# a clock gate on a port path clocked earlier than its limit, fails
+# (Tarporley-FME Specification, section 14.4).
+PORT_EARLY_SLOW_NS    := 0.17
+PORT_LATE_SLOW_NS     := 0.43
+PORT_EARLY_FAST_NS    := 0.18
+PORT_LATE_FAST_NS     := 0.19
+MEAN_ARRIVAL_SLOW_NS  := 3.37
+GATE_EARLIEST_SLOW_NS := 0.46
 MARGIN_SESSIONS := func_slow shift_slow func_typ func_fast
 MARGINS_ROOT    := $(REPORTS_DIR)/margins
-export PORT_EARLY_SLOW_NS PORT_LATE_SLOW_NS PORT_EARLY_FAST_NS PORT_LATE_FAST_NS MEAN_ARRIVAL_SLOW_NS
+export PORT_EARLY_SLOW_NS PORT_LATE_SLOW_NS PORT_EARLY_FAST_NS PORT_LATE_FAST_NS MEAN_ARRIVAL_SLOW_NS \
+    GATE_EARLIEST_SLOW_NS
 .PRECIOUS: $(MARGINS_ROOT)/%.tsv
 
 signoff-margins: $(addprefix signoff-margins-,$(SIGNOFF_CONFIGS))
@@ -446,6 +449,22 @@ $(MARGINS_ROOT)/%.tsv: export MARGINS_DIR = $(MARGINS_ROOT)/$(MARGIN_CONFIG)
 $(MARGINS_ROOT)/%.tsv: export MARGIN_SPEF_DIR = build/signoff/$(MARGIN_CONFIG)/parasitics
 $(MARGINS_ROOT)/%.tsv: FORCE
 	$(call timing_session,flow/margins.tcl,$(BUILD_DIR)/final.v,$(LOG_DIR)/margins_$(subst /,_,$*).log)
+
+# The flow's routed timing beside the sign-off's at each grade, endpoint by
+# endpoint, setup at the slow corner and hold at the fast one. A pair more
+# than 20 ps apart fails.
+AGREEMENT_ROOT := $(REPORTS_DIR)/agreement
+.PHONY: route-agreement
+
+route-agreement: $(addprefix route-agreement-,$(SIGNOFF_CONFIGS))
+
+route-agreement-%: export FME_GRADE = $(GRADE_$*)
+route-agreement-%: export RESULTS_DIR = $(AGREEMENT_ROOT)/$*
+route-agreement-%: export REPORTS_DIR = $(AGREEMENT_ROOT)/$*
+route-agreement-%: $(BUILD_DIR)/6_route.odb
+	$(call layout_stage,flow/route_report.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/route_agreement_$*.log)
+	python3 flow/signoff_agreement.py --flow $(AGREEMENT_ROOT)/$*/6_route_endpoints.tsv --signoff build/signoff/$* \
+	    > $(AGREEMENT_ROOT)/$*/agreement.txt; status=$$?; cat $(AGREEMENT_ROOT)/$*/agreement.txt; exit $$status
 
 signoff-scan:
 	$(MAKE) scan-flush NETLIST=$(BUILD_DIR)/final.v

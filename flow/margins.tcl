@@ -196,8 +196,9 @@ foreach {group direction ports} $port_groups {
 # The clk registers that capture a west or east input or launch an output,
 # with the clock's arrival at each, midway between early and late as in the
 # sign-off's mean arrival. Clock gates and SRAMs are no sinks of the tree and
-# are left out, as the sign-off leaves them out.
-proc clock_arrival {pin} {
+# are left out, as the sign-off leaves them out. The clock gates on port paths
+# are listed apart.
+proc clock_times {pin} {
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach side {min max} {
@@ -207,7 +208,41 @@ proc clock_arrival {pin} {
         }
         lappend times [sta::time_sta_ui [$path arrival]]
     }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    return $times
+}
+
+proc clock_arrival {pin} {
+    lassign [clock_times $pin] early late
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc clock_gate {cell} {
+    return [string match sg13g2_*lgcp_* [get_property $cell ref_name]]
+}
+
+# The clock gate that drives a clock pin through buffers and inverters of the
+# tree, or nothing where the path reaches the clock port first
+proc gate_of {clock_pin} {
+    set pin $clock_pin
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return ""
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[clock_gate $cell]} {
+            return [get_full_name $cell]
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $pin] != 1} {
+            return ""
+        }
+    }
+    error "margins: no end to the clock path of [plain_name $clock_pin]"
 }
 
 if {$mode eq "func"} {
@@ -234,6 +269,8 @@ if {$mode eq "func"} {
     lappend rows [list insertion clock [dict size $register_clocks] [format %.4f $mean_arrival] - -]
 
     set port_registers [dict create]
+    set register_groups [dict create]
+    set gate_enables [dict create]
     foreach {group direction ports} $port_groups {
         if {$group ni {west_input west_output east_input east_output}} {
             continue
@@ -245,9 +282,13 @@ if {$mode eq "func"} {
         }
         set arrivals [dict create]
         foreach pin $pins {
-            set name [get_full_name [get_cells -quiet -of_objects $pin]]
+            set cell [get_cells -quiet -of_objects $pin]
+            set name [get_full_name $cell]
             if {$name ne "" && [dict exists $register_clocks $name]} {
                 dict set arrivals $name [clock_arrival [dict get $register_clocks $name]]
+                dict lappend register_groups $name $group
+            } elseif {$name ne "" && [clock_gate $cell]} {
+                dict lappend gate_enables $name $group
             }
         }
         if {[dict size $arrivals] == 0} {
@@ -263,6 +304,31 @@ if {$mode eq "func"} {
     lappend rows [list insertion all_ports [llength $times] \
         [format %.4f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \
         [format %.4f [tcl::mathfunc::min {*}$times]] [format %.4f [tcl::mathfunc::max {*}$times]]]
+
+    # Clock gates on port paths: those whose enable a port path ends at, and
+    # those whose gated clock reaches a port register. Both early and late
+    # arrivals are kept, since a gate's enable is checked against its early
+    # clock.
+    set gate_clocks [dict create]
+    dict for {name groups} $register_groups {
+        set gate [gate_of [dict get $register_clocks $name]]
+        if {$gate ne ""} {
+            foreach group $groups {
+                dict lappend gate_clocks $gate $group
+            }
+        }
+    }
+    set gates [lsort -unique [concat [dict keys $gate_enables] [dict keys $gate_clocks]]]
+    if {[llength $gates] == 0} {
+        error "margins: no clock gate on a port path in $step"
+    }
+    foreach gate $gates {
+        set enables [expr {[dict exists $gate_enables $gate] ? [join [lsort -unique [dict get $gate_enables $gate]] ,] : "-"}]
+        set clocked [expr {[dict exists $gate_clocks $gate] ? [join [lsort -unique [dict get $gate_clocks $gate]] ,] : "-"}]
+        lassign [clock_times [get_pins $gate/CLK]] early late
+        lappend rows [list gate [plain_name [get_cells $gate]] [format %.4f $early] [format %.4f $late] \
+            $enables $clocked]
+    }
 }
 
 # ------------------------------------------------------------------------------

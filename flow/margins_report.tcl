@@ -17,7 +17,8 @@ set func_steps  {func_slow func_typ func_fast}
 # ------------------------------------------------------------------------------
 
 # The specification's window for the clock arrival of every port register,
-# as offsets from the block's mean arrival, and the largest mean at the slow
+# as offsets from the block's mean arrival, the largest mean at the slow
+# corner, and the earliest arrival at a clock gate on a port path at the slow
 # corner. Each figure is a time in ns.
 set insertion_figure [dict create]
 foreach {name variable} {
@@ -26,6 +27,7 @@ foreach {name variable} {
     fast_early  PORT_EARLY_FAST_NS
     fast_late   PORT_LATE_FAST_NS
     slow_mean   MEAN_ARRIVAL_SLOW_NS
+    slow_gate   GATE_EARLIEST_SLOW_NS
 } {
     set value [string trim [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]]
     if {$value eq ""} {
@@ -127,6 +129,11 @@ foreach step $sessions {
                 checked_time $mean $path
                 dict set data $step insertion $group [list $count $mean $low $high]
             }
+            gate {
+                lassign $fields - gate early late enables clocked
+                dict set data $step gate $gate [list [checked_time $early $path] [checked_time $late $path] \
+                    $enables $clocked]
+            }
             read {
                 lassign $fields - sram port slack access macro_clock capture_clock endpoint startpoint
                 foreach value [list $slack $access $macro_clock $capture_clock] {
@@ -148,6 +155,9 @@ foreach step $sessions {
     if {![dict exists $data $step port]
         || ($step in $func_steps && ![dict exists $data $step insertion all_ports])} {
         error "margins: the $step table has no port or no insertion rows"
+    }
+    if {$step in $func_steps && ![dict exists $data $step gate]} {
+        error "margins: the $step table has no clock gate on a port path"
     }
     if {$step in $func_steps} {
         foreach sram [dict keys [dict get $data $step hold]] {
@@ -301,7 +311,41 @@ if {!$passed} {
 }
 lappend judged [format "%s slow mean arrival at the registers: %.3f ns (at most %.3f ns)" \
     [expr {$passed ? "PASS" : "FAIL"}] $block_mean $mean_limit]
-lappend out "Port register insertion delay against the specification's figure" "" {*}$judged ""
+
+# ------------------------------------------------------------------------------
+# Clock gates on port paths
+# ------------------------------------------------------------------------------
+
+lappend out "Clock arrival at the clock gates on port paths, func mode (ns)" ""
+set rows {}
+foreach step $func_steps {
+    set corner [lindex [split $step _] 1]
+    set block_mean [lindex [dict get $data $step insertion clock] 1]
+    dict for {gate fields} [dict get $data $step gate] {
+        lassign $fields early late enables clocked
+        lappend rows [list $corner $gate $enables $clocked [format %.3f $early] [format %.3f $late] \
+            [format %+.3f [expr {($early + $late) / 2.0 - $block_mean}]]]
+    }
+}
+lappend out {*}[table_lines {corner "clock gate" "enable from" "clocks registers of" early late \
+    "midway less the block's mean"} $rows] ""
+lappend out "The arrivals are those at the gate's clock pin. The enable of a gate is" \
+    "checked against its early clock, which the limit below bounds." ""
+
+set earliest {}
+dict for {gate fields} [dict get $data func_slow gate] {
+    if {$earliest eq {} || [lindex $fields 0] < [lindex $earliest 1]} {
+        set earliest [list $gate [lindex $fields 0]]
+    }
+}
+set gate_limit [dict get $insertion_figure slow_gate]
+set passed [expr {[lindex $earliest 1] >= $gate_limit - 1e-6}]
+if {!$passed} {
+    incr insertion_failed
+}
+lappend judged [format "%s slow earliest clock gate on a port path: %s, early clock at %.3f ns (at least %.3f ns)" \
+    [expr {$passed ? "PASS" : "FAIL"}] {*}$earliest $gate_limit]
+lappend out "Port register and clock gate insertion delay against the specification's figures" "" {*}$judged ""
 
 # ------------------------------------------------------------------------------
 # SRAM inputs

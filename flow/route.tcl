@@ -120,16 +120,7 @@ file copy -force $results_dir/6_route.v   $results_dir/final.v
 
 drt::check_drc -output_file $reports_dir/6_route_check_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_clock_skew -digits 3 > $reports_dir/6_route_skew.rpt
-set clock_figures [report_clock_tree $reports_dir/6_route_clock.rpt]
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {capacitance slew fanout input_pin net} -digits 3 \
-    > $reports_dir/6_route_setup.rpt
-report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 3 > $reports_dir/6_route_hold_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 3 > $reports_dir/6_route_hold_fast.rpt
+source $flow_dir/route_report.tcl
 
 set extra [list global_setup [format %.3f $global_setup] global_hold [format %.3f $global_hold] \
     repaired_setup [format %.3f $repaired_setup] repaired_hold [format %.3f $repaired_hold] \

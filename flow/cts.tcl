@@ -38,6 +38,10 @@ estimate_parasitics -placement
 set sram_lead   0.6
 set tree_fanout 8
 
+proc iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 proc tree_driver {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -129,14 +133,44 @@ foreach inst [$block getInsts] {
 if {[llength $search_rows] != 20} {
     error "cts: [expr {[llength $search_rows] / 2}] search_row registers found, 10 expected"
 }
+# A row gate net that drives eight pins already gives one of its registers, the
+# nearest to the search_row register, to the leaf that the latter leaves.
+proc nearest_register {net target} {
+    lassign [$target getLocation] x y
+    set best {}
+    set best_distance {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || $master eq "sg13g2_slgcp_1" || [string match sg13g2_buf_* $master]} {
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $iterm
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 foreach {unit inst} $search_rows {
     set gate_net [[[$block findInst $unit.u_gate_row_pairs.u_cell] findITerm CLK] getNet]
-    if {[llength [$gate_net getITerms]] - 1 >= $tree_fanout} {
-        error "cts: the row gate net of $unit drives $tree_fanout pins already"
-    }
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
-    $clock_pin disconnect
+    if {[llength [$gate_net getITerms]] - 1 >= $tree_fanout} {
+        set swapped [nearest_register $gate_net $inst]
+        if {$swapped eq {}} {
+            error "cts: the row gate net of $unit drives $tree_fanout pins already, none of them a register"
+        }
+        $swapped disconnect
+        $clock_pin disconnect
+        $swapped connect $leaf
+        puts "cts: [iterm_name $swapped] moved to [$leaf getName] to make room"
+    } else {
+        $clock_pin disconnect
+    }
     $clock_pin connect $gate_net
     remove_idle_branch $leaf
     puts [format "cts: %s moved to %s, %.3f ns" [$inst getName] [$gate_net getName] [net_arrival $gate_net]]
@@ -185,6 +219,111 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# ------------------------------------------------------------------------------
+# Power recovery
+# ------------------------------------------------------------------------------
+
+# Cells that repair made larger than their slack needs are sized down, except
+# on port paths (from an input port or to an output port) and SRAM read and
+# write paths, whose cells are kept for the duration. Every setup endpoint
+# keeps at least the floor at the slow corner, the setup margin plus what the
+# wires still to come take. Recovery stays off until the flow's timing agrees
+# with the sign-off's.
+set recover_power [expr {[info exists ::env(FLOW_RECOVER_POWER)] ? $::env(FLOW_RECOVER_POWER) : 0}]
+set recovery_floor 0.20
+
+# Flops, latches, clock gates and SRAMs end a cone.
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getType] eq "BLOCK" || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]}]
+}
+
+# Combinational cells from a net towards its loads, or towards its driver
+proc logic_cone {net direction} {
+    set cells {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $::cone_nets $net]} {
+            continue
+        }
+        dict set ::cone_nets $net 1
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set load [$iterm isInputSignal]
+            if {($direction eq "forward") != $load || [is_sequential $inst]} {
+                continue
+            }
+            lappend cells $inst
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} {
+                    continue
+                }
+                if {($direction eq "forward") ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+proc recovery_kept_cells {} {
+    set ::cone_nets [dict create]
+    set cells {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in {clk ring_clk} || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend cells {*}[logic_cone $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}
+                || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+                continue
+            }
+            lappend cells {*}[logic_cone $net [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]]
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+if {$recover_power} {
+    set kept_cells [lmap inst [recovery_kept_cells] {
+        if {[$inst isDoNotTouch]} { continue }
+        set inst
+    }]
+    foreach inst $kept_cells {
+        $inst setDoNotTouch 1
+    }
+    estimate_parasitics -placement
+    set recovery_start [corner_slack slow max]
+    puts [format "cts: power recovery keeps %d port and SRAM path cells, floor %.3f ns, setup %.3f ns" \
+        [llength $kept_cells] $recovery_floor $recovery_start]
+    repair_timing -recover_power 100 -setup_margin $recovery_floor
+    foreach inst $kept_cells {
+        $inst setDoNotTouch 0
+    }
+    estimate_parasitics -placement
+    set recovery_end [corner_slack slow max]
+    puts [format "cts: after power recovery setup %.3f ns" $recovery_end]
+    if {$recovery_end < min($recovery_floor, $recovery_start) - 0.005} {
+        error [format "cts: power recovery left setup at %.3f ns, under its floor of %.3f ns" \
+            $recovery_end $recovery_floor]
+    }
+    repair_timing -hold -hold_margin $hold_margin
+}
+
 detailed_placement
 check_placement -verbose
 

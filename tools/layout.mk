@@ -10,8 +10,11 @@ LAYOUT_THREADS ?= 4
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
 
 # Options of laypnr's own, which the flow scripts pass on where they are set.
-# Its tree builder trades skew for slack unless -max_skew bounds it.
-export CLOCK_TREE_TOOL_ARGS := -max_skew 0.15
+# Its tree builder trades skew for slack unless -max_skew bounds it. Left to
+# itself it aims at 84 ps at the registers and drives many leaves with buf_8
+# and buf_16. An aim of 120 ps leaves most of them buf_4, which costs the
+# clock network less power.
+export CLOCK_TREE_TOOL_ARGS := -max_skew 0.15 -max_slew 0.12
 PICTURE_TOOL   := openroad
 
 # Timing sessions on the routed layout run in OpenROAD's sta, the timer that

@@ -346,3 +346,111 @@ the run or check that covers each.
        section 14.3).
      - The read path slack, access and tap of each macro in the run record
        at 6.25 ns.
+
+5 Findings on power recovery
+============================
+
+The plan of power recovery (Specification, section 15) was reviewed against
+the requirements and the whole plan before work on power recovery began, with
+the released Specification, RTL, flow and run records for figures. Every
+finding was shown with a concrete case and checked against the RTL and the
+run records, and the plan was fixed. The findings are listed below with the
+test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A measure on the SRAM accesses aimed at accesses that do not happen.
+       Each window read enable is already the bank's needed bit with the
+       issue valid, writes happen only on a popped beat, and the current SRAM
+       reads only on search rows. The only reads without an output row are
+       the six lead-in rows of a strip, which fill the vertical delay lines.
+       Cut on those rows, the capture registers would keep the previous
+       strip's last row, rows 0 to 5 of every strip would come out wrong, and
+       the locked testbench would fail on the first macroblock.
+     - Serious
+     - The SRAM enables are not a measure. The one waste at the SRAMs is the
+       search copy's ``A_DIN``, which follows every write to the load copy
+       through the shared write data register while its ``A_MEN`` is low.
+       It is held only if its share pays for its cells. Its measured share is
+       0.584 mW at 137.5 MHz in the macro group, outside the standard-cell
+       target, and holding it needs a data register of 192 flops beside the
+       SRAM write inputs, so it was not taken (Specification, section 15.3).
+     - The locked testbench on the RTL and the netlists after every RTL
+       change (runs 27 and 28), and the macro group of the power breakdown,
+       which stays at 13.033 mW in runs 26 to 28.
+   * - P2
+     - The target was set on the sign-off's power figure, which is not full
+       load. Its 65.19 mW is 2,808.9 nJ over the whole 43.09 µs workload run,
+       start-up included, with the SRAMs. With no gain at the SRAMs or from
+       isolation, a cut of 10% in it falls on the standard cells and needs
+       about 12.3% of their full-load figure, which no measured share
+       supported.
+     - Serious
+     - The target is the project's full-load standard-cell figure, at most
+       52.3 mW at 137.5 MHz and 60.9 mW at 160 MHz. The sign-off's figure is
+       reported beside it and must not rise (Specification, section 15.1).
+     - The power script's full-load figure held to its target at both grades
+       in every full run (commit eb75b6f), which fails on release 2.0's
+       routed netlist as it must, and a goal on ``power_mw`` in both
+       sign-off configurations at run 26's 65.194 and 75.922 mW
+       (commit 039fcc0).
+   * - P3
+     - Isolation was planned where it already exists. The interpolator,
+       candidate select and SATD inputs are isolated in the RTL, and every
+       aligned row is used. A gate at the aligner's inputs would add a level
+       to the block's worst path at 160 MHz (+0.324 ns) for no gain.
+     - Minor
+     - Isolation is added only where the breakdown shows inputs toggling for
+       results that are not used. None was added.
+     - The breakdown by unit in the record of each run that changes the RTL
+       (run 27).
+   * - P4
+     - Recovery by downsizing would spend the slack of the 160 MHz grade.
+       Repaired to the flow's guard band of 0.15 ns, less the 0.049 ns that
+       the sign-off lost after repair in run 24, a path keeps about
+       +0.10 ns. The east ready inputs would fall from +0.661 ns to that
+       floor, below the +0.204 ns from which the Specification derived the
+       early limit on the clock of the port registers.
+     - Minor
+     - Every cell on a port path or an SRAM path is left out of recovery,
+       and the slack floor of 0.20 ns is stated before the run. The window
+       of the port registers is derived again from the new port slacks. A
+       trial of recovery on release 2.0's tree, with the 5,464 cells of
+       those paths kept, resized no cell, and no recovery runs in the flow.
+     - The slack of every port group, the clock arrival of the port
+       registers and that of the clock gates on port paths in the margins
+       report at both grades, and the sign-off's setup at 6.25 ns.
+   * - P5
+     - Hold at the SRAM inputs was protected at the fast corner alone. The
+       slow corner sets the hold target there (finding R5), its leads of 0.59
+       to 0.72 ns move more than the fast corner's when the tree is built
+       again, and the least slack of release 2.0 at the slow corner is
+       +0.255 ns.
+     - Minor
+     - Every SRAM input group keeps at least release 2.0's worst at both
+       corners, +0.255 ns slow and +0.105 ns fast.
+     - The hold table of every SRAM input group at both corners in each run
+       record. Runs 27 and 28 keep +0.342 and +0.346 ns at the slow corner
+       and +0.135 and +0.116 ns at the fast corner.
+   * - P6
+     - The planned breakdown could not be built from instance power. Instance
+       power gives one internal figure for each cell, so the energy of a
+       flop's clock edge stays inside the flop, and the registers cannot be
+       separated from their clock pins, although that energy is what the
+       measure on hold multiplexers aims at.
+     - Minor
+     - The breakdown uses the timer's clock network, sequential,
+       combinational and macro groups. The register clock-pin energy is
+       estimated from each flop's Liberty clock-pin internal power at its
+       slew times its clock toggles (Specification, section 15.2).
+     - The breakdown of run 26's layout (commit eb75b6f), whose groups and
+       units add up to the script's totals of 58.088 and 67.660 mW, and the
+       same breakdown in every later run record.

@@ -394,6 +394,9 @@ The filter columns are the horizontal ones and the vertical ones of the h and
 j kinds. At most 3% of the registers are ungated. The gates sit at the roots of
 their groups and are cloned for each group, so the clock tree above the gates
 stays small.
+Release 2.1 gives the wide result registers of the SATD units, the current
+writer and the compare tree gates of their own inside these groups
+(section 15.3).
 
 8.2 Power targets
 -----------------
@@ -416,6 +419,8 @@ no traffic. The 1080p15 run offers one macroblock every 1,120 cycles. All three
 figures and both ratios are reported on each full run. Release 1.2 takes
 57.686 mW at full load, 4.266 mW idle (7.4% of full load) and 30.885 mW at
 1080p15 (53.5%) in run 20.
+Release 2.1 lowers full-load power against a target of its own
+(section 15).
 
 9 Scan
 ======
@@ -1087,3 +1092,203 @@ sustained figure about 537 cycles of the 544 (section 3.1). Each SATD unit's
 clock gate enable would cover five cycles after the last residue row instead
 of four, and the enable of rate cost, compare tree and mode decision would
 open one cycle later (section 8.1). The stage would add about 240 flops.
+
+15 Power recovery
+=================
+
+Release 2.1 lowers the standard-cell power of the block at both grades. The
+function, the cycle counts, the outline, the pins, both grades and every
+figure of release 2.0 that is a target stay as they are.
+
+15.1 Target
+-----------
+
+The target is set on full-load standard-cell power, measured as in
+section 8.2 on the full-load window of the locked testbench, at 10% under the
+layout of release 2.0 (run 26). Both ratios of section 8.2 still hold at both
+grades. The sign-off's own power figure averages the whole workload run,
+start-up included, with the SRAMs. It is reported beside the target and must
+not rise above release 2.0's figure. The figures are listed below.
+
+==========================================  ===========  ===========
+Figure (mW)                                 137.5 MHz    160 MHz
+==========================================  ===========  ===========
+Full load, run 26                           58.088       67.660
+Full load, 90% of run 26                    52.279       60.894
+Full-load target                            52.3         60.9
+Sign-off power, run 26                      65.194       75.921
+Sign-off power, most allowed                65.194       75.922
+==========================================  ===========  ===========
+
+The ratios move when full-load power falls. The 1,120-cycle run takes about
+0.471 of full-load power plus 0.529 of idle power (section 8.2). If full load
+falls by x mW and idle power stays, the 1,120-cycle figure falls by about
+0.471 x, and its ratio at 137.5 MHz becomes
+(31.358 - 0.471 x) / (58.088 - x). At the target, x = 5.8 mW, this is 54.8%
+against 54.0% in run 26, and idle rises from 7.9% to 8.8% of full load. The
+58% limit is reached only near x = 21 mW. A measure that raises idle power,
+such as more gates at the root or more ungated registers, is therefore judged
+on all three figures and not on full load alone. The static IR drop is
+measured again at the new power.
+
+15.2 Breakdown
+--------------
+
+Each of the three workloads at each grade is split into the timer's groups
+(clock network, sequential, combinational) and by unit, with the SRAMs in a
+macro group of their own that is not part of the standard-cell figure. A cell
+belongs to the unit in its instance name. A cell without one, such as a
+buffer that the layout adds, belongs to the unit whose register, clock gate
+and SRAM inputs it reaches most often through logic, with clock pins left
+out. Instance power keeps the energy of a flop's clock edge inside the flop,
+so the register clock-pin power is estimated apart. It is each flop's Liberty
+clock-pin internal energy at the slew of its clock pin, times that flop's
+clock toggles in the trace, and it is given beside the sequential group,
+which contains it. The groups and the units must each add up to the
+script's total within 0.1%, and the script fails on a netlist or a trace that
+it cannot read.
+
+The breakdown of release 2.0 by group is listed below, from the power script
+on run 26's layout. The register clock-pin power is given in brackets.
+
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+Group (mW)      Full,            Idle,           1,120 cycles,    Full,            Idle,           1,120 cycles,
+                137.5 MHz        137.5 MHz       137.5 MHz        160 MHz          160 MHz         160 MHz
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+Clock network   13.511           3.524           8.326            15.731           4.095           9.690
+Sequential      29.263 [10.874]  1.064 [0.509]   15.258 [5.480]   34.088 [12.667]  1.236 [0.591]   17.774 [6.383]
+Combinational   15.314           0.008           7.774            17.840           0.008           9.056
+Standard cells  58.088           4.596           31.358           67.660           5.339           36.519
+SRAMs           13.033           0.001           4.015            15.161           0.001           4.671
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+
+The largest units at full load are listed below, from the same run. The ten
+SATD units are given together. The clock network is the largest single share,
+and about 37% of the sequential group is spent at the register clock pins.
+
+========================  ================  ================
+Unit (mW)                 137.5 MHz         160 MHz
+========================  ================  ================
+Clock network             13.511            15.731
+SATD units, ten           20.247 [4.416]    23.588 [5.144]
+``u_interp``              9.869 [2.638]     11.498 [3.073]
+``u_win_rd``              3.031 [1.176]     3.531 [1.370]
+``u_cand``                3.012 [0.508]     3.510 [0.591]
+``u_win_wr``              2.550 [0.488]     2.970 [0.568]
+``u_align``               1.572 [0.249]     1.831 [0.290]
+``u_cur_wr``              1.391 [0.590]     1.620 [0.688]
+``u_prd``                 0.917 [0.123]     1.068 [0.143]
+========================  ================  ================
+
+A flop takes about 38 fJ for every clocked cycle even when its data does not
+change. This figure comes from a regression of the flops' instance power on
+their clock, Q and D toggles over run 26's full-load window, against about
+21 fJ for the Liberty clock pin alone. Counted for each register group as
+clocked cycles less the cycles in which any bit changed, it bounds what a
+perfect clock gate on every group could save in the flops alone at 5.88 mW
+at 137.5 MHz.
+
+15.3 Measures
+-------------
+
+The measures are taken in the order of their share of release 2.0's power.
+Each has its expected gain stated before its run and its measured gain after,
+by the power script at 137.5 MHz and full load unless a row says otherwise.
+Layout measures are judged at the clock tree stage or on global routes with
+the same full-load trace. The measures are listed below.
+
+==========================  =========================  =========================  =========================  ==========
+Measure                     Power addressed, run 26    Expected gain              Measured gain              Status
+==========================  =========================  =========================  =========================  ==========
+Clock tree aimed at 120 ps  clock network 13.511 mW,   0.65 mW on run 26's        53.893 to 52.446 mW        adopted,
+at the register clock pins  1,645 buffers under the    placement, 1.55 mW on      (run 28), clock network    run 28
+                            gates, 579 of them         run 27's, both at the      13.618 to 11.997 mW
+                            ``buf_8`` or ``buf_16``    tree stage
+Registers that reload an    5.88 mW bound on the       2.90 mW in the flops of    58.088 to 53.893 mW        adopted,
+unchanged value, behind     flops' clock energy of     the gated groups, by the   (run 27), sequential       run 27
+clock gates of their own    all register groups        same bound                 29.263 to 26.808 mW
+Other tree structures       clock network              judged one by one at the   none kept setup at         dropped
+                                                       tree stage                 6.25 ns and saved more
+                                                                                  than the 120 ps aim
+Power-priced placement      clock network and          not stated                 +0.31 and -0.04 mW at      dropped
+                            combinational                                         the tree stage
+Search copy ``A_DIN``       0.584 mW in the SRAM       none in the standard-cell  not run                    not taken
+held                        group                      figure, 192 flops added
+Downsizing, port and SRAM   1.41 mW in data cells of   0.4 mW at most             no cell resized on         dropped
+paths kept, floor 0.20 ns   drive 2 to 8 (run 27)                                 run 26's tree
+Weak cells on long wires    not separated              not stated                 +0.43 mW with a data       dropped
+                                                                                  slew limit of 0.8 ns
+Operand isolation           inputs of interpolator,    none                       none added                 not taken
+                            candidate select and
+                            SATD units isolated
+                            already
+==========================  =========================  =========================  =========================  ==========
+
+The registers measure gives 43 groups of 8 bits or more a clock gate of their
+own. These registers took every edge of their unit's gated clock and
+reloaded the same value through a hold multiplexer. They are the
+accumulators, partition sums, block sums and row pairs of the SATD units, the
+current SRAM's write data and row copies in the current writer, and the costs
+of the compare tree. Each gate sits behind the gate wrapper with ``scan_en``
+on its test enable and is enabled from the flop that had been the
+multiplexer's select. The sequential group fell by 2.455 mW and the
+combinational group by 1.848 mW, since synthesis no longer builds the hold
+multiplexers (54,570 cells against 59,282). Idle power rose from 4.596 to
+4.858 mW because the tree under the gates grew, and the tree aim more than
+recovered it (4.398 mW in run 28).
+
+Left to itself the tree builder aims at 84 ps at the register clock pins and
+drives many leaves with ``buf_8`` and ``buf_16``. At 120 ps most leaves stay
+``buf_4``. Aims of 130 and 150 ps and a tree without ``buf_16`` gave a lower
+clock network at the tree stage but lost setup at 6.25 ns, as did ``buf_2``
+leaves and smaller sink clusters. Gates placed at their group's centroid cost
+0.65 mW more, and clock trunks on the upper layers saved 0.08 mW at most
+(run 28).
+
+The search copy's ``A_DIN`` toggles while that copy is not written cost
+0.584 mW at 137.5 MHz in the SRAM group, which the target does not count.
+Holding them needs a data register of 192 flops beside the SRAM write inputs,
+which adds standard-cell power and new paths to the hold of every window SRAM
+input group (section 5). Downsizing every upsized data cell would save at
+most about 0.4 mW (run 27), and a trial on release 2.0's tree, with the 5,464
+cells of port and SRAM paths kept and a floor of 0.20 ns, resized no cell.
+
+Run 28 misses the target by 0.146 mW at 137.5 MHz (52.446 mW) and by 0.184 mW
+at 160 MHz (61.084 mW), with idle at 8.4% and the 1,120-cycle run at 54.1% of
+full load at both grades. After run 27 the bound of section 15.2 over all
+register groups is 2.97 mW, spread thinly over many groups.
+
+15.4 Flow timing against the sign-off
+-------------------------------------
+
+The flow's report of the routed layout extracts the wires with the via
+resistances of the technology LEF, since the router's database holds a tenth
+of them from Via1 up. It reads the extracted parasitics at each corner with
+the sign-off's scaling, 1.12 times the capacitance at the slow corner and 0.88
+times at the fast corner, and reads the constraints again on the routed
+wires. The flow's and the sign-off's slack are then compared for the worst
+endpoint of each path class and the ten worst endpoints overall, setup at the
+slow corner and hold at the fast corner, and a pair more than 20 ps apart is
+flagged. The comparison on release 2.0's layout at 6.25 ns is listed below.
+
+==========================  ===========  ===========  ===========
+Figure (ns)                 Flow,        Flow,        Sign-off
+                            before       now
+==========================  ===========  ===========  ===========
+Worst setup, slow           +0.481       +0.298       +0.324
+Worst hold, fast            +0.050       +0.050       +0.050
+==========================  ===========  ===========  ===========
+
+Of the compared pairs, 28 differ by more than 20 ps, and in every one the
+flow reads lower than the sign-off. The router's extractor gives 3.2% more
+capacitance than the sign-off's, and the same timing session run on the
+sign-off's parasitics agrees within -7 and +5 ps. The output port classes
+(east outputs by 0.105 ns, west ready outputs by 0.162 ns) differ more,
+because a session with two corners picks another reference register for the
+output budgets. Since the flow errs low, a floor met in the flow is met at the
+sign-off. In run 28 the flow read +0.443 ns and the sign-off +0.508 ns.
+
+The margins report also gives the clock arrival at each clock gate that ends
+a port path, early and late, at every corner and both grades, and holds the
+earliest to 0.46 ns at the slow corner (section 14.4). On release 2.0's
+layout that is the current writer's gate, at 1.008 ns.

@@ -25,7 +25,10 @@ its pin. Their slack is the sign-off's at 160 MHz (``fme_160``). Run 25's
 layout is that of release 2.0, and its record runs wrote the figures of both
 configurations into ``signoff.csv``. Run 26, release 2.0, rebuilt that layout
 in a fresh clone and signed it off as ``fme`` at 137.5 MHz and as ``fme_160``
-at 160 MHz, with a row for each.
+at 160 MHz, with a row for each. Runs 27 and 28 are the first steps of power
+recovery. Run 27 gave the wide result registers clock gates of their own, and
+run 28 aimed the clock tree at 120 ps at the register clock pins. Their slack
+is the sign-off's at 160 MHz.
 Figures come from the reports of the run named, on the commit given. Slack is
 at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -62,6 +65,8 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 25   `25_port_buffers`_          5d5d744  GDS, sign-off  +0.324    0    +0.050       154 \*\*\*  0 / 0       1.262 cells
 26   `26_release_2_0`_           da7fc0b  GDS, release   +1.344    0    +0.050       154 \*\*\*  0 / 0       1.262 cells
 26   `26_release_2_0`_           da7fc0b  160 MHz grade  +0.324 §  0    +0.050       154 \*\*\*  0 / 0       1.262 cells
+27   `27_gated_registers`_       d38d004  GDS, timing ‡  +0.478    0    +0.057       -           -           1.215 cells
+28   `28_tree_aim`_              b62a974  GDS, timing ‡  +0.508    0    +0.077       -           0 / -       1.209 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -74,7 +79,8 @@ The DRC column gives the router's own count and the sign-off's router check.
 bound scaled with it. TNS was -1.867 ns over 27 endpoints.
 ‡ The sign-off's timing checks alone. Run 23's flow is that of a33aa97
 without its SRAM hold uncertainty lines, which was never committed on its own.
-Hold in runs 22 to 25 is the worst of both modes at the fast corner.
+Hold in runs 22 to 25, 27 and 28 is the worst of both modes at the fast
+corner.
 § The second row of run 26 is the same layout and release run, signed off
 as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed off as ``fme``
 at 7.27 ns.
@@ -108,3 +114,5 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _24_sram_clock_hold: 24_sram_clock_hold.rst
 .. _25_port_buffers: 25_port_buffers.rst
 .. _26_release_2_0: 26_release_2_0.rst
+.. _27_gated_registers: 27_gated_registers.rst
+.. _28_tree_aim: 28_tree_aim.rst

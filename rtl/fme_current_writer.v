@@ -55,7 +55,9 @@ module fme_current_writer (
     reg                     capture_valid;
     reg  [31:0]             capture_data;
     reg                     registered_drain;
+    reg                     skid_enable;
     wire                    writer_clk;
+    wire                    skid_clk;
     wire                    write_data_clk;
     wire                    row_clk;
 
@@ -98,12 +100,26 @@ module fme_current_writer (
         end
     end
 
+    // The skid register loads on an accepted beat, which is known only in its
+    // own cycle. Its gate is enabled from a registered copy of the state part
+    // of the load condition, so it is on in every cycle in which a beat could
+    // load and the hold multiplexer still decides.
+    fme_clock_gate u_gate_skid (
+        .clk         (clk),
+        .enable      (skid_enable),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
     always @(posedge writer_clk) begin
         if (stage_load & skid_valid) begin
             stage_data <= skid_data;
         end else if (stage_load & accept) begin
             stage_data <= cur_data;
         end
+    end
+
+    always @(posedge skid_clk) begin
         if (~stage_load & accept) begin
             skid_data <= cur_data;
         end
@@ -179,6 +195,16 @@ module fme_current_writer (
             registered_drain <= 1'b0;
         end else begin
             registered_drain <= stage_valid_next & (used_count_next != 3'd4);
+        end
+    end
+
+    // Skid enable, made the same way: the skid register can load while the
+    // stage holds and the writer is full but still ready.
+    always @(posedge writer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_enable <= 1'b0;
+        end else begin
+            skid_enable <= stage_valid_next & (used_count_next == 3'd4) & ~skid_next;
         end
     end
 

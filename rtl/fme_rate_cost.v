@@ -170,11 +170,40 @@ module fme_rate_cost (
 
     wire [13:0] product = weight * length_sum;
 
+    // Each half of the rate register has a gate of its own. Its enable is the
+    // length stage's valid and index half, computed a cycle ahead on the
+    // unit clock, so it equals that condition in every cycle.
+    reg  [1:0]  rate_enable;
+    wire [1:0]  rate_clk;
+
+    always @(posedge cost_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rate_enable <= 2'b00;
+        end else begin
+            rate_enable <= {difference_valid & (difference_index >= 4'd5),
+                            difference_valid & (difference_index < 4'd5)};
+        end
+    end
+
+    fme_clock_gate u_gate_rate_low (
+        .clk         (clk),
+        .enable      (rate_enable[0]),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk[0])
+    );
+
+    fme_clock_gate u_gate_rate_high (
+        .clk         (clk),
+        .enable      (rate_enable[1]),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk[1])
+    );
+
     genvar c;
 
     generate
         for (c = 0; c < 10; c = c + 1) begin : g_rate
-            always @(posedge cost_clk) begin
+            always @(posedge rate_clk[c / 5]) begin
                 if (length_valid & (length_index == c)) begin
                     rate[c*14 +: 14] <= product;
                 end

@@ -68,7 +68,38 @@ module fme_result (
     end
 
     // Result sequence number
+    // The number steps on the last beat of an entry, whose send depends on
+    // the stream's ready in the same cycle. Its gate is enabled a cycle ahead
+    // whenever an entry is held at its last beat, a superset of every step.
+    reg  [1:0] beat_next;
+    reg        sequence_enable;
+    wire       sequence_clk;
+
+    always @(*) begin
+        beat_next = beat;
+        if (pop) begin
+            beat_next = 2'd0;
+        end else if (beat_sent) begin
+            beat_next = beat + 2'd1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_enable <= 1'b0;
+        end else begin
+            sequence_enable <= (count_next != 2'd0) & (beat_next == 2'd2);
+        end
+    end
+
+    fme_clock_gate u_gate_sequence (
+        .clk         (clk),
+        .enable      (sequence_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    always @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             sequence_number <= 8'd0;
         end else if (pop) begin

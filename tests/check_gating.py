@@ -30,6 +30,10 @@ GROUP_GATES += [
     ("u_cur_wr", "u_gate_write_data", r"a_din\[\d+\]|a_addr\[\d+\]", 40),
     ("u_cur_wr", "u_gate_row", r"cur_row_a\[\d+\]|cur_row_b\[\d+\]", 64),
     ("u_cmp", "u_gate_cost", r"cost\[\d+\]|cost_part\[\d+\]|cost_frac\[\d+\]|cost_mv\[\d+\]", 184),
+    ("u_cur_wr", "u_gate_skid", r"skid_data\[\d+\]", 32),
+    ("u_rate", "u_gate_rate_low", r"rate\[(\d|[1-6]\d)\]", 70),
+    ("u_rate", "u_gate_rate_high", r"rate\[(7\d|8\d|9\d|1[0-3]\d)\]", 70),
+    ("u_res", "u_gate_sequence", r"sequence_number\[\d+\]", 8),
 ]
 
 LATER_CHECKS = ["netlist", "clock_traces", "ungated_share", "row_pairs", "search_row", "group_gates",

@@ -112,9 +112,14 @@ module fme_whitebox_tb;
 
     // A group behind a gate of its own must load on exactly the edges on
     // which its old hold multiplexer loaded it: where its load condition
-    // held and the clock of its unit ran.
+    // held and the clock of its unit ran. A group whose load takes a port in
+    // the same cycle has a gate enabled from a superset of that condition,
+    // which must be on wherever the condition holds.
 `define FME_GATE_CHECK(INSTANCE, GROUP, SELECT, UNIT_ENABLE, GATE_ENABLE) \
     fme_gate_load_check #(.NAME(GROUP)) INSTANCE ( \
+        .clk(bench.clk), .select(SELECT), .unit_enable(UNIT_ENABLE), .enable(GATE_ENABLE));
+`define FME_GATE_COVER_CHECK(INSTANCE, GROUP, SELECT, UNIT_ENABLE, GATE_ENABLE) \
+    fme_gate_load_check #(.NAME(GROUP), .SUPERSET(1)) INSTANCE ( \
         .clk(bench.clk), .select(SELECT), .unit_enable(UNIT_ENABLE), .enable(GATE_ENABLE));
 
 `define FME_SATD_GATE_CHECKS(unit) \
@@ -144,9 +149,22 @@ module fme_whitebox_tb;
                     bench.dut.u_cur_wr.u_gate.enable, bench.dut.u_cur_wr.u_gate_row.enable)
     `FME_GATE_CHECK(cost_check, "u_cmp.cost", bench.dut.u_cmp.satd_done,
                     bench.dut.u_cmp.u_gate.enable, bench.dut.u_cmp.u_gate_cost.enable)
+    `FME_GATE_CHECK(rate_low_check, "u_rate.rate[69:0]",
+                    bench.dut.u_rate.length_valid & (bench.dut.u_rate.length_index < 4'd5),
+                    bench.dut.u_rate.u_gate.enable, bench.dut.u_rate.u_gate_rate_low.enable)
+    `FME_GATE_CHECK(rate_high_check, "u_rate.rate[139:70]",
+                    bench.dut.u_rate.length_valid & (bench.dut.u_rate.length_index >= 4'd5),
+                    bench.dut.u_rate.u_gate.enable, bench.dut.u_rate.u_gate_rate_high.enable)
+
+    `FME_GATE_COVER_CHECK(skid_data_check, "u_cur_wr.skid_data",
+                          ~bench.dut.u_cur_wr.stage_load & bench.dut.u_cur_wr.accept,
+                          bench.dut.u_cur_wr.u_gate.enable, bench.dut.u_cur_wr.u_gate_skid.enable)
+    `FME_GATE_COVER_CHECK(sequence_check, "u_res.sequence_number", bench.dut.u_res.pop,
+                          1'b1, bench.dut.u_res.u_gate_sequence.enable)
 
 `undef FME_SATD_GATE_CHECKS
 `undef FME_GATE_CHECK
+`undef FME_GATE_COVER_CHECK
 
 endmodule
 
@@ -155,7 +173,8 @@ endmodule
 // ============================================================================
 
 module fme_gate_load_check #(
-    parameter string NAME = ""
+    parameter string NAME     = "",
+    parameter bit    SUPERSET = 0
 ) (
     input logic clk,
     input logic select,
@@ -163,12 +182,18 @@ module fme_gate_load_check #(
     input logic enable
 );
 
+    logic load;
+    logic wrong;
+
+    assign load  = select & unit_enable;
+    assign wrong = SUPERSET ? (enable !== 1'b0 && enable !== 1'b1) || (load !== 1'b0 && enable !== 1'b1)
+                            : load !== enable;
+
     // Enables are sampled on the falling edge, where each gate's latch passes
     // them to the next rising edge.
     always @(negedge clk)
-        if (fme_whitebox_tb.bench.armed && fme_whitebox_tb.bench.rst_n === 1'b1 &&
-            (select & unit_enable) !== enable)
+        if (fme_whitebox_tb.bench.armed && fme_whitebox_tb.bench.rst_n === 1'b1 && wrong)
             fme_whitebox_tb.bench.report_error($sformatf("register_gating: %s gate enable %b where the old load was %b",
-                                                         NAME, enable, select & unit_enable));
+                                                         NAME, enable, load));
 
 endmodule

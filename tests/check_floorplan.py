@@ -317,10 +317,13 @@ def run_checks(layout, floorplan, settings, chains, lef):
         report("utilization", False, "no floorplan DEF to measure")
     else:
         utilization, cell_area, macro_area = utilization_of(floorplan["components"].values())
-        report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND
-               and floorplan["die"] == die,
+        # The outline was sized for 53% at RTL freeze and is fixed since. A
+        # netlist that power recovery made smaller leaves it less full, and
+        # nothing is added to fill it, so only the upper edge of the band holds.
+        report("utilization", utilization <= UTILIZATION + UTILIZATION_BAND and floorplan["die"] == die,
                "%.1f %% at the floorplan (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), "
-               "target %.0f +/- %.0f" % (utilization, cell_area, macro_area, free, UTILIZATION, UTILIZATION_BAND))
+               "outline sized for %.0f %%, at most %.0f %%"
+               % (utilization, cell_area, macro_area, free, UTILIZATION, UTILIZATION + UTILIZATION_BAND))
     # The band after repair was set for the placed layout. A routed layout
     # also holds the clock tree, whose buffers are left out of the figure.
     tree = {instance for net in layout["clock_nets"] for instance, pin in layout["nets"][net]

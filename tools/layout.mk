@@ -6,7 +6,7 @@
 # itself only draws the pictures, since laypnr draws none and its .odb files
 # are read back as DEF.
 LAYOUT_TOOL    := laypnr
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
 
 # Options of laypnr's own, which the flow scripts pass on where they are set.

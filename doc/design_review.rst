@@ -384,8 +384,8 @@ test or run that covers each.
        target, and holding it needs a data register of 192 flops beside the
        SRAM write inputs, so it was not taken (Specification, section 15.3).
      - The locked testbench on the RTL and the netlists after every RTL
-       change (runs 27 and 28), and the macro group of the power breakdown,
-       which stays at 13.033 mW in runs 26 to 28.
+       change (runs 27 to 29), and the macro group of the power breakdown,
+       which stays at 13.033 mW in runs 26 to 29.
    * - P2
      - The target was set on the sign-off's power figure, which is not full
        load. Its 65.19 mW is 2,808.9 nJ over the whole 43.09 µs workload run,
@@ -427,7 +427,12 @@ test or run that covers each.
        those paths kept, resized no cell, and no recovery runs in the flow.
      - The slack of every port group, the clock arrival of the port
        registers and that of the clock gates on port paths in the margins
-       report at both grades, and the sign-off's setup at 6.25 ns.
+       report at both grades, and the sign-off's setup at 6.25 ns. On
+       run 29's layout at 6.25 ns the east ready inputs keep +0.614 ns and
+       the west inputs +0.788 ns, the port registers lie 0.140 ns before to
+       0.075 ns after the mean at the slow corner, and the earliest gate on
+       a port path is clocked at 0.868 ns. The window derived again from
+       these slacks is in the Specification, section 14.4.
    * - P5
      - Hold at the SRAM inputs was protected at the fast corner alone. The
        slow corner sets the hold target there (finding R5), its leads of 0.59
@@ -439,7 +444,10 @@ test or run that covers each.
        corners, +0.255 ns slow and +0.105 ns fast.
      - The hold table of every SRAM input group at both corners in each run
        record. Runs 27 and 28 keep +0.342 and +0.346 ns at the slow corner
-       and +0.135 and +0.116 ns at the fast corner.
+       and +0.135 and +0.116 ns at the fast corner. In the margins report of
+       run 29, the layout of release 2.1, the least is +0.441 ns at the slow
+       corner (``A_DIN`` of ``u_win_c0_b2``) and +0.135 ns at the fast corner
+       (``A_ADDR`` of ``u_win_c0_b1``).
    * - P6
      - The planned breakdown could not be built from instance power. Instance
        power gives one internal figure for each cell, so the energy of a

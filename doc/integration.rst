@@ -454,15 +454,15 @@ The rails run east-west along the rows, and the SRAM straps run east-west over
 each SRAM across its Metal4 supply pins.
 
 The static IR drop at each grade is listed below. It was computed at the
-power of the sign-off's full-load workload at that grade (65.19 mW at
-137.5 MHz and 75.92 mW at 160 MHz, SRAMs included, typical corner), with each
-rail fed over its 29 TopMetal1 pin shapes.
+power of the sign-off's workload run at that grade (59.90 mW at 137.5 MHz and
+69.75 mW at 160 MHz, SRAMs included, typical corner), with each rail fed over
+its 29 TopMetal1 pin shapes.
 
 =====  ===========  ===========  =====  ======
 Rail   137.5 MHz    160 MHz      Limit  Run
 =====  ===========  ===========  =====  ======
-VDD    0.070%       0.082%       2%     26
-VSS    0.110%       0.128%       2%     26
+VDD    0.098%       0.114%       2%     29
+VSS    0.066%       0.076%       2%     29
 =====  ===========  ===========  =====  ======
 
 The drops of the chip's grid and the block's grid add. The figures above are
@@ -472,34 +472,50 @@ the chip's vias belongs to that share, because the block's figure feeds each
 strap over its whole length.
 
 The three power figures of each grade below are standard-cell power of the
-routed netlist of release 2.0 in run 26. They are at the typical corner
+routed netlist of release 2.1 in run 29. They are at the typical corner
 (typ_1p20V_25C), with the parasitics that the sign-off extracted from the
 routed layout and the activity of the testbench's ``workload``, ``idle`` and
 ``rate_1080p15`` runs on that netlist, each over its measurement window. The
 testbench runs ``clk`` at 7.27 ns for the 137.5 MHz grade and at 6.24 ns for
 the 160 MHz grade (section 9). The SRAM macros are not included. Release
-1.2's figures (run 20) are given for comparison.
+2.0's figures (run 26) are given for comparison.
 
-=============  ===========  ============  ===========  ============  ===========  =====
-Workload       137.5 MHz    Of full load  160 MHz      Of full load  Release 1.2  Limit
+=============  ===========  ============  ===========  ============  ===============  ==========
+Workload       137.5 MHz    Of full load  160 MHz      Of full load  Release 2.0      Limit
                (mW)                       (mW)                       (mW)
-=============  ===========  ============  ===========  ============  ===========  =====
-Full load      58.088       100%          67.660       100%          57.686       none
-Idle           4.596        7.9%          5.339        7.9%          4.266        15%
-1080p15        31.358       54.0%         36.519       54.0%         30.885       58%
-=============  ===========  ============  ===========  ============  ===========  =====
+=============  ===========  ============  ===========  ============  ===============  ==========
+Full load      52.177       100%          60.771       100%          58.088, 67.660   52.3 and
+                                                                                      60.9 mW
+Idle           4.499        8.6%          5.224        8.6%          4.596, 5.339     15%
+1080p15        28.272       54.2%         32.922       54.2%         31.358, 36.519   58%
+=============  ===========  ============  ===========  ============  ===============  ==========
 
 Full load is macroblocks back to back with no stall, idle is the block
 configured and drained with both clocks running, and 1080p15 offers one
 macroblock every 1,120 cycles. The cycle counts do not depend on the grade,
 so the energy of each run is the same at both grades and the power grows with
-the clock frequency. Both ratios therefore agree between the grades. Against
-release 1.2 at 137.5 MHz, the logic of the new layout takes 0.80 mW more at
-full load and its clock network 0.35 mW less. At idle the clock network takes
-0.33 mW more, which raises the idle ratio from 7.4% to 7.9%. The sign-off's
-own power check, which includes the SRAM macros, gave 65.19 mW at 137.5 MHz
-and 75.92 mW at 160 MHz for its full-load workload in run 26, of which the
-seven SRAMs took 12.38 mW and 14.41 mW (19%).
+the clock frequency. Both ratios therefore agree between the grades. The same
+figures by group are listed below, with the power at the register clock pins,
+which the sequential group contains, in brackets.
+
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+Group (mW)      Full,            Idle,           1080p15,         Full,            Idle,           1080p15,
+                137.5 MHz        137.5 MHz       137.5 MHz        160 MHz          160 MHz         160 MHz
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+Clock network   11.974           3.470           7.541            13.937           4.030           8.773
+Sequential      26.400 [9.127]   1.022 [0.489]   13.746 [4.617]   30.753 [10.632]  1.187 [0.568]   16.012 [5.378]
+Combinational   13.804           0.007           6.986            16.080           0.007           8.138
+Standard cells  52.177           4.499           28.272           60.771           5.224           32.922
+SRAMs           13.033           0.001           4.015            15.161           0.001           4.671
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+
+Most of the idle power (3.470 of 4.499 mW at 137.5 MHz) is the clock network,
+which keeps running above the gates while the block waits. Against release
+2.0, full load is 10.2% lower at both grades and idle 0.097 mW lower at 137.5
+MHz. The sign-off's own power check averages its whole workload run, start-up
+included, with the SRAM macros. It gave 59.90 mW at 137.5 MHz and 69.75 mW at
+160 MHz on run 29's layout, of which the seven SRAMs took 12.38 mW and 14.41
+mW (21%), against 65.19 and 75.92 mW in release 2.0 (run 26).
 
 7 Views
 =======

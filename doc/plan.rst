@@ -388,15 +388,19 @@ Window reader and aligner                        while they carry rows
 Current writer                                   while it writes or reads
 Result and prediction outputs                    while they hold data
 Ring register                                    while ``ring_shift`` is high
+Wide result registers inside a group (SATD       exactly when the register loads, from a
+sums and row pairs, current SRAM write data and  register
+row copies, compare costs, rate cost halves)
+Current writer's skid data, result sequence      on a registered superset of the load, which
+number                                           keeps the hold multiplexer
 ===============================================  ===========================================
 
 The filter columns are the horizontal ones and the vertical ones of the h and
 j kinds. At most 3% of the registers are ungated. The gates sit at the roots of
 their groups and are cloned for each group, so the clock tree above the gates
 stays small.
-Release 2.1 gives the wide result registers of the SATD units, the current
-writer and the compare tree gates of their own inside these groups
-(section 15.3).
+Release 2.1 adds 47 gates inside these groups, on registers that had
+reloaded an unchanged value, each enabled from a register (section 15.3).
 
 8.2 Power targets
 -----------------
@@ -987,25 +991,61 @@ of its group. Its clock must not arrive earlier than 0.46 ns.
 
 These limits rest on the port paths of run 20. A new layout changes the paths,
 and its own window follows from its slacks and offsets in the same way. The
-figures of the release 2.0 layout at the slow corner, from
-``make signoff-margins`` in run 26 and, for the clock gate, the sign-off's
-timing of ``fme_160``, are listed below. Every figure lies inside its limit.
+figures of the release 2.0 layout (run 26) and the release 2.1 layout
+(run 29) at the slow corner and 160 MHz, from ``make signoff-margins``, are
+listed below. For the clock gate, run 26's figure comes from the sign-off's
+timing of ``fme_160``. Every figure lies inside its limit.
 
-====================================  ===========  ======================
-Figure                                160 MHz      Limit
-                                      layout
-====================================  ===========  ======================
-West inputs, setup slack              +0.876 ns    above 0
-West ready outputs, setup slack       +2.075 ns    above 0
-East ready inputs, setup slack        +0.662 ns    above 0
-East outputs, setup slack             +1.183 ns    above 0
-Mean arrival at the registers         2.053 ns     3.37 ns at most
-Earliest port register                mean less    mean less 0.17 ns
-                                      0.097 ns
-Latest port register                  mean plus    mean plus 0.43 ns
-                                      0.019 ns
-Earliest clock gate on a port path    1.008 ns     0.46 ns
-====================================  ===========  ======================
+====================================  ===========  ===========  ======================
+Figure                                Release 2.0  Release 2.1  Limit
+====================================  ===========  ===========  ======================
+West inputs, setup slack              +0.876 ns    +0.788 ns    above 0
+West ready outputs, setup slack       +2.075 ns    +1.978 ns    above 0
+East ready inputs, setup slack        +0.662 ns    +0.614 ns    above 0
+East outputs, setup slack             +1.183 ns    +1.253 ns    above 0
+Mean arrival at the registers         2.053 ns     1.747 ns     3.37 ns at most
+Earliest port register                mean less    mean less    mean less 0.17 ns
+                                      0.097 ns     0.140 ns
+Latest port register                  mean plus    mean plus    mean plus 0.43 ns
+                                      0.019 ns     0.075 ns
+Earliest clock gate on a port path    1.008 ns     0.868 ns     0.46 ns
+====================================  ===========  ===========  ======================
+
+The window that follows from the port paths of release 2.1 is listed below.
+The slacks are those of the sign-off's timing of ``fme_160`` in the record
+run on run 29's layout, and the offsets are from the mean arrival at the
+registers (1.747 ns at the slow corner and 0.772 ns at the fast corner). For
+each check the register listed is the one that sets the limit.
+
+===========================  ===============================  =======  ========  ===========
+Check and group              Register                         Slack    Its       Limit on
+                                                              (ns)     offset    offset (ns)
+                                                                       (ns)
+===========================  ===============================  =======  ========  ===========
+Slow setup, east ready in    ``u_prd.prd_room``               +0.613   -0.078    -0.72
+Slow setup, east out         ``u_res.u_port.out_data[6]``     +1.264   -0.066    +1.13
+Slow hold, west in           ``u_cur_wr.skid_data[20]``       +0.415   +0.069    +0.46
+Slow hold, east out          ``u_prd.u_port.out_data[1]``     +0.420   -0.070    -0.51
+Fast hold, west in           ``u_cur_wr.skid_data[20]``       +0.190   +0.020    +0.20
+Fast hold, east out          ``u_prd.u_port.out_data[1]``     +0.138   -0.023    -0.16
+===========================  ===============================  =======  ========  ===========
+
+At the slow corner a port register of release 2.1 may be clocked at most 0.46
+ns later than the mean, set by hold at the west inputs, and at most 0.51 ns
+earlier, now set by hold at the east outputs. At the fast corner the window is
+0.16 ns earlier to 0.20 ns later than the mean. With the port registers at the
+mean, the east ready inputs allow a mean arrival of up to 8.61 ns at the slow
+corner, more than a period, so the mean sets no limit of its own. Of the clock
+gates on port paths, the gate of the prediction port's main register sets the
+tightest limit. Its early clock, 1.060 ns, may move to 0.25 ns before its
+enable from ``prd_ready`` (+0.773 ns) fails setup. The current writer's gate,
+the earliest at 0.868 ns, may move to 0.03 ns.
+
+The margins report still holds the limits derived from run 20. All of them
+are tighter than release 2.1's but one. At the fast corner the east outputs
+now allow a port register only 0.16 ns earlier than the mean, where the
+report allows 0.18 ns. The port registers of run 29 lie at most 0.090 ns
+before the mean there.
 
 14.5 Margins of the layout flow
 -------------------------------
@@ -1207,6 +1247,12 @@ at the register clock pins  1,645 buffers under the    placement, 1.55 mW on    
 Registers that reload an    5.88 mW bound on the       2.90 mW in the flops of    58.088 to 53.893 mW        adopted,
 unchanged value, behind     flops' clock energy of     the gated groups, by the   (run 27), sequential       run 27
 clock gates of their own    all register groups        same bound                 29.263 to 26.808 mW
+Second round of register    2.97 mW bound on the       0.219 mW in the flops of   52.446 to 52.177 mW        adopted,
+gates: skid data, rate      flops' clock energy after  the three groups, by the   (run 29), the three units  run 29
+halves, sequence number     run 27                     same bound                 0.267 mW lower
+Gate on the current         0.117 mW by the same       0.117 mW at most           about 0.04 mW at full      dropped
+writer's stage data         bound                                                 load, idle +0.23 mW, on
+                                                                                  the synthesized netlist
 Other tree structures       clock network              judged one by one at the   none kept setup at         dropped
                                                        tree stage                 6.25 ns and saved more
                                                                                   than the 120 ps aim
@@ -1258,6 +1304,17 @@ at 160 MHz (61.084 mW), with idle at 8.4% and the 1,120-cycle run at 54.1% of
 full load at both grades. After run 27 the bound of section 15.2 over all
 register groups is 2.97 mW, spread thinly over many groups.
 
+The second round gates three of the largest groups left in that bound. The
+current writer's skid data and the result sequence number load in a cycle that
+depends on a port, so their gates take a registered superset of the load
+condition and keep the hold multiplexer. The rate register is split into two
+halves, each enabled exactly when it loads. The stage data's only registered
+superset is on in about half of the cycles and while the block idles, so its
+gate cost more at idle than it saved at full load. Bank data, search register
+and slot data are left as they are, since their gate enables already equal
+their load conditions. Run 29 laid out the second round with the tree aim and
+meets the target at both grades (section 15.5).
+
 15.4 Flow timing against the sign-off
 -------------------------------------
 
@@ -1286,9 +1343,59 @@ sign-off's parasitics agrees within -7 and +5 ps. The output port classes
 (east outputs by 0.105 ns, west ready outputs by 0.162 ns) differ more,
 because a session with two corners picks another reference register for the
 output budgets. Since the flow errs low, a floor met in the flow is met at the
-sign-off. In run 28 the flow read +0.443 ns and the sign-off +0.508 ns.
+sign-off. In run 28 the flow read +0.443 ns and the sign-off +0.508 ns. On
+release 2.1's layout (run 29) the flow reads +0.470 ns of setup and the
+sign-off +0.521 ns, and both read +0.065 ns of hold. There, 37 pairs differ by
+more than 20 ps, again each with the flow lower, the output port classes by up
+to 0.149 ns.
 
 The margins report also gives the clock arrival at each clock gate that ends
 a port path, early and late, at every corner and both grades, and holds the
 earliest to 0.46 ns at the slow corner (section 14.4). On release 2.0's
-layout that is the current writer's gate, at 1.008 ns.
+layout that is the current writer's gate, at 1.008 ns, and on release 2.1's
+the same gate at 0.868 ns.
+
+15.5 Result
+-----------
+
+The breakdown of release 2.1 by group is listed below, from the power script
+on run 29's layout. The register clock-pin power is given in brackets.
+
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+Group (mW)      Full,            Idle,           1,120 cycles,    Full,            Idle,           1,120 cycles,
+                137.5 MHz        137.5 MHz       137.5 MHz        160 MHz          160 MHz         160 MHz
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+Clock network   11.974           3.470           7.541            13.937           4.030           8.773
+Sequential      26.400 [9.127]   1.022 [0.489]   13.746 [4.617]   30.753 [10.632]  1.187 [0.568]   16.012 [5.378]
+Combinational   13.804           0.007           6.986            16.080           0.007           8.138
+Standard cells  52.177           4.499           28.272           60.771           5.224           32.922
+Of full load    100%             8.6%            54.2%            100%             8.6%            54.2%
+SRAMs           13.033           0.001           4.015            15.161           0.001           4.671
+==============  ===============  ==============  ===============  ===============  ==============  ===============
+
+Full load is 5.911 mW (10.2%) under release 2.0 at 137.5 MHz and 6.889 mW
+(10.2%) under it at 160 MHz, 0.123 and 0.129 mW inside the targets. At
+137.5 MHz the clock network fell by 1.537 mW, the sequential group by
+2.863 mW (1.747 mW of it at the register clock pins) and the combinational
+group by 1.510 mW. Idle power fell as well, from 4.596 to 4.499 mW, so both
+ratios stay under the estimate of section 15.1 (8.8% and 54.8%). The
+breakdown by unit is given in the records of runs 29 and 30.
+
+The sign-off's power of the whole workload run is listed below against its
+goals, from the record run on run 29's layout.
+
+===========================  ===========  ===========
+Figure (mW)                  137.5 MHz    160 MHz
+===========================  ===========  ===========
+Sign-off power, run 26       65.194       75.921
+Sign-off power, run 29       59.900       69.753
+Most allowed                 65.194       75.922
+SRAMs, run 29                12.376       14.410
+===========================  ===========  ===========
+
+The SRAMs do not change, so their share of the sign-off's figure rises from
+19.0% to 20.7%, and the sign-off's figure falls by 8.1%. At these powers the
+static IR drop is 0.098% on ``VDD`` and 0.066% on ``VSS`` at 137.5 MHz, and
+0.114% and 0.076% at 160 MHz, against 2% per rail. The drop on ``VDD`` rose
+from 0.070% at 137.5 MHz although the power fell, and its worst node lies at
+the clock buffer ``clkbuf_0__000548_``.

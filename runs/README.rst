@@ -27,8 +27,11 @@ configurations into ``signoff.csv``. Run 26, release 2.0, rebuilt that layout
 in a fresh clone and signed it off as ``fme`` at 137.5 MHz and as ``fme_160``
 at 160 MHz, with a row for each. Runs 27 and 28 are the first steps of power
 recovery. Run 27 gave the wide result registers clock gates of their own, and
-run 28 aimed the clock tree at 120 ps at the register clock pins. Their slack
-is the sign-off's at 160 MHz.
+run 28 aimed the clock tree at 120 ps at the register clock pins. Run 29 added
+a second round of register gates, and its layout is that of release 2.1,
+whose record runs wrote the figures of both configurations into
+``signoff.csv``. Run 30 is release 2.1's ``make signoff`` in a fresh clone.
+The slack of runs 27 to 29 is the sign-off's at 160 MHz.
 Figures come from the reports of the run named, on the commit given. Slack is
 at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -67,6 +70,7 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 26   `26_release_2_0`_           da7fc0b  160 MHz grade  +0.324 §  0    +0.050       154 \*\*\*  0 / 0       1.262 cells
 27   `27_gated_registers`_       d38d004  GDS, timing ‡  +0.478    0    +0.057       -           -           1.215 cells
 28   `28_tree_aim`_              b62a974  GDS, timing ‡  +0.508    0    +0.077       -           0 / -       1.209 cells
+29   `29_second_round`_          7aa8703  GDS, sign-off  +0.521    0    +0.065       -           0 / 0       1.217 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -79,7 +83,7 @@ The DRC column gives the router's own count and the sign-off's router check.
 bound scaled with it. TNS was -1.867 ns over 27 endpoints.
 ‡ The sign-off's timing checks alone. Run 23's flow is that of a33aa97
 without its SRAM hold uncertainty lines, which was never committed on its own.
-Hold in runs 22 to 25, 27 and 28 is the worst of both modes at the fast
+Hold in runs 22 to 25 and 27 to 29 is the worst of both modes at the fast
 corner.
 § The second row of run 26 is the same layout and release run, signed off
 as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed off as ``fme``
@@ -116,3 +120,5 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _26_release_2_0: 26_release_2_0.rst
 .. _27_gated_registers: 27_gated_registers.rst
 .. _28_tree_aim: 28_tree_aim.rst
+.. _29_second_round: 29_second_round.rst
+.. _30_release_2_1: 30_release_2_1.rst

@@ -416,7 +416,7 @@ signoff-record-%:
 # (Tarporley-FME Specification, section 14.4).
 PORT_EARLY_SLOW_NS    := 0.17
 PORT_LATE_SLOW_NS     := 0.43
-PORT_EARLY_FAST_NS    := 0.18
+PORT_EARLY_FAST_NS    := 0.16
 PORT_LATE_FAST_NS     := 0.19
 MEAN_ARRIVAL_SLOW_NS  := 3.37
 GATE_EARLIEST_SLOW_NS := 0.46

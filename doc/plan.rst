@@ -1041,11 +1041,13 @@ tightest limit. Its early clock, 1.060 ns, may move to 0.25 ns before its
 enable from ``prd_ready`` (+0.773 ns) fails setup. The current writer's gate,
 the earliest at 0.868 ns, may move to 0.03 ns.
 
-The margins report still holds the limits derived from run 20. All of them
-are tighter than release 2.1's but one. At the fast corner the east outputs
-now allow a port register only 0.16 ns earlier than the mean, where the
-report allows 0.18 ns. The port registers of run 29 lie at most 0.090 ns
-before the mean there.
+The margins report holds, for each limit, the tighter of the two
+derivations. Every limit from run 20 is tighter than release 2.1's but one:
+at the fast corner the east outputs now allow a port register only 0.16 ns
+earlier than the mean, against 0.18 ns from run 20, so the report holds
+0.16 ns there. The port registers of run 29 lie at most 0.090 ns before the
+mean at the fast corner. The release run of commit 4d203f0 still judged
+them against 0.18 ns.
 
 14.5 Margins of the layout flow
 -------------------------------

@@ -11,18 +11,23 @@ west side and the mode decision and transform blocks on its east side. Its
 function and floorplan are given in the Tarporley-FME Specification (called the
 Specification below), and its ports, formats and reset rules in the
 Tarporley-FME Interface Specification (called the Interface Specification
-below). This datasheet describes release 2.0, which comes in two speed
+below). This datasheet describes release 2.1, which comes in two speed
 grades, with ``clk`` at 137.5 MHz (7.27 ns) or at 160 MHz (6.25 ns) at the
 slow corner. The 137.5 MHz grade is the Specification's and keeps its limits.
-Both grades are one netlist and one routed layout, built for 160 MHz from the
-sources of release 1.2 and signed off once at each grade (section 8). The
-function, ports and pins are those of release 1.2, and only the timing, the
-power and the IR drop depend on the grade. Release 2.0 was signed off in
-run 26, whose record gives the commit. Releases 1.0 (run 17), 1.1 (run 19) and
-1.2 (run 20) are described in the records of those runs, and ECO 1, which
-added a sequence number to the result stream, also in Tarporley-FME ECO
-stage. Figures of earlier releases appear here only for comparison. Figures
-measured on the layout name the run that made them.
+Both grades are one netlist and one routed layout, built for 160 MHz and
+signed off once at each grade (section 8). The function, ports and pins are
+those of release 2.0, and only the timing, the power and the IR drop depend
+on the grade. Release 2.1 lowers the standard-cell power by 10% at both
+grades (section 6).
+
+Release 2.1 is commit 4d203f0. Its layout is that of run 29, which the
+sign-off's record runs signed off at both grades on the tree of commit
+163b844. Run 30 is the release run of commit 4d203f0, which builds the same
+layout again from a fresh checkout. Releases 1.0 (run 17), 1.1 (run 19), 1.2
+(run 20) and 2.0 (run 26) are described in the records of those runs, and
+ECO 1, which added a sequence number to the result stream, also in
+Tarporley-FME ECO stage. Figures of earlier releases appear here only for
+comparison. Figures measured on the layout name the run that made them.
 
 1.1 Outline and keep-out
 ------------------------
@@ -78,11 +83,11 @@ windows at the block's edges and around the PLL take in the chip's own shapes.
 Fill is therefore drawn over the block when the chip is filled, and density is
 checked on the chip.
 
-The physical checks of the sign-off of release 2.0 in run 26 are listed
-below. They gave the same result in the sign-off of each grade.
+The physical checks of the sign-off of release 2.1 on the layout of run 29
+are listed below. They gave the same result in the record run of each grade.
 
 ===================================  ==========================================
-Check                                Result, run 26
+Check                                Result, run 29
 ===================================  ==========================================
 DRC, the kit's main rules            passed with no marker, the SRAM macros
                                      read as black boxes
@@ -123,66 +128,70 @@ period of the grade instead of timed, in both modes, and the reset inputs in
 the same way (section 3).
 
 The arrival of each clock at the registers is listed below, as the sign-off's
-clock check measured it in run 26 with the sign-off's extracted parasitics. It
-is the same at both grades. Insertion delay is the mean arrival over the
-registers of the clock after the block's clock pin, and spread is the largest
-distance of a register on a port path from that mean.
+clock check measured it on the layout of run 29 with the sign-off's extracted
+parasitics. It is the same at both grades. Insertion delay is the mean arrival
+over the registers of the clock after the block's clock pin, and spread is the
+largest distance of a register on a port path from that mean.
 
 ========  ======  ==========  ======
 Clock     Corner  Insertion   Spread
                   delay (ns)  (ns)
 ========  ======  ==========  ======
-clk       slow    2.054       0.097
-clk       typ     1.314       0.070
-clk       fast    0.890       0.050
-ring_clk  slow    1.182       0.043
-ring_clk  typ     0.757       0.027
-ring_clk  fast    0.511       0.012
+clk       slow    1.747       0.140
+clk       typ     1.126       0.116
+clk       fast    0.772       0.091
+ring_clk  slow    1.251       0.120
+ring_clk  typ     0.809       0.081
+ring_clk  fast    0.557       0.054
 ========  ======  ==========  ======
 
 The port budgets of section 4 count from this mean. The chip must therefore
 balance its own registers that exchange data with the block against the
-block's ``clk`` pin plus the insertion delay above. Release 1.2's ``clk``
-insertion delay was 1.719 ns at the slow corner (run 20), so a chip balanced
-for release 1.2 must be balanced again for release 2.0. At the slow corner the
-port registers lie between 0.097 ns before and 0.019 ns after the mean
-(run 26), inside the window of 0.17 ns before to 0.43 ns after it that the
-Specification derives in section 14.4. The timing models carry the earliest
-and latest arrival at the block's registers in their clock arcs (section 7).
-``ring_clk`` needs no balance with ``clk``, since its ports have budgets of
-25 ns.
+block's ``clk`` pin plus the insertion delay above. Release 2.0's ``clk``
+insertion delay was 2.054 ns at the slow corner (run 26), so a chip balanced
+for release 2.0 must be balanced again for release 2.1. At the slow corner the
+margins report puts the port registers between 0.140 ns before and 0.075 ns
+after the mean (run 29), against 0.097 ns before and 0.019 ns after it in
+release 2.0. They lie inside the window of 0.17 ns before to 0.43 ns after the
+mean that the Specification derives in section 14.4. The timing models carry
+the earliest and latest arrival at the block's clock pins in their clock arcs
+(section 7). ``ring_clk`` needs no balance with ``clk``, since its ports have
+budgets of 25 ns.
 
 The whole ``clk`` tree, as the flow's clock report gives it after routing, is
-listed below for release 2.0 (run 26). The flow times with its own wire
-estimates rather than the sign-off's extraction, so these figures show the
-shape of the tree and not the arrival that the chip balances against. Skew is
-over the registers of each clock, 9,724 on ``clk`` and 424 on ``ring_clk``.
+listed below for release 2.1 (run 29). The report takes the late arrival at
+the slow corner and the early arrival at the fast corner, and the flow's own
+extraction reads about 3% more capacitance than the sign-off's. These figures
+therefore show the shape of the tree and not the arrival that the chip
+balances against. Skew is over the registers of each clock, 9,729 on ``clk``
+and 424 on ``ring_clk``.
 
 ========  ======  ===============  =========  ===================
 Clock     Corner  Register mean    Skew (ns)  SRAM clock pins
                   arrival (ns)                early by (ns)
 ========  ======  ===============  =========  ===================
-clk       slow    2.031            0.948      0.59 to 0.72
-clk       fast    0.805            0.369      0.22 to 0.27
-ring_clk  slow    1.192            0.067      no SRAM
-ring_clk  fast    0.473            0.015      no SRAM
+clk       slow    1.848            0.891      0.61 to 1.10
+clk       fast    0.738            0.339      0.22 to 0.43
+ring_clk  slow    1.321            0.138      no SRAM
+ring_clk  fast    0.532            0.052      no SRAM
 ========  ======  ===============  =========  ===================
 
-The sign-off's skew over all clock pins is 0.925 ns (run 26), against
-0.321 ns in release 1.2 (run 20). It includes the early clock of the ten
+The sign-off's skew over all clock pins is 0.839 ns (run 29), against
+0.925 ns in release 2.0 (run 26). It includes the early clock of the ten
 ``search_row`` registers, one in each SATD unit. Each is clocked from the net
-that clocks its unit's clock gate, 7 or 8 buffers below ``clk`` instead of
-11, so that its paths into the row registers behind the gate share the tree
-down to that gate. The worst clock slew at a register, 113 ps at the typical
-corner against 54 ps in release 1.2, is at the clock pin of
-``u_satd4.search_row`` (run 26).
+that clocks its unit's clock gate, ahead of the gate, so that its paths into
+the row registers behind the gate share the tree down to that gate. The worst
+clock slew at a register, 96 ps at the typical corner against 113 ps in
+release 2.0, is at the clock pin of ``u_satd8.search_row`` (run 29).
 
 The clock pins of the seven SRAMs are tapped from the ``clk`` tree ahead of
 the registers, because their inputs need up to 1.06 ns of hold at the slow
-corner and their read access takes most of the period. The read access of
-the current SRAM with the late derate is 5.57 ns, 89% of the 160 MHz period
-(run 26). The ``search_row`` registers and the SRAM clock pins lie inside
-the block, so the chip has nothing to balance against them.
+corner and their read access takes most of the period. The clock pin of
+``u_win_c1_b2`` is tapped the earliest, 1.10 ns ahead of the register mean at
+the slow corner in the flow's report. The read access of the current SRAM
+with the late derate is 5.64 ns, 90% of the 160 MHz period (run 29). The
+``search_row`` registers and the SRAM clock pins lie inside the block, so the
+chip has nothing to balance against them.
 
 3 Resets and start-up
 =====================
@@ -193,10 +202,10 @@ two-flop synchronizer of their own domain, so they can be released at any
 time and in either order while the clocks run. The constraints bound each
 reset input from its pin to one core period of the grade, 7.27 ns at
 137.5 MHz and 6.25 ns at 160 MHz, in both modes. At 160 MHz and the slow
-corner the paths keep 5.285 ns of that bound in the functional mode, where
-each input reaches its synchronizer, and 1.158 ns in shift, where the
+corner the paths keep 5.588 ns of that bound in the functional mode, where
+each input reaches its synchronizer, and 1.899 ns in shift, where the
 synchronizers are bypassed and ``rst_n`` reaches every register that it
-clears (run 26). Each reset acts alone as listed below (Interface
+clears (run 29). Each reset acts alone as listed below (Interface
 Specification, section 7).
 
 ===============  ===========================================  ==================================
@@ -337,68 +346,75 @@ sets the input transition.
 
 The worst setup slack of each port group in the ``func`` mode, against these
 budgets, is listed below for both grades (ns). The figures are the sign-off's
-own timing of release 2.0 in run 26, grouped by ``flow/port_slacks.py``, which
-also lists the ``shift`` mode. Every port group keeps positive slack at every
-corner and grade.
+own timing of release 2.1 in the record runs on the layout of run 29, grouped
+by ``flow/port_slacks.py``, which also lists the ``shift`` mode. Every port
+group keeps positive slack at every corner and grade.
 
 ====================  ==================  ==================  ==================
 Ports                 Slow,               Typical,            Fast,
                       137.5 / 160 MHz     137.5 / 160 MHz     137.5 / 160 MHz
 ====================  ==================  ==================  ==================
-West inputs           +1.895 / +0.875     +2.780 / +1.760     +3.273 / +2.253
-West ready outputs    +3.096 / +2.076     +3.480 / +2.460     +3.704 / +2.684
-East ready inputs     +1.681 / +0.661     +2.449 / +1.429     +2.888 / +1.868
-East outputs          +2.204 / +1.184     +2.819 / +1.799     +3.168 / +2.148
-Ring inputs           +6.914 / +5.894     +7.055 / +6.035     +7.128 / +6.108
-Ring output           +22.702 / +22.702   +23.566 / +23.566   +24.052 / +24.052
+West inputs           +1.807 / +0.787     +2.722 / +1.702     +3.227 / +2.207
+West ready outputs    +2.999 / +1.979     +3.468 / +2.448     +3.736 / +2.716
+East ready inputs     +1.633 / +0.613     +2.428 / +1.408     +2.880 / +1.860
+East outputs          +2.274 / +1.254     +2.883 / +1.863     +3.218 / +2.198
+Ring inputs           +6.920 / +5.900     +7.059 / +6.039     +7.131 / +6.111
+Ring output           +23.333 / +23.333   +23.918 / +23.918   +24.245 / +24.245
 ====================  ==================  ==================  ==================
 
 Each ``clk`` group loses the 1.02 ns between the periods, to the
 picosecond. The ring inputs lose it too, because their worst paths cross into
 ``clk`` and are bounded by the core period of the grade. Hold does not depend
-on the grade, and the worst hold slack of each group is listed below (ns,
-run 26).
+on the grade. The worst hold slack of each group is listed below (ns, run 29)
+from ``make signoff-margins``, which times every port path on the sign-off's
+parasitics. The grouping above takes only the worst path into each endpoint,
+so it misses a port path that ends where an internal path is worse, as at the
+east ready inputs.
 
 ====================  ========  ========  ========
 Ports                 Slow      Typical   Fast
 ====================  ========  ========  ========
-West inputs           +0.375    +0.252    +0.151
-West ready outputs    +0.680    +0.386    +0.225
-East ready inputs     +0.690    +0.440    +0.302
-East outputs          +0.608    +0.354    +0.212
-Ring inputs           +0.396    +0.213    +0.113
-Ring output           +1.645    +0.917    +0.546
+West inputs           +0.414    +0.277    +0.190
+West ready outputs    +0.724    +0.407    +0.234
+East ready inputs     +0.810    +0.532    +0.366
+East outputs          +0.421    +0.240    +0.138
+Ring inputs           +0.439    +0.223    +0.110
+Ring output           +1.161    +0.663    +0.403
 ====================  ========  ========  ========
 
-Against release 1.2 (run 20), the new layout raised the setup slacks of the
-``clk`` groups at 137.5 MHz by 0.037 to 0.559 ns, the most at the west inputs
-at the slow corner. The setup slack of the ring inputs moved by less than
-0.01 ns, and the ring output lost up to 0.593 ns of setup slack and gained up
-to 0.424 ns of hold slack. The hold slacks of the other groups moved
-by -0.065 to +0.125 ns, and the west inputs, at +0.151 ns at the fast corner,
-are the tightest group.
+Against release 2.0 (run 26), the setup slacks of the ``clk`` groups at
+137.5 MHz moved by -0.097 to +0.070 ns. The west inputs and the east ready
+inputs lost slack at every corner, and the east outputs gained it. The setup
+slack of the ring inputs moved by less than 0.01 ns, and the ring output
+gained up to 0.631 ns of setup slack and lost up to 0.483 ns of hold slack.
+The hold slacks of the other groups moved by -0.188 to +0.121 ns. The east
+outputs lost the most, on ``u_prd.u_port.out_data[1]``, and at +0.138 ns at
+the fast corner they are now the tightest ``clk`` group. The ring inputs keep
++0.110 ns there.
 
 The gates on port paths are not port registers, yet they end port paths. The
 clock gate of the current writer, whose enable takes ``cur_valid``, has its
-clock pin reached at about 1.00 ns at the slow corner by the early clock
-(run 26), against the limit of 0.46 ns at the earliest that the Specification
-gives in section 14.4.
+clock pin reached at 0.868 ns at the slow corner by the early clock (run 29),
+against the limit of 0.46 ns at the earliest that the Specification gives in
+section 14.4.
 
 5 Scan
 ======
 
 Every flip-flop is a scan flop on one of the 11 chains listed below. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
-The lengths are those of the routed netlist signed off in run 26, the same
-as in release 1.2, and the netlist gives the order of each chain. The eight
-flops of the result sequence number are stitched with the others, where
-release 1.1 had them in chain 4 (979 flops).
+The lengths are those of the routed netlist of release 2.1 (run 29), and the
+netlist gives the order of each chain. Release 2.1 has 10,153 flip-flops,
+five more than release 2.0, so chains 1, 2, 4, 6 and 8 hold one flop more
+than in release 2.0 and every chain has a new order. The eight flops of the
+result sequence number are stitched with the others, where release 1.1 had
+them in chain 4 (979 flops).
 
 ==================  ============  ===============
 Chains              Clock         Flip-flops
 ==================  ============  ===============
-0, 1, 2, 4, 6, 8    ``clk``       972 each
-3, 5, 7, 9          ``clk``       973 each
+0                   ``clk``       972
+1 to 9              ``clk``       973 each
 10                  ``ring_clk``  424
 ==================  ============  ===============
 
@@ -417,7 +433,7 @@ bypassed by ``test_mode``, so the resets follow their pins and must be held
 high. The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low in the
 functional mode, and the functional constraints assume this. No chain ends on
 the first stage of a synchronizer. A pattern flushed through every chain of
-the routed netlist came out with no wrong bit (run 26, 2011 shift edges).
+the routed netlist came out with no wrong bit (run 29, 2011 shift edges).
 
 6 Power
 =======
@@ -569,7 +585,7 @@ One set of six timing models serves both grades, because no arc of a model
 depends on the ``clk`` period. The setup and hold arcs of the single-cycle
 port paths count from the clock edge at the port, and the clock-to-output and
 insertion arcs are plain delays. The minimum period of ``clk`` is the block's
-own worst register-to-register cycle, 5.925 ns at the slow corner (run 26),
+own worst register-to-register cycle, 5.730 ns at the slow corner (run 29),
 which lies under the periods of both grades. A chip that runs ``clk`` at
 6.25 ns or slower can therefore time the block with these models.
 
@@ -585,18 +601,23 @@ again.
 
 The models must be timed with propagated clocks, since their clock arcs hold
 the block's insertion delay. The earliest and latest ``clk`` arrival that the
-models give are listed below (ns, rising edge, run 26), with release 1.2's
-(run 20) for comparison. The ``shift`` models give the same arrivals as the
+models give are listed below (ns, rising edge, run 29), with release 2.0's
+(run 26) for comparison. The ``shift`` models give the same arrivals as the
 ``func`` models.
 
 ======  ===========  ===========  ===========  ===========
 Corner  Earliest,    Latest,      Earliest,    Latest,
-        release 2.0  release 2.0  release 1.2  release 1.2
+        release 2.1  release 2.1  release 2.0  release 2.0
 ======  ===========  ===========  ===========  ===========
-Slow    1.203        2.128        0.948        1.844
-Typ     0.778        1.346        0.624        1.186
-Fast    0.537        0.937        0.441        0.821
+Slow    0.640        1.921        1.203        2.128
+Typ     0.420        1.216        0.778        1.346
+Fast    0.298        0.836        0.537        0.937
 ======  ===========  ===========  ===========  ===========
+
+The earliest arrival of release 2.1 is at the clock pin of the SRAM
+``u_win_c1_b2``, which the tree taps well ahead of the registers (section 2),
+and the latest at a row register of ``u_satd8``. A chip that times the block
+with release 2.0's models must read release 2.1's instead.
 
 ``make views`` builds every view from the routed layout into
 ``build/fme/views/`` and checks them with ``tests/check_views.py``. The check
@@ -610,22 +631,23 @@ on 15 (``scan_in`` setup and hold and ``scan_out`` clock-to-output of chains 0
 and 10, ``rst_n`` setup, ``clk`` and ``ring_clk`` insertion, the minimum
 period of both clocks). A minimum period above the period of a grade fails
 the model at that grade. The check also holds each resolved SDC file to the
-clock and exception statements of its grade and mode. In run 26 all 209
+clock and exception statements of its grade and mode. In run 29 all 209
 items passed. ``make views-fault`` must see the check fail on a LEF with
 shapes in the corner and on TopMetal2, on a slow model built from the fast
 SPEF, on a typical ``shift`` model that is the ``func`` model and on a
-137.5 MHz ``func`` SDC file that is the 160 MHz one, and in run 26 the check
-failed 43 of its 209 items there. ``make signoff`` runs all three. No view is
+137.5 MHz ``func`` SDC file that is the 160 MHz one, and in run 29 the check
+failed 47 of its 209 items there. ``make signoff`` runs all three. No view is
 committed, so a checkout rebuilds them with the installed tools and the IHP
 SG13G2 kit.
 
 8 Releases
 ==========
 
-The releases of the block are listed below. All four have the same outline,
+The releases of the block are listed below. All five have the same outline,
 keep-out, pins and pin order, SRAM placement and supply grid. At the ports
 they differ only in bits [47:40] of result beat 2, and release 2.0 adds the
-160 MHz grade.
+160 MHz grade. For release 2.1 the table gives the run of its layout and its
+release run.
 
 =======  =======  ========================================================  ======
 Release  Commit   Content                                                   Run
@@ -636,7 +658,37 @@ Release  Commit   Content                                                   Run
 1.2      330d383  ECO 1 in the sources, laid out afresh                     20
 2.0      da7fc0b  release 1.2's sources on one layout built for 160 MHz,    26
                   signed off at 137.5 MHz and at 160 MHz
+2.1      4d203f0  release 2.0 with more register clock gates and a clock    29, 30
+                  tree built for power, laid out afresh, 10% less
+                  standard-cell power at both grades
 =======  =======  ========================================================  ======
+
+Release 2.1 keeps the function, ports, pins, LEF outline, throughput and
+both grades of release 2.0, and its constraints are unchanged. In its RTL,
+register groups that took every edge of their unit's clock and reloaded an
+unchanged value sit behind 47 clock gates of their own, each enabled from a
+register (Specification, section 15). Its netlist counts 54,481 cells (55,960
+with buffers and ties, 10,153 flops, 179 clock gates), against 59,282 (61,445,
+10,148 flops, 132 clock gates) in release 2.0. The layout flow aims the clock
+tree at 120 ps at the register clock pins, so that most of its buffers stay
+``sg13g2_buf_4`` (1,372 of 1,976). At full load the standard cells take
+52.177 mW at 137.5 MHz and 60.771 mW at 160 MHz, against 58.088 and
+67.660 mW in release 2.0 (section 6).
+
+For the chip, release 2.1 differs from release 2.0 as follows:
+
+* The ``clk`` insertion delay is 1.747 ns at the slow corner, 0.307 ns
+  shorter, and the port registers lie between 0.140 ns before and 0.075 ns
+  after the mean (section 2). Registers that exchange data with the block
+  must be balanced again.
+* The hold slack of the east outputs fell from +0.213 ns to +0.138 ns at
+  the fast corner, and every port group keeps positive slack (section 4).
+* The scan chains have a new order and chains 1 to 9 hold 973 flops each
+  (section 5).
+* Every view comes from the new layout and must be read again, the LEF
+  among them, whose obstructions and antenna figures changed while its
+  outline and pin shapes did not. The timing models give an earliest ``clk``
+  arrival of 0.640 ns at the slow corner, against 1.203 ns (section 7).
 
 Release 2.0 keeps the RTL of release 1.2 without change, and no pipeline
 stage was added for the faster grade. Its netlist was synthesized at 6.25 ns
@@ -677,12 +729,13 @@ The following were not checked, or hold only with the limit given.
   on the kit.
 * Equivalence treats unknown reference bits as free values, runs without the
   glitch rule on clocks and resets, and compares with ``scan_en`` at 0.
-* The sign-off's RTL check rests on 20,000 random cycles for 382 of its
-  32,546 compare points, the line registers of the interpolator among them
-  (run 26, 383 in release 1.2).
-* Mutants 4, 27 and 112 survive the sign-off bench, which may not read
-  internal signals, and are caught only by the white-box checks of
-  ``make sim-whitebox`` (run 04), which passed on release 2.0 in run 26.
+* The sign-off's RTL check rests on 20,000 random cycles for 377 of its
+  32,561 compare points, the line registers of the interpolator among them
+  (run 29, 382 in release 2.0).
+* Mutants 4, 28 and 112 survive the sign-off bench, which may not read
+  internal signals (run 29). Mutant 28 is release 2.0's mutant 27. They are
+  caught only by the white-box checks of ``make sim-whitebox`` (run 04),
+  which ``make signoff`` runs.
 * The slow and fast SPEF files are the nominal extraction with scaled
   capacitance, because the kit's extraction rules hold one corner.
 * The timing models leave out path exceptions that name ``-through`` or
@@ -706,10 +759,37 @@ The following were not checked, or hold only with the limit given.
   160 MHz grade, those for power included, was therefore run at 6.24 ns. The
   four-state, white-box and random-start runs were made at 6.24 ns alone, and
   not at 7.27 ns.
-* The worst hold slack is +0.050 ns at the fast corner at both grades
-  (run 26), against +0.082 ns in release 1.2. It lies on a scan hop between
-  two gated trees in ``u_win_wr`` in both modes, and the ``cur_data`` ports
-  follow at +0.051 ns in ``shift``. The SRAM inputs keep +0.105 ns or more.
+* The worst hold slack is +0.065 ns at the fast corner at both grades
+  (run 29), against +0.050 ns in release 2.0. It lies on a scan hop from
+  ``u_seq.s1_valid`` into ``u_seq.s1_row[4]`` in both modes, and the scan
+  inputs follow at +0.081 ns in ``shift``. The SRAM inputs keep +0.135 ns or
+  more.
+* Full load meets the power targets of release 2.1 (52.3 and 60.9 mW) by
+  only 0.123 mW at 137.5 MHz and 0.129 mW at 160 MHz (run 29), about 0.2%
+  of each target. The figure is that of the testbench's full-load window,
+  and a workload with more activity draws more.
+* Some register groups still take clock edges in which they do not change.
+  A gate on the current writer's stage data was tried and left out, because
+  its only enable from a register is on in about half of the cycles and
+  while the block idles, which raised idle power by about 0.23 mW for about
+  0.04 mW at full load. The window reader's bank data, the candidate search
+  register and the window writer's slot data take edges that reload the same
+  value, since their gate enables already equal their load conditions. The
+  current writer's capture data sits on an SRAM read path and was left as
+  it was (Specification, section 15.3).
+* The write data inputs (``A_DIN``) of the window SRAMs toggle while their
+  copy is searched and not written. At full load this costs 0.584 mW at
+  137.5 MHz in the SRAMs, outside the standard-cell figure (release 2.0's
+  netlist, run 26). Holding them would take a data register of 192 flops
+  beside the SRAM write inputs, with new paths to the hold of every window
+  SRAM input group, and was not done.
+* The layout flow's routed timing reads about 25 to 75 ps less setup slack
+  than the sign-off on internal paths, and up to 0.149 ns less at the output
+  ports (run 29), because its extraction gives about 3% more capacitance and
+  its output budgets take another reference register. The flow's comparison
+  step fails on these pairs as written. Every timing figure in this
+  datasheet is the sign-off's or comes from its parasitics, apart from the
+  flow's clock report in section 2.
 * The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
   not a sign-off mode, and no test patterns were generated.
 * The GDS holds records longer than 0x8000 bytes, which KLayout reads as

@@ -14,13 +14,14 @@ current release: release 2.0's block with 10% less standard-cell power, one
 netlist and one routed layout, built for 160 MHz and signed off at both
 grades.
 
-![Routed layout of fme release 2.0, run 26](doc/images/fme_release_2_0_routed.png)
+![Routed layout of fme release 2.1, run 29](doc/images/fme_release_2_1_routed.png)
 
-The picture shows the routed layout of release 2.0 from run 26
+The picture shows the routed layout of release 2.1 from run 29
 (`make picture-routed`, signal wiring without the supply straps): the window
 SRAM column on the west, the current SRAM at the north edge and the PLL
-keep-out at the south-east corner. The pictures of release 1.2, release 1.0
-and ECO 1's layout are
+keep-out at the south-east corner. The pictures of release 2.0, release 1.2,
+release 1.0 and ECO 1's layout are
+[doc/images/fme_release_2_0_routed.png](doc/images/fme_release_2_0_routed.png),
 [doc/images/fme_release_1_2_routed.png](doc/images/fme_release_1_2_routed.png),
 [doc/images/fme_routed.png](doc/images/fme_routed.png) and
 [doc/images/fme_eco1_routed.png](doc/images/fme_eco1_routed.png).

@@ -303,8 +303,15 @@ Step                        Result
 8 Not checked
 =============
 
-The four-state runs were not repeated on this RTL. Whether any delay cell left
-an SRAM input path was not checked cell by cell, and only the hold slack of
-each group was compared. The flagged pairs of the flow's comparison were not
+The four-state, white-box and random-start runs passed on this RTL in the work
+tree (``make sim-fourstate sim-whitebox sim-whitebox-fault sim-prereset``, all
+three four-state tests, both white-box tests, the white-box fault caught and
+33 of 33 seeds). The delay cells on the SRAM input paths, counted from each
+SRAM input pin back through buffers and delay cells to the first other cell,
+fell from 392 in run 26 to 235 in run 29 (for example 86 to 2 at
+``u_win_c1_b2`` ``A_DIN``). No step removed them: the layout was built anew,
+its tree taps the SRAM clocks differently, and hold repair on it inserted
+fewer. The power recovery step stayed off. Every group keeps its hold above
+release 2.0's worst at both corners, but the count itself is not held. The flagged pairs of the flow's comparison were not
 traced further than their class. The picture of the routed layout was not
 recorded here.

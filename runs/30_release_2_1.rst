@@ -273,8 +273,10 @@ check passed 20 of 20 items on run 29's layout.
 =============
 
 The figures above are those of run 29's work tree, which run 30 rebuilds.
-The four-state runs were not repeated on the RTL of commit 7aa8703. Whether
-any delay cell left an SRAM input path was not checked cell by cell, and only
-the hold slack of each group was compared. The flow's routed timing reads up
+The delay cells on the SRAM input paths fell from 392 in run 26 to 235 in run
+29, because the layout was built anew and hold repair on its tree inserted
+fewer (run 29's record). No step removed any, and every SRAM input group keeps
+its hold above release 2.0's worst at both corners, but the count itself is
+not held. The flow's routed timing reads up
 to 0.149 ns lower than the sign-off on 37 pairs of endpoints, all on the safe
 side, and the comparison step fails on them as written.

@@ -14,6 +14,24 @@ with an empty build folder, which rebuilds that layout. The figures below are
 those of run 29's layout and its record run, against release 2.0 (run 26,
 commit da7fc0b).
 
+Run 30 ran from 04:56 to 06:45 UTC, 108 minutes, beside a copy of the lock.
+It rebuilt the synthesized netlist, every DEF, the routed netlist, the scan
+chains and the views byte for byte as in run 29's work tree, and a GDS that
+differs only in its 378 date records. Both configurations ended in SIGNOFF
+PASS with the release bars, and all 19 steps of ``make signoff`` passed::
+
+    SIGNOFF PASS fme: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS fme_160: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS: grade 137.5 full = 52.177 mW (target 52.3 mW)
+    PASS: grade 160 full = 60.771 mW (target 60.9 mW)
+    signoff: 19 passed, 0 failed
+
+The lock check passed 3 of 3 items and the record check 22 of 22 in each
+configuration. The power faults, the white-box fault and both gating faults
+were seen to fail as they must. CI passed on commit 3c3dc47, which adds only
+documents to 4d203f0, in 12 minutes 23 seconds on a clean clone with an empty
+home folder (``ci: 14 passed, 0 failed``), while run 30 was running.
+
 1 Sources
 =========
 

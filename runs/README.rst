@@ -70,7 +70,9 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 26   `26_release_2_0`_           da7fc0b  160 MHz grade  +0.324 §  0    +0.050       154 \*\*\*  0 / 0       1.262 cells
 27   `27_gated_registers`_       d38d004  GDS, timing ‡  +0.478    0    +0.057       -           -           1.215 cells
 28   `28_tree_aim`_              b62a974  GDS, timing ‡  +0.508    0    +0.077       -           0 / -       1.209 cells
-29   `29_second_round`_          7aa8703  GDS, sign-off  +0.521    0    +0.065       -           0 / 0       1.217 cells
+29   `29_second_round`_          7aa8703  GDS, sign-off  +0.521    0    +0.065       262 \*\*\*  0 / 0       1.217 cells
+30   `30_release_2_1`_           4d203f0  GDS, release   +1.541    0    +0.065       262 \*\*\*  0 / 0       1.217 cells
+30   `30_release_2_1`_           4d203f0  160 MHz grade  +0.521 §  0    +0.065       262 \*\*\*  0 / 0       1.217 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -85,9 +87,9 @@ bound scaled with it. TNS was -1.867 ns over 27 endpoints.
 without its SRAM hold uncertainty lines, which was never committed on its own.
 Hold in runs 22 to 25 and 27 to 29 is the worst of both modes at the fast
 corner.
-§ The second row of run 26 is the same layout and release run, signed off
-as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed off as ``fme``
-at 7.27 ns.
+§ The second row of runs 26 and 30 is the same layout and release run, signed
+off as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed off as
+``fme`` at 7.27 ns.
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
 by fan-out alone the same netlist shows -1.04 ns before any repair.

@@ -66,6 +66,15 @@ repeats exactly only at a fixed thread count. The figures of both releases are
 compared in [run 30](runs/30_release_2_1.rst), the release run of commit
 4d203f0.
 
+One `make signoff` was run on commit 4d203f0 in a fresh clone with an empty
+build folder (run 30). It rebuilt run 29's layout byte for byte (the GDS
+differs only in its date records), both configurations ended in **SIGNOFF
+PASS** with the release bars, 31 checks passed in each (the lock and record
+checks among them, with frozen, rebuilt and levels not applicable), and all
+19 steps of `make signoff` passed in 108 minutes, the power script at
+52.177 and 60.771 mW among them. CI passed on commit 3c3dc47, which adds only
+documents, in 12 minutes.
+
 As in release 2.0, the netlist and the layout are built once, for 160 MHz, and
 signed off twice, as `fme` (`signoff/fme.toml`, 137.5 MHz, the locked limits
 of the specification) and as `fme_160` (`signoff/fme_160.toml`, 160 MHz). Both

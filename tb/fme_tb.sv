@@ -356,6 +356,12 @@ module fme_tb;
     // Clocks
     // ------------------------------------------------------------------------
 
+    // ring_clk rises at ring_origin plus a multiple of RING_PERIOD. A slip set on a
+    // falling edge stretches that low phase and moves the origin with it.
+    real ring_origin = RING_OFFSET;
+    real ring_slip   = 0.0;
+    bit  ring_locked = 1'b0;
+
     initial begin
         clk      = 1'b0;
         ring_clk = 1'b0;
@@ -370,6 +376,10 @@ module fme_tb;
                     #(RING_PERIOD / 2.0);
                     ring_clk = 1'b0;
                     #(RING_PERIOD / 2.0);
+                    if (ring_slip > 0.0) begin
+                        #(ring_slip);
+                        ring_slip = 0.0;
+                    end
                 end
             end
         join_none
@@ -379,8 +389,62 @@ module fme_tb;
         cycle <= cycle + 1;
 
     function automatic real next_ring_edge(input real at);
-        return RING_OFFSET + RING_PERIOD * $ceil((at - RING_OFFSET) / RING_PERIOD);
+        return ring_origin + RING_PERIOD * $ceil((at - ring_origin) / RING_PERIOD);
     endfunction
+
+    // Fraction of a clk period from the last rising clk edge to the time at
+    function automatic real clk_phase(input real at);
+        real periods;
+        periods = (at - period_ns / 2.0) / period_ns;
+        return periods - $floor(periods);
+    endfunction
+
+    // Clocks whose ratio is not commensurate put a ring_clk edge in every eighth of
+    // the clk period within 64 ring periods, so the release search always ends
+    function automatic bit clocks_commensurate();
+        bit [7:0] eighths;
+        eighths = '0;
+        for (int n = 0; n < 64; n++)
+            eighths[int'($floor(8.0 * clk_phase(ring_origin + RING_PERIOD * n))) % 8] = 1'b1;
+        return eighths != 8'hFF;
+    endfunction
+
+    // Phase of a run with commensurate clocks, drawn from its test, seed and test_mode
+    function automatic real drawn_phase();
+        logic [31:0] hash;
+        hash = 32'h2545_F491 ^ 32'(seed);
+        for (int i = 0; i < test_name.len(); i++)
+            hash = xorshift(hash ^ 32'(test_name[i]));
+        hash = xorshift(xorshift(hash ^ 32'(test_mode_run)));
+        return real'(hash % 1000) / 1000.0;
+    endfunction
+
+    // Commensurate clocks hold one phase through a run, so each run draws its own and
+    // slips ring_clk to it once. Other clocks keep their phase, which drifts.
+    // Called on a falling ring_clk edge, ahead of the first ring reset release.
+    task automatic set_ring_phase();
+        real next_edge;
+        real phase;
+        real drift;
+        real slip;
+        next_edge = next_ring_edge($realtime);
+        phase     = clk_phase(next_edge);
+        drift     = RING_PERIOD / period_ns;
+        drift     = drift - $floor(drift + 0.5);
+        ring_locked = clocks_commensurate();
+        if (ring_locked) begin
+            slip = drawn_phase() - phase;
+            slip = period_ns * (slip - $floor(slip));
+            slip = $floor(slip * 1000.0 + 0.5) / 1000.0;
+            ring_slip   = slip;
+            ring_origin = ring_origin + slip;
+            $display("note: clk and ring_clk commensurate, ring_clk rises %0.3f clk periods after clk in this run (slipped %0.3f ns at %0.3f ns), drift %0.4f clk periods a ring period",
+                     clk_phase(next_edge + slip), slip, next_edge, drift);
+        end else begin
+            $display("note: ring_clk first rises %0.3f clk periods after clk at %0.3f ns, drift %0.4f clk periods a ring period",
+                     phase, next_edge, drift);
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Window source
@@ -734,6 +798,23 @@ module fme_tb;
             gap        = edge_at - (release_at + target * period_ns);
             if (!update || (gap >= 0.05 * period_ns && gap <= 0.35 * period_ns))
                 break;
+
+            // Commensurate clocks give every clk edge the same gap, so the release moves
+            // within its cycle instead, to 0.1 to 0.9 of it, and the update is sampled
+            // 0.2 clk periods after the target or as near to that as the cycle allows
+            if (ring_locked) begin
+                edge_at = next_ring_edge($realtime + (4.15 + target) * period_ns);
+                if (edge_at <= $realtime + (5.25 + target) * period_ns) begin
+                    release_at = edge_at - (target + 0.2) * period_ns;
+                    if (release_at < $realtime + 4.1 * period_ns)
+                        release_at = $realtime + 4.1 * period_ns;
+                    if (release_at > $realtime + 4.9 * period_ns)
+                        release_at = $realtime + 4.9 * period_ns;
+                    $display("note: rst_n released %0.2f clk periods after a rising clk edge to meet the fixed ring_clk phase",
+                             (release_at - $realtime) / period_ns - 4.0);
+                    break;
+                end
+            end
         end
         fork
             begin
@@ -1103,7 +1184,9 @@ module fme_tb;
         armed = 1'b1;
 
         // Ring out of reset first, its configuration loaded while the core is held
-        repeat (2) @(negedge ring_clk);
+        @(negedge ring_clk);
+        set_ring_phase();
+        @(negedge ring_clk);
         ring_rst_n = 1'b1;
         ring_ready_upto = 1;
         ring_work_in_reset(0);

@@ -15,10 +15,6 @@ import tomllib
 # A grade is named by its clk frequency in MHz, and its period is rounded to 10 ps
 PERIOD_ROUNDING_NS = 0.005
 
-# The bench may clock clk up to 1% faster than the grade. At exactly 6.25 ns
-# the ring clock's 50 ns is a whole number of clk periods, and the bench's
-# core release with a ring update then never finds its phase.
-BENCH_SPEEDUP = 0.01
 GRADE_VARIABLE = "FME_GRADE"
 CLOCK = "clk"
 
@@ -124,7 +120,7 @@ def run_checks(configs, sdc):
                "%s gives %s ns for grade %s, the limits %.2f ns" % (
                    sdc, "no period" if found is None else "%.2f" % found, grade, period))
 
-        # The design description targets the locked period, and the bench clocks clk at it or a little faster
+        # The design description targets the locked period, and the bench clocks clk at exactly it
         design_path = tables[0][1].get("design")
         if not design_path:
             report("design/%s" % name, False, "no design description")
@@ -133,7 +129,7 @@ def run_checks(configs, sdc):
         clock = [entry for entry in design.get("clocks", []) if entry.get("port") == CLOCK]
         bench, target = [clock[0].get(key) for key in ("period_ns", "target_ns")] if len(clock) == 1 else [None, None]
         passed = (target is not None and abs(target - period) < 1e-9 and bench is not None
-                  and period * (1.0 - BENCH_SPEEDUP) - 1e-9 <= bench <= period + 1e-9)
+                  and abs(bench - period) < 1e-9)
         report("design/%s" % name, passed, "%s gives %s period_ns %s and target_ns %s, the limits %.2f ns" % (
             design_path, CLOCK, bench, target, period))
         designs[design_path] = without_clock_period(design)

@@ -66,8 +66,8 @@ $(STAMP_DIR)/4_place: $(PLACE_INPUTS) FORCE
 $(STAMP_DIR)/5_cts: $(CTS_INPUTS) FORCE
 	$(call update_stamp,$(CTS_INPUTS))
 
-ROUTE_INPUTS     := $(FLOW_COMMON) flow/route.tcl flow/route_report.tcl flow/clock_report.tcl \
-                    flow/figures.tcl $(BUILD_DIR)/5_cts.odb
+ROUTE_INPUTS     := $(FLOW_COMMON) flow/route.tcl flow/route_report.tcl flow/routed_extraction.tcl \
+                    flow/clock_report.tcl flow/figures.tcl $(BUILD_DIR)/5_cts.odb
 GDS_INPUTS       := flow/gds.py $(BUILD_DIR)/6_route.def
 
 $(STAMP_DIR)/6_route: $(ROUTE_INPUTS) FORCE
@@ -361,15 +361,17 @@ ci-early-%:
 # ------------------------------------------------------------------------------
 
 # The whole block to GDS with its views, once, then both configurations
-# signed off side by side, the timing margins at both grades, and the
-# project's own checks on the final netlist (scan flush, power with the
-# extracted typical parasitics and its faults, four-state runs, white-box
-# checks and their fault, runs from a random start, the partition loop, the
-# floorplan, the specification's floorplan tables, the gated registers and
-# their faults, the views check's fault and the speed grades).
-SIGNOFF_STEPS := signoff-run signoff-margins signoff-scan signoff-power signoff-power-fault signoff-power-input-fault \
-                 sim-fourstate sim-whitebox sim-whitebox-fault sim-prereset loop-figure check-floorplan \
-                 check-floorplan-tables check-gating gating-fault views-fault check-grades
+# signed off side by side, the timing margins at both grades, the flow's
+# routed timing against the sign-off's and its fault, and the project's own
+# checks on the final netlist (scan flush, power with the extracted typical
+# parasitics and its faults, four-state runs, white-box checks and their
+# fault, runs from a random start, the partition loop, the floorplan, the
+# specification's floorplan tables, the gated registers and their faults, the
+# views check's fault and the speed grades).
+SIGNOFF_STEPS := signoff-run signoff-margins route-agreement route-agreement-fault signoff-scan signoff-power \
+                 signoff-power-fault signoff-power-input-fault sim-fourstate sim-whitebox sim-whitebox-fault \
+                 sim-prereset loop-figure check-floorplan check-floorplan-tables check-gating gating-fault \
+                 views-fault check-grades
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_CORES ?= 7
 .PHONY: signoff signoff-record $(SIGNOFF_STEPS)
@@ -451,20 +453,55 @@ $(MARGINS_ROOT)/%.tsv: FORCE
 	$(call timing_session,flow/margins.tcl,$(BUILD_DIR)/final.v,$(LOG_DIR)/margins_$(subst /,_,$*).log)
 
 # The flow's routed timing beside the sign-off's at each grade, endpoint by
-# endpoint, setup at the slow corner and hold at the fast one. A pair more
-# than 20 ps apart fails.
-AGREEMENT_ROOT := $(REPORTS_DIR)/agreement
-.PHONY: route-agreement
+# endpoint: the worst of each path class and the ten worst, setup at the slow
+# corner and hold at the fast one. The database's DEF is extracted once as in
+# the sign-off, and each corner is timed in a session of its own, as the
+# sign-off times it, so that the port budgets count from the mean arrival of
+# that corner alone. A flow that reads more than 20 ps more slack than the
+# sign-off at any compared endpoint fails. AGREEMENT_DB is the routed
+# database compared, read through the DEF written beside it.
+AGREEMENT_DB      ?= $(BUILD_DIR)/6_route.odb
+AGREEMENT_DEF     := $(basename $(AGREEMENT_DB)).def
+AGREEMENT_ROOT    := $(REPORTS_DIR)/agreement
+AGREEMENT_NETLIST := $(AGREEMENT_ROOT)/$(basename $(notdir $(AGREEMENT_DB))).v
+AGREEMENT_CHECK   := python3 flow/signoff_agreement.py
+.PHONY: route-agreement route-agreement-fault
 
 route-agreement: $(addprefix route-agreement-,$(SIGNOFF_CONFIGS))
 
-route-agreement-%: export FME_GRADE = $(GRADE_$*)
-route-agreement-%: export RESULTS_DIR = $(AGREEMENT_ROOT)/$*
-route-agreement-%: export REPORTS_DIR = $(AGREEMENT_ROOT)/$*
-route-agreement-%: $(BUILD_DIR)/6_route.odb
-	$(call layout_stage,flow/route_report.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/route_agreement_$*.log)
-	python3 flow/signoff_agreement.py --flow $(AGREEMENT_ROOT)/$*/6_route_endpoints.tsv --signoff build/signoff/$* \
-	    > $(AGREEMENT_ROOT)/$*/agreement.txt; status=$$?; cat $(AGREEMENT_ROOT)/$*/agreement.txt; exit $$status
+route-agreement-%: $(AGREEMENT_ROOT)/%/endpoints_slow.tsv $(AGREEMENT_ROOT)/%/endpoints_fast.tsv
+	$(AGREEMENT_CHECK) --flow $^ --signoff build/signoff/$* > $(AGREEMENT_ROOT)/$*/agreement.txt; \
+	    status=$$?; cat $(AGREEMENT_ROOT)/$*/agreement.txt; exit $$status
+
+$(AGREEMENT_NETLIST): private export ROUTE_REPORT_STEP = extract
+$(AGREEMENT_NETLIST): private export RESULTS_DIR = $(AGREEMENT_ROOT)
+$(AGREEMENT_NETLIST): private export REPORTS_DIR = $(AGREEMENT_ROOT)
+$(AGREEMENT_NETLIST): $(AGREEMENT_DEF) flow/route_report.tcl flow/routed_extraction.tcl
+	$(call extraction_session,flow/route_report.tcl,$(AGREEMENT_DEF),$(LOG_DIR)/route_agreement_extract.log)
+
+# Each session gets its grade and folder under names of its own, because a
+# pattern's variables also reach the layout stages that it depends on.
+$(AGREEMENT_ROOT)/%.tsv: export ROUTE_REPORT_STEP = $(patsubst endpoints_%,%,$(notdir $*))
+$(AGREEMENT_ROOT)/%.tsv: export ROUTE_REPORT_GRADE = $(GRADE_$(patsubst %/,%,$(dir $*)))
+$(AGREEMENT_ROOT)/%.tsv: export ROUTE_REPORT_DIR = $(AGREEMENT_ROOT)/$(patsubst %/,%,$(dir $*))
+$(AGREEMENT_ROOT)/%.tsv: $(AGREEMENT_NETLIST) flow/route_report.tcl flow/routed_timing.tcl $(SDC_FILE)
+	$(call timing_session,flow/route_report.tcl,$(AGREEMENT_NETLIST),$(LOG_DIR)/route_agreement_$(subst /,_,$*).log)
+	@grep '^route report: reference' $(LOG_DIR)/route_agreement_$(subst /,_,$*).log
+
+# The comparison must fail on a flow table of 160 MHz in which the sign-off's
+# worst setup endpoint reads 50 ps more slack than the sign-off gives it.
+AGREEMENT_FAULT_DIR := $(AGREEMENT_ROOT)/fault
+
+route-agreement-fault: $(AGREEMENT_ROOT)/fme_160/endpoints_slow.tsv $(AGREEMENT_ROOT)/fme_160/endpoints_fast.tsv
+	rm -rf $(AGREEMENT_FAULT_DIR)
+	mkdir -p $(AGREEMENT_FAULT_DIR)
+	python3 tests/faults/optimistic_endpoint.py --flow $(AGREEMENT_ROOT)/fme_160/endpoints_slow.tsv \
+	    --signoff build/signoff/fme_160 --out $(AGREEMENT_FAULT_DIR)/endpoints_slow.tsv > $(AGREEMENT_FAULT_DIR)/endpoint.txt
+	! $(AGREEMENT_CHECK) --flow $(AGREEMENT_FAULT_DIR)/endpoints_slow.tsv $(AGREEMENT_ROOT)/fme_160/endpoints_fast.tsv \
+	    --signoff build/signoff/fme_160 > $(AGREEMENT_FAULT_DIR)/agreement.txt
+	@grep -E '^(FAIL|agreement:)' $(AGREEMENT_FAULT_DIR)/agreement.txt
+	@grep '^FAIL setup ' $(AGREEMENT_FAULT_DIR)/agreement.txt | grep -qF "$$(cat $(AGREEMENT_FAULT_DIR)/endpoint.txt)," \
+	    || { echo "route agreement fault: no 'FAIL setup' line for $$(cat $(AGREEMENT_FAULT_DIR)/endpoint.txt)"; exit 1; }
 
 signoff-scan:
 	$(MAKE) scan-flush NETLIST=$(BUILD_DIR)/final.v

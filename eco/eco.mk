@@ -49,7 +49,7 @@ ECO_LIBERTY     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_PATCH       := $(ECO_DIR)/eco_patch.tcl
 ECO_PREFIX_FILE := $(ECO_STAMPS)/prefix
 ECO_INPUTS      := flow/setup.tcl $(SDC_FILE) flow/scan.tcl flow/figures.tcl flow/eco.tcl flow/eco_edit.tcl \
-                   flow/eco_patch.py $(ECO_PREFIX_FILE) $(ECO_SYNTH_NETLIST) $(ECO_START_DIR)/6_route.odb \
+                   flow/routed_extraction.tcl flow/eco_patch.py $(ECO_PREFIX_FILE) $(ECO_SYNTH_NETLIST) $(ECO_START_DIR)/6_route.odb \
                    $(ECO_START_DIR)/final.v $(ECO_START_DIR)/scan_chains.json $(ECO_START_DIR)/floorplan.json
 
 # The prefix is kept in a file of its own, rewritten only when it changes, so
@@ -65,7 +65,7 @@ $(ECO_STAMPS)/6_eco: $(ECO_INPUTS) FORCE
 # Read by flow/eco.tcl
 export ECO_PATCH ECO_PREFIX
 
-eco: $(ECO_DIR)/6_eco.odb
+eco: $(ECO_DIR)/6_eco.odb $(ECO_TABLES)
 $(ECO_DIR)/6_eco.odb: private export RESULTS_DIR      = $(ECO_DIR)
 $(ECO_DIR)/6_eco.odb: private export REPORTS_DIR      = $(ECO_DIR)/reports
 $(ECO_DIR)/6_eco.odb: private export ECO_START_CHAINS = $(ECO_START_DIR)/scan_chains.json
@@ -79,6 +79,26 @@ $(ECO_DIR)/6_eco.odb: $(ECO_STAMPS)/6_eco
 	@cat $(ECO_DIR)/reports/6_eco_summary.txt
 $(ECO_DIR)/6_eco.def $(ECO_DIR)/6_eco.v $(ECO_DIR)/final.def $(ECO_DIR)/final.v \
     $(ECO_DIR)/scan_chains.json: $(ECO_DIR)/6_eco.odb
+
+# The whole ECO timed as the routed report times the block: the DEF extracted
+# as in the sign-off, then one corner a session, setup at the slow corner and
+# hold at the fast one
+ECO_TIMING_DIR := $(ECO_DIR)/timing
+ECO_TABLES     := $(ECO_TIMING_DIR)/endpoints_slow.tsv $(ECO_TIMING_DIR)/endpoints_fast.tsv
+
+$(ECO_TIMING_DIR)/6_eco.v: private export ROUTE_REPORT_STEP = extract
+$(ECO_TIMING_DIR)/6_eco.v: private export RESULTS_DIR = $(ECO_TIMING_DIR)
+$(ECO_TIMING_DIR)/6_eco.v: private export REPORTS_DIR = $(ECO_TIMING_DIR)
+$(ECO_TIMING_DIR)/6_eco.v: $(ECO_DIR)/6_eco.def flow/route_report.tcl flow/routed_extraction.tcl
+	$(call extraction_session,flow/route_report.tcl,$(ECO_DIR)/6_eco.def,$(ECO_LOG_DIR)/6_eco_extract.log)
+
+$(ECO_TIMING_DIR)/endpoints_slow.tsv: private export ROUTE_REPORT_STEP = slow
+$(ECO_TIMING_DIR)/endpoints_fast.tsv: private export ROUTE_REPORT_STEP = fast
+$(ECO_TABLES): private export ROUTE_REPORT_GRADE = $(LAYOUT_GRADE)
+$(ECO_TABLES): private export ROUTE_REPORT_DIR = $(ECO_TIMING_DIR)
+$(ECO_TABLES): $(ECO_TIMING_DIR)/6_eco.v flow/route_report.tcl flow/routed_timing.tcl
+	$(call timing_session,flow/route_report.tcl,$(ECO_TIMING_DIR)/6_eco.v,$(ECO_LOG_DIR)/6_eco_$(notdir $(basename $@)).log)
+	@grep '^route report: ' $(ECO_LOG_DIR)/6_eco_$(notdir $(basename $@)).log
 
 # ------------------------------------------------------------------------------
 # GDS

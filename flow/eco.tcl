@@ -176,12 +176,28 @@ file copy -force $results_dir/6_eco.v   $results_dir/final.v
 
 drt::check_drc -output_file $reports_dir/6_eco_check_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {capacitance slew fanout input_pin net} -digits 3 \
-    > $reports_dir/6_eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 3 > $reports_dir/6_eco_hold_fast.rpt
+# The new paths are timed here on the stage's own extraction, with the LEF's
+# via resistance and the sign-off's capacitance scale at each corner, as the
+# routed stage reports. The whole ECO is timed afterwards as the routed report
+# times the block, on the sign-off's extraction and one corner a session,
+# since with both corners loaded the port budgets count from another
+# reference register than the sign-off's.
+set parasitics_dir $results_dir/6_eco_parasitics
+source $flow_dir/routed_extraction.tcl
+
+proc read_corner_parasitics {} {
+    dict for {corner spef} $::corner_spefs {
+        foreach scene [list $corner shift_$corner] {
+            read_spef -corner $scene $spef
+        }
+    }
+}
+
+read_corner_parasitics
+read_constraints
+read_corner_parasitics
+file delete {*}[dict values $corner_spefs]
+
 report_checks -path_delay max -scenes slow -through [eco_new_pins] -group_path_count 10 \
     -format full_clock_expanded -digits 3 > $reports_dir/6_eco_new_setup.rpt
 report_checks -path_delay min -scenes fast -through [eco_new_pins] -group_path_count 10 \

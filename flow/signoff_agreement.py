@@ -14,9 +14,11 @@ from port_slacks import GROUPS as PORT_GROUPS
 
 TOLERANCE_NS = 0.020
 
-#          flow scene  sign-off corner      side  check
-SIDES = [("slow", "slow_1p08V_125C", "max", "setup"),
-         ("fast", "fast_1p32V_m40C", "min", "hold")]
+# Flow corner, its side, the sign-off's corner and the check
+CORNERS = {
+    "slow": ("max", "slow_1p08V_125C", "setup"),
+    "fast": ("min", "fast_1p32V_m40C", "hold"),
+}
 
 # Path classes by end and start, the first match wins. An empty pattern
 # matches anything.
@@ -76,39 +78,50 @@ def parse_slack(text, where):
         raise Unreadable("%s: slack '%s' is no number" % (where, text))
 
 
-def flow_table(path):
-    """Endpoint slacks of the flow's routed timing, by side, and the clk period."""
-    slacks = {"max": {}, "min": {}}
+def flow_table(paths):
+    """Endpoint slacks of the flow's routed timing by side, the clk period and the reference registers."""
+    slacks = {}
+    references = {}
     period = None
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as fault:
-        raise Unreadable("flow table: %s" % fault)
-    for number, line in enumerate(lines, 1):
-        fields = line.split("\t")
-        where = "%s:%d" % (path, number)
-        if line.startswith("#"):
-            continue
-        if fields[0] == "period" and len(fields) == 3 and fields[1] == "clk":
-            period = parse_slack(fields[2], where)
-        elif fields[0] == "slack" and len(fields) == 6 and fields[1] in slacks:
-            scene = {"max": "slow", "min": "fast"}[fields[1]]
-            if fields[2] != scene:
-                raise Unreadable("%s: %s slack at the %s corner, expected %s" % (where, fields[1], fields[2], scene))
-            slacks[fields[1]][fields[4]] = (parse_slack(fields[3], where), fields[5])
-        else:
-            raise Unreadable("%s: cannot read '%s'" % (where, line))
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as fault:
+            raise Unreadable("flow table: %s" % fault)
+        for number, line in enumerate(lines, 1):
+            fields = line.split("\t")
+            where = "%s:%d" % (path, number)
+            if line.startswith("#"):
+                continue
+            if fields[0] == "period" and len(fields) == 3 and fields[1] == "clk":
+                value = parse_slack(fields[2], where)
+                if period is not None and abs(value - period) > 1e-4:
+                    raise Unreadable("%s: clk period %.4f ns, another table has %.4f ns" % (where, value, period))
+                period = value
+            elif fields[0] == "reference" and len(fields) == 4 and fields[3] in CORNERS:
+                references[(fields[1], fields[3])] = fields[2]
+            elif fields[0] == "slack" and len(fields) == 6 and fields[1] in ("max", "min"):
+                if CORNERS.get(fields[2], (None,))[0] != fields[1]:
+                    raise Unreadable("%s: %s slack at the %s corner" % (where, fields[1], fields[2]))
+                side = slacks.setdefault(fields[1], {"path": path})
+                if side["path"] != path:
+                    raise Unreadable("%s: %s slacks in %s too" % (where, fields[1], side["path"]))
+                side[fields[4]] = (parse_slack(fields[3], where), fields[5])
+            else:
+                raise Unreadable("%s: cannot read '%s'" % (where, line))
     if period is None:
-        raise Unreadable("%s: no clk period" % path)
-    for side, table in slacks.items():
-        if not table:
-            raise Unreadable("%s: no %s slacks" % (path, side))
-    return slacks, period
+        raise Unreadable("flow tables: no clk period")
+    for side in ("max", "min"):
+        if side not in slacks or len(slacks[side]) == 1:
+            raise Unreadable("flow tables: no %s slacks" % side)
+        del slacks[side]["path"]
+    return slacks, period, references
 
 
 def signoff_table(path, side):
-    """Endpoint slacks of one side from the sign-off's endpoint table of one corner."""
+    """Endpoint slacks of one side, and the reference register of each clock, from the sign-off's table of one corner."""
     slacks = {}
+    references = {}
     worst = None
     try:
         lines = open(path).read().splitlines()
@@ -117,9 +130,14 @@ def signoff_table(path, side):
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         where = "%s:%d" % (path, number)
+        if fields[0] == "nearest":
+            if len(fields) != 2 or "," not in fields[1]:
+                raise Unreadable("%s: cannot read '%s'" % (where, line))
+            clock, register = fields[1].split(",", 1)
+            references[clock] = register
         if fields[0] == "worst" and len(fields) == 3 and fields[1] == side:
             worst = parse_slack(fields[2], where)
-        if fields[0] != "slack" or fields[1] != side:
+        if fields[0] != "slack" or len(fields) < 2 or fields[1] != side:
             continue
         if len(fields) != 7:
             raise Unreadable("%s: short slack line '%s'" % (where, line))
@@ -132,7 +150,7 @@ def signoff_table(path, side):
         raise Unreadable("%s: no worst %s slack" % (path, side))
     if abs(min(slack for slack, _ in slacks.values()) - worst) > 1e-6:
         raise Unreadable("%s: the worst %s slack %.6f is not the least of its endpoints" % (path, side, worst))
-    return slacks
+    return slacks, references
 
 
 def signoff_figures(folder):
@@ -167,17 +185,21 @@ def pair_rows(flow, signoff):
     return rows, ranked
 
 
-def pair_text(label, endpoint, flow, signoff, flagged):
+def pair_text(label, endpoint, flow, signoff, failed, pessimistic):
     if endpoint not in signoff or endpoint not in flow:
-        flagged.append("%s: %s is timed on one side only" % (label, endpoint))
+        failed.append("%s: %s is timed on one side only" % (label, endpoint))
         ours = "%+.3f" % flow[endpoint][0] if endpoint in flow else "none"
         theirs = "%+.3f" % signoff[endpoint][0] if endpoint in signoff else "none"
-        return [ours, theirs, "-", "FLAG", endpoint, ""]
+        return [ours, theirs, "-", "FAIL", endpoint, ""]
     difference = flow[endpoint][0] - signoff[endpoint][0]
     flag = ""
-    if abs(difference) > TOLERANCE_NS:
-        flag = "FLAG"
-        flagged.append("%s: %s, flow %+.3f ns, sign-off %+.3f ns" % (label, endpoint, flow[endpoint][0], signoff[endpoint][0]))
+    text = "%s: %s, flow %+.3f ns, sign-off %+.3f ns" % (label, endpoint, flow[endpoint][0], signoff[endpoint][0])
+    if difference > TOLERANCE_NS:
+        flag = "FAIL"
+        failed.append("%s, the flow %.3f ns more optimistic" % (text, difference))
+    elif difference < -TOLERANCE_NS:
+        flag = "low"
+        pessimistic.append("%s, the flow %.3f ns more pessimistic" % (text, -difference))
     start = "" if flow[endpoint][1] == signoff[endpoint][1] else "flow from %s" % flow[endpoint][1]
     return ["%+.3f" % flow[endpoint][0], "%+.3f" % signoff[endpoint][0], "%+.3f" % difference, flag, endpoint, start]
 
@@ -189,66 +211,86 @@ def table_lines(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description="The flow's routed slacks beside the sign-off's, endpoint by endpoint.")
-    parser.add_argument("--flow", required=True, help="the flow's endpoint table of the routed layout")
+    parser.add_argument("--flow", required=True, nargs="+", help="the flow's endpoint tables of the routed layout, one a corner")
     parser.add_argument("--signoff", required=True, help="the sign-off's output folder of one configuration")
     parser.add_argument("--mode", default="func")
     arguments = parser.parse_args()
 
     out = []
-    flagged = []
+    failed = []
+    pessimistic = []
+    compared = set()
     try:
-        flow, flow_period = flow_table(arguments.flow)
+        flow, flow_period, flow_references = flow_table(arguments.flow)
         figures = signoff_figures(arguments.signoff)
         if "period_clk_ns" not in figures:
             raise Unreadable("sign-off report: no period_clk_ns figure")
         if abs(figures["period_clk_ns"] - flow_period) > 1e-4:
             raise Unreadable("the flow timed clk at %.4f ns and the sign-off at %.4f ns" % (flow_period, figures["period_clk_ns"]))
         out.append("Routed slack of the flow and of the sign-off in %s, clk %.2f ns (ns)" % (arguments.mode, flow_period))
-        out.append("flow: %s" % arguments.flow)
+        out.append("flow: %s" % " ".join(arguments.flow))
         out.append("sign-off: %s" % arguments.signoff)
-        for scene, corner, side, check in SIDES:
+        reference_rows = []
+        for scene, (side, corner, check) in CORNERS.items():
             path = os.path.join(arguments.signoff, "timing", arguments.mode, corner, "sta.tsv")
-            signoff = signoff_table(path, side)
+            signoff, signoff_references = signoff_table(path, side)
             figure = "%s_slack_%s_%s_ns" % (check, arguments.mode, corner)
             if figure not in figures:
                 raise Unreadable("sign-off report: no %s figure" % figure)
             if abs(figures[figure] - min(slack for slack, _ in signoff.values())) > 1e-6:
                 raise Unreadable("sign-off report: %s is %s, its endpoint table's least is not" % (figure, figures[figure]))
+            for clock in sorted(set(signoff_references) | {clock for clock, at in flow_references if at == scene}):
+                ours = flow_references.get((clock, scene), "none")
+                theirs = signoff_references.get(clock, "none")
+                reference_rows.append([clock, scene, ours, theirs, "same" if ours == theirs else "other"])
             ours = flow[side]
             rows, ranked = pair_rows(ours, signoff)
+            if not rows or not ranked:
+                raise Unreadable("no %s classes or endpoints to compare" % check)
 
             out += ["", "%s, %s corner, worst endpoint of each class" % (check.capitalize(), scene), ""]
             table = []
             for name, count, endpoint in rows:
-                table.append([name, count] + pair_text("%s %s" % (check, name.strip()), endpoint, ours, signoff, flagged))
+                compared.add((check, endpoint))
+                table.append([name, count] + pair_text("%s %s" % (check, name.strip()), endpoint, ours, signoff,
+                                                       failed, pessimistic))
             out += table_lines(["class", "endpoints", "flow", "sign-off", "difference", "", "endpoint", "note"], table)
 
             out += ["", "%s, %s corner, ten worst endpoints of each side" % (check.capitalize(), scene), ""]
             table = []
             for rank, endpoint in enumerate(ranked, 1):
+                compared.add((check, endpoint))
                 table.append([rank, path_class(endpoint, signoff.get(endpoint, ours.get(endpoint))[1])]
-                             + pair_text("%s rank %d" % (check, rank), endpoint, ours, signoff, flagged))
+                             + pair_text("%s rank %d" % (check, rank), endpoint, ours, signoff, failed, pessimistic))
             out += table_lines(["rank", "class", "flow", "sign-off", "difference", "", "endpoint", "note"], table)
 
-            only_flow = len(set(ours) - set(signoff))
-            only_signoff = len(set(signoff) - set(ours))
+            only_flow = sorted(set(ours) - set(signoff))
+            only_signoff = sorted(set(signoff) - set(ours))
             out += ["", "%d endpoints timed by both, %d by the flow alone, %d by the sign-off alone"
-                    % (len(set(ours) & set(signoff)), only_flow, only_signoff)]
+                    % (len(set(ours) & set(signoff)), len(only_flow), len(only_signoff))]
             if only_flow or only_signoff:
-                flagged.append("%s: the endpoint sets differ" % check)
+                failed.append("%s: the endpoint sets differ, such as %s" % (check, (only_flow + only_signoff)[0]))
+
+        out += ["", "Reference register of the port budgets", ""]
+        out += table_lines(["clock", "corner", "flow", "sign-off", ""], reference_rows)
     except Unreadable as fault:
         print("\n".join(out))
-        print("agreement: %s" % fault)
+        print("FAIL input: %s" % fault)
+        print("agreement: FAIL")
         return 1
 
     out.append("")
-    if flagged:
-        out.append("%d %s more than %.0f ps apart:" % (len(flagged), "pair" if len(flagged) == 1 else "pairs", TOLERANCE_NS * 1000))
-        out += ["  " + line for line in flagged]
-    else:
-        out.append("Every pair agrees within %.0f ps." % (TOLERANCE_NS * 1000))
+    if pessimistic:
+        out.append("%d compared %s more pessimistic than the sign-off by over %.0f ps, which is allowed:"
+                   % (len(pessimistic), "endpoint reads" if len(pessimistic) == 1 else "endpoints read", TOLERANCE_NS * 1000))
+        out += ["  " + line for line in pessimistic]
+    out += ["FAIL " + line for line in failed]
+    out.append("agreement: %d pairs compared, %d more optimistic than the sign-off by over %.0f ps, %d more pessimistic"
+               % (len(compared), len([line for line in failed if "optimistic" in line]), TOLERANCE_NS * 1000,
+                  len(pessimistic)))
+    out.append("agreement: %s" % ("FAIL" if failed else "PASS"))
     print("\n".join(out))
-    return 1 if flagged else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -30,7 +30,7 @@ export SDC_FILE
 export PLATFORM_DIR
 
 .DELETE_ON_ERROR:
-.PHONY: ci floorplan scan place cts route gds picture picture-routed check-floorplan flow-gate \
+.PHONY: ci floorplan scan place cts route spare gds picture picture-routed picture-spares check-floorplan flow-gate \
     clean-layout FORCE
 
 # ------------------------------------------------------------------------------
@@ -68,10 +68,14 @@ $(STAMP_DIR)/5_cts: $(CTS_INPUTS) FORCE
 
 ROUTE_INPUTS     := $(FLOW_COMMON) flow/route.tcl flow/route_report.tcl flow/routed_extraction.tcl \
                     flow/clock_report.tcl flow/figures.tcl $(BUILD_DIR)/5_cts.odb
-GDS_INPUTS       := flow/gds.py $(BUILD_DIR)/6_route.def
+SPARE_INPUTS     := $(FLOW_COMMON) flow/spare.tcl $(BUILD_DIR)/6_route.odb
+GDS_INPUTS       := flow/gds.py $(BUILD_DIR)/7_spare.def
 
 $(STAMP_DIR)/6_route: $(ROUTE_INPUTS) FORCE
 	$(call update_stamp,$(ROUTE_INPUTS))
+
+$(STAMP_DIR)/7_spare: $(SPARE_INPUTS) FORCE
+	$(call update_stamp,$(SPARE_INPUTS))
 
 $(STAMP_DIR)/7_gds: $(GDS_INPUTS) FORCE
 	$(call update_stamp,$(GDS_INPUTS))
@@ -104,12 +108,19 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/5_cts
 	$(call layout_stage,flow/cts.tcl,$(BUILD_DIR)/4_place.odb,$(LOG_DIR)/5_cts.log)
 	@cat $(REPORTS_DIR)/5_cts_summary.txt
 
-# Global route, antennas, detailed route, fill and the final DEF and netlist
+# Global route, antennas, detailed route and fill
 route: $(BUILD_DIR)/6_route.odb
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/6_route
 	$(call layout_stage,flow/route.tcl,$(BUILD_DIR)/5_cts.odb,$(LOG_DIR)/6_route.log)
 	@cat $(REPORTS_DIR)/6_route_summary.txt
-$(BUILD_DIR)/6_route.def $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/6_route.odb
+$(BUILD_DIR)/6_route.def $(BUILD_DIR)/6_route.v: $(BUILD_DIR)/6_route.odb
+
+# Spare groups in place of fill, their tie nets, and the final DEF and netlist
+spare: $(BUILD_DIR)/7_spare.odb
+$(BUILD_DIR)/7_spare.odb: $(STAMP_DIR)/7_spare
+	$(call layout_stage,flow/spare.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/7_spare.log)
+	@cat $(REPORTS_DIR)/7_spare_summary.txt
+$(BUILD_DIR)/7_spare.def $(BUILD_DIR)/7_spare.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/7_spare.odb
 
 # Stream out with the cells' and SRAMs' own layouts
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -117,7 +128,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
 	@mkdir -p $(LOG_DIR)
-	$(GDS_PYTHON) flow/gds.py --def $(BUILD_DIR)/6_route.def --gds $@ > $(LOG_DIR)/7_gds.log 2>&1 \
+	$(GDS_PYTHON) flow/gds.py --def $(BUILD_DIR)/7_spare.def --gds $@ > $(LOG_DIR)/7_gds.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/7_gds.log; exit 1; }
 	@tail -3 $(LOG_DIR)/7_gds.log
 
@@ -135,7 +146,7 @@ $(BUILD_DIR)/final.gds: $(STAMP_DIR)/7_gds
 # both grades, and the check times every model against the block at both.
 VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(BUILD_DIR)/6_route.def
+VIEW_INPUTS  := flow/views.tcl $(SDC_FILE) $(BUILD_DIR)/7_spare.def
 VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
@@ -154,15 +165,15 @@ views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_MODELS)
 
 $(VIEW_SPEFS): export VIEW_STEP = extract
 $(VIEW_SPEFS) &: $(STAMP_DIR)/8_views
-	$(call extraction_session,flow/views.tcl,$(BUILD_DIR)/6_route.def,$(LOG_DIR)/8_views_extract.log)
+	$(call extraction_session,flow/views.tcl,$(BUILD_DIR)/7_spare.def,$(LOG_DIR)/8_views_extract.log)
 
 $(VIEWS_DIR)/$(DESIGN).lef: export VIEW_STEP = abstract
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SPEFS)
-	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_abstract.log)
+	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/7_spare.odb,$(LOG_DIR)/8_views_abstract.log)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: export VIEW_STEP = $*
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef
-	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_$*.log)
+	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/7_spare.odb,$(LOG_DIR)/8_views_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -200,7 +211,7 @@ views-fault: $(VIEW_MODELS)
 $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib: export VIEW_STEP = slow
 $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib: export VIEWS_DIR = $(VIEWS_FAULT_DIR)
 $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib:
-	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/6_route.odb,$(LOG_DIR)/8_views_fault.log)
+	$(call layout_stage,flow/views.tcl,$(BUILD_DIR)/7_spare.odb,$(LOG_DIR)/8_views_fault.log)
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -210,10 +221,16 @@ $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib:
 # constraint that matches nothing, an illegal macro or an open supply.
 flow-gate: scan
 
+# The placed layout against the floorplan and scan targets. FLOORPLAN_FINAL_DEF
+# adds the final layout's spare ties and scan cover. CI leaves it empty, since
+# its flow stops at placement, and the sign-off gives the final DEF.
+FLOORPLAN_CHECK     := python3 tests/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
+                           --floorplan-def $(BUILD_DIR)/2_floorplan.def \
+                           --settings $(BUILD_DIR)/floorplan.json --chains $(BUILD_DIR)/scan_chains.json
+FLOORPLAN_FINAL_DEF ?=
+
 check-floorplan: $(BUILD_DIR)/4_place.odb
-	python3 tests/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
-	    --floorplan-def $(BUILD_DIR)/2_floorplan.def \
-	    --settings $(BUILD_DIR)/floorplan.json --chains $(BUILD_DIR)/scan_chains.json
+	$(FLOORPLAN_CHECK) $(if $(FLOORPLAN_FINAL_DEF),--final-def $(FLOORPLAN_FINAL_DEF))
 
 # Registers behind clock gates and on the free tree, in the routed netlist,
 # and the check's own faults: one SATD unit's row pairs, and its accumulator,
@@ -239,6 +256,63 @@ gating-fault: $(BUILD_DIR)/final.v
 	@grep -E '^(FAIL|gating:)' $(GATING_FAULT_DIR)/group.log
 	@grep -q '^FAIL group_gates' $(GATING_FAULT_DIR)/group.log || { echo "gating fault: no 'FAIL group_gates'"; exit 1; }
 
+# One spare input moved from its tie onto a functional net, in the final
+# netlist and DEF, which the gating check and the floorplan check must both fail
+SPARE_FAULT_DIR := $(BUILD_DIR)/spare_fault
+.PHONY: spare-tie-fault
+
+spare-tie-fault: $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/4_place.odb
+	rm -rf $(SPARE_FAULT_DIR)
+	mkdir -p $(SPARE_FAULT_DIR)
+	python3 tests/faults/spare_on_functional_net.py $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def \
+	    $(SPARE_FAULT_DIR)/final.v $(SPARE_FAULT_DIR)/final.def
+	! $(GATING_CHECK) --netlist $(SPARE_FAULT_DIR)/final.v > $(SPARE_FAULT_DIR)/gating.log
+	@grep -E '^(FAIL|gating:|    spare_)' $(SPARE_FAULT_DIR)/gating.log
+	@grep -q '^FAIL spares' $(SPARE_FAULT_DIR)/gating.log || { echo "spare tie fault: no 'FAIL spares'"; exit 1; }
+	! $(FLOORPLAN_CHECK) --final-def $(SPARE_FAULT_DIR)/final.def > $(SPARE_FAULT_DIR)/floorplan.log
+	@grep -E '^(FAIL|[0-9]+ passed)' $(SPARE_FAULT_DIR)/floorplan.log
+	@grep -q '^FAIL final_spares' $(SPARE_FAULT_DIR)/floorplan.log || { echo "spare tie fault: no 'FAIL final_spares'"; exit 1; }
+
+# Spare groups of the final layout: ties, open outputs, no clock, chain or
+# functional net, whole groups and their reach, and the check's own faults
+SPARES_NETLIST   := $(BUILD_DIR)/final.v
+SPARES_DEF       := $(BUILD_DIR)/final.def
+SPARES_CHECK      = python3 tests/check_spares.py --lef $(FLOORPLAN_LEFS) --chains $(BUILD_DIR)/scan_chains.json
+SPARES_FAULT_DIR := $(BUILD_DIR)/spare_check_fault
+.PHONY: check-spares spare-fault
+
+check-spares: $(SPARES_NETLIST) $(SPARES_DEF)
+	$(SPARES_CHECK) --netlist $(SPARES_NETLIST) --def $(SPARES_DEF)
+
+# $(call spare_fault_run,NAME,NETLIST,DEF,CHECK)
+define spare_fault_run
+	! $(SPARES_CHECK) --netlist $(2) --def $(3) > $(SPARES_FAULT_DIR)/$(1).log
+	@grep -E '^(FAIL|spares:)' $(SPARES_FAULT_DIR)/$(1).log
+	@grep -q '^FAIL $(4) ' $(SPARES_FAULT_DIR)/$(1).log || { echo "spare fault $(1): no 'FAIL $(4)'"; exit 1; }
+endef
+
+# A spare input on a functional net, a spare output loaded by the next spare
+# and by a functional register, one group's ties removed with their loads
+# left open or moved to the next group's ties, and a netlist cut in half
+spare-fault: $(SPARES_NETLIST) $(SPARES_DEF)
+	rm -rf $(SPARES_FAULT_DIR)
+	mkdir -p $(SPARES_FAULT_DIR)
+	python3 tests/faults/spare_on_functional_net.py $(SPARES_NETLIST) $(SPARES_DEF) \
+	    $(SPARES_FAULT_DIR)/functional.v $(SPARES_FAULT_DIR)/functional.def
+	$(call spare_fault_run,functional,$(SPARES_FAULT_DIR)/functional.v,$(SPARES_FAULT_DIR)/functional.def,functional_nets)
+	python3 tests/faults/spare_output_load.py $(SPARES_NETLIST) $(SPARES_FAULT_DIR)/load_spare.v --load spare
+	$(call spare_fault_run,load_spare,$(SPARES_FAULT_DIR)/load_spare.v,$(SPARES_DEF),open_outputs)
+	python3 tests/faults/spare_output_load.py $(SPARES_NETLIST) $(SPARES_FAULT_DIR)/load_register.v --load register
+	$(call spare_fault_run,load_register,$(SPARES_FAULT_DIR)/load_register.v,$(SPARES_DEF),open_outputs)
+	python3 tests/faults/spare_ties_removed.py $(SPARES_NETLIST) $(SPARES_FAULT_DIR)/no_ties.v \
+	    $(SPARES_DEF) $(SPARES_FAULT_DIR)/no_ties.def --mode remove
+	$(call spare_fault_run,no_ties,$(SPARES_FAULT_DIR)/no_ties.v,$(SPARES_FAULT_DIR)/no_ties.def,ties)
+	python3 tests/faults/spare_ties_removed.py $(SPARES_NETLIST) $(SPARES_FAULT_DIR)/borrowed_ties.v \
+	    $(SPARES_DEF) $(SPARES_FAULT_DIR)/borrowed_ties.def --mode borrow
+	$(call spare_fault_run,borrowed_ties,$(SPARES_FAULT_DIR)/borrowed_ties.v,$(SPARES_FAULT_DIR)/borrowed_ties.def,ties)
+	python3 tests/faults/truncated_input.py $(SPARES_NETLIST) $(SPARES_FAULT_DIR)/truncated.v
+	$(call spare_fault_run,truncated,$(SPARES_FAULT_DIR)/truncated.v,$(SPARES_DEF),inputs)
+
 # The specification's floorplan tables, written from the routed DEF, and the
 # check that the copy in doc/ still matches them
 FLOORPLAN_TABLES := $(BUILD_DIR)/floorplan_placed.rst
@@ -262,13 +336,19 @@ $(PICTURE_DIR)/fme_placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 	$(call layout_picture,flow/picture.tcl,$(BUILD_DIR)/4_place.def,$@,$(LOG_DIR)/picture.log)
 
 picture-routed: $(PICTURE_DIR)/fme_routed.png $(PICTURE_DIR)/fme_routed_small.png
-$(PICTURE_DIR)/fme_routed.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
-	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@,$(LOG_DIR)/picture_routed.log)
+$(PICTURE_DIR)/fme_routed.png: $(BUILD_DIR)/7_spare.odb flow/picture_routed.tcl
+	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/7_spare.def,$@,$(LOG_DIR)/picture_routed.log)
+
+# The spare groups over the placement, every other cell unhighlighted
+picture-spares: $(PICTURE_DIR)/fme_spares.png
+$(PICTURE_DIR)/fme_spares.png: export FLOW_HIGHLIGHT = spare_*
+$(PICTURE_DIR)/fme_spares.png: $(BUILD_DIR)/7_spare.odb flow/picture_eco.tcl
+	$(call layout_picture_gui,flow/picture_eco.tcl,$(BUILD_DIR)/7_spare.def,$@,$(LOG_DIR)/picture_spares.log)
 
 # The README's picture, reduced to 128 colours to stay near 100 kB
 $(PICTURE_DIR)/fme_routed_small.png: export FLOW_PICTURE_WIDTH = 640
-$(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/6_route.odb flow/picture_routed.tcl
-	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/6_route.def,$@.full.png,$(LOG_DIR)/picture_routed_small.log)
+$(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/7_spare.odb flow/picture_routed.tcl
+	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/7_spare.def,$@.full.png,$(LOG_DIR)/picture_routed_small.log)
 	convert $@.full.png -colors 128 PNG8:$@
 
 # ------------------------------------------------------------------------------
@@ -365,13 +445,15 @@ ci-early-%:
 # routed timing against the sign-off's and its fault, and the project's own
 # checks on the final netlist (scan flush, power with the extracted typical
 # parasitics and its faults, four-state runs, white-box checks and their
-# fault, runs from a random start, the partition loop, the floorplan, the
-# specification's floorplan tables, the gated registers and their faults, the
-# views check's fault and the speed grades).
+# fault, runs from a random start, the partition loop, the floorplan with the
+# final layout's spares, the specification's floorplan tables, the gated
+# registers and their faults, the fault of a spare tied to a functional net,
+# the spare groups and their faults, the views check's fault and the speed
+# grades).
 SIGNOFF_STEPS := signoff-run signoff-margins route-agreement route-agreement-fault signoff-scan signoff-power \
                  signoff-power-fault signoff-power-input-fault sim-fourstate sim-whitebox sim-whitebox-fault \
-                 sim-prereset loop-figure check-floorplan check-floorplan-tables check-gating gating-fault \
-                 views-fault check-grades
+                 sim-prereset loop-figure signoff-floorplan check-floorplan-tables check-gating gating-fault \
+                 spare-tie-fault check-spares spare-fault views-fault check-grades
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_CORES ?= 7
 .PHONY: signoff signoff-record $(SIGNOFF_STEPS)
@@ -460,7 +542,7 @@ $(MARGINS_ROOT)/%.tsv: FORCE
 # that corner alone. A flow that reads more than 20 ps more slack than the
 # sign-off at any compared endpoint fails. AGREEMENT_DB is the routed
 # database compared, read through the DEF written beside it.
-AGREEMENT_DB      ?= $(BUILD_DIR)/6_route.odb
+AGREEMENT_DB      ?= $(BUILD_DIR)/7_spare.odb
 AGREEMENT_DEF     := $(basename $(AGREEMENT_DB)).def
 AGREEMENT_ROOT    := $(REPORTS_DIR)/agreement
 AGREEMENT_NETLIST := $(AGREEMENT_ROOT)/$(basename $(notdir $(AGREEMENT_DB))).v
@@ -505,6 +587,9 @@ route-agreement-fault: $(AGREEMENT_ROOT)/fme_160/endpoints_slow.tsv $(AGREEMENT_
 
 signoff-scan:
 	$(MAKE) scan-flush NETLIST=$(BUILD_DIR)/final.v
+
+signoff-floorplan:
+	$(MAKE) check-floorplan FLOORPLAN_FINAL_DEF=$(BUILD_DIR)/final.def
 
 # Power at both grades, or at one (signoff-power-137.5, signoff-power-160), and
 # the power check's own fault

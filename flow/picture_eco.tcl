@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture_eco.tcl
-# Picture of an ECO's routed layout, its cells highlighted
+# Picture of a routed layout, named cells highlighted
 # ==============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -17,8 +17,8 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 }
 read_def $::env(FLOW_DEF)
 
-# ECO cells by their names: the stage's prefix and the new registers
-set patterns $::env(FLOW_ECO_CELLS)
+# Cells by their names, such as an ECO's new cells or the spares
+set patterns $::env(FLOW_HIGHLIGHT)
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set found    {}

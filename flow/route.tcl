@@ -111,8 +111,6 @@ check_supply_pins
 write_db      $results_dir/6_route.odb
 write_def     $results_dir/6_route.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $results_dir/6_route.v
-file copy -force $results_dir/6_route.def $results_dir/final.def
-file copy -force $results_dir/6_route.v   $results_dir/final.v
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -50,6 +50,13 @@ MACRO_ORIENTS = [(r"u_win_c1_b[012]", "FS"), (r"u_win_c0_b[012]", "N"), (r"u_cur
 # First stages of fme_sync and fme_reset_sync, by their register names
 SYNCHRONIZER_FIRST_STAGES = ["*.meta", "*.meta[$_]*", "*.stage1", "*.stage1[$_]*"]
 
+# Spare cells are named spare_<group>_<cell>_<k>, with <cell> the LEF name
+# less its sg13g2_ prefix. Every input is tied low but the flops' resets.
+SPARE_NAME = re.compile(r"^spare_(g\d+)_(\w+)_(\d+)$")
+SPARE_CELL_PREFIX = "sg13g2_"
+SPARE_TIED_HIGH = ("RESET_B",)
+TIE_LEVELS = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+
 METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # ------------------------------------------------------------------------------
@@ -67,9 +74,16 @@ def read_lef_macros(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             pins = []
+            inputs = []
+            outputs = []
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
                     continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                if direction and direction.group(1) in ("OUTPUT", "INOUT"):
+                    outputs.append(pin.group(1))
+                else:
+                    inputs.append(pin.group(1))
                 for rect in re.findall(r"RECT\s+([-\d.\s]+);", pin.group(2)):
                     pins.append([float(value) for value in rect.split()])
             macros[name] = {
@@ -77,6 +91,8 @@ def read_lef_macros(paths):
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "inputs": inputs,
+                "outputs": outputs,
             }
     return macros
 
@@ -195,6 +211,25 @@ def read_def(path):
     }
 
 
+def read_connectivity(path):
+    """Components and net connections of a routed DEF, without its wires."""
+    text = open(path).read()
+    components = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        tokens = statement.split()
+        components[tokens[1]] = {"master": tokens[2]}
+    nets = {}
+    clock_nets = set()
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+        if re.search(r"\+ USE CLOCK\b", statement):
+            clock_nets.add(name)
+    if not components or not nets:
+        raise ValueError("%s has no COMPONENTS or no NETS section" % path)
+    return {"components": components, "nets": nets, "clock_nets": clock_nets}
+
+
 # ------------------------------------------------------------------------------
 # Geometry
 # ------------------------------------------------------------------------------
@@ -259,11 +294,78 @@ def unescape(name):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+
+def spare_ties(layout, chains, lef):
+    """Spare cells by name, their group, and each fault of their ties."""
+    components = layout["components"]
+    net_of = {member: net for net, members in layout["nets"].items() for member in members}
+    spares = {}
+    faults = {}
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        spares[name] = match.group(1) if match else None
+        if not match or SPARE_CELL_PREFIX + match.group(2) != component["master"]:
+            faults.setdefault(name, []).append("%s (%s) is not named spare_<group>_<cell>_<k> after its cell"
+                                               % (name, component["master"]))
+    in_chains = {flop for chain in chains["chains"] for flop in chain["flops"]}
+
+    def outside(member, group):
+        return member[0] == "PIN" or spares.get(member[0]) != group
+
+    for name, group in spares.items():
+        master = components[name]["master"]
+        fault = faults.setdefault(name, [])
+        if name in in_chains:
+            fault.append("%s is in a scan chain" % name)
+        touched = [net_of[(name, pin)] for pin in lef[master]["inputs"] + lef[master]["outputs"]
+                   if (name, pin) in net_of]
+        fault += ["%s is on the clock net %s" % (name, net) for net in touched if net in layout["clock_nets"]]
+
+        # tie cells load only spares of their own group
+        if master in TIE_LEVELS:
+            for pin in lef[master]["outputs"]:
+                net = net_of.get((name, pin))
+                fault += ["%s/%s (net %s) reaches %s %s outside group %s" % (name, pin, net, *member, group)
+                          for member in layout["nets"].get(net, []) if member != (name, pin) and outside(member, group)]
+            continue
+
+        # inputs on a tie cell of the group, low but for resets
+        for pin in lef[master]["inputs"]:
+            level = "high" if pin in SPARE_TIED_HIGH else "low"
+            wanted = "a tie-%s cell of group %s" % (level, group)
+            net = net_of.get((name, pin))
+            if net is None:
+                fault.append("%s/%s is open, not on %s" % (name, pin, wanted))
+                continue
+            drivers = [member for member in layout["nets"][net] if member[0] == "PIN" or
+                       member[1] in lef.get(components.get(member[0], {}).get("master"), {}).get("outputs", [])]
+            tie = len(drivers) == 1 and drivers[0][0] != "PIN" and spares.get(drivers[0][0]) == group \
+                and TIE_LEVELS.get(components[drivers[0][0]]["master"]) == level
+            if not tie:
+                fault.append("%s/%s is on net %s, driven by %s, not by %s" % (
+                    name, pin, net, " and ".join("%s %s" % member for member in drivers) or "nothing", wanted))
+
+        # outputs open
+        for pin in lef[master]["outputs"]:
+            net = net_of.get((name, pin))
+            loads = [member for member in layout["nets"].get(net, []) if member != (name, pin)]
+            if loads:
+                fault.append("%s/%s drives net %s with %d loads, such as %s %s" % (
+                    name, pin, net, len(loads), *loads[0]))
+    return spares, {name: fault for name, fault in faults.items() if fault}
+
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
 
-def run_checks(layout, floorplan, settings, chains, lef):
+def run_checks(layout, floorplan, settings, chains, lef, final=None):
     results = []
 
     def report(name, passed, detail):
@@ -496,6 +598,43 @@ def run_checks(layout, floorplan, settings, chains, lef):
     chip_pins = [name for name, pin in layout["pins"].items() if any(box[0] == CHIP_LAYER for box in pin["boxes"])]
     report("chip_layer", not chip_shapes and not chip_pins, "%d shapes and %d pins on %s" % (
         len(chip_shapes), len(chip_pins), CHIP_LAYER))
+    if final is None:
+        return results
+
+    # spares in the final layout and their ties
+    final_components = final["components"]
+    spares, faults = spare_ties(final, chains, lef)
+    tied = [name for name in spares if name not in faults]
+    masters = [final_components[name]["master"] for name in tied]
+    flop_count = sum(1 for master in masters if master.startswith("sg13g2_sdf"))
+    gate_count = sum(1 for master in masters if master.startswith("sg13g2_slgcp"))
+    tie_loads = [len(members) - 1 for net, members in final["nets"].items()
+                 if any(member[0] in spares and final_components[member[0]]["master"] in TIE_LEVELS
+                        for member in members)]
+    messages = [message for name in sorted(faults) for message in faults[name]]
+    if not spares:
+        detail = "no spare cells (spare_*) in the final layout"
+    elif faults:
+        detail = "%d of %d spare cells not tied to their own group's tie cells: %s%s" % (
+            len(faults), len(spares), "; ".join(messages[:3]),
+            " and %d more" % (len(messages) - 3) if len(messages) > 3 else "")
+    else:
+        detail = ("%d spare cells in %d groups, each input on its own group's ties (%s high, all others low): "
+                  "%d scan flops, %d clock gates, %d other cells and %d tie cells with %d to %d loads"
+                  % (len(spares), len(set(spares.values())), " ".join(SPARE_TIED_HIGH), flop_count, gate_count,
+                     len(tied) - flop_count - gate_count - len(tie_loads), len(tie_loads),
+                     min(tie_loads, default=0), max(tie_loads, default=0)))
+    report("final_spares", not faults, detail)
+
+    # every scan flop of the final layout in a chain or a tied spare
+    final_flops = {name for name, component in final_components.items()
+                   if re.match(r"sg13g2_sdf", component["master"])}
+    spare_flops = final_flops.intersection(tied)
+    strays = (final_flops - spare_flops).symmetric_difference(in_chains)
+    report("final_chain_cover", not strays,
+           "%d scan flops in the final layout: %d in chains, %d tied spares left out%s" % (
+               len(final_flops), len(final_flops & set(in_chains)), len(spare_flops),
+               (", unmatched such as " + sorted(strays)[0]) if strays else ""))
     return results
 
 
@@ -505,6 +644,7 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the utilization it was sized at")
     parser.add_argument("--settings", required=True, help="floorplan.json written by the floorplan stage")
     parser.add_argument("--chains", required=True, help="scan_chains.json written by the stitching")
+    parser.add_argument("--final-def", help="routed DEF with its spare cells, for their ties and the scan cover")
     arguments = parser.parse_args()
 
     # the views that the layout was made with: the platform's, else the kit's SRAMs
@@ -521,7 +661,8 @@ def main():
         floorplan = read_def(arguments.floorplan_def) if arguments.floorplan_def else None
         settings = json.load(open(arguments.settings))
         chains = json.load(open(arguments.chains))
-        results = run_checks(layout, floorplan, settings, chains, lef)
+        final = read_connectivity(arguments.final_def) if arguments.final_def else None
+        results = run_checks(layout, floorplan, settings, chains, lef, final)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as fault:
         print("FAIL inputs: %s: %s" % (type(fault).__name__, fault))
         return 1

@@ -17,6 +17,12 @@ SATD_UNIT = re.compile(r"^u_satd\d+$")
 ROW_PAIRS = re.compile(r"^(u_satd\d+)\.row_pairs\[\d+\]")
 SEARCH_ROW = re.compile(r"^(u_satd\d+)\.search_row\$")
 
+# Spare cells are named spare_<group>_<cell>_<k>, with <cell> the Liberty name
+# less its sg13g2_ prefix. Every input is tied low but the flops' resets.
+SPARE_NAME = re.compile(r"^spare_(g\d+)_(\w+)_(\d+)$")
+SPARE_CELL_PREFIX = "sg13g2_"
+SPARE_TIED_HIGH = ("RESET_B",)
+
 # Register groups that load through a gate of their own: unit, gate, register
 # pattern and bit count. Only unit 0's satd_done is read, so synthesis removes
 # sum_last from the other nine SATD units.
@@ -36,7 +42,7 @@ GROUP_GATES += [
     ("u_res", "u_gate_sequence", r"sequence_number\[\d+\]", 8),
 ]
 
-LATER_CHECKS = ["netlist", "clock_traces", "ungated_share", "row_pairs", "search_row", "group_gates",
+LATER_CHECKS = ["netlist", "spares", "clock_traces", "ungated_share", "row_pairs", "search_row", "group_gates",
                 "macro_clock_pins"]
 
 # ------------------------------------------------------------------------------
@@ -153,7 +159,7 @@ def classify_cell(cell, macro):
     pins = cell_pins(cell)
     inputs = [name for name, pin in pins.items() if pin.get("direction") == "input"]
     outputs = [name for name, pin in pins.items() if pin.get("direction") in ("output", "inout")]
-    kind = {"outputs": outputs}
+    kind = {"inputs": inputs, "outputs": outputs}
 
     if macro:
         kind["kind"] = "macro"
@@ -190,7 +196,7 @@ def classify_cell(cell, macro):
             kind.update(kind="buffer", input=source)
             return kind
     if not inputs and len(outputs) == 1 and functions[0] in ("0", "1"):
-        kind["kind"] = "tie"
+        kind.update(kind="tie", value=functions[0])
         return kind
     kind["kind"] = "logic"
     return kind
@@ -389,6 +395,10 @@ class VerilogParser:
 def read_netlist(path):
     return VerilogParser(verilog_tokens(open(path).read())).parse()
 
+
+def port_bits(netlist, name):
+    return bus_bits(name, *netlist.buses[name]) if name in netlist.buses else [name]
+
 # ------------------------------------------------------------------------------
 # Clock traces
 # ------------------------------------------------------------------------------
@@ -399,21 +409,29 @@ class Design:
         self.cells = cells
         self.instances = {name: (cell, connections) for name, cell, connections in netlist.instances}
         self.drivers = collections.defaultdict(list)
+        self.loads = collections.defaultdict(list)
 
         # Drivers of each net
         for name, direction in netlist.ports.items():
             if direction in ("input", "inout"):
-                bits = bus_bits(name, *netlist.buses[name]) if name in netlist.buses else [name]
-                for bit in bits:
+                for bit in port_bits(netlist, name):
                     self.drivers[bit].append(("port", name))
         for target, source in netlist.assigns:
             self.drivers[target].append(("assign", source))
         for name, (cell, connections) in self.instances.items():
             kind = cells[cell]
             for pin, bits in connections.items():
-                if pin in kind["outputs"]:
-                    for bit in bits:
-                        self.drivers[bit].append(("pin", name, pin))
+                side = self.drivers if pin in kind["outputs"] else self.loads
+                for bit in bits:
+                    side[bit].append(("pin", name, pin))
+
+        # Loads beyond the instances: output ports and assigns
+        for name, direction in netlist.ports.items():
+            if direction in ("output", "inout"):
+                for bit in port_bits(netlist, name):
+                    self.loads[bit].append(("port", name))
+        for target, source in netlist.assigns:
+            self.loads[source].append(("assign", target))
 
     def pin_net(self, instance, pin):
         bits = self.instances[instance][1].get(pin)
@@ -481,6 +499,91 @@ def describe(name, result):
 
 def unit_of(instance):
     return instance.split(".")[0] if "." in instance else "(top)"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+
+def endpoint(item, design):
+    if item[0] == "port":
+        return "the port %s" % item[1]
+    if item[0] == "assign":
+        return "an assign with %s" % (item[1] if isinstance(item[1], str) else "a constant")
+    return "%s/%s (%s)" % (item[1], item[2], design.instances[item[1]][0])
+
+
+def spare_ties(design):
+    """Spare cells by name, their group and cell, and each fault of their ties."""
+    spares = {}
+    faults = collections.defaultdict(list)
+    for name, (cell, _) in design.instances.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or SPARE_CELL_PREFIX + match.group(2) != cell:
+            faults[name].append("%s (%s) is not named spare_<group>_<cell>_<k> after its cell" % (name, cell))
+        spares[name] = (match.group(1) if match else None, cell)
+
+    for name, (group, cell) in spares.items():
+        kind = design.cells[cell]
+
+        # Tie cells load only spares of their own group
+        if kind["kind"] == "tie":
+            for pin in kind["outputs"]:
+                net = design.pin_net(name, pin)
+                for load in design.loads.get(net, []) if net else []:
+                    if load[0] != "pin" or spares.get(load[1], (None,))[0] != group:
+                        faults[name].append("%s/%s (net %s) reaches %s outside group %s" %
+                                            (name, pin, net, endpoint(load, design), group))
+            continue
+
+        # Inputs on a tie cell of the group, low but for resets
+        for pin in kind["inputs"]:
+            level = "1" if pin in SPARE_TIED_HIGH else "0"
+            wanted = "a tie-%s cell of group %s" % ("high" if level == "1" else "low", group)
+            net = design.pin_net(name, pin)
+            if net is None:
+                faults[name].append("%s/%s is open, not on %s" % (name, pin, wanted))
+                continue
+            if isinstance(net, tuple):
+                faults[name].append("%s/%s is on the constant %s, not on %s" % (name, pin, net[1], wanted))
+                continue
+            drivers = design.drivers.get(net, [])
+            source = drivers[0] if len(drivers) == 1 else None
+            tie = source is not None and source[0] == "pin" and spares.get(source[1], (None,))[0] == group \
+                and design.cells[design.instances[source[1]][0]].get("value") == level
+            if not tie:
+                driven = " and ".join(endpoint(driver, design) for driver in drivers) or "nothing"
+                faults[name].append("%s/%s is on net %s, driven by %s, not by %s" % (name, pin, net, driven, wanted))
+
+        # Outputs open
+        for pin in kind["outputs"]:
+            net = design.pin_net(name, pin)
+            loads = design.loads.get(net, []) if net else []
+            if loads:
+                faults[name].append("%s/%s drives net %s with %d loads, such as %s" %
+                                    (name, pin, net, len(loads), endpoint(loads[0], design)))
+    return spares, faults
+
+
+def spare_summary(design, spares):
+    """Spares by cell, with the pins tied low and high, and the loads of their tie cells."""
+    lines = []
+    by_cell = collections.Counter(cell for _, cell in spares.values())
+    for cell, count in sorted(by_cell.items()):
+        kind = design.cells[cell]
+        if kind["kind"] == "tie":
+            loads = [len(design.loads.get(design.pin_net(name, kind["outputs"][0]), []))
+                     for name, (_, spare_cell) in spares.items() if spare_cell == cell]
+            ties = "tie-%s, %d to %d loads" % ("high" if kind["value"] == "1" else "low", min(loads), max(loads))
+        else:
+            low = [pin for pin in kind["inputs"] if pin not in SPARE_TIED_HIGH]
+            high = [pin for pin in kind["inputs"] if pin in SPARE_TIED_HIGH]
+            ties = ", ".join(part for part in (" ".join(low) + " low" if low else "",
+                                               " ".join(high) + " high" if high else "") if part)
+        lines.append("%-18s %5d  %s" % (cell, count, ties))
+    return lines
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -556,9 +659,29 @@ def run_checks(args, report):
 
     design = Design(netlist, cells)
 
+    # Spare cells, left out of the traces only when every tie is right
+    spares, faults = spare_ties(design)
+    tied = {name for name in spares if name not in faults}
+    kinds = collections.Counter(cells[cell]["kind"] for name, (_, cell) in spares.items() if name in tied)
+    groups = {group for group, _ in spares.values()}
+    if not spares:
+        summary = "no spare cells (spare_*) in the netlist"
+    elif faults:
+        summary = "%d of %d spare cells in %d groups not tied to their own group's tie cells" % (
+            len(faults), len(spares), len(groups))
+    else:
+        summary = "%d spare cells in %d groups, each tied to its own group: %d flops and %d clock gates " \
+                  "left out of the clock traces" % (len(spares), len(groups), kinds["flop"], kinds["gate"])
+    messages = [message for name in sorted(faults) for message in faults[name]]
+    report.check("spares", not faults, summary,
+                 messages[:10] + (["and %d more" % (len(messages) - 10)] if len(messages) > 10 else [])
+                 if faults else spare_summary(design, spares))
+
     # Trace every clock pin
     sinks = {"flop": [], "latch": [], "gate": [], "macro": []}
     for name, (cell, _) in design.instances.items():
+        if name in tied:
+            continue
         kind = cells[cell]
         if kind["kind"] in sinks:
             for pin in kind["clocks"]:
@@ -568,11 +691,13 @@ def run_checks(args, report):
                 for name, pin, result in sinks[kind] if result[0] not in ("port", "gate")]
     nested = [name for name, _, result in sinks["gate"] if result[0] == "gate"]
     traced = sum(len(sinks[kind]) for kind in ("flop", "latch", "gate"))
+    left_out = sum(len(cells[spares[name][1]].get("clocks", [])) for name in tied)
     report.check("clock_traces", not failures,
-                 "%d of %d clock pins of registers, latches and clock gates end at no clock gate "
-                 "or clock port" % (len(failures), traced) if failures else
-                 "%d clock pins of registers, latches and clock gates traced, %d clock gates "
-                 "(%d behind another gate)" % (traced, len(sinks["gate"]), len(nested)),
+                 ("%d of %d clock pins of registers, latches and clock gates end at no clock gate "
+                  "or clock port" % (len(failures), traced) if failures else
+                  "%d clock pins of registers, latches and clock gates traced, %d clock gates "
+                  "(%d behind another gate)" % (traced, len(sinks["gate"]), len(nested))) +
+                 (", %d clock pins of tied spares left out" % left_out if left_out else ""),
                  failures[:10] +
                  (["and %d more" % (len(failures) - 10)] if len(failures) > 10 else []))
 
@@ -589,7 +714,8 @@ def run_checks(args, report):
     report.check("ungated_share", bool(registers) and not unresolved and share <= args.limit,
                  "%d of %d registers ungated (%.2f%%, limit %.1f%%), %d gated, %d unresolved, "
                  "%d lock-up latches not counted" % (len(ungated), len(registers), share, args.limit,
-                                                     len(gated), unresolved, len(latches)),
+                                                     len(gated), unresolved, len(latches)) +
+                 (", %d tied spare flops left out" % kinds["flop"] if kinds["flop"] else ""),
                  details)
 
     # Row pairs behind their own row gate

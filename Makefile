@@ -339,11 +339,18 @@ picture-routed: $(PICTURE_DIR)/fme_routed.png $(PICTURE_DIR)/fme_routed_small.pn
 $(PICTURE_DIR)/fme_routed.png: $(BUILD_DIR)/7_spare.odb flow/picture_routed.tcl
 	$(call layout_picture,flow/picture_routed.tcl,$(BUILD_DIR)/7_spare.def,$@,$(LOG_DIR)/picture_routed.log)
 
-# The spare groups over the placement, every other cell unhighlighted
-picture-spares: $(PICTURE_DIR)/fme_spares.png
+# The spare groups over the placement, every other cell unhighlighted, and
+# the documents' copy, reduced to 128 colours
+picture-spares: $(PICTURE_DIR)/fme_spares.png $(PICTURE_DIR)/fme_spares_small.png
 $(PICTURE_DIR)/fme_spares.png: export FLOW_HIGHLIGHT = spare_*
 $(PICTURE_DIR)/fme_spares.png: $(BUILD_DIR)/7_spare.odb flow/picture_eco.tcl
 	$(call layout_picture_gui,flow/picture_eco.tcl,$(BUILD_DIR)/7_spare.def,$@,$(LOG_DIR)/picture_spares.log)
+
+$(PICTURE_DIR)/fme_spares_small.png: export FLOW_HIGHLIGHT = spare_*
+$(PICTURE_DIR)/fme_spares_small.png: export FLOW_PICTURE_WIDTH = 800
+$(PICTURE_DIR)/fme_spares_small.png: $(BUILD_DIR)/7_spare.odb flow/picture_eco.tcl
+	$(call layout_picture_gui,flow/picture_eco.tcl,$(BUILD_DIR)/7_spare.def,$@.full.png,$(LOG_DIR)/picture_spares_small.log)
+	convert $@.full.png -colors 128 PNG8:$@
 
 # The README's picture, reduced to 128 colours to stay near 100 kB
 $(PICTURE_DIR)/fme_routed_small.png: export FLOW_PICTURE_WIDTH = 640

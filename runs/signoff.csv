@@ -6,36 +6,36 @@ fme,bench_load_start_ns,14398
 fme,bench_mb_cycles,536
 fme,bench_rate_end_ns,49120
 fme,bench_rate_start_ns,8408
-fme,cell_area_um2,1.21719e+06
+fme,cell_area_um2,1.26174e+06
 fme,core_area_um2,3.42826e+06
 fme,die_area_um2,3.51e+06
 fme,excepted_endpoints,3350
 fme,exceptions,9
-fme,hold_slack_ns,0.064732
+fme,hold_slack_ns,0.064796
 fme,max_delays_ns,7.27
 fme,period_ns,7.27
-fme,power_mw,59.9002
-fme,setup_slack_ns,1.54057
+fme,power_mw,59.9151
+fme,setup_slack_ns,1.53975
 fme,synth_cells,55960
 fme,timed_endpoints,43820
-fme,wire_length_um,3.58122e+06
-fme_160,bench_idle_end_ns,72786
-fme_160,bench_idle_start_ns,10386
-fme_160,bench_load_end_ns,35746
-fme_160,bench_load_start_ns,12371
+fme,wire_length_um,3.61231e+06
+fme_160,bench_idle_end_ns,72909
+fme_160,bench_idle_start_ns,10409
+fme_160,bench_load_end_ns,35803
+fme_160,bench_load_start_ns,12391
 fme_160,bench_mb_cycles,536
-fme_160,bench_rate_end_ns,42173
-fme_160,bench_rate_start_ns,7229
-fme_160,cell_area_um2,1.21719e+06
+fme_160,bench_rate_end_ns,42247
+fme_160,bench_rate_start_ns,7247
+fme_160,cell_area_um2,1.26174e+06
 fme_160,core_area_um2,3.42826e+06
 fme_160,die_area_um2,3.51e+06
 fme_160,excepted_endpoints,3350
 fme_160,exceptions,9
-fme_160,hold_slack_ns,0.064732
+fme_160,hold_slack_ns,0.064796
 fme_160,max_delays_ns,6.25
 fme_160,period_ns,6.25
-fme_160,power_mw,69.7535
-fme_160,setup_slack_ns,0.520573
+fme_160,power_mw,69.6592
+fme_160,setup_slack_ns,0.519747
 fme_160,synth_cells,55960
 fme_160,timed_endpoints,43820
-fme_160,wire_length_um,3.58122e+06
+fme_160,wire_length_um,3.61231e+06

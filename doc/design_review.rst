@@ -462,3 +462,111 @@ test or run that covers each.
      - The breakdown of run 26's layout (commit eb75b6f), whose groups and
        units add up to the script's totals of 58.088 and 67.660 mW, and the
        same breakdown in every later run record.
+
+6 Findings on the spare cells
+=============================
+
+The plan of the spare cells, the flow timing against the sign-off and the
+bench at 6.25 ns (Specification, section 16) was reviewed against the
+requirements and the released design before the work began, with the floorplan
+record, the flow and the Liberty for figures. The findings are listed below
+with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The registers in the window channels lay out of reach of every spare
+       group. The plan kept spares out of the channel between the two macros
+       of each window bank. The bank 1 channel runs from x 158 to 943 µm at
+       y 754 to 832 µm, and a capture register at (550, 792) lay 402 µm from
+       the nearest permitted row outside the macro column, so about half of
+       the channel's registers broke the 200 µm reach.
+     - Serious
+     - Groups also stand along each channel at 180 µm, in its own free
+       sites, and further groups are added where a register still lies out
+       of reach (Specification, section 16.2).
+     - The spare check (``make check-spares``), which gives the distance from
+       every register to the nearest whole group and fails above 200 µm.
+   * - E2
+     - Nothing in the plan let the ECO stage make a metal-only change.
+       Replaying a change like ECO 1 with the ECO stage creates every new
+       cell as a new instance, removes dead gates, clears and refills fill,
+       adds tie cells and split buffers and builds new clock leaf buffers, so
+       a frozen check of the base layers would fail on every added and
+       removed cell, and no step uses a spare.
+     - Serious
+     - The specification states what the metal-only mode must do (section
+       16.4), and the mode is built with the first metal-only change, which
+       gives it a change to make. Release 2.2 supplies the spares and the
+       flow timing that agrees with the sign-off.
+     - Not covered in release 2.2. The next metal-only change is to be
+       signed off in its own configuration with the base layers frozen.
+   * - E3
+     - The bench to be changed was locked, so any edit to its core release
+       would fail the lock check in both configurations and in CI.
+     - Serious
+     - The bench is released from the lock for release 2.2, which changes
+       neither speed, power nor area. The model and the cases stay locked.
+     - The lock check of both configurations, and the bench, gate
+       simulations and mutants at exactly 6.25 ns in the ``fme_160``
+       sign-off.
+   * - E4
+     - The project's gating and scan checks would fail on the spares. The
+       gating check traces every register and gate clock pin, and a clock
+       pin that ends at a tie cell fails it. Counted as ungated instead, the
+       spare flops would raise the share of ungated registers above 3%. The
+       scan check takes every scan flop as one that must be in a chain.
+     - Serious
+     - Both checks find the spares by name, show their ties and leave out
+       only those, so the ungated share is taken over the functional
+       registers, and a spare with a wrong tie fails both. The spares go in
+       after routing, so CI's placed netlist has none.
+     - The gating check and the floorplan and scan check on the final layout
+       in ``make signoff``, and ``make spare-tie-fault``, which moves one
+       spare input onto a functional net and requires both checks to fail.
+   * - E5
+     - Inserting the spares ahead of the clock tree would build the tree
+       again over a layout whose margins are smaller than such rebuilds have
+       moved. A rebuilt tree raised the combinational power by 0.228 mW
+       (runs 27 to 28), which on release 2.1 would give 52.405 mW against
+       the 52.3 mW target, and the worst SRAM-input hold group at the fast
+       corner has read +0.105 to +0.135 ns in three layouts against a floor
+       of +0.105 ns.
+     - Serious
+     - The groups are inserted into release 2.1's routed database in place
+       of fill, and only their tie nets are routed (Specification, section
+       16.3).
+     - The before-and-after table against release 2.1 in the release run
+       record, with power, hold at each SRAM input group and setup at both
+       grades.
+   * - E6
+     - One tie cell a group drove 33 inputs, against the Liberty's fanout
+       limit of 8.
+     - Minor
+     - Five tie-low cells and one tie-high cell a group, at most 8 loads
+       each.
+     - The spare check's tie loads and the sign-off's electrical check.
+   * - E7
+     - The area figures were wrong. A group of the first mix was 17 cells
+       and 298 µm², the utilization at the floorplan leaves out the spares,
+       and the cell area rises by more than the record check's 2%.
+     - Minor
+     - The mix and its figures are corrected to 23 cells and 359.25 µm² a
+       group, the count follows from the reach (Specification, section
+       16.2), and the sign-off's record is renewed.
+     - The release run record.
+   * - E8
+     - The group mix did not fit a change like ECO 1, which needed 8 flops,
+       an 8-bit incrementer of about 7 XOR gates and 16 data selects. With
+       one multiplexer and one XOR gate a group it would have spread over
+       about 16 groups and 340 µm.
+     - Minor
+     - Two multiplexers and two XOR gates a group.
+     - The spare check's count by type within 200 µm of each unit.

@@ -98,6 +98,27 @@ Antennas                             passed, none found
 Router's rule check, opens, shorts   passed, 6 of 6 items, no marker
 ===================================  ==========================================
 
+1.4 Spare cells
+---------------
+
+The hand-off netlist, the DEF and the GDS hold 124 groups of spare cells,
+2,852 cells with 44,547 µm² of area, for later changes in the metal layers
+alone (Specification, section 16). Each group holds two scan flops with
+reset, a clock gate, a ``buf_4``, two inverters, two NAND2, two NOR2, an
+AOI21, an OAI21, two multiplexers, two XOR2, an antenna diode and its own five
+tie-low and one tie-high cells. Every spare input is tied to its group's tie
+cells, the flops' resets high and all else low, and every spare output is
+open, so the spares draw leakage alone and take no part in the function,
+the clocks or the scan chains. Their instances are named ``spare_gNNN_CELL_K``
+and their tie nets ``spare_gNNN_loK`` and ``spare_gNNN_hi0``. Every register
+of the block lies within 200 µm, Manhattan, of every cell of one group (at
+most 186.5 µm in run 32). The spares raise the cell area by 3.7% and the
+utilization of the core from 55.20% to 56.51%. The LEF and the Liberty views
+are unchanged in function. The abstract has the same 364 pins as release 2.1,
+and its obstructions differ only where the tie nets and the wires moved for
+them lie (20,634 rectangles against 20,380). Each timing model has the same
+pins and arcs as release 2.1's, with delays of the spare layout.
+
 2 Clocks
 ========
 

@@ -778,16 +778,16 @@ Grade       ``clk``        Sign-off configuration     Testbench ``clk``
             corner
 ==========  =============  =========================  ==================
 137.5 MHz   7.27 ns        ``fme``                    7.27 ns
-160 MHz     6.25 ns        ``fme_160``                6.24 ns
+160 MHz     6.25 ns        ``fme_160``                6.25 ns
 ==========  =============  =========================  ==================
 
-The testbench of the 160 MHz grade runs ``clk`` at 6.24 ns, 0.16% faster than
-the grade. At exactly 6.25 ns, ``ring_clk`` (50 ns) is eight ``clk`` periods,
-so the two clocks keep one phase for the whole run, and the testbench's core
-release, which waits for a ``ring_clk`` edge a little after its own edge, never
-finds one. Five runs then stop on the watchdog. The block itself does not
-depend on the phase, since the ring crosses to ``clk`` through a synchronized
-flag (section 7).
+At 6.25 ns, ``ring_clk`` (50 ns) is eight ``clk`` periods, so the two clocks
+keep one phase for a whole run. The testbench then gives each run a phase of
+its own, drawn from its test and seed and printed, and the core release moves
+within its ``clk`` cycle where no ``ring_clk`` edge falls in its window
+(section 16.6). Until release 2.2 the testbench ran this grade at 6.24 ns.
+The block itself does not depend on the phase, since the ring crosses to
+``clk`` through a synchronized flag (section 7).
 
 Only the core period and the bound tied to it differ between the grades, as
 listed below.
@@ -1349,7 +1349,10 @@ sign-off. In run 28 the flow read +0.443 ns and the sign-off +0.508 ns. On
 release 2.1's layout (run 29) the flow reads +0.470 ns of setup and the
 sign-off +0.521 ns, and both read +0.065 ns of hold. There, 37 pairs differ by
 more than 20 ps, again each with the flow lower, the output port classes by up
-to 0.149 ns.
+to 0.149 ns. Timed one corner a session, the same extraction reads one east
+output 25 ps higher than the sign-off at 160 MHz, so the flow does not err low
+everywhere. Release 2.2 therefore compares the sign-off's extraction
+(section 16.7).
 
 The margins report also gives the clock arrival at each clock gate that ends
 a port path, early and late, at every corner and both grades, and holds the
@@ -1401,3 +1404,194 @@ static IR drop is 0.098% on ``VDD`` and 0.066% on ``VSS`` at 137.5 MHz, and
 0.114% and 0.076% at 160 MHz, against 2% per rail. The drop on ``VDD`` rose
 from 0.070% at 137.5 MHz although the power fell, and its worst node lies at
 the clock buffer ``clkbuf_0__000548_``.
+
+16 Spare cells and ECO readiness
+================================
+
+Release 2.2 adds groups of spare cells to the routed layout of release 2.1,
+so that a later change can be made in the metal layers alone. Such a change
+keeps every base layer, from the wells up to the contacts, so every cell stays
+where it is, fill included, and only the wires and vias of Metal1 to Metal5
+change. It can use only the gates that are already in the layout. The flow's
+routed timing is brought into agreement with the sign-off's, so that such a
+change can be judged in the flow, and the testbench runs the 160 MHz grade at
+exactly 6.25 ns. The RTL, the constraints, the outline, the pins, the chains
+and the function of release 2.1 stay as they are.
+
+16.1 Group
+----------
+
+Each group holds the cells listed below, 23 cells with 95.04 µm of row and
+359.25 µm² of area. The mix follows the cells that a change like ECO 1 needed:
+eight new registers, an 8-bit incrementer of about seven XOR gates and 16 data
+selects.
+
+====================  =====  =================================================
+Cell                  Count  Use in a later change
+====================  =====  =================================================
+``sg13g2_sdfrbp_1``   2      a new register, the design's scan flop with reset
+``sg13g2_slgcp_1``    1      a clock gate for new registers
+``sg13g2_buf_4``      1      a new clock leaf, or drive for a longer reach
+``sg13g2_inv_2``      2      polarity
+``sg13g2_nand2_1``    2      any small function
+``sg13g2_nor2_1``     2      any small function
+``sg13g2_a21oi_1``    1      and-or terms
+``sg13g2_o21ai_1``    1      or-and terms
+``sg13g2_mux2_1``     2      data selects
+``sg13g2_xor2_1``     2      count and compare bits
+``sg13g2_antennanp``  1      an antenna diode for a new long wire
+``sg13g2_tielo``      5      the group's own low ties
+``sg13g2_tiehi``      1      the group's own high tie
+====================  =====  =================================================
+
+Every spare input is tied to a tie cell of its own group. Data, select, scan
+and gate inputs, the clock pins and the antenna diode's pin are tied low, and
+the flops' active-low resets are tied high. A group has 39 low inputs and 2
+high ones, so five tie-low cells carry at most 8 loads each, the Liberty's
+fanout limit. Outputs are left open. No clock or data pin of a spare toggles,
+so the spares draw leakage alone, and none is on a clock tree or in a scan
+chain. A spare clock gate clocked from the tree would cost about 2 µW at
+137.5 MHz, more than the power margin of section 15.5 allows for all of them.
+Instances are named ``spare_gNNN_CELL_K`` after the group, the cell without
+its library prefix, and the cell's count within the group, and tie nets
+``spare_gNNN_loK`` and ``spare_gNNN_hi0``, so that the checks and a later
+change find them by name.
+
+16.2 Placement
+--------------
+
+The groups stand on points over the standard-cell rows, less the macros with
+their halos and the keep-out. The points and their pitch are listed below.
+
+====================================  ==========  ==================================================
+Points                                Pitch (µm)  Where
+====================================  ==========  ==================================================
+Lattice over the core                 180         every other line shifted by 90 µm
+Control logic                         120         lattice cells with 8 or more registers of
+                                                  ``u_seq``, ``u_rate``, ``u_cmp``, ``u_pred``,
+                                                  ``u_mode`` and ``u_res``, in place of the 180 µm
+                                                  points there
+Window channels                       180         along the middle of the channel of each window
+                                                  bank, between its two macros
+Configuration ring                    one group   at the median of the ``ring_clk`` registers
+Reach                                 as needed   at the register farthest from a whole group,
+                                                  until each lies within the reach
+====================================  ==========  ==================================================
+
+A point with no row under it is left out. Every register, clock gate and
+flop of the design must lie within 200 µm, Manhattan, of every cell of one
+group, measured between cell centres. The stage aims at 190 µm to leave room
+for the two ends of a new wire. Late functional fixes fall mostly in the
+control logic, so its points lie closer. The rows in the channel between the
+two macros of a window bank lie up to 400 µm from the rows outside the
+macro column and hold the SRAM read and write registers, so groups stand
+along each channel too.
+
+The group count follows from the reach and the mix, not from the
+utilization of the outline. The shifted lattice leaves no point of the core
+farther than about 135 µm from a lattice point, against 180 µm at the
+corners of a square one, and the groups spread over several rows where the
+rows are full. The counts of run 31 are listed below.
+
+=====================  ======  =======  ===========
+Points                 Groups  Cells    Area (µm²)
+=====================  ======  =======  ===========
+Lattice over the core  66      1,518    23,711
+Control logic          33      759      11,855
+Window channels        12      276      4,311
+Configuration ring     1       23       359
+Reach                  14      322      5,030
+Total                  126     2,898    45,266
+=====================  ======  =======  ===========
+
+The spares raise the cell area from 1,217,194 to 1,262,460 µm², by 3.7%, and
+the utilization of the core from 55.20% to 56.53%. The farthest register of
+run 31 lies 190.0 µm from a whole group.
+
+16.3 Spare stage
+----------------
+
+The groups are inserted into the routed layout of release 2.1, after
+detailed routing and fill. A tree built again over the same placement has
+moved full-load power by 0.23 mW and SRAM-input hold at the fast corner by
+30 ps in earlier runs, more than release 2.1's margins of 0.12 mW and 30 ps,
+so the spares are not placed ahead of the clock tree. The stage finds the
+rows, macros, keep-out, window channels and control regions in the
+database, and treats as free only the sites of fill cells that no Metal1 wire
+or Via1 crosses. Each group's cells are placed widest first on the free
+sites nearest the group's point, within 40 µm of rows at first, then within
+60 and 90 µm, and the point moves by up to 90 µm where none fit. The fill
+under each cell is removed, the cell is placed and fixed, and its group's tie
+nets are made and routed. The fill is then placed again in the gaps that
+remain.
+
+The router routes the tie nets and moves some functional wires to make way.
+In run 31 it moved segments of 273 functional nets, by 110 µm of wire and 199
+vias in all and at most 7.1 µm on one net. No functional cell moved, and the
+routed layout before the stage is that of run 29. The timing and power
+figures of the spare layout are taken again at both grades.
+
+16.4 Use in a later change
+--------------------------
+
+A later change connects a spare input by cutting its tie wire and routing the
+new net in metal, and leaves unused spares tied. A new register takes a
+spare ``sg13g2_sdfrbp_1``, stays out of the scan chains unless the change
+stitches it in metal, and is clocked from a spare ``sg13g2_buf_4`` on the
+nearest leaf net of the right gated clock. Cells that a change leaves without
+a load are tied again, not removed, and fill is never touched. The ECO stage
+learns this mode with the first metal-only change.
+
+16.5 Checks
+-----------
+
+The spare check finds every spare by name. It fails unless each input is tied
+to its own group's tie cell, no tie cell drives more than 8 loads, no spare
+output has a load, no spare is on a clock net or in a chain, no functional
+net touches a spare, every group is whole, and every register lies within
+200 µm of a whole group. It reports the count by type, the largest reach with
+its register, and the count by type within 200 µm of each unit. The gating
+check and the floorplan and scan check find the spares by name, show their
+ties, and leave out only those, so that the share of ungated registers is
+taken over the functional registers. A spare with a wrong tie fails all
+three.
+
+16.6 Testbench at 6.25 ns
+-------------------------
+
+The testbench's core release planned the rise of ``rst_n`` for a ``ring_clk``
+edge 0.05 to 0.35 ``clk`` periods after its target, and waited for a ``clk``
+edge that gave one. With ``clk`` at 6.25 ns both clocks come from one grid, as
+they can in the chip from one PLL, and no such edge comes. The testbench now
+counts the clocks as commensurate unless the first 64 rising ``ring_clk``
+edges fall in every eighth of the ``clk`` period. Each commensurate run draws
+a phase from its test, seed and ``test_mode``, reaches it by stretching one
+low phase of ``ring_clk`` before the ring leaves reset, and prints it. Where
+the search still finds no edge, the release moves within its ``clk`` cycle so
+that the update is sampled inside the window. The 137.5 MHz runs keep their
+stimulus, with one added note line, since 7.27 ns and 50 ns drift through
+every phase. The model and the cases do not change.
+
+16.7 Flow timing against the sign-off
+-------------------------------------
+
+The routed timing that the flow compares with the sign-off is extracted from
+the routed DEF by the sign-off's extractor, with the kit's via resistances and
+1.12 times the capacitance at the slow corner and 0.88 times at the fast one,
+and each corner is timed in a session of its own. The port budgets then count
+from the mean clock arrival of that corner alone, as in the sign-off, where a
+session with both corners loaded took another reference register. The flow
+is compared with the sign-off on the worst endpoint of each path class and the
+ten worst endpoints, setup at the slow corner and hold at the fast one, at
+both grades, and fails where it reads more than 20 ps more slack than the
+sign-off. A flow more pessimistic than the sign-off is reported.
+
+The layout tool's own extractor, given the same via resistances and scaling,
+reads more capacitance on short nets and less on long ones. On run 29's
+layout it put the mean clock arrival 11 ps late and an east output 25 ps
+optimistic at 160 MHz, so it serves only the route stage's own report. With
+the sign-off's extraction every compared pair of run 29 agrees within 1 ps at
+both grades (63 pairs each), against 37 pairs more than 20 ps apart in release
+2.1 (section 15.4). The reference registers of ``clk`` differ by name where
+several registers lie on the mean, within 0.6 ps of each other. The ECO stage
+times its result the same way.

@@ -11,20 +11,24 @@ west side and the mode decision and transform blocks on its east side. Its
 function and floorplan are given in the Tarporley-FME Specification (called the
 Specification below), and its ports, formats and reset rules in the
 Tarporley-FME Interface Specification (called the Interface Specification
-below). This datasheet describes release 2.1, which comes in two speed
+below). This datasheet describes release 2.2, which comes in two speed
 grades, with ``clk`` at 137.5 MHz (7.27 ns) or at 160 MHz (6.25 ns) at the
 slow corner. The 137.5 MHz grade is the Specification's and keeps its limits.
 Both grades are one netlist and one routed layout, built for 160 MHz and
 signed off once at each grade (section 8). The function, ports and pins are
 those of release 2.0, and only the timing, the power and the IR drop depend
-on the grade. Release 2.1 lowers the standard-cell power by 10% at both
-grades (section 6).
+on the grade. Release 2.2 is release 2.1's routed layout with 124 groups of
+spare cells added for later changes in the metal layers alone (section 1.4).
 
-Release 2.1 is commit 4d203f0. Its layout is that of run 29, which the
+Release 2.2 is commit c354323. Its layout is that of run 32, which the
 sign-off's record runs signed off at both grades on the tree of commit
-163b844. Run 30 is the release run of commit 4d203f0, which builds the same
-layout again from a fresh checkout. Releases 1.0 (run 17), 1.1 (run 19), 1.2
-(run 20) and 2.0 (run 26) are described in the records of those runs, and
+d61349a. Run 33 is the release run of commit c354323, which builds the same
+layout again from a fresh checkout. Release 2.2's routed database ahead of
+the spare stage is release 2.1's (run 29) byte for byte, and its netlist
+without the spares is run 29's. Figures that this datasheet gives for run 29
+therefore hold for release 2.2 except where a section gives run 32's.
+Releases 1.0 (run 17), 1.1 (run 19), 1.2 (run 20), 2.0 (run 26) and 2.1
+(runs 29 and 30) are described in the records of those runs, and
 ECO 1, which added a sequence number to the result stream, also in
 Tarporley-FME ECO stage. Figures of earlier releases appear here only for
 comparison. Figures measured on the layout name the run that made them.
@@ -83,11 +87,12 @@ windows at the block's edges and around the PLL take in the chip's own shapes.
 Fill is therefore drawn over the block when the chip is filled, and density is
 checked on the chip.
 
-The physical checks of the sign-off of release 2.1 on the layout of run 29
-are listed below. They gave the same result in the record run of each grade.
+The physical checks of the sign-off of release 2.2 on the layout of run 32
+are listed below. They gave the same result in the record run of each grade,
+and in run 29 for release 2.1.
 
 ===================================  ==========================================
-Check                                Result, run 29
+Check                                Result, run 32
 ===================================  ==========================================
 DRC, the kit's main rules            passed with no marker, the SRAM macros
                                      read as black boxes
@@ -509,22 +514,22 @@ the chip's vias belongs to that share, because the block's figure feeds each
 strap over its whole length.
 
 The three power figures of each grade below are standard-cell power of the
-routed netlist of release 2.1 in run 29. They are at the typical corner
+routed netlist of release 2.2 in run 32. They are at the typical corner
 (typ_1p20V_25C), with the parasitics that the sign-off extracted from the
 routed layout and the activity of the testbench's ``workload``, ``idle`` and
 ``rate_1080p15`` runs on that netlist, each over its measurement window. The
-testbench runs ``clk`` at 7.27 ns for the 137.5 MHz grade and at 6.24 ns for
-the 160 MHz grade (section 9). The SRAM macros are not included. Release
-2.0's figures (run 26) are given for comparison.
+testbench runs ``clk`` at 7.27 ns for the 137.5 MHz grade and at 6.25 ns for
+the 160 MHz grade. The SRAM macros are not included. Release 2.1's figures
+(run 29, with the 160 MHz testbench at 6.24 ns) are given for comparison.
 
 =============  ===========  ============  ===========  ============  ===============  ==========
-Workload       137.5 MHz    Of full load  160 MHz      Of full load  Release 2.0      Limit
+Workload       137.5 MHz    Of full load  160 MHz      Of full load  Release 2.1      Limit
                (mW)                       (mW)                       (mW)
 =============  ===========  ============  ===========  ============  ===============  ==========
-Full load      52.177       100%          60.771       100%          58.088, 67.660   52.3 and
+Full load      52.193       100%          60.702       100%          52.177, 60.771   52.3 and
                                                                                       60.9 mW
-Idle           4.499        8.6%          5.224        8.6%          4.596, 5.339     15%
-1080p15        28.272       54.2%         32.922       54.2%         31.358, 36.519   58%
+Idle           4.500        8.6%          5.226        8.6%          4.499, 5.224     15%
+1080p15        28.281       54.2%         32.887       54.2%         28.272, 32.922   58%
 =============  ===========  ============  ===========  ============  ===============  ==========
 
 Full load is macroblocks back to back with no stall, idle is the block
@@ -539,20 +544,23 @@ which the sequential group contains, in brackets.
 Group (mW)      Full,            Idle,           1080p15,         Full,            Idle,           1080p15,
                 137.5 MHz        137.5 MHz       137.5 MHz        160 MHz          160 MHz         160 MHz
 ==============  ===============  ==============  ===============  ===============  ==============  ===============
-Clock network   11.974           3.470           7.541            13.937           4.030           8.773
-Sequential      26.400 [9.127]   1.022 [0.489]   13.746 [4.617]   30.753 [10.632]  1.187 [0.568]   16.012 [5.378]
-Combinational   13.804           0.007           6.986            16.080           0.007           8.138
-Standard cells  52.177           4.499           28.272           60.771           5.224           32.922
-SRAMs           13.033           0.001           4.015            15.161           0.001           4.671
+Clock network   11.979           3.470           7.543            13.928           4.031           8.768
+Sequential      26.404 [9.126]   1.022 [0.489]   13.748 [4.617]   30.711 [10.616]  1.188 [0.568]   15.990 [5.370]
+Combinational   13.811           0.007           6.989            16.063           0.007           8.129
+Standard cells  52.193           4.500           28.281           60.702           5.226           32.887
+SRAMs           13.033           0.001           4.015            15.160           0.001           4.670
 ==============  ===============  ==============  ===============  ===============  ==============  ===============
 
-Most of the idle power (3.470 of 4.499 mW at 137.5 MHz) is the clock network,
-which keeps running above the gates while the block waits. Against release
-2.0, full load is 10.2% lower at both grades and idle 0.097 mW lower at 137.5
-MHz. The sign-off's own power check averages its whole workload run, start-up
-included, with the SRAM macros. It gave 59.90 mW at 137.5 MHz and 69.75 mW at
-160 MHz on run 29's layout, of which the seven SRAMs took 12.38 mW and 14.41
-mW (21%), against 65.19 and 75.92 mW in release 2.0 (run 26).
+Most of the idle power (3.470 of 4.500 mW at 137.5 MHz) is the clock network,
+which keeps running above the gates while the block waits. The spare cells
+draw only leakage, 0.52 µW in all, and full load rose by 0.016 mW at
+137.5 MHz against release 2.1, from the tie nets' wires beside functional
+wires and the wires that the router moved for them. Release 2.1's full load
+was 10.2% under release 2.0's at both grades. The sign-off's own power check
+averages its whole workload run, start-up included, with the SRAM macros. It
+gave 59.92 mW at 137.5 MHz and 69.66 mW at 160 MHz on run 32's layout,
+against 59.90 and 69.75 mW in release 2.1 (run 29, with the bench at 6.24 ns
+at 160 MHz) and 65.19 and 75.92 mW in release 2.0 (run 26).
 
 7 Views
 =======
@@ -664,11 +672,11 @@ SG13G2 kit.
 8 Releases
 ==========
 
-The releases of the block are listed below. All five have the same outline,
+The releases of the block are listed below. All six have the same outline,
 keep-out, pins and pin order, SRAM placement and supply grid. At the ports
 they differ only in bits [47:40] of result beat 2, and release 2.0 adds the
-160 MHz grade. For release 2.1 the table gives the run of its layout and its
-release run.
+160 MHz grade. For releases 2.1 and 2.2 the table gives the run of the layout
+and the release run.
 
 =======  =======  ========================================================  ======
 Release  Commit   Content                                                   Run
@@ -682,7 +690,26 @@ Release  Commit   Content                                                   Run
 2.1      4d203f0  release 2.0 with more register clock gates and a clock    29, 30
                   tree built for power, laid out afresh, 10% less
                   standard-cell power at both grades
+2.2      c354323  release 2.1's routed layout with 124 groups of spare       32, 33
+                  cells for metal-only changes
 =======  =======  ========================================================  ======
+
+Release 2.2 keeps the RTL, constraints, netlist, placement and clock tree of
+release 2.1, and its routing but for the tie nets and the wires moved for
+them, and adds 124 groups of spare cells in place of fill (section 1.4). For the chip, release 2.2 differs from
+release 2.1 as follows:
+
+* The hand-off netlist, DEF and GDS hold 2,852 more cells, all named
+  ``spare_*``, and 744 more nets, all tie nets of the spares. The cell area
+  rises by 3.7%, and the routed netlist without the spares is release 2.1's.
+* The LEF has the same pins, and its obstructions change where the tie nets
+  and the wires moved for them lie. The timing models have the same pins and
+  arcs, and their figures moved by a few picoseconds at most, since the
+  router moved wires of 233 nets by a few micrometres to make way for the tie
+  nets. Every view must be read again.
+* Setup, hold, port slacks, the clock insertion delay and the IR drop are
+  those of release 2.1 within 3 ps and 0.001 points (run 32).
+* The 160 MHz grade is simulated with ``clk`` at exactly 6.25 ns.
 
 Release 2.1 keeps the function, ports, pins, LEF outline, throughput and
 both grades of release 2.0, and its constraints are unchanged. In its RTL,
@@ -772,21 +799,17 @@ The following were not checked, or hold only with the limit given.
   multiplexer's inputs, and the model only the selected input's, so at the
   slow corner the model's setup time is below the timer's by a little more
   than the check's tolerance.
-* The testbench runs the 160 MHz grade with ``clk`` at 6.24 ns, 0.16% faster
-  than 160 MHz and inside the sign-off's tolerance of 1% on the bench period.
-  At 6.25 ns ``ring_clk`` is 8 ``clk`` periods and the two clocks keep one
-  phase. The bench's core release then waits for a ring edge in a window that
-  never comes, and five of its runs do not end. Every simulation of the
-  160 MHz grade, those for power included, was therefore run at 6.24 ns. The
-  four-state, white-box and random-start runs were made at 6.24 ns alone, and
-  not at 7.27 ns.
+* At 160 MHz ``ring_clk`` is 8 ``clk`` periods, so each testbench run meets
+  one phase of the two clocks, drawn from its test and seed, where the
+  137.5 MHz runs sweep every phase. The four-state, white-box and
+  random-start runs are made at 6.25 ns alone, and not at 7.27 ns.
 * The worst hold slack is +0.065 ns at the fast corner at both grades
   (run 29), against +0.050 ns in release 2.0. It lies on a scan hop from
   ``u_seq.s1_valid`` into ``u_seq.s1_row[4]`` in both modes, and the scan
   inputs follow at +0.081 ns in ``shift``. The SRAM inputs keep +0.135 ns or
   more.
 * Full load meets the power targets of release 2.1 (52.3 and 60.9 mW) by
-  only 0.123 mW at 137.5 MHz and 0.129 mW at 160 MHz (run 29), about 0.2%
+  only 0.107 mW at 137.5 MHz and 0.198 mW at 160 MHz (run 32), 0.2% and 0.3%
   of each target. The figure is that of the testbench's full-load window,
   and a workload with more activity draws more.
 * Some register groups still take clock edges in which they do not change.
@@ -804,13 +827,22 @@ The following were not checked, or hold only with the limit given.
   netlist, run 26). Holding them would take a data register of 192 flops
   beside the SRAM write inputs, with new paths to the hold of every window
   SRAM input group, and was not done.
-* The layout flow's routed timing reads about 25 to 75 ps less setup slack
-  than the sign-off on internal paths, and up to 0.149 ns less at the output
-  ports (run 29), because its extraction gives about 3% more capacitance and
-  its output budgets take another reference register. The flow's comparison
-  step fails on these pairs as written. Every timing figure in this
-  datasheet is the sign-off's or comes from its parasitics, apart from the
-  flow's clock report in section 2.
+* The layout flow's routed timing agrees with the sign-off's within 1 ps at
+  every compared endpoint (run 32), but its reference register for ``clk``
+  differs by name from the sign-off's among registers that lie on the mean
+  arrival within a picosecond. The route stage's own end-of-stage report still
+  uses the layout tool's extractor and both corners in one session, and is
+  not compared with the sign-off. Every timing figure in this datasheet
+  is the sign-off's or comes from its parasitics, apart from the flow's clock
+  report in section 2.
+* The spare stage routes only the spares' tie nets, but the router moved
+  wires of 233 functional nets by a few micrometres to make way for them
+  (run 32). No cell of release 2.1 moved.
+* The spares have not been used by a change. The ECO stage cannot yet map a
+  change onto them in the metal layers alone (Specification, section 16.4),
+  and no configuration with the base layers frozen has been signed off. Two
+  points of the window channels, in banks 0 and 1, had no free row for a
+  group, and groups placed for reach cover their registers.
 * The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
   not a sign-off mode, and no test patterns were generated.
 * The GDS holds records longer than 0x8000 bytes, which KLayout reads as

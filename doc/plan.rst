@@ -1491,22 +1491,27 @@ The group count follows from the reach and the mix, not from the
 utilization of the outline. The shifted lattice leaves no point of the core
 farther than about 135 µm from a lattice point, against 180 µm at the
 corners of a square one, and the groups spread over several rows where the
-rows are full. The counts of run 31 are listed below.
+rows are full. The counts of run 32, the layout of release 2.2, are listed
+below.
 
 =====================  ======  =======  ===========
 Points                 Groups  Cells    Area (µm²)
 =====================  ======  =======  ===========
 Lattice over the core  66      1,518    23,711
 Control logic          33      759      11,855
-Window channels        12      276      4,311
+Window channels        10      230      3,593
 Configuration ring     1       23       359
 Reach                  14      322      5,030
-Total                  126     2,898    45,266
+Total                  124     2,852    44,547
 =====================  ======  =======  ===========
 
-The spares raise the cell area from 1,217,194 to 1,262,460 µm², by 3.7%, and
-the utilization of the core from 55.20% to 56.53%. The farthest register of
-run 31 lies 190.0 µm from a whole group.
+Two points of the window channels, at (608, 436) µm in bank 0 and (788, 793)
+µm in bank 1, find no free sites in their channel, whose rows the capture
+registers fill there, and groups added for reach cover their registers. The
+spares raise the cell area from 1,217,194 to 1,261,741 µm², by 3.7%, and the
+utilization of the core from 55.20% to 56.51%. The farthest register of run
+32 lies 186.5 µm from a whole group, and no two cells of a group lie more than
+176.0 µm apart.
 
 16.3 Spare stage
 ----------------
@@ -1519,17 +1524,21 @@ so the spares are not placed ahead of the clock tree. The stage finds the
 rows, macros, keep-out, window channels and control regions in the
 database, and treats as free only the sites of fill cells that no Metal1 wire
 or Via1 crosses. Each group's cells are placed widest first on the free
-sites nearest the group's point, within 40 µm of rows at first, then within
-60 and 90 µm, and the point moves by up to 90 µm where none fit. The fill
-under each cell is removed, the cell is placed and fixed, and its group's tie
-nets are made and routed. The fill is then placed again in the gaps that
-remain.
+sites nearest the group's point, each within 30 µm of the point, Manhattan,
+at first. Where none fit, the point moves by up to 90 µm, along its channel
+alone for a channel group, and then the cells may lie 45, 60 and at most
+90 µm from it, so that no two cells of a group lie more than 180 µm apart.
+The fill under each cell is removed, the cell is placed and fixed, and its
+group's tie nets are made and routed. The fill is then placed again in the
+gaps that remain.
 
 The router routes the tie nets and moves some functional wires to make way.
-In run 31 it moved segments of 273 functional nets, by 110 µm of wire and 199
-vias in all and at most 7.1 µm on one net. No functional cell moved, and the
-routed layout before the stage is that of run 29. The timing and power
-figures of the spare layout are taken again at both grades.
+In run 32 it moved wires of 233 functional nets, which the stage lists (in
+run 31, 273 nets, by 110 µm of wire and 199 vias in all and at most 7.1 µm on
+one net). A do-not-touch mark on the functional nets did not stop it. No
+functional cell moved, and the routed layout before the stage is that of run
+29 byte for byte. The timing and power figures of the spare layout are taken
+again at both grades (run 32).
 
 16.4 Use in a later change
 --------------------------
@@ -1548,8 +1557,8 @@ learns this mode with the first metal-only change.
 The spare check finds every spare by name. It fails unless each input is tied
 to its own group's tie cell, no tie cell drives more than 8 loads, no spare
 output has a load, no spare is on a clock net or in a chain, no functional
-net touches a spare, every group is whole, and every register lies within
-200 µm of a whole group. It reports the count by type, the largest reach with
+net touches a spare, every group is whole with no two cells more than 180 µm
+apart, and every register lies within 200 µm of a whole group. It reports the count by type, the largest reach with
 its register, and the count by type within 200 µm of each unit. The gating
 check and the floorplan and scan check find the spares by name, show their
 ties, and leave out only those, so that the share of ungated registers is

@@ -31,7 +31,12 @@ run 28 aimed the clock tree at 120 ps at the register clock pins. Run 29 added
 a second round of register gates, and its layout is that of release 2.1,
 whose record runs wrote the figures of both configurations into
 ``signoff.csv``. Run 30 is release 2.1's ``make signoff`` in a fresh clone.
-The slack of runs 27 to 29 is the sign-off's at 160 MHz.
+The slack of runs 27 to 29 is the sign-off's at 160 MHz. Run 31 put the first
+spare groups into release 2.1's routed database and signed the result off at
+137.5 MHz. Run 32's layout is that of release 2.2, release 2.1's routed
+database with 124 spare groups, and its record runs wrote the figures of both
+configurations into ``signoff.csv``. Run 33 is release 2.2's ``make signoff``
+in a fresh clone.
 Figures come from the reports of the run named, on the commit given. Slack is
 at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -73,6 +78,12 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 29   `29_second_round`_          7aa8703  GDS, sign-off  +0.521    0    +0.065       262 \*\*\*  0 / 0       1.217 cells
 30   `30_release_2_1`_           4d203f0  GDS, release   +1.541    0    +0.065       262 \*\*\*  0 / 0       1.217 cells
 30   `30_release_2_1`_           4d203f0  160 MHz grade  +0.521 §  0    +0.065       262 \*\*\*  0 / 0       1.217 cells
+31   `31_spare_groups`_          c772081  spares, sign-  +1.540 ¶  0    +0.064       262 \*\*\*  0 / 0       1.262 cells
+                                          off
+32   `32_release_2_2`_           d61349a  spares, sign-  +0.520    0    +0.065       262 \*\*\*  0 / 0       1.262 cells
+                                          off
+33   `32_release_2_2`_           c354323  GDS, release   +1.540    0    +0.065       262 \*\*\*  0 / 0       1.262 cells
+33   `32_release_2_2`_           c354323  160 MHz grade  +0.520 §  0    +0.065       262 \*\*\*  0 / 0       1.262 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -87,9 +98,13 @@ bound scaled with it. TNS was -1.867 ns over 27 endpoints.
 without its SRAM hold uncertainty lines, which was never committed on its own.
 Hold in runs 22 to 25 and 27 to 29 is the worst of both modes at the fast
 corner.
-§ The second row of runs 26 and 30 is the same layout and release run, signed
-off as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed off as
-``fme`` at 7.27 ns.
+§ The second row of runs 26, 30 and 33 is the same layout and release run,
+signed off as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed
+off as ``fme`` at 7.27 ns. Run 32's slack is the sign-off's at 160 MHz.
+¶ At 137.5 MHz (``fme``) alone. Run 31's spare stage ran on the work tree of
+c772081 before it was committed, and the layout of runs 32 and 33 differs from
+it (Run 31, section 3). The overflow of runs 31 to 33 is that of run 29's
+global route, which the spare stage does not repeat.
 
 \* Synthesis estimate with its own layout model. With ideal clocks and wires
 by fan-out alone the same netlist shows -1.04 ns before any repair.
@@ -124,3 +139,5 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _28_tree_aim: 28_tree_aim.rst
 .. _29_second_round: 29_second_round.rst
 .. _30_release_2_1: 30_release_2_1.rst
+.. _31_spare_groups: 31_spare_groups.rst
+.. _32_release_2_2: 32_release_2_2.rst

@@ -73,7 +73,10 @@ LVS            11 of 11, 443,940 instances compared
 Setup at 137.5 MHz read +1.5399 ns (run 29: +1.5406 ns) and hold +0.0641 ns
 (run 29: +0.0647 ns). The static IR drop was 0.097% on ``VDD`` and 0.104% on
 ``VSS``. Since no check objected to a tied spare, the group's mix did not
-change.
+change. Only the 137.5 MHz configuration was signed off. The power script,
+the margins report with the SRAM input and port groups, the route agreement
+and the 160 MHz sign-off were not run on this layout, which run 32 replaced;
+run 32's record gives those figures for the layout that was released.
 
 3 Changes after the run
 =======================

@@ -34,7 +34,8 @@ The lock check passed 2 of 2 items and the record check 22 of 22 in each
 configuration. Every fault step failed its check as it must. CI passed on
 commit c354323 in 20 minutes 50 seconds on a clean clone with an empty home
 folder (``ci: 14 passed, 0 failed``), while run 33's sign-off held 14
-threads; release 2.1's CI took 12 minutes.
+threads, and on commit 7443c65, which adds only documents, in 10 minutes 47
+seconds on an idle machine.
 
 1 Sources
 =========

@@ -76,7 +76,8 @@ passed, the spare check, the route agreement and the power script at
 52.193 mW and 60.702 mW among them. Setup, hold, port slacks, clock insertion
 and IR drop are release 2.1's within 3 ps, every SRAM input group keeps its
 hold, and full load rose by 0.016 mW at 137.5 MHz (0.107 mW under the
-target). CI passed on commit c354323 in 21 minutes, beside the release run.
+target). CI passed on commit c354323 in 21 minutes, beside the release run, and on
+commit 7443c65, which adds only documents, in 11 minutes.
 The figures of both releases are compared in [run 32](runs/32_release_2_2.rst).
 
 As in releases 2.0 and 2.1, the netlist and the layout are built once, for

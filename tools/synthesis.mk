@@ -37,3 +37,10 @@ define synthesize
 	grep -E '^(Warning|ERROR|Note: \[FLOW-04)' $(1)/synthesis.log || true
 	cat $(1)/fme.count.txt
 endef
+
+# The new logic of a metal-only ECO mapped onto the spare cells' types:
+# $(call map_on_cells,OUT_NETLIST,LOGIC_V,CELLS,LOG)
+define map_on_cells
+	gatesyn tools/eco_map.tcl $(1) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	grep -A20 '^=== ' $(4) | grep -E '^ +[0-9]+ ' || true
+endef

@@ -137,7 +137,7 @@ def compile_function(expression, inputs):
 # ------------------------------------------------------------------------------
 
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, free_prefix=None):
         text = open(path).read()
         self.inputs = []
         self.outputs = []
@@ -154,6 +154,8 @@ class Netlist:
             if master in ("module", "input", "output", "wire", "assign"):
                 continue
             name = clean(name)
+            if free_prefix and name.startswith(free_prefix):
+                continue
             connections = {pin: clean(net) for pin, net in CONNECTION.findall(body) if net.strip()}
             self.instances[name] = (master, connections)
             info = cells.get(master)
@@ -255,12 +257,13 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=["scan_in*", "scan_out*"],
                         help="ports that layout added or rewired")
     parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
+    parser.add_argument("--free-prefix", help="name prefix of the layout's free spare cells, which are left out")
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
     functions = prepare_functions(cells)
-    layout = Netlist(args.layout, cells)
+    layout = Netlist(args.layout, cells, args.free_prefix)
     synth = Netlist(args.synth, cells)
     layout_values = signatures(layout, cells, functions)
     synth_values = signatures(synth, cells, functions)

@@ -23,6 +23,8 @@ include tests/checks.mk
 include tools/layout.mk
 include tools/extraction.mk
 include eco/eco.mk
+include eco/eco2.mk
+include eco/eco2_checks_targets.mk
 
 export RESULTS_DIR  := $(BUILD_DIR)
 export REPORTS_DIR  := $(BUILD_DIR)/reports

@@ -11,6 +11,8 @@ import os
 import re
 import sys
 
+import eco_report
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
@@ -56,6 +58,13 @@ SPARE_NAME = re.compile(r"^spare_(g\d+)_(\w+)_(\d+)$")
 SPARE_CELL_PREFIX = "sg13g2_"
 SPARE_TIED_HIGH = ("RESET_B",)
 TIE_LEVELS = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+
+# Cells that a clock trace passes through, from their input, and clock gates,
+# from their clock pin
+CLOCK_BUFFERS = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)")
+CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp")
+CHAIN_CLOCKS = {index: "clk" for index in range(CORE_CHAINS)}
+CHAIN_CLOCKS[CORE_CHAINS] = "ring_clk"
 
 METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -298,8 +307,10 @@ def unescape(name):
 # ------------------------------------------------------------------------------
 
 
-def spare_ties(layout, chains, lef):
-    """Spare cells by name, their group, and each fault of their ties."""
+def spare_ties(layout, chains, lef, used=(), tied_inputs=()):
+    """Spare cells by name, their group, and each fault of their ties. The
+    spares that an ECO uses are left to its own check, and a tie cell may also
+    load the functional inputs that the ECO tied."""
     components = layout["components"]
     net_of = {member: net for net, members in layout["nets"].items() for member in members}
     spares = {}
@@ -315,9 +326,12 @@ def spare_ties(layout, chains, lef):
     in_chains = {flop for chain in chains["chains"] for flop in chain["flops"]}
 
     def outside(member, group):
-        return member[0] == "PIN" or spares.get(member[0]) != group
+        return member[0] == "PIN" or (spares.get(member[0]) != group and
+                                      (unescape(member[0]), member[1]) not in tied_inputs)
 
     for name, group in spares.items():
+        if name in used:
+            continue
         master = components[name]["master"]
         fault = faults.setdefault(name, [])
         if name in in_chains:
@@ -365,7 +379,7 @@ def spare_ties(layout, chains, lef):
 # ------------------------------------------------------------------------------
 
 
-def run_checks(layout, floorplan, settings, chains, lef, final=None):
+def run_checks(layout, floorplan, settings, chains, lef, final=None, eco=None):
     results = []
 
     def report(name, passed, detail):
@@ -525,6 +539,11 @@ def run_checks(layout, floorplan, settings, chains, lef, final=None):
            "clk chains within %.1f %%, limit %.0f %%" % (100.0 * balance, 100.0 * CHAIN_BALANCE))
     in_chains = [flop for chain in chains["chains"] for flop in chain["flops"]]
     flops = {name for name, component in components.items() if re.match(r"sg13g2_sdf", component["master"])}
+    # After an ECO the chains also hold the spare flops that it used, and a DEF
+    # with spares holds the free ones, which no chain takes
+    if eco:
+        flops = {name for name in flops if not name.startswith("spare_")} | \
+            {name for name, entry in eco[0].items() if eco_report.is_register(entry)}
     strays = flops.symmetric_difference(in_chains)
     report("chain_cover", not strays and len(in_chains) == len(set(in_chains)),
            "%d scan flops, %d chain places%s" % (len(flops), len(in_chains),
@@ -603,8 +622,9 @@ def run_checks(layout, floorplan, settings, chains, lef, final=None):
 
     # spares in the final layout and their ties
     final_components = final["components"]
-    spares, faults = spare_ties(final, chains, lef)
-    tied = [name for name in spares if name not in faults]
+    used, tied_inputs = eco if eco else ({}, {})
+    spares, faults = spare_ties(final, chains, lef, used, tied_inputs)
+    tied = [name for name in spares if name not in faults and name not in used]
     masters = [final_components[name]["master"] for name in tied]
     flop_count = sum(1 for master in masters if master.startswith("sg13g2_sdf"))
     gate_count = sum(1 for master in masters if master.startswith("sg13g2_slgcp"))
@@ -624,6 +644,11 @@ def run_checks(layout, floorplan, settings, chains, lef, final=None):
                   % (len(spares), len(set(spares.values())), " ".join(SPARE_TIED_HIGH), flop_count, gate_count,
                      len(tied) - flop_count - gate_count - len(tie_loads), len(tie_loads),
                      min(tie_loads, default=0), max(tie_loads, default=0)))
+    if eco:
+        missing = sorted(name for name in used if name not in spares)
+        detail = detail.replace("spare cells in", "spare cells, %d of them used by the ECO, in" % len(used), 1) + \
+            ("; not in the final layout: %s" % ", ".join(missing) if missing else "")
+        faults.update({name: ["missing"] for name in missing})
     report("final_spares", not faults, detail)
 
     # every scan flop of the final layout in a chain or a tied spare
@@ -632,9 +657,82 @@ def run_checks(layout, floorplan, settings, chains, lef, final=None):
     spare_flops = final_flops.intersection(tied)
     strays = (final_flops - spare_flops).symmetric_difference(in_chains)
     report("final_chain_cover", not strays,
-           "%d scan flops in the final layout: %d in chains, %d tied spares left out%s" % (
+           "%d scan flops in the final layout: %d in chains, %d tied spares left out%s%s" % (
                len(final_flops), len(final_flops & set(in_chains)), len(spare_flops),
+               ", %d used spares in chains" % len(final_flops & set(used) & set(in_chains)) if eco else "",
                (", unmatched such as " + sorted(strays)[0]) if strays else ""))
+    if not eco:
+        return results
+
+    # The clock that each chained flop's clock pin traces back to, through
+    # buffers, inverters and clock gates, in the final layout
+    final_net_of = {member: net for net, members in final["nets"].items() for member in members}
+    roots = {}
+
+    def clock_root(net):
+        seen = []
+        while net not in roots:
+            if net is None or net in seen:
+                return "no clock (%s)" % ("open" if net is None else "a loop at " + net)
+            seen.append(net)
+            drivers = [member for member in final["nets"].get(net, []) if member[0] == "PIN" or member[1] in
+                       lef.get(final_components.get(member[0], {}).get("master"), {}).get("outputs", [])]
+            if len(drivers) != 1:
+                roots[net] = "no clock (%d drivers on %s)" % (len(drivers), net)
+                break
+            instance, pin = drivers[0]
+            master = final_components[instance]["master"] if instance != "PIN" else ""
+            if instance == "PIN":
+                roots[net] = pin
+            elif CLOCK_GATES.match(master):
+                net = final_net_of.get((instance, "CLK"))
+            elif CLOCK_BUFFERS.match(master):
+                net = final_net_of.get((instance, "A"))
+            else:
+                roots[net] = "no clock (%s/%s, %s)" % (instance, pin, master)
+        for item in seen:
+            roots[item] = roots[net]
+        return roots[net]
+
+    mixed = []
+    for chain in chains["chains"]:
+        wanted = CHAIN_CLOCKS.get(chain["index"], "no chain %s" % chain["index"])
+        found = {}
+        for flop in chain["flops"]:
+            found.setdefault(clock_root(final_net_of.get((flop, "CLK"))), []).append(flop)
+        strays = sorted((root, unescape(flops[0]), len(flops)) for root, flops in found.items()
+                        if root != wanted or chain["clock"] != wanted)
+        if strays:
+            mixed.append("chain %d (%s): %s" % (chain["index"], chain["clock"], ", ".join(
+                "%d on %s such as %s" % (count, root, flop) for root, flop, count in strays)))
+    report("chain_clocks", not mixed and len(chains["chains"]) == len(CHAIN_CLOCKS),
+           "%d of %d chains hold a flop of another clock than their own (0 to %d clk, %d ring_clk): %s" % (
+               len(mixed), len(chains["chains"]), CORE_CHAINS - 1, CORE_CHAINS, "; ".join(mixed)) if mixed else
+           "%d chains, each flop clocked from its chain's own clock (0 to %d clk, %d ring_clk)" % (
+               len(chains["chains"]), CORE_CHAINS - 1, CORE_CHAINS))
+
+    # The chains as stitched: each flop's scan input from the flop ahead of it,
+    # or from its chain's scan_in for the first, through buffers
+    broken = []
+    for chain in chains["chains"]:
+        ahead = ("PIN", chain["scan_in"])
+        for flop in chain["flops"]:
+            net = final_net_of.get((flop, "SCD"))
+            for _ in range(8):
+                drivers = [member for member in final["nets"].get(net, []) if member[0] == "PIN" or member[1] in
+                           lef.get(final_components.get(member[0], {}).get("master"), {}).get("outputs", [])]
+                if len(drivers) != 1 or drivers[0][0] == "PIN" or \
+                        not CLOCK_BUFFERS.match(final_components[drivers[0][0]]["master"]):
+                    break
+                net = final_net_of.get((drivers[0][0], "A"))
+            if len(drivers) != 1 or drivers[0][0] != ahead[0] or (ahead[0] == "PIN" and drivers[0][1] != ahead[1]):
+                broken.append("chain %d: %s/SCD from %s, not from %s" % (
+                    chain["index"], unescape(flop), " and ".join("/".join(map(unescape, item)) for item in drivers)
+                    or "nothing", "/".join(map(unescape, ahead))))
+            ahead = (flop, "Q")
+    report("chain_order", not broken,
+           "%d chains stitched in the final layout in the order of the chain file%s" % (
+               len(chains["chains"]), ("; %d breaks: %s" % (len(broken), "; ".join(broken[:3]))) if broken else ""))
     return results
 
 
@@ -645,7 +743,11 @@ def main():
     parser.add_argument("--settings", required=True, help="floorplan.json written by the floorplan stage")
     parser.add_argument("--chains", required=True, help="scan_chains.json written by the stitching")
     parser.add_argument("--final-def", help="routed DEF with its spare cells, for their ties and the scan cover")
+    parser.add_argument("--eco-report", help="reports folder of the metal-only ECO stage that wrote --final-def, "
+                                             "for its used spares, chain clocks and stitching")
     arguments = parser.parse_args()
+    if arguments.eco_report and not arguments.final_def:
+        parser.error("--eco-report needs --final-def")
 
     # the views that the layout was made with: the platform's, else the kit's SRAMs
     platform = os.environ.get("PLATFORM_DIR",
@@ -662,7 +764,9 @@ def main():
         settings = json.load(open(arguments.settings))
         chains = json.load(open(arguments.chains))
         final = read_connectivity(arguments.final_def) if arguments.final_def else None
-        results = run_checks(layout, floorplan, settings, chains, lef, final)
+        eco = (eco_report.read_spares(arguments.eco_report), eco_report.read_tied(arguments.eco_report)) \
+            if arguments.eco_report else None
+        results = run_checks(layout, floorplan, settings, chains, lef, final, eco)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as fault:
         print("FAIL inputs: %s: %s" % (type(fault).__name__, fault))
         return 1

@@ -9,6 +9,8 @@ import collections
 import re
 import sys
 
+import eco_report
+
 CLOCK_PORTS = ("clk", "ring_clk")
 UNGATED_LIMIT = 3.0
 SATD_UNITS = 10
@@ -513,8 +515,9 @@ def endpoint(item, design):
     return "%s/%s (%s)" % (item[1], item[2], design.instances[item[1]][0])
 
 
-def spare_ties(design):
-    """Spare cells by name, their group and cell, and each fault of their ties."""
+def spare_ties(design, tied_inputs=()):
+    """Spare cells by name, their group and cell, and each fault of their ties.
+    A tie cell may also load the functional inputs that an ECO tied."""
     spares = {}
     faults = collections.defaultdict(list)
     for name, (cell, _) in design.instances.items():
@@ -533,7 +536,8 @@ def spare_ties(design):
             for pin in kind["outputs"]:
                 net = design.pin_net(name, pin)
                 for load in design.loads.get(net, []) if net else []:
-                    if load[0] != "pin" or spares.get(load[1], (None,))[0] != group:
+                    if load[0] != "pin" or (spares.get(load[1], (None,))[0] != group and
+                                            (load[1], load[2]) not in tied_inputs):
                         faults[name].append("%s/%s (net %s) reaches %s outside group %s" %
                                             (name, pin, net, endpoint(load, design), group))
             continue
@@ -659,8 +663,23 @@ def run_checks(args, report):
 
     design = Design(netlist, cells)
 
+    # Spares that an ECO uses, as its report lists them, are functional cells
+    used, tied_inputs = {}, {}
+    if args.eco_report:
+        used, tied_inputs = eco_registers(args, report, design)
+        if used is None:
+            report.not_run(LATER_CHECKS[1:])
+            return
+
     # Spare cells, left out of the traces only when every tie is right
-    spares, faults = spare_ties(design)
+    spares, faults = spare_ties(design, tied_inputs)
+    for name in used:
+        spares.pop(name, None)
+        faults.pop(name, None)
+    if used:
+        for name in faults:
+            if cells[spares[name][1]]["kind"] != "tie":
+                faults[name][0] += " (%s is not in the ECO report)" % name
     tied = {name for name in spares if name not in faults}
     kinds = collections.Counter(cells[cell]["kind"] for name, (_, cell) in spares.items() if name in tied)
     groups = {group for group, _ in spares.values()}
@@ -673,6 +692,8 @@ def run_checks(args, report):
         summary = "%d spare cells in %d groups, each tied to its own group: %d flops and %d clock gates " \
                   "left out of the clock traces" % (len(spares), len(groups), kinds["flop"], kinds["gate"])
     messages = [message for name in sorted(faults) for message in faults[name]]
+    if used:
+        summary += "; %d spares that the ECO uses counted as functional cells" % len(used)
     report.check("spares", not faults, summary,
                  messages[:10] + (["and %d more" % (len(messages) - 10)] if len(messages) > 10 else [])
                  if faults else spare_summary(design, spares))
@@ -711,11 +732,16 @@ def run_checks(args, report):
     details = ["%-16s %-9s %6d" % (unit, port, count) for (unit, port), count in sorted(by_unit.items())]
     details += ["lock-up latch " + describe(name + "/" + pin, result) for name, pin, result in latches]
     unresolved = len(registers) - len(gated) - len(ungated)
+    new = [(name, result) for name, _, result in registers if name in used]
+    details += ["new register %s (%s)" % (describe(name, result), used[name]["function"]) for name, result in new]
     report.check("ungated_share", bool(registers) and not unresolved and share <= args.limit,
                  "%d of %d registers ungated (%.2f%%, limit %.1f%%), %d gated, %d unresolved, "
                  "%d lock-up latches not counted" % (len(ungated), len(registers), share, args.limit,
                                                      len(gated), unresolved, len(latches)) +
-                 (", %d tied spare flops left out" % kinds["flop"] if kinds["flop"] else ""),
+                 (", %d tied spare flops left out" % kinds["flop"] if kinds["flop"] else "") +
+                 (", %d new registers of the ECO counted (%d gated)" % (len(new), sum(1 for _, result in new
+                                                                              if result[0] == "gate"))
+                  if used else ""),
                  details)
 
     # Row pairs behind their own row gate
@@ -826,12 +852,42 @@ def run_checks(args, report):
                  [describe(name + "/" + pin, result) for name, pin, result in wrong + free])
 
 
+def eco_registers(args, report, design):
+    """Spares that the ECO report lists and the functional inputs that it tied,
+    after the item that holds its new registers to the flops and every other
+    used spare to the other cells, or None where the report can't be read."""
+    try:
+        used = eco_report.read_spares(args.eco_report)
+        tied_inputs = eco_report.read_tied(args.eco_report)
+    except (OSError, ValueError) as error:
+        report.check("eco_report", False, "unreadable: %s: %s" % (type(error).__name__, error))
+        return None, None
+    problems = []
+    for name, entry in sorted(used.items()):
+        if name not in design.instances:
+            problems.append("%s is not in the netlist" % name)
+            continue
+        kind = design.cells[design.instances[name][0]]["kind"]
+        if eco_report.is_register(entry) != (kind == "flop"):
+            problems.append("%s is a %s with the function '%s'" % (name, kind, entry["function"]))
+    registers = [name for name, entry in used.items() if eco_report.is_register(entry)]
+    if not used:
+        problems.append("no spare listed as used")
+    report.check("eco_report", not problems,
+                 "; ".join(problems[:4]) + (" and %d more" % (len(problems) - 4) if len(problems) > 4 else "")
+                 if problems else
+                 "%d spares used, %d of them flops as new registers: %s" % (len(used), len(registers),
+                                                                             ", ".join(sorted(registers))))
+    return (None, None) if problems else (used, tied_inputs)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Gated and ungated registers of a flat netlist")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True, help="standard cell Liberty")
     parser.add_argument("--macro-liberty", nargs="*", default=[], help="Liberty of each SRAM macro")
     parser.add_argument("--limit", type=float, default=UNGATED_LIMIT, help="ungated share in percent")
+    parser.add_argument("--eco-report", help="reports folder of the metal-only ECO stage that wrote the netlist")
     args = parser.parse_args()
 
     report = Report()

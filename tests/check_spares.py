@@ -10,6 +10,8 @@ import json
 import re
 import sys
 
+import eco_report
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
@@ -45,6 +47,7 @@ SCAN_PINS = ("SCD", "SCE")
 # Cells that the clock trace passes through, from their single input
 CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)")
 
+ECO_CHECKS = ["eco_report", "used_spares", "unused_spares", "unreported_spares", "tied_inputs"]
 LATER_CHECKS = ["spares", "ties", "tie_loads", "open_outputs", "clock_nets", "scan_chains",
                 "functional_nets", "groups", "reach"]
 
@@ -357,6 +360,21 @@ def read_def(path):
     return components
 
 
+def read_def_nets(path):
+    """Pins of each net of a DEF, names without backslashes, routes left out."""
+    text = open(path).read()
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError("%s has no NETS section" % path)
+    nets = {}
+    for match in re.finditer(r"^ *- (\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)", section.group(2), re.M):
+        nets[match.group(1).replace("\\", "")] = [
+            (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+    if len(nets) != int(section.group(1)):
+        raise ValueError("%s gives %s nets and holds %d" % (path, section.group(1), len(nets)))
+    return nets
+
+
 def centre(component, lef):
     """Middle of the placed cell outline, or None where the cell is not placed."""
     master, place = component
@@ -425,6 +443,198 @@ def far_corner(extremes, point):
     return max(total - low_sum, high_sum - total, difference - low_difference, high_difference - difference)
 
 
+def eco_checks(args, report, lef, netlist, connectivity, spares, inputs):
+    """Items of the metal-only ECO's report, with the used spares and the tied
+    functional inputs that the later items take from it, or None where the
+    report can't be read."""
+    try:
+        used = eco_report.read_spares(args.eco_report)
+        tied = eco_report.read_tied(args.eco_report)
+        start = read_netlist(args.start_netlist)
+        def_nets = read_def_nets(args.def_file)
+    except (OSError, ValueError) as error:
+        report.check("eco_report", False, "unreadable: %s: %s" % (type(error).__name__, error))
+        report.not_run(ECO_CHECKS[1:])
+        return None, None
+    instances = netlist.instances
+    before = Connectivity(start, lef)
+    def_pins = collections.defaultdict(list)
+    for net, members in def_nets.items():
+        for member in members:
+            def_pins[member].append(net)
+
+    def signal_pins(name):
+        return lef[instances[name][0]]["pins"]
+
+    def tie_of(net):
+        """Spare tie cell that drives a net, or None."""
+        if not isinstance(net, str):
+            return None
+        drivers = connectivity.drivers(net, inputs)
+        spare = spares.get(drivers[0][0]) if len(drivers) == 1 else None
+        return drivers[0][0] if spare is not None and spare["type"] in (TIE_LOW, TIE_HIGH) else None
+
+    def loads(connection, net, instance, pin):
+        return [] if not isinstance(net, str) else \
+            [item for item in connection.pins[net] if item != (instance, pin)]
+
+    # The report against the netlist, and the netlist against the start
+    problems = []
+    if not used:
+        problems.append("no spare listed as used")
+    for name, entry in sorted(used.items()):
+        if name not in spares:
+            problems.append("%s (line %d) is not a spare of the netlist" % (name, entry["line"]))
+            continue
+        pins = signal_pins(name)
+        if set(entry["pins"]) != set(pins):
+            problems.append("%s lists pins %s, its cell has %s" %
+                            (name, " ".join(sorted(entry["pins"])), " ".join(sorted(pins))))
+        if bool(FLOP.match(spares[name]["master"])) != eco_report.is_register(entry):
+            problems.append("%s is a %s with the function '%s'" % (name, spares[name]["type"], entry["function"]))
+    for (name, pin), net in sorted(tied.items()):
+        if name not in instances or name in spares:
+            problems.append("%s/%s is tied, but %s is %s" % (name, pin, name, "a spare" if name in spares else
+                                                             "not in the netlist"))
+        elif pin_direction(lef[instances[name][0]], pin) != "INPUT":
+            problems.append("%s/%s is tied, but is not an input of %s" % (name, pin, instances[name][0]))
+    cells = {name: cell for name, (cell, _) in instances.items()}
+    start_cells = {name: cell for name, (cell, _) in start.instances.items()}
+    changed = sorted(name for name in set(cells) | set(start_cells) if cells.get(name) != start_cells.get(name))
+    problems += ["%s is %s in the ECO netlist and %s in the start" % (name, cells.get(name, "missing"),
+                                                                   start_cells.get(name, "missing"))
+                 for name in changed]
+    types = collections.Counter(entry["type"] for entry in used.values())
+    report.check("eco_report", not problems,
+                 "%d problems in the report or the netlist" % len(problems) if problems else
+                 "%d spares used (%s), %d functional inputs tied, the same %d instances and cells as the start" %
+                 (len(used), ", ".join("%d %s" % (types[kind], kind) for kind in GROUP_MIX if types[kind]),
+                  len(tied), len(cells)),
+                 listed(problems, 12))
+    if problems:
+        report.not_run(ECO_CHECKS[1:])
+        return None, None
+
+    # Used spares connected as listed, in the netlist and the DEF, off the ties
+    # of release 2.2 but where a tie of their own group is listed
+    wrong = []
+    on_ties = 0
+    open_outputs = 0
+    for name, entry in sorted(used.items()):
+        moved = False
+        for pin, listed_net in sorted(entry["pins"].items()):
+            net = connectivity.net(name, pin)
+            direction = signal_pins(name)[pin]
+            if listed_net is None:
+                if direction != "OUTPUT":
+                    wrong.append("%s/%s is listed open, and is an input" % (name, pin))
+                elif loads(connectivity, net, name, pin):
+                    wrong.append("%s/%s is listed open and drives %s in the netlist" % (name, pin, net))
+                elif any(len(def_nets[item]) > 1 for item in def_pins[(name, pin)]):
+                    wrong.append("%s/%s is listed open and drives %s in the DEF" %
+                                 (name, pin, def_pins[(name, pin)][0]))
+                else:
+                    open_outputs += 1
+            else:
+                if connectivity.root(listed_net) not in connectivity.pins or connectivity.root(listed_net) != net:
+                    wrong.append("%s/%s is listed on %s and is on %s in the netlist" %
+                                 (name, pin, listed_net, describe_net(net)))
+                if def_pins[(name, pin)] != [listed_net]:
+                    wrong.append("%s/%s is listed on %s and is on %s in the DEF" %
+                                 (name, pin, listed_net, " and ".join(def_pins[(name, pin)]) or "no net"))
+                tie = tie_of(net)
+                if tie is not None and direction == "INPUT":
+                    if spares[tie]["group"] != spares[name]["group"]:
+                        wrong.append("%s/%s is on %s of another group" % (name, pin, tie))
+                    on_ties += 1
+            if before.net(name, pin) != net:
+                moved = True
+        if not moved:
+            wrong.append("%s is listed as used, and every pin is on its release 2.2 net" % name)
+    report.check("used_spares", not wrong,
+                 "%d faults of %d used spares" % (len(wrong), len(used)) if wrong else
+                 "%d used spares connected as listed in the netlist and the DEF, %d inputs on their own group's "
+                 "ties as listed, %d outputs open" % (len(used), on_ties, open_outputs),
+                 listed(wrong))
+
+    # Free spares exactly as in release 2.2
+    wrong = []
+    free = sorted(name for name in spares if name not in used)
+    for name in free:
+        for pin in sorted(signal_pins(name)):
+            net, old = connectivity.net(name, pin), before.net(name, pin)
+            if net != old:
+                wrong.append("%s/%s: %s now, %s in release 2.2" % (name, pin, describe_net(net), describe_net(old)))
+            elif sorted(def_pins[(name, pin)]) != ([net] if isinstance(net, str) else []):
+                wrong.append("%s/%s is on %s in the netlist and %s in the DEF" %
+                             (name, pin, describe_net(net), " and ".join(def_pins[(name, pin)]) or "on no net"))
+    report.check("unused_spares", not wrong,
+                 "%d pins of spares not in the report differ from release 2.2" % len(wrong) if wrong else
+                 "%d spares not in the report, every pin on its release 2.2 net in the netlist and the DEF" %
+                 len(free),
+                 listed(wrong))
+
+    # Free spares in use: an input on a net that no tie drives, or an output with a load
+    wrong = []
+    for name in free:
+        if spares[name]["type"] in (TIE_LOW, TIE_HIGH):
+            continue
+        for pin, direction in sorted(signal_pins(name).items()):
+            net = connectivity.net(name, pin)
+            if not isinstance(net, str):
+                continue
+            if direction == "OUTPUT" and loads(connectivity, net, name, pin):
+                wrong.append("%s/%s drives %s, and %s is not in the report" % (name, pin, net, name))
+            elif direction != "OUTPUT" and tie_of(net) is None:
+                wrong.append("%s/%s is on %s, which no tie cell drives, and %s is not in the report" %
+                             (name, pin, net, name))
+    report.check("unreported_spares", not wrong,
+                 "%d pins of spares in use but not in the report" % len(wrong) if wrong else
+                 "no spare outside the report in use", listed(wrong))
+
+    # Functional inputs on spare ties, and the gates left without loads
+    wrong = []
+    for (name, pin), listed_net in sorted(tied.items()):
+        net = connectivity.net(name, pin)
+        if connectivity.root(listed_net) not in connectivity.pins or connectivity.root(listed_net) != net:
+            wrong.append("%s/%s is listed on %s and is on %s in the netlist" % (name, pin, listed_net,
+                                                                               describe_net(net)))
+        if def_pins[(name, pin)] != [listed_net]:
+            wrong.append("%s/%s is listed on %s and is on %s in the DEF" %
+                         (name, pin, listed_net, " and ".join(def_pins[(name, pin)]) or "no net"))
+        if tie_of(net) is None:
+            wrong.append("%s/%s is on %s, which no spare tie cell drives" % (name, pin, describe_net(net)))
+    tied_cells = sorted(set(name for name, _ in tied))
+    for name in tied_cells:
+        cell_pins = signal_pins(name)
+        wrong += ["%s/%s is not listed as tied, although %s is" % (name, pin, name) for pin, direction in sorted(cell_pins.items())
+                  if direction != "OUTPUT" and (name, pin) not in tied]
+        wrong += ["%s/%s drives %s, so %s was not left without loads" % (name, pin, connectivity.net(name, pin), name)
+                  for pin, direction in sorted(cell_pins.items())
+                  if direction == "OUTPUT" and loads(connectivity, connectivity.net(name, pin), name, pin)]
+    tie_nets = set(connectivity.net(name, pin) for name, spare in spares.items()
+                   if spare["type"] in (TIE_LOW, TIE_HIGH) for pin in signal_pins(name))
+    wrong += ["%s/%s is on the tie net %s, and is not in the report" % (name, pin, net) for net in sorted(tie_nets)
+              if isinstance(net, str) for name, pin in connectivity.pins[net]
+              if name not in spares and (name, pin) not in tied]
+    dead = []
+    for name, (cell, _) in sorted(instances.items()):
+        if name in spares or lef[cell]["class"] == "BLOCK":
+            continue
+        outputs = [pin for pin, direction in lef[cell]["pins"].items() if direction == "OUTPUT"]
+        if outputs and not any(loads(connectivity, connectivity.net(name, pin), name, pin) for pin in outputs) and \
+                any(loads(before, before.net(name, pin), name, pin) for pin in outputs):
+            dead.append(name)
+    wrong += ["%s lost every load, and its inputs are not listed as tied" % name for name in dead
+              if name not in tied_cells]
+    report.check("tied_inputs", not wrong,
+                 "%d faults of tied functional inputs" % len(wrong) if wrong else
+                 "%d gates left without loads, %d inputs, each on a spare tie cell as listed, and no other "
+                 "functional pin on a spare tie" % (len(tied_cells), len(tied)),
+                 listed(wrong))
+    return used, tied
+
+
 def run_checks(args, report):
     try:
         lef = read_lef(args.lef)
@@ -490,11 +700,21 @@ def run_checks(args, report):
         report.not_run(LATER_CHECKS[1:])
         return
 
+    # Spares that the ECO report lists are judged by it, and every other item
+    # below judges the free spares
+    used, tied = {}, {}
+    if args.eco_report:
+        used, tied = eco_checks(args, report, lef, netlist, connectivity, spares, inputs)
+        if used is None:
+            report.not_run(LATER_CHECKS[1:])
+            return
+    free = {name: spare for name, spare in spares.items() if name not in used}
+
     # Ties: every input on a tie cell of its own group, low or high as the pin needs
     wrong = []
     tie_loads = collections.Counter()
     tied_pins = 0
-    for name, spare in sorted(spares.items()):
+    for name, spare in sorted(free.items()):
         if spare["type"] in (TIE_LOW, TIE_HIGH):
             continue
         macro = lef[spare["master"]]
@@ -542,7 +762,7 @@ def run_checks(args, report):
     # Outputs open: unconnected, or alone on their net
     loaded = []
     outputs = 0
-    for name, spare in sorted(spares.items()):
+    for name, spare in sorted(free.items()):
         if spare["type"] in (TIE_LOW, TIE_HIGH):
             continue
         for pin, direction in sorted(lef[spare["master"]]["pins"].items()):
@@ -567,7 +787,7 @@ def run_checks(args, report):
     pending = []
     sinks = 0
     for name, (cell, connections) in instances.items():
-        if name in spares or not (REGISTER.match(cell) or lef[cell]["class"] == "BLOCK"):
+        if name in free or not (REGISTER.match(cell) or lef[cell]["class"] == "BLOCK"):
             continue
         for pin in connections:
             if is_clock_pin(cell, lef[cell], pin) and pin_direction(lef[cell], pin) == "INPUT":
@@ -579,7 +799,7 @@ def run_checks(args, report):
             continue
         clock_nets.add(net)
         for driver, pin in connectivity.drivers(net, inputs):
-            if driver == "PIN" or driver in spares:
+            if driver == "PIN" or driver in free:
                 continue
             cell = instances[driver][0]
             if CLOCK_GATE.match(cell):
@@ -587,9 +807,9 @@ def run_checks(args, report):
             elif CLOCK_BUFFER.match(cell):
                 pending.extend(connectivity.net(driver, other) for other, direction in lef[cell]["pins"].items()
                                if direction == "INPUT")
-    on_clock = ["%s/%s is on the clock net %s" % (name, pin, connectivity.net(name, pin)) for name in sorted(spares)
+    on_clock = ["%s/%s is on the clock net %s" % (name, pin, connectivity.net(name, pin)) for name in sorted(free)
                 for pin in sorted(instances[name][1]) if connectivity.net(name, pin) in clock_nets]
-    for name, spare in sorted(spares.items()):
+    for name, spare in sorted(free.items()):
         if "CLK" not in lef[spare["master"]]["pins"]:
             continue
         net = connectivity.net(name, "CLK")
@@ -608,8 +828,8 @@ def run_checks(args, report):
                  listed(on_clock))
 
     # Scan: no spare in a chain, on the scan enable or shifted into
-    scanned = ["%s is in a scan chain" % name for name in sorted(spares) if name in chained]
-    for name, spare in sorted(spares.items()):
+    scanned = ["%s is in a scan chain" % name for name in sorted(free) if name in chained]
+    for name, spare in sorted(free.items()):
         for pin in SCAN_PINS:
             if pin not in lef[spare["master"]]["pins"]:
                 continue
@@ -625,7 +845,7 @@ def run_checks(args, report):
                 continue
             shifted = [item for item in connectivity.pins[net] if item[1] == "SCD" or item[1].startswith("scan_out")]
             scanned += ["%s/%s shifts into %s" % (name, pin, "/".join(item)) for item in shifted]
-    flops = [name for name in spares if FLOP.match(spares[name]["master"])]
+    flops = [name for name in free if FLOP.match(free[name]["master"])]
     report.check("scan_chains", not scanned,
                  "%d scan faults of spares" % len(scanned) if scanned else
                  "%d spare flops, none of %d chained flops, scan pins on their own %s" %
@@ -635,13 +855,13 @@ def run_checks(args, report):
     # Functional nets: a spare pin and a pin of anything else on one net
     shared = []
     spare_nets = set()
-    for name in sorted(spares):
+    for name in sorted(free):
         for pin in instances[name][1]:
             net = connectivity.net(name, pin)
             if isinstance(net, str):
                 spare_nets.add(net)
     for net in sorted(spare_nets):
-        others = [item for item in connectivity.pins[net] if item[0] not in spares]
+        others = [item for item in connectivity.pins[net] if item[0] not in spares and item not in tied]
         if others:
             own = ["/".join(item) for item in connectivity.pins[net] if item[0] in spares]
             shared.append("%s joins %s with %s" % (net, ", ".join(own[:3]), ", ".join("/".join(item) for item in others[:3])))
@@ -687,20 +907,28 @@ def run_checks(args, report):
                          min(x - y for x, y in points), max(x - y for x, y in points)),
         }
     broken += [text for _, text in sorted(spread_out, reverse=True)]
+    used_groups = sorted(set(spares[name]["group"] for name in used))
+    used_note = "; %d groups hold spares that the ECO uses (%s)" % (
+        len(used_groups), ", ".join("g" + group for group in used_groups)) if used else ""
     report.check("groups", not broken,
                  "%d groups, %d not whole, %d spread over %.0f um, largest spread %.1f um (g%s)" %
                  (len(groups), len(broken) - len(spread_out), len(spread_out), GROUP_SPREAD, spread_worst[0],
                   spread_worst[1]) if broken else
                  "%d groups, each of %d cells, largest spread %.1f um (g%s), limit %.0f um Manhattan between "
                  "two cells" % (len(groups), sum(GROUP_MIX.values()), spread_worst[0], spread_worst[1],
-                                     GROUP_SPREAD),
+                                     GROUP_SPREAD) + used_note,
                  listed(broken, 30))
 
-    # Reach from each register's cell centre to every cell of the nearest whole group
+    # Reach from each register's cell centre to every cell of the nearest whole
+    # group. A metal-only change moves no cell, so a group whose spares an ECO
+    # uses still counts, and its registers count as registers. The reach to the
+    # groups that no ECO has touched is given beside it, as what the next
+    # change can draw on, and is not judged.
+    untouched = {group: item for group, item in whole.items() if group not in used_groups}
     registers = []
     problems = []
     for name, (cell, _) in instances.items():
-        if name in spares or not REGISTER.match(cell):
+        if name in free or not REGISTER.match(cell):
             continue
         component = components.get(name)
         point = centre(component, lef) if component is not None and component[0] == cell else None
@@ -722,6 +950,12 @@ def run_checks(args, report):
     if not whole:
         problems.append("no whole group")
     beyond.sort(reverse=True)
+    used_note = ""
+    if used and registers and untouched:
+        distances = sorted(((min(far_corner(item["extremes"], point) for item in untouched.values()), name)
+                            for name, point in registers), reverse=True)
+        used_note = "; to the %d groups without a used spare, %d registers lie beyond %.0f um, worst %.1f um (%s)" % (
+            len(untouched), sum(1 for distance, _ in distances if distance > REACH), REACH, *distances[0])
     units = collections.defaultdict(list)
     for name, point in registers:
         units[unit_of(name)].append(point)
@@ -729,15 +963,16 @@ def run_checks(args, report):
     for unit in sorted(units):
         points = units[unit]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        near = collections.Counter(spare["type"] for spare in spares.values() if "at" in spare and
+        near = collections.Counter(spare["type"] for spare in free.values() if "at" in spare and
                                    abs(spare["at"][0] - middle[0]) + abs(spare["at"][1] - middle[1]) <= REACH)
         table.append("%-14s %6d  %s" % (unit, len(points), " ".join("%9d" % near[kind] for kind in GROUP_MIX)))
     report.check("reach", not problems and not beyond,
                  "; ".join(problems) if problems else
                  "%d of %d registers beyond %.0f um of a whole group, worst %.1f um (%s, g%s)" %
-                 (len(beyond), len(registers), REACH, worst[0], worst[1], worst[2]) if beyond else
+                 (len(beyond), len(registers), REACH, worst[0], worst[1], worst[2]) + used_note if beyond else
                  "%d registers within %.0f um of a whole group, worst %.1f um (%s, g%s); spares within %.0f um "
-                 "of each unit's register centroid:" % (len(registers), REACH, worst[0], worst[1], worst[2], REACH),
+                 "of each unit's register centroid%s:" % (len(registers), REACH, worst[0], worst[1], worst[2], REACH,
+                                                          used_note),
                  ["%s at %.1f um from g%s" % (name, distance, group) for distance, name, group in beyond[:8]] +
                  (["and %d more" % (len(beyond) - 8)] if len(beyond) > 8 else []) + table)
 
@@ -748,7 +983,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="standard-cell and SRAM LEF")
     parser.add_argument("--chains", required=True, help="scan_chains.json of the stitching")
+    parser.add_argument("--eco-report", help="reports folder of the metal-only ECO stage, whose netlist and DEF "
+                                             "are then the ones checked")
+    parser.add_argument("--start-netlist", help="final netlist that the ECO started from, with --eco-report")
     args = parser.parse_args()
+    if bool(args.eco_report) != bool(args.start_netlist):
+        parser.error("--eco-report and --start-netlist go together")
 
     report = Report()
     try:

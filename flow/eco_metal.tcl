@@ -164,6 +164,26 @@ proc use_spare {inst function target} {
         [distance $x $y $tx $ty]]
 }
 
+# Nearest copy of a signal with room for one more load under the library's
+# fanout limit. No cell may be added, so a signal whose every copy is full
+# stops the stage.
+proc choose_net {iterm candidates clock} {
+    set inst [$iterm getInst]
+    set ranked {}
+    foreach name $candidates {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getBTermCount] > 0} continue
+        if {$clock && ![eco_is_leaf $net]} continue
+        if {[llength [eco_loads $net]] >= $::max_fanout} continue
+        lappend ranked [list [eco_distance $inst $net] $net]
+    }
+    if {[llength $ranked] == 0} {
+        error "eco: no copy with room among [llength $candidates] for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] distance net
+    return [list $net $distance]
+}
+
 # ------------------------------------------------------------------------------
 # Places of the patch's terminals
 # ------------------------------------------------------------------------------
@@ -371,11 +391,7 @@ foreach cell $eco_cells {
 # Layout signals from their nearest copy with room
 foreach entry $layout_pins {
     lassign $entry iterm candidates
-    lassign [eco_choose_net $iterm $candidates 1000 0] net gap
-    if {[llength [eco_loads $net]] >= $max_fanout} {
-        puts [format "eco: %s/%s joins %s, which has %d loads" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$net getName] [llength [eco_loads $net]]]
-    }
+    lassign [choose_net $iterm $candidates 0] net gap
     join_net $iterm $net
 }
 
@@ -425,8 +441,18 @@ foreach register $eco_registers {
             layout {
                 if {$pin eq "CLK"} {
                     set leaves [lmap net $value {expr {[eco_is_leaf [$block findNet $net]] ? $net : [continue]}}]
-                    lassign [eco_choose_net $iterm $leaves 1000 1] net gap
+                    lassign [choose_net $iterm $leaves 1] net gap
                     if {$gap > $clock_reach} {
+                        # the parent of the nearest leaf, as a leaf buffer's twin would be fed
+                        set ranked [lsort -real -index 0 [lmap leaf $leaves {
+                            list [eco_distance $inst [$block findNet $leaf]] $leaf
+                        }]]
+                        set leaf_driver [[$block findNet [lindex $ranked 0 1]] getFirstOutput]
+                        set parent [[[$leaf_driver getInst] findITerm A] getNet]
+                        if {[llength [eco_loads $parent]] < $max_fanout} {
+                            set net $parent
+                            set gap [eco_distance $inst $parent]
+                        }
                         # far leaf: the group's buffer drives the new register alone
                         set buffer [take_spare sg13g2_buf_4 {*}[eco_location $inst] $spare_reach]
                         use_spare $buffer "clock buffer of $name" [eco_location $inst]
@@ -443,7 +469,7 @@ foreach register $eco_registers {
                         puts [format "eco: %s clocked from %s, %.1f um away" [$inst getName] [$net getName] $gap]
                     }
                 } else {
-                    lassign [eco_choose_net $iterm $value 1000 0] net gap
+                    lassign [choose_net $iterm $value 0] net gap
                     join_net $iterm $net
                     puts [format "eco: %s/%s from %s, %.1f um away, %d loads" [$inst getName] $pin \
                         [$net getName] $gap [llength [eco_loads $net]]]
@@ -554,7 +580,7 @@ foreach register $eco_registers {
     lset chains $chain_index $chain
 
     set enable [$inst findITerm SCE]
-    lassign [eco_choose_net $enable $enable_nets 1000 0] net enable_gap
+    lassign [choose_net $enable $enable_nets 0] net enable_gap
     join_net $enable $net
     puts [format "eco: %s enters chain %d ahead of %s, %.1f um away; scan enable from %s, %.1f um away" \
         [$inst getName] $chain_index $next_name $gap [$net getName] $enable_gap]

@@ -153,6 +153,41 @@ foreach sram $srams {
 }
 
 # ------------------------------------------------------------------------------
+# New registers of an ECO
+# ------------------------------------------------------------------------------
+
+# MARGIN_NEW_REGISTERS names an ECO's report of used spares, whose flops are
+# new registers. Each is timed at its data and scan inputs, setup and hold.
+if {[info exists ::env(MARGIN_NEW_REGISTERS)] && $::env(MARGIN_NEW_REGISTERS) ne ""} {
+    set report [open $::env(MARGIN_NEW_REGISTERS)]
+    set registers {}
+    foreach line [lrange [split [read $report] \n] 1 end] {
+        lassign [split $line \t] instance type group function
+        if {[string match {register *} $function]} {
+            lappend registers $instance
+        }
+    }
+    close $report
+    if {[llength $registers] == 0} {
+        error "margins: no new register in $::env(MARGIN_NEW_REGISTERS)"
+    }
+    foreach register $registers {
+        foreach pin {D SCD} {
+            foreach path_delay {max min} {
+                set ends [find_timing_paths -path_delay $path_delay -to [get_pins $register/$pin] \
+                    -group_path_count 1 -sort_by_slack]
+                if {[llength $ends] == 0} {
+                    error "margins: no $path_delay path to $register/$pin in $step"
+                }
+                set worst [lindex $ends 0]
+                lappend rows [list new_register $register $pin $path_delay [format %.4f [slack_of $worst]] \
+                    [plain_name [get_property $worst startpoint]]]
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Port groups
 # ------------------------------------------------------------------------------
 

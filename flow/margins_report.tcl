@@ -9,6 +9,9 @@ set config      $::env(MARGIN_CONFIG)
 set grade       $::env(FME_GRADE)
 set rtl_top     [file dirname [file dirname [file normalize [info script]]]]/rtl/fme.v
 set sessions    {func_slow shift_slow func_typ func_fast}
+if {[info exists ::env(MARGIN_SESSIONS)] && [string trim $::env(MARGIN_SESSIONS)] ne ""} {
+    set sessions [string trim $::env(MARGIN_SESSIONS)]
+}
 set hold_steps  {func_slow func_typ func_fast}
 set func_steps  {func_slow func_typ func_fast}
 
@@ -140,6 +143,10 @@ foreach step $sessions {
                     checked_time $value $path
                 }
                 dict set data $step read $sram [list $port $slack $access $macro_clock $capture_clock $endpoint]
+            }
+            new_register {
+                lassign $fields - register pin side slack startpoint
+                dict set data $step new_register $register $pin $side [list [checked_time $slack $path] $startpoint]
             }
             default {
                 error "margins: cannot read '$line' in $path"
@@ -403,6 +410,35 @@ lappend out {*}[table_lines {corner SRAM port slack access "macro clock" "captur
 lappend out "The access is the read output's arrival less the late clock at the macro, as" \
     "the path is timed. Clock arrivals are midway between early and late, and the" \
     "tap is the capture register's arrival less the macro's." ""
+
+# ------------------------------------------------------------------------------
+# New registers of an ECO
+# ------------------------------------------------------------------------------
+
+if {[dict exists $data func_slow new_register]} {
+    lappend out "New registers of the ECO at their data and scan inputs (ns)" ""
+    set columns {{func_slow max} {shift_slow max} {func_fast min} {shift_fast min}}
+    set rows {}
+    dict for {register pins} [dict get $data func_slow new_register] {
+        foreach pin [dict keys $pins] {
+            set row [list $register $pin]
+            foreach column $columns {
+                lassign $column step side
+                if {![dict exists $data $step new_register $register $pin $side]} {
+                    error "margins: $register/$pin has no $side row in the $step table"
+                }
+                lassign [dict get $data $step new_register $register $pin $side] slack startpoint
+                lappend row [slack_text $slack]
+                if {$slack < 0} {
+                    lappend negative "$step $side $register/$pin $slack"
+                }
+            }
+            lappend rows [list {*}$row $startpoint]
+        }
+    }
+    lappend out {*}[table_lines {register pin "func setup slow" "shift setup slow" "func hold fast" \
+        "shift hold fast" "hold startpoint, shift"} $rows] ""
+}
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -647,9 +647,47 @@ detailed_route \
     -top_routing_layer    Metal5 \
     -verbose              1
 
+# ------------------------------------------------------------------------------
+# Antenna repair
+# ------------------------------------------------------------------------------
+
+# A changed net that breaks an antenna rule takes the free diode of the spare
+# group nearest to its pins, and only that net is routed again. Diodes are
+# spares like the rest, so the repair adds no cell.
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+    set violating {}
+    foreach name [lsort [dict keys $::eco_touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [string match spare_g* $name]} continue
+        if {[check_antennas -net $name] > 0} {
+            lappend violating $net
+        }
+    }
+    puts "eco: antenna round $round, [llength $violating] nets in violation"
+    if {[llength $violating] == 0} break
+
+    global_route -start_incremental
+    set ::eco_touched [dict create]
+    foreach net $violating {
+        set point [net_point $net]
+        set diode [take_spare sg13g2_antennanp {*}$point $spare_reach]
+        join_net [$diode findITerm A] $net
+        use_spare $diode "antenna diode of [$net getName]" $point
+        incr diodes
+    }
+    eco_clear_wires
+    global_route -end_incremental
+    detailed_route \
+        -output_drc           $reports_dir/7_eco_drc_antenna_$round.rpt \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer    Metal5 \
+        -verbose              1
+}
+
 set antennas [check_antennas -report_file $reports_dir/7_eco_antenna.rpt]
 if {$antennas > 0} {
-    error "eco: $antennas antenna violations after detailed routing"
+    error "eco: $antennas antenna violations after detailed routing and $diodes diodes"
 }
 
 # ------------------------------------------------------------------------------
@@ -734,6 +772,7 @@ set lines [list \
     [format "nets_changed     %8d" $changed] \
     [format "nets_moved       %8d" $moved] \
     [format "wire_added_um    %8.1f" $wire_added] \
+    [format "antenna_diodes   %8d" $diodes] \
     [format "antennas         %8d" $antennas] \
     [format "instances        %8d" [llength [$block getInsts]]]]
 dict for {master count} $free_at_start {

@@ -8,7 +8,7 @@
 # simulations and the power workload run clk at the period_ns of design.json.
 # The layout is built for the 160 MHz grade and judged here at 137.5 MHz.
 
-include = ["signoff/fme.limits.toml", "signoff/fme_shared.toml"]
+include = ["signoff/fme.limits.toml", "signoff/fme_common.toml", "signoff/fme_shared.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 # simulations and the power workload run clk at the period_ns of design_160.json.
 # The layout is built for this grade.
 
-include = ["signoff/fme_160.limits.toml", "signoff/fme_shared.toml"]
+include = ["signoff/fme_160.limits.toml", "signoff/fme_common.toml", "signoff/fme_shared.toml"]
 design  = "design_160.json"
 
 # ----------------------------------------------------------------------------

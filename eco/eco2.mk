@@ -7,6 +7,7 @@
 # in the order of their names, to a copy of the sources under the build
 # folder, and every later step of ECO 2 reads that copy.
 ECO2_NAME    := fme_eco2
+ECO2_CONFIGS := fme_eco2 fme_160_eco2
 ECO2_DIR     := build/$(ECO2_NAME)
 ECO2_SRC     := $(ECO2_DIR)/src
 ECO2_STAMPS  := $(ECO2_DIR)/stamps

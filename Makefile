@@ -25,6 +25,8 @@ include tools/extraction.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco2_checks_targets.mk
+include eco/eco2_level.mk
+include eco/eco2_handoff.mk
 
 export RESULTS_DIR  := $(BUILD_DIR)
 export REPORTS_DIR  := $(BUILD_DIR)/reports
@@ -364,20 +366,25 @@ $(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/7_spare.odb flow/picture_route
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The one layout is signed off in two configurations, each at the speed grade
+# Release 2.2's layout is signed off in two configurations, and release 2.3's,
+# the same layout after ECO 2, in two more, each at the speed grade
 # (FME_GRADE) that its modes set.
-SIGNOFF_CONFIGS := fme fme_160
-GRADE_fme       := 137.5
-GRADE_fme_160   := 160
+SIGNOFF_CONFIGS    := fme fme_160
+ALL_CONFIGS        := $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS)
+GRADE_fme          := 137.5
+GRADE_fme_160      := 160
+GRADE_fme_eco2     := 137.5
+GRADE_fme_160_eco2 := 160
 
-# Model self-test and cases, the lock of both configurations, bench with
-# coverage and mutants, four-state runs, white-box checks of the RTL and their
-# fault, runs from a random start ahead of the first reset, the partition
-# loop's worst hand-off, the speed grades of the configurations, the flow
-# through placement at the layout's grade with its gates, equivalence of the
-# placed netlist, the floorplan targets, the faults of the project's own
-# checks and the early sign-off of both configurations on the placed layout.
-CI_STEPS := ci-model ci-cases ci-lock ci-signoff ci-fourstate ci-whitebox ci-prereset ci-loop ci-grades \
+# Model self-test and cases, the lock of all four configurations, bench with
+# coverage and mutants, the bench of ECO 2's patched copy, four-state runs,
+# white-box checks of the RTL and their fault, runs from a random start
+# ahead of the first reset, the partition loop's worst hand-off, the speed
+# grades of the configurations, the flow through placement at the layout's
+# grade with its gates, equivalence of the placed netlist, the floorplan
+# targets, the faults of the project's own checks and the early sign-off of
+# release 2.2's configurations on the placed layout.
+CI_STEPS := ci-model ci-cases ci-lock ci-signoff ci-eco2 ci-fourstate ci-whitebox ci-prereset ci-loop ci-grades \
             ci-flow ci-equiv ci-floorplan ci-faults ci-early
 CI_CORES       ?= 8
 CI_EARLY_CORES ?= 4
@@ -404,7 +411,7 @@ ci-model:
 ci-cases:
 	python3 model/gen_cases.py --check
 
-ci-lock: $(addprefix ci-lock-,$(SIGNOFF_CONFIGS))
+ci-lock: $(addprefix ci-lock-,$(ALL_CONFIGS))
 
 ci-lock-%:
 	signoff run signoff/$*.toml --only lock --out build/signoff/ci_lock_$*
@@ -412,6 +419,10 @@ ci-lock-%:
 # The bench runs on the RTL, where the two grades differ only in the clock
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci
+
+# ECO 2's patched copy, its design and its bench, at 137.5 MHz
+ci-eco2: eco2-src
+	signoff run signoff/fme_eco2.toml --only design,bench -j $(CI_CORES) --out build/signoff/ci_eco2
 
 ci-fourstate: sim-fourstate
 
@@ -423,8 +434,11 @@ ci-loop: loop-figure
 
 ci-grades: check-grades
 
+# Each release's pair of configurations shares one design description but for
+# the clk period, so each pair is checked on its own.
 check-grades:
 	python3 tests/check_grades.py --sdc $(SDC_FILE) $(foreach config,$(SIGNOFF_CONFIGS),$(config)=$(GRADE_$(config)))
+	python3 tests/check_grades.py --sdc $(SDC_FILE) $(foreach config,$(ECO2_CONFIGS),$(config)=$(GRADE_$(config)))
 
 ci-flow: flow-gate place
 
@@ -449,32 +463,44 @@ ci-early-%:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole block to GDS with its views, once, then both configurations
-# signed off side by side, the timing margins at both grades, the flow's
-# routed timing against the sign-off's and its fault, and the project's own
-# checks on the final netlist (scan flush, power with the extracted typical
-# parasitics and its faults, four-state runs, white-box checks and their
-# fault, runs from a random start, the partition loop, the floorplan with the
-# final layout's spares, the specification's floorplan tables, the gated
-# registers and their faults, the fault of a spare tied to a functional net,
-# the spare groups and their faults, the views check's fault and the speed
-# grades).
+# Release 2.2's block to GDS with its views, once, and release 2.3's ECO on
+# its final database with its GDS and views, then all four configurations
+# signed off, two side by side. Release 2.2's steps follow: the timing margins
+# at both grades, the flow's routed timing against the sign-off's and its
+# fault, and the project's own checks on the final netlist (scan flush, power
+# with the extracted typical parasitics and its faults, four-state runs,
+# white-box checks and their fault, runs from a random start, the partition
+# loop, the floorplan with the final layout's spares, the specification's
+# floorplan tables, the gated registers and their faults, the fault of a
+# spare tied to a functional net, the spare groups and their faults, the
+# views check's fault and the speed grades of all four configurations).
 SIGNOFF_STEPS := signoff-run signoff-margins route-agreement route-agreement-fault signoff-scan signoff-power \
                  signoff-power-fault signoff-power-input-fault sim-fourstate sim-whitebox sim-whitebox-fault \
                  sim-prereset loop-figure signoff-floorplan check-floorplan-tables check-gating gating-fault \
                  spare-tie-fault check-spares spare-fault views-fault check-grades
+
+# Then release 2.3's: the spare, gating and floorplan checks of the ECO
+# netlist with the stage's reports and their faults, the scan flush through
+# the lengthened chains, the timing margins, the SRAM input floors of both
+# releases and their fault, the route agreement on the ECO database, power
+# with the shares of the change, the simulations of the patched copy and of
+# the ECO netlist, and the abstract and GDS against release 2.2's with their
+# faults.
+ECO2_SIGNOFF_STEPS := eco2-check-spares eco2-check-gating eco2-check-floorplan eco2-scan-flush eco2-check-faults \
+                      $(ECO2_LEVEL_STEPS) $(filter-out eco2-views,$(ECO2_HANDOFF_STEPS))
 SIGNOFF_SPEF  := build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_CORES ?= 7
-.PHONY: signoff signoff-record $(SIGNOFF_STEPS)
+SIGNOFF_JOBS  ?= 2
+.PHONY: signoff signoff-record $(SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS)
 
 signoff:
-	$(call counted_steps,signoff,gds views $(SIGNOFF_STEPS))
+	$(call counted_steps,signoff,gds views eco2 eco2-views $(SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS))
 
 # The release bars, every check with nothing open, in each configuration. A
 # run empties its out folder first, so each has its own, and its log lies
-# beside it. Both must end in SIGNOFF PASS.
+# beside it. Each must end in SIGNOFF PASS.
 signoff-run:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-run-,$(ALL_CONFIGS))
 
 signoff-run-%:
 	@mkdir -p build/signoff
@@ -487,8 +513,10 @@ signoff-run-%:
 # runs then compare against. Its rows carry the configuration's name, and a
 # run rewrites only the rows of its own name, so the two can run side by
 # side. A release run can't record, so these runs have out folders of their own.
+RECORD_CONFIGS ?= $(ALL_CONFIGS)
+
 signoff-record:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-record-,$(SIGNOFF_CONFIGS))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-record-,$(RECORD_CONFIGS))
 
 signoff-record-%:
 	@mkdir -p build/signoff

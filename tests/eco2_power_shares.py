@@ -9,10 +9,10 @@ import os
 import re
 import sys
 
-import breakdown
+import eco_report
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-import eco_report  # noqa: E402
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "power"))
+import breakdown  # noqa: E402
 
 NETS_FILE = "7_eco_nets.tsv"
 NETS_HEADER = ["net", "kind", "wire_um"]

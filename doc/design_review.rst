@@ -506,8 +506,11 @@ with the test or run that covers each.
        16.4), and the mode is built with the first metal-only change, which
        gives it a change to make. Release 2.2 supplies the spares and the
        flow timing that agrees with the sign-off.
-     - Not covered in release 2.2. The next metal-only change is to be
-       signed off in its own configuration with the base layers frozen.
+     - Release 2.3, whose ECO 2 the metal-only mode made on release 2.2's
+       final database in run 34 (Specification, section 17). Its frozen check
+       with no cell added, removed or moved and only Metal1 to Metal5 and
+       their vias free passed in the record runs of ``fme_eco2`` and
+       ``fme_160_eco2`` (run 35) and runs again in the release run, run 36.
    * - E3
      - The bench to be changed was locked, so any edit to its core release
        would fail the lock check in both configurations and in CI.
@@ -570,3 +573,81 @@ with the test or run that covers each.
      - Minor
      - Two multiplexers and two XOR gates a group.
      - The spare check's count by type within 200 µm of each unit.
+
+7 Findings on the metal-only ECO 2
+==================================
+
+The plan of ECO 2 and of the metal-only mode of the ECO stage (Specification,
+section 17) was reviewed against the requirements and the released layout of
+release 2.2 before the work began. The function itself was found sound, with
+the numbering after back-to-back restarts, at the wrap, in a full result
+buffer and at both resets. The findings are listed below with the test or run
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The ECO stage's start folder gave it release 2.2's routed database
+       from before the spare stage, which has no spares. Its netlist
+       comparison also took every flop and clock gate of the layout as a
+       register of the design, so the 248 spare flops and 124 spare clock
+       gates, which the patched synthesis does not have, stopped it as
+       registers that the new RTL removes. A frozen check against release
+       2.2's final database would then have found all 2,852 spares gone and
+       the fill under them back.
+     - Serious
+     - The metal-only mode starts from release 2.2's final database after
+       the spare stage, with its final netlist and chains, and the comparison
+       takes instances named ``spare_`` as free cells, not as registers
+       (Specification, section 17.3).
+     - The frozen check of ``fme_eco2`` and ``fme_160_eco2`` against that
+       database, with no cell added, removed or moved (runs 35 and 36),
+       and the spare check on the ECO netlist (``make eco2-check-spares``),
+       which fails unless the ECO netlist has the same instances and cell
+       types as release 2.2's final netlist (run 34).
+   * - M2
+     - The LEF of release 2.3 was taken to be release 2.2's. The abstract's
+       obstructions follow the routed wires, and ECO 1 changed the Metal2 to
+       Metal5 obstructions and the antenna figures of one pin in the same
+       way, so a chip team comparing the files would find them different.
+     - Minor
+     - The size, the pins, the pin shapes and the pin order stay equal to
+       release 2.2's, and the new LEF is handed over with the sections that
+       differ listed.
+     - ``make eco2-compare-lef``, which compares release 2.3's LEF with
+       release 2.2's and fails on a moved pin shape, and the views check of
+       release 2.3 (run 36).
+   * - M3
+     - A new register was to enter "the nearest chain". The 424 registers of
+       the ``ring_clk`` chain 10 lie beside the descriptor's, so the nearest
+       chain flop of ``u_desc.next_restart`` can be a ring register, and the
+       chain would then mix two asynchronous clocks.
+     - Minor
+     - New registers enter only the ``clk`` chains 0 to 9 (Specification,
+       section 17.3).
+     - The floorplan and scan check of the ECO netlist
+       (``make eco2-check-floorplan``), which holds every chain to one clock
+       and fails on a new register stitched into chain 10
+       (``make eco2-check-faults``), and the scan flush through every chain
+       of the ECO netlist (``make eco2-scan-flush``, run 36).
+   * - M4
+     - The plan repeated one hop of the new path. In release 2.2's layout
+       mode decision lies near the middle of the south half, so both hops,
+       descriptor to mode decision and mode decision to the result entries,
+       can be longer than a spare's reach, and a buffer budget of one hop
+       falls short.
+     - Minor
+     - Every new net is repeated with spare ``buf_4`` cells placed from the
+       routed positions of its driver and loads, at a spacing derived from
+       slew and delay at the slow corner, and both hops count in the budget
+       (Specification, section 17.4).
+     - The stage's report of every spare used with its function and
+       distance (run 34), and setup and hold at both grades in
+       ``fme_eco2`` and ``fme_160_eco2`` (runs 35 and 36).

@@ -11,27 +11,35 @@ west side and the mode decision and transform blocks on its east side. Its
 function and floorplan are given in the Tarporley-FME Specification (called the
 Specification below), and its ports, formats and reset rules in the
 Tarporley-FME Interface Specification (called the Interface Specification
-below). This datasheet describes release 2.2, which comes in two speed
+below). This datasheet describes release 2.3, which comes in two speed
 grades, with ``clk`` at 137.5 MHz (7.27 ns) or at 160 MHz (6.25 ns) at the
 slow corner. The 137.5 MHz grade is the Specification's and keeps its limits.
 Both grades are one netlist and one routed layout, built for 160 MHz and
-signed off once at each grade (section 8). The function, ports and pins are
-those of release 2.0, and only the timing, the power and the IR drop depend
-on the grade. Release 2.2 is release 2.1's routed layout with 124 groups of
-spare cells added for later changes in the metal layers alone (section 1.4).
+signed off once at each grade (section 8). The ports and pins are those of
+release 2.0, and only the timing, the power and the IR drop depend on the
+grade. Release 2.3 is release 2.2's layout with ECO 2 made in Metal1 to
+Metal5 and their vias alone, every cell where it was, fill included
+(section 1.6). ECO 2 gives bit 6 of descriptor beat 0 the meaning
+``restart``, which restarts the result sequence number (section 1.5). Release
+2.2 is release 2.1's routed layout with 124 groups of spare cells added for
+such changes (section 1.4).
 
-Release 2.2 is commit c354323. Its layout is that of run 32, which the
-sign-off's record runs signed off at both grades on the tree of commit
-d61349a. Run 33 is the release run of commit c354323, which builds the same
-layout again from a fresh checkout. Release 2.2's routed database ahead of
-the spare stage is release 2.1's (run 29) byte for byte, and its netlist
-without the spares is run 29's. Figures that this datasheet gives for run 29
-therefore hold for release 2.2 except where a section gives run 32's.
-Releases 1.0 (run 17), 1.1 (run 19), 1.2 (run 20), 2.0 (run 26) and 2.1
-(runs 29 and 30) are described in the records of those runs, and
-ECO 1, which added a sequence number to the result stream, also in
-Tarporley-FME ECO stage. Figures of earlier releases appear here only for
-comparison. Figures measured on the layout name the run that made them.
+Release 2.3 is commit 06e233a. Its layout is that of run 34, the metal-only ECO stage on release 2.2's final database, which the
+record runs of ``fme_eco2`` and ``fme_160_eco2`` signed off at both grades
+(run 35). Run 36 is the release run of commit 8dd5f93, which built release
+2.2 and the ECO again from a fresh checkout, and commit 06e233a mends only the
+import of a project script that run 36 found broken. Release 2.2 is commit c354323, with
+the layout of run 32 and the release run 33. Its routed database ahead of the
+spare stage is release 2.1's (run 29) byte for byte, and release 2.3 keeps
+every cell of release 2.2 in its place. Figures that this datasheet gives for
+runs 29 and 32 are those of the earlier releases and hold for release 2.3
+within the differences that section 8 lists, except where a section gives
+release 2.3's own. Releases 1.0 (run 17), 1.1 (run 19), 1.2 (run 20), 2.0
+(run 26), 2.1 (runs 29 and 30) and 2.2 (runs 32 and 33) are described in the
+records of those runs, and ECO 1, which added a sequence number to the result
+stream, and ECO 2 also in Tarporley-FME ECO stage. Figures of earlier
+releases appear here only for comparison. Figures measured on the layout name
+the run that made them.
 
 1.1 Outline and keep-out
 ------------------------
@@ -87,42 +95,135 @@ windows at the block's edges and around the PLL take in the chip's own shapes.
 Fill is therefore drawn over the block when the chip is filled, and density is
 checked on the chip.
 
-The physical checks of the sign-off of release 2.2 on the layout of run 32
-are listed below. They gave the same result in the record run of each grade,
-and in run 29 for release 2.1.
+The physical checks of the sign-off of release 2.3 on the layout of run 34
+are listed below from the record run of each grade (run 35), with those of
+release 2.2 on the layout of run 32, which gave the same result at both
+grades and in run 29 for release 2.1.
 
-===================================  ==========================================
-Check                                Result, run 32
-===================================  ==========================================
-DRC, the kit's main rules            passed with no marker, the SRAM macros
-                                     read as black boxes
-DRC, the kit's extra rules           not run (section 9)
-DRC, the kit's density rules         not run, no fill in the block (section 9)
-LVS                                  passed, 11 of 11 items
-Antennas                             passed, none found
-Router's rule check, opens, shorts   passed, 6 of 6 items, no marker
-===================================  ==========================================
+===================================  ===================================  ==========================================
+Check                                Release 2.2, run 32                  Release 2.3, run 35
+===================================  ===================================  ==========================================
+DRC, the kit's main rules            passed with no marker, the SRAM      passed with no marker, the SRAM macros
+                                     macros read as black boxes           read as black boxes
+DRC, the kit's extra rules           not run (section 9)                  not run (section 9)
+DRC, the kit's density rules         not run, no fill in the block        not run, no fill in the block
+                                     (section 9)                          (section 9)
+LVS                                  passed, 11 of 11 items               passed, 11 of 11 items
+Antennas                             passed, none found                   passed, none found
+Router's rule check, opens, shorts   passed, 6 of 6 items, no marker      passed, 6 of 6 items, no marker
+===================================  ===================================  ==========================================
 
 1.4 Spare cells
 ---------------
 
 The hand-off netlist, the DEF and the GDS hold 124 groups of spare cells,
-2,852 cells with 44,547 µm² of area, for later changes in the metal layers
-alone (Specification, section 16). Each group holds two scan flops with
-reset, a clock gate, a ``buf_4``, two inverters, two NAND2, two NOR2, an
-AOI21, an OAI21, two multiplexers, two XOR2, an antenna diode and its own five
-tie-low and one tie-high cells. Every spare input is tied to its group's tie
-cells, the flops' resets high and all else low, and every spare output is
-open, so the spares draw leakage alone and take no part in the function,
-the clocks or the scan chains. Their instances are named ``spare_gNNN_CELL_K``
-and their tie nets ``spare_gNNN_loK`` and ``spare_gNNN_hi0``. Every register
-of the block lies within 200 µm, Manhattan, of every cell of one group (at
-most 186.5 µm in run 32). The spares raise the cell area by 3.7% and the
-utilization of the core from 55.20% to 56.51%. The LEF and the Liberty views
-are unchanged in function. The abstract has the same 364 pins as release 2.1,
-and its obstructions differ only where the tie nets and the wires moved for
-them lie (20,634 rectangles against 20,380). Each timing model has the same
-pins and arcs as release 2.1's, with delays of the spare layout.
+2,852 cells with 44,547 µm² of area, for changes in the metal layers alone
+(Specification, section 16). Each group holds two scan flops with reset, a
+clock gate, a ``buf_4``, two inverters, two NAND2, two NOR2, an AOI21, an
+OAI21, two multiplexers, two XOR2, an antenna diode and its own five tie-low
+and one tie-high cells. Their instances are named ``spare_gNNN_CELL_K`` and
+their tie nets ``spare_gNNN_loK`` and ``spare_gNNN_hi0``. In release 2.2
+every spare input is tied to its group's tie cells, the flops' resets high
+and all else low, and every spare output is open, so the spares draw leakage
+alone and take no part in the function, the clocks or the scan chains. Every
+register of release 2.2 lies within 200 µm, Manhattan, of every cell of one
+group (at most 186.5 µm in run 32). The spares raise the cell area by 3.7%
+and the utilization of the core from 55.20% to 56.51%.
+
+Release 2.3 uses some of the spares for ECO 2, and every other spare stays
+tied as in release 2.2 (section 1.6). In release 2.2 the LEF and the Liberty
+views are unchanged in function. The abstract has the same 364 pins as
+release 2.1, and its obstructions differ only where the tie nets and the
+wires moved for them lie (20,634 rectangles against 20,380). Each timing
+model has the same pins and arcs as release 2.1's, with delays of the spare
+layout.
+
+1.5 Sequence restart
+--------------------
+
+Release 2.3 reads bit 6 of descriptor beat 0 as ``restart`` (Interface
+Specification, sections 3.3 and 3.4). The result of a macroblock whose
+descriptor has it set carries sequence number 0 in bits [47:40] of beat 2,
+and the results after it count on from 1 and wrap from 255 to 0. A driver can
+therefore align the count with the start of a slice by setting the bit in the
+slice's first descriptor. Earlier releases needed a core reset for that,
+which also discards the macroblocks in flight and returns the configuration
+to its reset values.
+
+The bit acts on the numbering alone, and every other field of the result, the
+prediction and the left neighbours are those of a descriptor with the bit
+clear. A core reset still starts the count at 0 and discards a restart
+descriptor whose result has not left, and a ring reset leaves the count
+alone. Bit 7 and bits 15:12 of beat 0 stay reserved and ignored. Releases 2.2
+and earlier ignore bit 6, so a driver that sets it gets release 2.2's
+numbering from them, counted on from the last core reset.
+
+1.6 Metal-only change
+---------------------
+
+Release 2.3 is release 2.2's layout with ECO 2 made in the metal layers alone
+(Specification, section 17). Every cell of release 2.2, the spares and the
+fill included, stays where it is with its type and orientation, and only the
+wires and vias of Metal1 to Metal5 changed. The ECO gave the five new
+registers of the change five spare scan flops and mapped its new logic, its
+repeaters and its clock buffer onto spare gates and ``buf_4`` cells. In
+run 34 it used 44 spares of 12 groups: 5 ``sdfrbp_1``, 9 ``inv_2``,
+8 ``nand2_1``, 15 ``nor2_1`` and 7 ``buf_4``. The new registers are
+stitched into ``clk`` chains (section 5). The stage ties the inputs of gates
+that a change leaves without loads to the groups' ties, and ECO 2 left no
+such gate. The router routed the 44 new and 65 changed nets again and moved
+the wires of 2 others aside (run 34).
+
+The GDS of release 2.3 was compared with release 2.2's layer by layer, and the
+comparison fails on a change to any layer other than Metal1 to Metal5 and
+Via1 to Via4. In run 36 the mask layers that changed are the drawing
+layers listed below with the area of their difference. Every other layer and
+datatype, the pin and text datatypes of the metals included, is unchanged.
+
+===========  ===================
+Layer        Difference (µm²)
+===========  ===================
+Metal1       22.5
+Via1         6.7
+Metal2       418.5
+Via2         18.8
+Metal3       939.8
+Via3         6.9
+Metal4       701.8
+Via4         2.8
+Metal5       333.9
+===========  ===================
+
+The spares left in release 2.3 are listed below by type, with those of
+release 2.2. The tie cells are not counted, since a change does not take
+them.
+
+=====================  ===========  =============================================
+Cell                   Release 2.2  Release 2.3
+=====================  ===========  =============================================
+``sg13g2_sdfrbp_1``    248          243
+``sg13g2_slgcp_1``     124          124
+``sg13g2_buf_4``       124          117
+``sg13g2_inv_2``       248          239
+``sg13g2_nand2_1``     248          240
+``sg13g2_nor2_1``      248          233
+``sg13g2_a21oi_1``     124          124
+``sg13g2_o21ai_1``     124          124
+``sg13g2_mux2_1``      248          248
+``sg13g2_xor2_1``      248          248
+``sg13g2_antennanp``   124          124
+=====================  ===========  =============================================
+
+The LEF of release 2.3 keeps release 2.2's size, pins, pin shapes and pin
+order, and its comparison with release 2.2's LEF fails on any change to
+them. Its obstructions and antenna figures follow the changed wires, and the
+sections that differ are the obstructions of Metal2 (35 of 3,985 shapes
+gone, 25 new), Metal3 (54 of 4,147 gone, 34 new), Metal4 (197 of 6,578 gone,
+155 new) and Metal5 (71 of 5,248 gone, 89 new) in run 36. The header, the
+2,396 antenna figures of the pins and the obstructions of Metal1, TopMetal1
+and the overlap layer are equal. A chip that
+placed release 2.2 can keep its placement and must read the new LEF for its
+obstruction and antenna checks.
 
 2 Clocks
 ========
@@ -250,7 +351,9 @@ Reset            Clears                                       Keeps
 While ``rst_n`` is low, ``win_ready``, ``cur_ready``, ``desc_ready``,
 ``res_valid`` and ``prd_valid`` are low, and the ready lines rise no earlier
 than the cycle after the synchronizer releases. After a core reset each stream
-starts again with the first beat of a macroblock.
+starts again with the first beat of a macroblock. A restart descriptor whose
+result had not left before a core reset is discarded with its macroblock, and
+the first result after the reset carries sequence number 0 (section 1.5).
 
 The configuration ring has no ready signal, so the controller must keep the
 rules below (Interface Specification, section 5.4).
@@ -429,20 +532,22 @@ section 14.4.
 
 Every flip-flop is a scan flop on one of the 11 chains listed below. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
-The lengths are those of the routed netlist of release 2.1 (run 29), and the
-netlist gives the order of each chain. Release 2.1 has 10,153 flip-flops,
-five more than release 2.0, so chains 1, 2, 4, 6 and 8 hold one flop more
-than in release 2.0 and every chain has a new order. The eight flops of the
-result sequence number are stitched with the others, where release 1.1 had
-them in chain 4 (979 flops).
+Release 2.3 has 10,158 flip-flops, release 2.2's 10,153 and the five new
+registers of ECO 2, which are spare flops stitched in metal into the nearest
+``clk`` chain. The lengths are those of the ECO netlist (run 34), and the
+netlist gives the order of each chain. Every other flop keeps release 2.1's
+order (run 29), and the 243 spare flops left are in no chain. The eight flops
+of the result sequence number are stitched with the others, where release 1.1
+had them in chain 4 (979 flops).
 
-==================  ============  ===============
-Chains              Clock         Flip-flops
-==================  ============  ===============
-0                   ``clk``       972
-1 to 9              ``clk``       973 each
-10                  ``ring_clk``  424
-==================  ============  ===============
+==================  ============  ===============  =========================================
+Chains              Clock         Release 2.2      Release 2.3
+==================  ============  ===============  =========================================
+0                   ``clk``       972              974
+1 to 9              ``clk``       973 each         974 in chain 2, 975 in chain 4,
+                                                   973 in each of the others
+10                  ``ring_clk``  424              424
+==================  ============  ===============  =========================================
 
 The test controls of each mode are listed below.
 
@@ -453,13 +558,16 @@ func   0            0              0              7.27 or 6.25 ns  50 ns
 shift  1            1              chain data     50 ns            50 ns
 =====  ===========  =============  =============  ===============  ============
 
-Both clocks shift at 20 MHz, so a load takes 973 shifts (48.65 µs). In shift the
-clock gates are held open by ``scan_en`` and both reset synchronizers are
-bypassed by ``test_mode``, so the resets follow their pins and must be held
+Both clocks shift at 20 MHz, so a load takes as many shifts as the longest
+chain holds, 975 shifts of chain 4 (48.75 µs). In shift the clock gates are
+held open by ``scan_en`` and both reset synchronizers are bypassed by
+``test_mode``, so the resets follow their pins and must be held
 high. The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low in the
 functional mode, and the functional constraints assume this. No chain ends on
 the first stage of a synchronizer. A pattern flushed through every chain of
-the routed netlist came out with no wrong bit (run 29, 2011 shift edges).
+the routed netlist came out with no wrong bit in release 2.1 (run 29, 2011
+shift edges), and through every chain of the ECO netlist of release 2.3
+with no wrong bit either (run 36, 2015 shift edges).
 
 6 Power
 =======
@@ -495,17 +603,19 @@ SRAM straps   Metal5     2.40        20.00           SRAM Metal4 pins below,
 The rails run east-west along the rows, and the SRAM straps run east-west over
 each SRAM across its Metal4 supply pins.
 
-The static IR drop at each grade is listed below. It was computed at the
-power of the sign-off's workload run at that grade (59.90 mW at 137.5 MHz and
-69.75 mW at 160 MHz, SRAMs included, typical corner), with each rail fed over
-its 29 TopMetal1 pin shapes.
+The static IR drop at each grade is listed below for release 2.3 (run 35),
+with release 2.1's (run 29), which release 2.2 kept (run 32). It was computed at the power of the sign-off's
+workload run at that grade, SRAMs included, at the typical corner, with each
+rail fed over its 29 TopMetal1 pin shapes. That power was 59.90 mW at
+137.5 MHz and 69.75 mW at 160 MHz in run 29.
 
-=====  ===========  ===========  =====  ======
-Rail   137.5 MHz    160 MHz      Limit  Run
-=====  ===========  ===========  =====  ======
-VDD    0.098%       0.114%       2%     29
-VSS    0.066%       0.076%       2%     29
-=====  ===========  ===========  =====  ======
+=====  =====  ===================  ==============================================
+Rail   Limit  Run 29, 137.5 and    Release 2.3, run 35, 137.5 and 160 MHz
+              160 MHz
+=====  =====  ===================  ==============================================
+VDD    2%     0.098%, 0.114%       0.098%, 0.114%
+VSS    2%     0.066%, 0.076%       0.066%, 0.076%
+=====  =====  ===================  ==============================================
 
 The drops of the chip's grid and the block's grid add. The figures above are
 the block's share, from its TopMetal1 straps down. The chip must count its own
@@ -514,31 +624,37 @@ the chip's vias belongs to that share, because the block's figure feeds each
 strap over its whole length.
 
 The three power figures of each grade below are standard-cell power of the
-routed netlist of release 2.2 in run 32. They are at the typical corner
-(typ_1p20V_25C), with the parasitics that the sign-off extracted from the
-routed layout and the activity of the testbench's ``workload``, ``idle`` and
-``rate_1080p15`` runs on that netlist, each over its measurement window. The
-testbench runs ``clk`` at 7.27 ns for the 137.5 MHz grade and at 6.25 ns for
-the 160 MHz grade. The SRAM macros are not included. Release 2.1's figures
-(run 29, with the 160 MHz testbench at 6.24 ns) are given for comparison.
+ECO netlist of release 2.3, from the project's power script with the
+parasitics that the sign-off extracted from the ECO layout in run 35. They
+are at the typical corner (typ_1p20V_25C), with the activity of the patched
+testbench's ``workload``, ``idle`` and ``rate_1080p15`` runs on that
+netlist, each over its measurement window.
+The testbench runs ``clk`` at 7.27 ns for the 137.5 MHz grade and at 6.25 ns
+for the 160 MHz grade. The SRAM macros are not included. Release 2.2's
+figures (run 32), with their share of full load, are given for comparison.
 
-=============  ===========  ============  ===========  ============  ===============  ==========
-Workload       137.5 MHz    Of full load  160 MHz      Of full load  Release 2.1      Limit
-               (mW)                       (mW)                       (mW)
-=============  ===========  ============  ===========  ============  ===============  ==========
-Full load      52.193       100%          60.702       100%          52.177, 60.771   52.3 and
-                                                                                      60.9 mW
-Idle           4.500        8.6%          5.226        8.6%          4.499, 5.224     15%
-1080p15        28.281       54.2%         32.887       54.2%         28.272, 32.922   58%
-=============  ===========  ============  ===========  ============  ===============  ==========
+=============  ==========  =========================  =====================================================
+Workload       Limit       Release 2.2, 137.5 and     Release 2.3, 137.5 and 160 MHz (mW)
+                           160 MHz (mW)
+=============  ==========  =========================  =====================================================
+Full load      52.3 and    52.193, 60.702             52.195, 60.703
+               60.9 mW
+Idle           15%         4.500, 5.226 (8.6%)        4.501, 5.226 (8.6%)
+1080p15        58%         28.281, 32.887 (54.2%)     28.282, 32.888 (54.2%)
+=============  ==========  =========================  =====================================================
 
 Full load is macroblocks back to back with no stall, idle is the block
 configured and drained with both clocks running, and 1080p15 offers one
 macroblock every 1,120 cycles. The cycle counts do not depend on the grade,
 so the energy of each run is the same at both grades and the power grows with
-the clock frequency. Both ratios therefore agree between the grades. The same
-figures by group are listed below, with the power at the register clock pins,
-which the sequential group contains, in brackets.
+the clock frequency. Both ratios therefore agree between the grades. The
+five new registers of release 2.3 take 0.20 µW of full load at 137.5 MHz and
+0.23 µW at 160 MHz, its six repeaters and its clock buffer 0.022 and
+0.025 µW, and the two nets that the router moved 0.004 and 0.005 µW, under
+0.001% of full load in all. The nets that the ECO changed were not priced
+apart. The figures of release 2.2 by group are listed below, with the
+power at the register clock pins, which the sequential group contains, in
+brackets.
 
 ==============  ===============  ==============  ===============  ===============  ==============  ===============
 Group (mW)      Full,            Idle,           1080p15,         Full,            Idle,           1080p15,
@@ -552,22 +668,25 @@ SRAMs           13.033           0.001           4.015            15.160        
 ==============  ===============  ==============  ===============  ===============  ==============  ===============
 
 Most of the idle power (3.470 of 4.500 mW at 137.5 MHz) is the clock network,
-which keeps running above the gates while the block waits. The spare cells
-draw only leakage, 0.52 µW in all, and full load rose by 0.016 mW at
-137.5 MHz against release 2.1, from the tie nets' wires beside functional
+which keeps running above the gates while the block waits. In release 2.2 the
+spare cells draw only leakage, 0.52 µW in all, and full load rose by
+0.016 mW at 137.5 MHz against release 2.1, from the tie nets' wires beside functional
 wires and the wires that the router moved for them. Release 2.1's full load
 was 10.2% under release 2.0's at both grades. The sign-off's own power check
 averages its whole workload run, start-up included, with the SRAM macros. It
-gave 59.92 mW at 137.5 MHz and 69.66 mW at 160 MHz on run 32's layout,
-against 59.90 and 69.75 mW in release 2.1 (run 29, with the bench at 6.24 ns
-at 160 MHz) and 65.19 and 75.92 mW in release 2.0 (run 26).
+gave 59.92 mW at 137.5 MHz and 69.66 mW at 160 MHz on run 34's layout
+(run 35), as on run 32's, against 59.90 and 69.75 mW in release 2.1 (run 29, with the bench at 6.24 ns at
+160 MHz) and 65.19 and 75.92 mW in release 2.0 (run 26), whose figures are
+the goals of both grades.
 
 7 Views
 =======
 
-The hand-off views are listed below. The corners are slow_1p08V_125C,
-typ_1p20V_25C and fast_1p32V_m40C, the SRAMs' fast library being at -55 °C.
-Every view but the constraints serves both grades.
+The hand-off views of release 2.3 are listed below. The corners are
+slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the SRAMs' fast library
+being at -55 °C. Every view but the constraints serves both grades. The
+views of release 2.3 have the names of release 2.2's, listed below, and are
+written to ``build/fme_eco2/views/``.
 
 ==========================  ===========================================  =======  =====  =========
 File                        Content                                      Corner   Mode   Grade
@@ -669,35 +788,77 @@ failed 47 of its 209 items there. ``make signoff`` runs all three. No view is
 committed, so a checkout rebuilds them with the installed tools and the IHP
 SG13G2 kit.
 
+``make eco2-views`` builds the views of release 2.3 in the same way from the
+ECO database into ``build/fme_eco2/views/`` and runs the same check on them
+(209 of 209 items in run 36). The LEF is
+compared with release 2.2's by ``make eco2-compare-lef`` and the GDS layer by
+layer by ``make eco2-compare-gds`` (section 1.6). The Liberty
+models of release 2.3 are characterized again from its own parasitics, and
+their arrival and minimum period figures are those of the tables above within
+the differences of section 8.
+
 8 Releases
 ==========
 
-The releases of the block are listed below. All six have the same outline,
+The releases of the block are listed below. All seven have the same outline,
 keep-out, pins and pin order, SRAM placement and supply grid. At the ports
-they differ only in bits [47:40] of result beat 2, and release 2.0 adds the
-160 MHz grade. For releases 2.1 and 2.2 the table gives the run of the layout
-and the release run.
+they differ only in bits [47:40] of result beat 2 and in bit 6 of descriptor
+beat 0, which release 2.3 reads, and release 2.0 adds the 160 MHz grade. For
+releases 2.1 to 2.3 the table gives the run of the layout and the release
+run.
 
-=======  =======  ========================================================  ======
-Release  Commit   Content                                                   Run
-=======  =======  ========================================================  ======
-1.0      47cf04f  first release, bits [47:40] of result beat 2 are zero     17
-1.1      01c1196  release 1.0 with ECO 1, made on release 1.0's routed      19
-                  layout without moving any cell
-1.2      330d383  ECO 1 in the sources, laid out afresh                     20
-2.0      da7fc0b  release 1.2's sources on one layout built for 160 MHz,    26
-                  signed off at 137.5 MHz and at 160 MHz
-2.1      4d203f0  release 2.0 with more register clock gates and a clock    29, 30
-                  tree built for power, laid out afresh, 10% less
-                  standard-cell power at both grades
-2.2      c354323  release 2.1's routed layout with 124 groups of spare       32, 33
-                  cells for metal-only changes
-=======  =======  ========================================================  ======
+=======  ===============  ========================================================  ======
+Release  Commit           Content                                                   Run
+=======  ===============  ========================================================  ======
+1.0      47cf04f          first release, bits [47:40] of result beat 2 are zero     17
+1.1      01c1196          release 1.0 with ECO 1, made on release 1.0's routed      19
+                          layout without moving any cell
+1.2      330d383          ECO 1 in the sources, laid out afresh                     20
+2.0      da7fc0b          release 1.2's sources on one layout built for 160 MHz,    26
+                          signed off at 137.5 MHz and at 160 MHz
+2.1      4d203f0          release 2.0 with more register clock gates and a clock    29, 30
+                          tree built for power, laid out afresh, 10% less
+                          standard-cell power at both grades
+2.2      c354323          release 2.1's routed layout with 124 groups of spare      32, 33
+                          cells for metal-only changes
+2.3      06e233a          release 2.2's layout with ECO 2, the sequence restart     34, 36
+                          from descriptor bit 6, made in Metal1 to Metal5 and
+                          their vias alone
+=======  ===============  ========================================================  ======
+
+Release 2.3 keeps every cell of release 2.2 in its place with its type, the
+spares and the fill included, and the RTL of release 2.2 but for the five
+registers and the logic of ECO 2, which it takes from the spare cells
+(section 1.6). For the chip, release 2.3 differs from release 2.2 as follows:
+
+* Bit 6 of descriptor beat 0 restarts the result sequence number
+  (section 1.5). With the bit clear the block numbers its results as
+  release 2.2 does.
+* The hand-off netlist, DEF and GDS hold the same cells in the same places.
+  Spare cells that were tied now carry the change, and only Metal1 to Metal5
+  and their vias differ in the GDS (section 1.6).
+* The LEF keeps the size, pins, pin shapes and pin order, and its
+  obstructions change where the ECO's wires lie, as do the antenna figures
+  of any pin whose wire changes (section 1.6). Every view must be read
+  again.
+* The five new flops lengthen ``clk`` chains 0 and 4 by two flops each and
+  chain 2 by one (section 5).
+* Setup, port slacks, the port registers' clock arrival, the clock
+  insertion delay and the IR drop are those of release 2.2 within 1 ps and
+  0.001 points (run 35 and the margins report on its parasitics). The slow
+  timing model built from run 34's layout gives a minimum ``clk`` period of
+  5.730 ns, as in release 2.1. Hold is release 2.2's at the typical and
+  fast corners. At the slow corner the worst hold is +0.242 ns, against
+  +0.270 ns, on the path between two new registers, from
+  ``u_desc.next_restart`` to ``u_desc.restart``.
+* Every SRAM input group keeps at least +0.255 ns at the slow corner and
+  +0.105 ns at the fast corner. The worst are +0.441 and +0.135 ns, as in
+  release 2.2 (margins report on run 35's parasitics).
 
 Release 2.2 keeps the RTL, constraints, netlist, placement and clock tree of
 release 2.1, and its routing but for the tie nets and the wires moved for
-them, and adds 124 groups of spare cells in place of fill (section 1.4). For the chip, release 2.2 differs from
-release 2.1 as follows:
+them, and adds 124 groups of spare cells in place of fill (section 1.4). For
+the chip, release 2.2 differs from release 2.1 as follows:
 
 * The hand-off netlist, DEF and GDS hold 2,852 more cells, all named
   ``spare_*``, and 744 more nets, all tie nets of the spares. The cell area
@@ -760,9 +921,9 @@ ECO 1 adds the result sequence number in bits [47:40] of result beat 2
 ``u_res.sequence_number`` (8 bits, cleared by the core reset). In release 1.1
 the ECO stage added 77 cells to release 1.0's routed layout and removed 40, and
 put the eight new flops into chain 4. Release 1.2 took the same change into
-its sources and was laid out afresh. The ECO stage, which made ECO 1 and can
-make a later ECO on a routed layout of the block, is described in
-Tarporley-FME ECO stage.
+its sources and was laid out afresh. The ECO stage, whose routed mode made
+ECO 1 and whose metal-only mode made ECO 2, is described in Tarporley-FME ECO
+stage.
 
 9 Known limits
 ==============
@@ -779,11 +940,13 @@ The following were not checked, or hold only with the limit given.
   glitch rule on clocks and resets, and compares with ``scan_en`` at 0.
 * The sign-off's RTL check rests on 20,000 random cycles for 377 of its
   32,561 compare points, the line registers of the interpolator among them
-  (run 29, 382 in release 2.0).
+  (run 29, 382 in release 2.0), and for 380 of 32,576 in release 2.3
+  (run 35).
 * Mutants 4, 28 and 112 survive the sign-off bench, which may not read
   internal signals (run 29). Mutant 28 is release 2.0's mutant 27. They are
   caught only by the white-box checks of ``make sim-whitebox`` (run 04),
-  which ``make signoff`` runs.
+  which ``make signoff`` runs. The patched bench of release 2.3 leaves the
+  same three alive (run 35).
 * The slow and fast SPEF files are the nominal extraction with scaled
   capacitance, because the kit's extraction rules hold one corner.
 * The timing models leave out path exceptions that name ``-through`` or
@@ -803,15 +966,17 @@ The following were not checked, or hold only with the limit given.
   one phase of the two clocks, drawn from its test and seed, where the
   137.5 MHz runs sweep every phase. The four-state, white-box and
   random-start runs are made at 6.25 ns alone, and not at 7.27 ns.
-* The worst hold slack is +0.065 ns at the fast corner at both grades
-  (run 29), against +0.050 ns in release 2.0. It lies on a scan hop from
-  ``u_seq.s1_valid`` into ``u_seq.s1_row[4]`` in both modes, and the scan
-  inputs follow at +0.081 ns in ``shift``. The SRAM inputs keep +0.135 ns or
-  more.
+* The worst hold slack of release 2.3 is +0.065 ns at the fast corner at
+  both grades (run 35), as in release 2.2 (run 29), against +0.050 ns in
+  release 2.0. It lies on a scan hop from ``u_seq.s1_valid`` into
+  ``u_seq.s1_row[4]`` in both modes. The data input of the new register
+  ``u_desc.restart`` follows at +0.083 ns and the scan inputs at +0.081 ns
+  in ``shift``. The SRAM inputs keep +0.135 ns or more.
 * Full load meets the power targets of release 2.1 (52.3 and 60.9 mW) by
-  only 0.107 mW at 137.5 MHz and 0.198 mW at 160 MHz (run 32), 0.2% and 0.3%
-  of each target. The figure is that of the testbench's full-load window,
-  and a workload with more activity draws more.
+  only 0.105 mW at 137.5 MHz and 0.197 mW at 160 MHz in release 2.3 (power
+  script on run 35's parasitics), against 0.107 and 0.198 mW in release 2.2
+  (run 32). The figure is that of the testbench's full-load window, and a
+  workload with more activity draws more.
 * Some register groups still take clock edges in which they do not change.
   A gate on the current writer's stage data was tried and left out, because
   its only enable from a register is on in about half of the cycles and
@@ -828,7 +993,9 @@ The following were not checked, or hold only with the limit given.
   beside the SRAM write inputs, with new paths to the hold of every window
   SRAM input group, and was not done.
 * The layout flow's routed timing agrees with the sign-off's within 1 ps at
-  every compared endpoint (run 32), but its reference register for ``clk``
+  every compared endpoint (run 32), and on the ECO database of release 2.3
+  within 1 ps at all 63 compared endpoints at each grade (run 36),
+  but its reference register for ``clk``
   differs by name from the sign-off's among registers that lie on the mean
   arrival within a picosecond. The route stage's own end-of-stage report still
   uses the layout tool's extractor and both corners in one session, and is
@@ -837,12 +1004,17 @@ The following were not checked, or hold only with the limit given.
   report in section 2.
 * The spare stage routes only the spares' tie nets, but the router moved
   wires of 233 functional nets by a few micrometres to make way for them
-  (run 32). No cell of release 2.1 moved.
-* The spares have not been used by a change. The ECO stage cannot yet map a
-  change onto them in the metal layers alone (Specification, section 16.4),
-  and no configuration with the base layers frozen has been signed off. Two
-  points of the window channels, in banks 0 and 1, had no free row for a
-  group, and groups placed for reach cover their registers.
+  (run 32). No cell of release 2.1 moved. The metal-only ECO stage likewise
+  moved wires of two nets that ECO 2 did not change, one of them a spare's
+  tie net, and their lengths changed by under a micrometre (run 34).
+* The metal-only ECO stage cannot add a cell, so a change whose type has no
+  free spare within 200 µm, or a signal whose every copy is at the fanout
+  limit of 8, stops it. A changed net that breaks an antenna rule takes the
+  nearest free antenna diode of a group, for up to three rounds, before the
+  stage stops (Specification, section 17.3). ECO 2 had no such net, so the
+  repair was not exercised (run 34). Two points of the window channels, in
+  banks 0 and 1, had no free row for a group, and groups placed for reach
+  cover their registers.
 * The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
   not a sign-off mode, and no test patterns were generated.
 * The GDS holds records longer than 0x8000 bytes, which KLayout reads as

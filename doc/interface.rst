@@ -13,7 +13,8 @@ winning mode on two output streams. All five streams are valid/ready streams on
 ``clk``. A configuration ring on its own clock, ``ring_clk``, loads the mode
 mask and the lambda table. The architecture, schedule and floorplan of the
 block are given in the Tarporley-FME Specification (called the Specification
-below).
+below). This document describes release 2.3 of the block, whose descriptor
+carries a restart of the result sequence number (sections 3.3 and 3.4).
 
 2 Ports
 =======
@@ -123,7 +124,9 @@ below. Reserved bits are ignored.
 Beat  Bits     Field
 ====  =======  =================================================
 0     5:0      QP, taken as 51 when above 51
-0     7:6      reserved
+0     6        ``restart``, the result of this macroblock carries
+                sequence number 0 (section 3.4)
+0     7        reserved
 0     8        ``availA``, left neighbours A0 and A1 available
 0     9        ``availB``, above neighbours B0 and B1 available
 0     10       ``availC``, above-right neighbour C available
@@ -148,6 +151,13 @@ A neighbour vector has 24 bits, with x in bits [11:0] and y in bits [23:12],
 in quarter-pel units. An integer vector has 16 bits, with x in bits [7:0] and
 y in bits [15:8], in whole pixels. The meaning of the neighbours is given in
 section 4.3.
+
+``restart`` acts on the sequence number alone. The left neighbours, the
+configuration and every other field of the result are computed as for a
+descriptor with the bit clear. Bit 7 and bits 15:12 stay reserved and change
+nothing, with or without ``restart``. Release 2.3 is the first release that
+reads bit 6. Releases 2.2 and earlier ignore it, so a source that sets it gets
+the numbering of section 3.4 without restarts from them.
 
 3.4 Result stream
 -----------------
@@ -192,15 +202,35 @@ Winning mode   Quadrant 0  Quadrant 1  Quadrant 2  Quadrant 3
 3, 8x8         Q0          Q1          Q2          Q3
 =============  ==========  ==========  ==========  ==========
 
-The sequence number counts the results from the last core reset. Result n
-after the release of ``rst_n``, counted from 0, carries n mod 256, so the first
-result after a core reset carries 0 and the number wraps from 255 to 0. A ring
-reset leaves the count unchanged. The count is held in ``u_res.sequence_number``
-(8 bits, cleared asynchronously by the core reset) and advances as the last
-beat of a result leaves the result buffer for the output stage, so the numbers
-follow the order in which results leave the block. Release 1.0 of the block
-sends zero in bits [47:40] of beat 2. Release 1.1 (ECO 1) and release 1.2,
-whose sources hold the change, carry the number there.
+The sequence number counts the results from the last core reset or the last
+restart, whichever is later. The first result after a core reset carries 0,
+and so does the result of a macroblock whose descriptor has ``restart`` set.
+Every other result carries the number of the result before it plus one,
+modulo 256, so the count wraps from 255 to 0. Without restarts, result n after
+the release of ``rst_n``, counted from 0, carries n mod 256. A restart on the
+result whose number would be 255, on the result after a wrap and on
+consecutive results gives 0 each time. Examples are listed below.
+
+================================  ==================================
+Restart bits of results 0 to 5    Sequence numbers of results 0 to 5
+================================  ==================================
+0, 0, 0, 0, 0, 0                  0, 1, 2, 3, 4, 5
+0, 0, 1, 0, 0, 0                  0, 1, 0, 1, 2, 3
+0, 0, 1, 1, 0, 0                  0, 1, 0, 0, 1, 2
+1, 0, 0, 0, 0, 0                  0, 1, 2, 3, 4, 5
+================================  ==================================
+
+The count is held in ``u_res.sequence_number`` (8 bits, cleared
+asynchronously by the core reset). The ``restart`` bit travels with its
+macroblock through the descriptor buffers, mode decision and the result
+buffer, as ``clamped`` does. As the last beat of a result leaves the result
+buffer for the output stage, the count loads 1 if that result's ``restart`` is
+set and its own number plus one otherwise, so the numbers follow the order in
+which results leave the block, and a result held in a full result buffer keeps
+its restart until it leaves. A ring reset leaves the count unchanged. Release
+1.0 of the block sends zero in bits [47:40] of beat 2. Releases 1.1 (ECO 1) to
+2.2 carry the number there and ignore ``restart``, and release 2.3 (ECO 2)
+adds the restart.
 
 3.5 Prediction stream
 ---------------------
@@ -612,6 +642,14 @@ synchronizer on ``clk``. A core reset alone does the following:
 * It restarts the result sequence number at 0 (section 3.4).
 * It leaves the ring register, the request flag and ``ring_dout`` unchanged.
 
+A descriptor with ``restart`` set that was accepted before a core reset, and
+whose result had not left, is discarded with its macroblock. Its restart has
+no further effect, and the first result after the reset carries 0 as the
+reset gives it. The source sends that descriptor again with the rest of the
+macroblock, and a descriptor accepted on the first edge at which
+``desc_ready`` is high after the reset is taken with its ``restart`` bit as
+at any other time.
+
 While ``rst_n`` is low, ``win_ready``, ``cur_ready``, ``desc_ready``,
 ``res_valid`` and ``prd_valid`` are low. The ready lines rise no earlier than
 the cycle after the synchronizer's release. A source may offer a beat from the
@@ -633,6 +671,11 @@ reset synchronizer on ``ring_clk``. A ring reset alone does the following:
 * It leaves the ring data R and ``ring_dout`` unchanged.
 * It leaves the core's copy, the result sequence number and the ``clk`` ports
   unchanged.
+
+A ring reset therefore has no effect on ``restart``. A restart descriptor
+accepted during a ring reset, or on the first ``clk`` edge after
+``ring_rst_n`` rises, restarts the count as at any other time, and results
+already under way keep their numbers.
 
 The data bits are left out of the reset so that a copy under way takes stable
 data. The ring ignores ``ring_shift`` and ``ring_update`` while it is in

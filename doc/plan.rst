@@ -1549,7 +1549,9 @@ spare ``sg13g2_sdfrbp_1``, stays out of the scan chains unless the change
 stitches it in metal, and is clocked from a spare ``sg13g2_buf_4`` on the
 nearest leaf net of the right gated clock. Cells that a change leaves without
 a load are tied again, not removed, and fill is never touched. The ECO stage
-learns this mode with the first metal-only change.
+learns this mode with the first metal-only change, ECO 2 (section 17), which
+takes the spare ``buf_4`` only where the nearest leaf with room lies more
+than 40 µm from the new register.
 
 16.5 Checks
 -----------
@@ -1604,3 +1606,293 @@ both grades (63 pairs each), against 37 pairs more than 20 ps apart in release
 2.1 (section 15.4). The reference registers of ``clk`` differ by name where
 several registers lie on the mean, within 0.6 ps of each other. The ECO stage
 times its result the same way.
+
+17 Metal-only ECO 2
+===================
+
+Release 2.3 is release 2.2 with one change of function made in the metal
+layers alone, as a change after tape-out is made. Every cell stays where it
+is, fill included, and only the wires and vias of Metal1 to Metal5 change. The
+change is the first use of the spare groups of section 16, and it brings the
+metal-only mode of the ECO stage that section 16.4 describes. Release 2.2 is
+frozen. Its RTL, constraints and flow scripts stay as they are, and ``make``
+still rebuilds its spare stage's database, DEF and final netlist byte for
+byte.
+
+17.1 Change
+-----------
+
+Bit 6 of descriptor beat 0, reserved up to release 2.2, becomes ``restart``.
+The result of a macroblock whose descriptor has it set carries sequence number
+0, and the results after it count on from 1 and wrap from 255 to 0 (Interface
+Specification, sections 3.3 and 3.4). A core reset still starts the count at 0,
+a ring reset leaves it alone, and bit 7 and bits 15:12 stay reserved. The mode
+decision block downstream numbers its results per slice, and without the bit
+it has to reset the core to align the count.
+
+The bit follows its macroblock along the path of ``clamped``. Each stage gains
+one register on the gated clock of the register beside it, as listed below.
+
+============================  ========================  ======================  ===================  ==========
+Stage                         New register              Beside                  Clock                Reset
+============================  ========================  ======================  ===================  ==========
+Descriptor next buffer        ``u_desc.next_restart``   ``u_desc.next_avail``   ``beat_clk[0]``      none
+Descriptor current buffer     ``u_desc.restart``        ``u_desc.clamped``      ``current_clk``      none
+Mode decision                 ``u_mode.md_restart``     ``u_mode.md_clamped``   ``decision_clk``     ``rst_n``
+Result buffer, entry 0        ``u_res.entry0[155]``     ``u_res.entry0``        ``entry_clk0``       none
+Result buffer, entry 1        ``u_res.entry1[155]``     ``u_res.entry1``        ``entry_clk1``       none
+============================  ========================  ======================  ===================  ==========
+
+The result sends ``restart ? 0 : sequence_number`` in bits [47:40] of beat 2
+and loads that value plus one when the result leaves, so the next count is
+``restart ? 1 : sequence_number + 1`` and the incrementer of ECO 1 is kept.
+In the placement of release 2.2 (run 32) the descriptor registers lie at x
+from 193 to 805 µm and y below 258 µm, mode decision at x from 1,079 to
+1,356 µm and the result entries at x from 1,107 to 1,404 µm, both in the
+south half. The hop from the descriptor's current buffer to mode decision is
+therefore longer than a spare's reach, and the hop from mode decision to the
+entries can be, depending on the spares that the registers take. Every new
+net is judged for repeaters from the positions of its own driver and loads
+(section 17.4).
+
+17.2 Patches
+------------
+
+The change is kept as patches in ``eco/eco2/``, which ``make eco2-src``
+applies in the order of their names to a copy of the sources in
+``build/fme_eco2/src/``. Every later step of the ECO reads that copy, and
+release 2.2's sources are not touched. The patches are listed below.
+
+====================  ==========================================  ==============================================
+Patch                 Files                                       Change
+====================  ==========================================  ==============================================
+``01_rtl.patch``      ``rtl/fme.v``, ``rtl/fme_descriptor.v``,    the five registers of section 17.1 and the
+                      ``rtl/fme_mode_decision.v``,                number sent and loaded by the result
+                      ``rtl/fme_result.v``
+``02_model.patch``    ``model/fme_model.py``,                     the restart in the reference model, cases with
+                      ``model/gen_cases.py``,                     restart traffic, result holds and descriptors
+                      ``tests/test_model.py``                     at a ring reset's release, and the model's
+                                                                  checks of the numbering
+``03_cases.patch``    ``tests/cases/``                            every case regenerated, with restarts in the
+                                                                  ``workload``, ``stalls``, ``core_reset``,
+                                                                  ``ring_reset`` and ``edges`` runs
+``04_bench.patch``    ``tb/fme_tb.sv``, ``tb/runs.txt``,          numbering of every expected result by the
+                      ``tb/README.rst``                           rules, ``+restarts``, result holds, descriptors
+                                                                  at a ring reset's release and
+                                                                  ``sequence_wrap`` over 514 macroblocks
+====================  ==========================================  ==============================================
+
+The bench numbers every expected result itself by the rules of the Interface
+Specification and refuses a case whose numbers break them. The runs that
+cover each restart case are listed below.
+
+===========================================================  ===============================================
+Case                                                         Run and macroblocks
+===========================================================  ===============================================
+restart on the first result after a core reset               ``core_reset``, 0 and 4
+restart in traffic on a later macroblock                     ``workload``, 6
+restarts on consecutive macroblocks                          ``stalls``, 2 and 3
+restart where the count would be 255, and after the wrap     ``sequence_wrap``, 255 and 512
+restart in a full result buffer with ``res_ready`` low       ``stalls``, held before 2 and 4
+core reset with a restart descriptor accepted, its result    ``core_reset``, 8 (reset in its search) and 9
+not out                                                      (accepted before that reset)
+ring reset in restart traffic                                ``ring_reset``, resets before 1, 2 and 4 with
+                                                             restarts in 1, 2 and 5
+restart descriptor in the first cycle after a reset          ``core_reset``, 4 and 8, and ``ring_reset``, 2
+                                                             (4 without the restart)
+bits 7 and 15:12 set with bit 6 clear                        ``edges``, numbering unchanged
+===========================================================  ===============================================
+
+Two faults of the patched RTL must each fail the bench:
+``tests/faults/restart_ignored.patch``, where the result ignores the restart,
+and ``tests/faults/restart_next_result.patch``, where the restart acts on the
+result after its own.
+
+17.3 Metal-only stage
+---------------------
+
+``make eco2`` runs the metal-only mode of the ECO stage. It never adds,
+removes, moves or resizes a cell, and it finds everything that it edits by
+query. The steps are the following.
+
+1. The stage starts from release 2.2's final database, which the spare stage
+   writes (``build/fme/7_spare.odb``), with its final netlist and scan chains.
+   The routed database ahead of the spare stage has no spares and is never
+   used. The stage records every cell with its type, place and orientation,
+   fill included, and the wires of every net.
+2. ``flow/eco_metal_patch.py`` compares the synthesized copy with the final
+   netlist register by register, by random words from every register output
+   and input port, as ECO 1 did. Instances named ``spare_`` are free cells,
+   not registers of the design, and are left out of the comparison. Before it
+   rebuilds a changed register input from its new fan-in cone, the patch looks
+   for a layout net and a new signal whose AND, OR or XOR, either polarity,
+   gives the input its new function, so that nets of equal function that the
+   layout already has are reused.
+3. Synthesis maps the new logic with every cell type outside the spare mix
+   left out (``inv_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+   ``mux2_1``, ``xor2_1``, ``buf_4`` and the ties), and
+   ``flow/eco_metal_plan.py`` turns the mapped cells, the new registers and
+   the moved loads into the stage's lists with the repeater table of section
+   17.4.
+4. Each new register takes the nearest free spare flop to the registers on
+   the leaves of its own gated clock. Each mapped gate takes the nearest free
+   spare of its type to the centre of the pins that it connects, within
+   200 µm, and the types with the fewest free spares choose first. A pin that
+   takes an existing signal joins the nearest copy of it with room under the
+   library's fanout limit of 8. No buffer can be added, so a cell or a signal
+   without a free spare or a copy with room stops the stage.
+5. Each new register's clock pin joins the nearest leaf net of its own gated
+   clock that has room. Where that leaf lies more than 40 µm away, the nearest
+   free spare ``buf_4`` drives the register alone, fed from the parent of the
+   leaf where that has room. The reset pin stays on its group's high tie where
+   the RTL has no reset, and joins the nearest copy of the core reset net
+   otherwise (``u_mode.md_restart``).
+6. Every new net is repeated with spare ``buf_4`` cells by the table of
+   section 17.4, on points spaced evenly from the driver to the centre of the
+   loads, each taking the nearest free ``buf_4``.
+7. Each new register is stitched in metal into the nearest ``clk`` chain
+   (chains 0 to 9), ahead of the flop of that chain nearest to it, and never
+   into the ``ring_clk`` chain 10, whose registers lie beside the
+   descriptor's. Its scan enable comes from the nearest net of the
+   ``scan_en`` tree with room. That chain grows by one, and the chain file is
+   written again.
+8. A gate that the change leaves without loads stays in place with its
+   output open, and each of its inputs moves to the nearest low tie net of a
+   group with fewer than 8 loads, so that it does not toggle. Every used spare
+   input leaves its tie, and a tie cell left without loads stays.
+9. The stage checks that every cell stands as in the start. Only the nets
+   whose pins changed, tie nets included, lose their wires. They are routed
+   again incrementally, global and then detailed, in Metal1 to Metal5, and
+   fill is not touched. The router may move other wires aside, and those nets
+   are listed as moved. Antennas are then checked on the changed nets. A net
+   in violation takes the free antenna diode of the group nearest to its pins
+   and is routed again, for up to three rounds, and a violation left after
+   that stops the stage.
+10. The stage writes ``7_eco.odb``, ``7_eco.def`` and ``7_eco.v``, with
+    copies as ``final.def`` and ``final.v``, the new ``scan_chains.json``
+    and its reports. ``7_eco_spares.tsv`` lists every spare used with its
+    type, group, function, distance and connections, ``7_eco_tied.tsv`` the
+    inputs tied in step 8, ``7_eco_nets.tsv`` every new, changed and moved
+    net with the wire added, and ``7_eco_summary.txt`` the counts and the
+    spares left by type.
+
+The stage's timing is taken as the sign-off takes it (section 16.7), and
+``make route-agreement`` runs on its database at both grades.
+
+17.4 Repeaters
+--------------
+
+A new net needs repeaters where its wire is longer than its driver serves
+within the slow corner's slew limit. ``flow/eco_metal_plan.py`` takes the
+wire's resistance and capacitance from the platform's RC settings, with the
+capacitance scaled by 1.12 as at the slow corner (section 14.5), and the
+delay and slew tables of each driver type and of ``sg13g2_buf_4`` from the
+slow corner's Liberty. For wires of 0 to 1,600 µm in steps of 50 µm and 0 to 5
+repeaters, it adds the cells' table delays and an Elmore delay of each wire
+segment, with a driver input slew of 150 ps and a far-end load of 4 fF, and
+takes the count with the least delay whose slew at the end stays within
+500 ps. The table that it derives from the kit's files
+(``build/fme_eco2/eco_plan.tcl``) gives the lengths below, from which each
+count applies, for the spare flop, ``buf_4`` and the gate types of the mapped
+logic.
+
+=====================  ============  =============  ============
+Driver                 1 repeater    2 repeaters    3 repeaters
+=====================  ============  =============  ============
+``sg13g2_sdfrbp_1``    350 µm        1,100 µm       none
+``sg13g2_nand2_1``     250 µm        600 µm         1,100 µm
+``sg13g2_nor2_1``      200 µm        450 µm         750 µm
+``sg13g2_inv_2``       600 µm        1,500 µm       none
+``sg13g2_buf_4``       750 µm        1,500 µm       none
+=====================  ============  =============  ============
+
+A NOR2 takes a fourth repeater from 1,250 µm. The stage measures a net's
+length as the largest Manhattan distance from its driver to a load. A spare flop that drives a wire of 350 µm or more, as
+``u_desc.restart`` does to mode decision, is therefore repeated once.
+
+17.5 Checks
+-----------
+
+The project's checks read the ECO netlist and the stage's reports, and each
+is seen to fail on a fault, as listed below.
+
+=================================  ==================================================  ======================================
+Check                              Holds                                               Fault that must fail it
+=================================  ==================================================  ======================================
+Spare check                        every spare in the report connected as listed,      a used spare flop left out of the
+(``make eco2-check-spares``)       every other spare tied as in release 2.2, tie       report, a free spare's tie cut, a
+                                   loads at most 8, the same instances and cell        listed connection that the netlist
+                                   types as release 2.2's final netlist                does not have
+Gating check                       the new registers counted as functional, at most    the report without a used flop
+(``make eco2-check-gating``)       3% of the functional registers ungated
+Floorplan and scan check           every chain on one clock, the chain file's order    a new register stitched into the
+(``make eco2-check-floorplan``)    in the netlist                                      ``ring_clk`` chain
+Scan flush                         a pattern shifted through every chain at its new    none in ``make signoff``
+(``make eco2-scan-flush``)         length
+=================================  ==================================================  ======================================
+
+The sign-off configurations ``fme_eco2`` (137.5 MHz) and ``fme_160_eco2``
+(160 MHz) take the patched copy's design and bench, the synthesized copy, and
+limits equal to those of ``fme`` and ``fme_160``. Their frozen check starts
+from release 2.2's final DEF, keeps the base layers, the pins, the pin order
+and the outline, and lets Metal1 to Metal5 and their vias change. Their goals
+allow no cell to be added, removed or moved, and hold the sign-off power
+goals of ``fme`` and ``fme_160``. The sign-off's equivalence check proves the
+ECO's netlist against the patched RTL, and its bench, gate simulations,
+coverage and mutants run on the patched copy at both grades.
+
+A new register's clock arrives through a longer leaf wire or a spare
+``buf_4``, so its hold at the data and scan inputs is timed at the fast
+corner in both modes, and the leaves that gain a load move their other sinks
+by a few picoseconds. The margins report of the ECO therefore lists the new
+registers' setup and hold and holds every SRAM input group to +0.255 ns at
+the slow corner and +0.105 ns at the fast corner (section 15.3). Full load
+must stay within 52.3 and 60.9 mW, and the share of the new registers, the
+repeaters and the moved wires in it is reported at both grades. The LEF of
+release 2.3 must keep release 2.2's size, pins, pin shapes and pin order, and
+its GDS may differ from release 2.2's in Metal1 to Metal5 and Via1 to Via4
+alone. Both comparisons list what differs.
+
+17.6 Figures
+------------
+
+The stage made ECO 2 in run 34 on release 2.2's final database. Its figures
+are given in Tarporley-FME ECO stage, section 3.4, and the spares left by
+type in Tarporley-FME Integration Notes, section 1.6. The figures of release
+2.3 at both grades are listed below. Timing and the frozen check are those of
+the record runs of ``fme_eco2`` and ``fme_160_eco2`` (run 35), and the new
+registers, the SRAM input groups and the power come from the project's
+margins and power steps with the parasitics of those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 137.5 MHz
+     - 160 MHz
+   * - Setup, func and shift
+     - +1.540 ns (func), +2.918 ns (shift, recovery)
+     - +0.520 ns (func), +1.898 ns (shift, recovery)
+   * - Hold, every corner
+     - +0.242 ns slow, +0.140 ns typical, +0.065 ns fast
+     - the same
+   * - Hold at the new registers' data and scan inputs, fast corner, both
+       modes
+     - +0.083 ns at D (``u_desc.restart``), +0.118 ns at SCD
+       (``u_mode.md_restart``)
+     - the same
+   * - SRAM input groups, slow and fast
+     - +0.441 ns slow (``A_DIN`` of ``u_win_c0_b2``), +0.135 ns fast
+       (``A_ADDR`` of ``u_win_c0_b1``)
+     - the same
+   * - New registers, repeaters and moved wires in full load
+     - 0.200, 0.022 (the clock buffer included) and 0.004 µW
+     - 0.230, 0.025 and 0.005 µW
+   * - Frozen check
+     - 0 cells added, removed, resized or moved, 111 nets rerouted, base
+       layers, pins, pin order, outline and top metals unchanged
+     - the same
+
+The three power figures of release 2.3 and the sign-off's power at both
+grades are given in Tarporley-FME Integration Notes, section 6.

@@ -76,8 +76,10 @@ Figure               Goal              Reason
 ===========
 
 The ECO stage takes new RTL into a routed database without moving any of its
-cells. It is driven by ``eco/eco.mk``, whose inputs are the make variables
-listed below.
+cells. This section describes its routed mode, which made ECO 1 and adds and
+removes cells as a change needs. Its metal-only mode, which made ECO 2 with
+the spare cells alone, is described in section 3. The routed mode is driven by
+``eco/eco.mk``, whose inputs are the make variables listed below.
 
 ==============  ==============  ===========================================================
 Variable        Default         Meaning
@@ -143,28 +145,228 @@ Target           Action
                  the block, and their check
 ===============  ==============================================================
 
-3 A later ECO
-=============
+3 ECO 2
+=======
 
-A later ECO is made on the routed database of the release that it changes.
-That release's sources stay as they are, so that ``make`` still rebuilds its
-database, and the ECO's changes are kept as patches in this folder and applied
-to a copy, as in release 1.1. The copy's RTL files are given as ``ECO_RTL``.
-The copy is made before the ECO's make call, since ``eco/eco.mk`` has no step
-for it. With the release's routed build in ``build/fme`` and a hypothetical
-second ECO, the commands are:
+3.1 Change
+----------
 
-.. code-block:: sh
+ECO 2 gives bit 6 of descriptor beat 0, reserved until then, the meaning
+``restart``. The result of a macroblock whose descriptor has it set carries
+sequence number 0 in bits [47:40] of beat 2, and the results after it count
+on from 1, wrapping from 255 to 0. A core reset still starts the count at 0, a
+ring reset leaves it alone, and bit 7 and bits 15:12 stay reserved
+(Interface Specification, sections 3.3 and 3.4). The bit follows its
+macroblock along the path of ``clamped`` in five new registers, and every other
+bit of every stream is unchanged.
 
-   mkdir -p build/fme_eco2/src
-   cp -r rtl build/fme_eco2/src/
-   patch -p1 -d build/fme_eco2/src < eco/eco2_rtl.patch
-   make eco-views ECO_NAME=fme_eco2 ECO_PREFIX=eco2_ \
-       ECO_RTL="$(ls build/fme_eco2/src/rtl/*.v | LC_ALL=C sort)"
+The ECO is made on release 2.2's final layout in the metal layers alone. Every
+cell stays where it is, fill included, and only Metal1 to Metal5 and their
+vias change. Release 2.2 with ECO 2 is release 2.3 of the block (commit
+06e233a). The Tarporley-FME Specification, section 17,
+gives the plan, the steps of the stage and the checks.
 
-The ECO also needs a sign-off configuration of its own, with the same limits,
-a ``[frozen]`` table whose start is the release's routed DEF and the goals of
-section 1.
+3.2 Patches
+-----------
+
+Release 2.2's sources stay as they are, so that ``make`` still rebuilds its
+spare stage's database, DEF and final netlist exactly. The change is kept as
+the patches in ``eco/eco2/`` listed below. ``make eco2-src`` copies the RTL,
+the bench, the model, the cases and the white-box, loop, power and scan
+tests to ``build/fme_eco2/src/`` and applies the patches there in the order
+of their names, and every later step of the ECO reads that copy.
+
+===================  ==================================  ==============================================
+Patch                Files                               Change
+===================  ==================================  ==============================================
+``01_rtl.patch``     ``rtl/fme.v``,                      ``next_restart``, ``restart``, ``md_restart``
+                     ``rtl/fme_descriptor.v``,           and bit 155 of both result entries, and the
+                     ``rtl/fme_mode_decision.v``,        number sent and loaded by the result
+                     ``rtl/fme_result.v``
+``02_model.patch``   ``model/fme_model.py``,             the restart in the reference model, the case
+                     ``model/gen_cases.py``,             generator's restart traffic and its checks,
+                     ``tests/test_model.py``             and the model's self-test
+``03_cases.patch``   ``tests/cases/``                    every case regenerated, with restarts in the
+                                                         ``workload``, ``stalls``, ``core_reset``,
+                                                         ``ring_reset`` and ``edges`` runs
+``04_bench.patch``   ``tb/fme_tb.sv``, ``tb/runs.txt``,  the bench numbers every result by the rules,
+                     ``tb/README.rst``                   sets restarts with ``+restarts``, holds the
+                                                         result stream, offers a descriptor at a ring
+                                                         reset's release, and runs ``sequence_wrap``
+                                                         over 514 macroblocks with restarts at 255
+                                                         and 512
+===================  ==================================  ==============================================
+
+Two faults of the copy's RTL must fail the bench, a restart that the result
+ignores (``tests/faults/restart_ignored.patch``) and a restart that acts on
+the result after its own (``tests/faults/restart_next_result.patch``). The
+design descriptions of the copy are ``eco/fme_eco2.json`` (``clk`` at
+7.27 ns) and ``eco/fme_160_eco2.json`` (6.25 ns).
+
+3.3 Metal-only mode
+-------------------
+
+The metal-only mode is driven by ``eco/eco2.mk``. It reads release 2.2's
+build folder ``build/fme/``, which must hold the spare stage's database
+``7_spare.odb`` with its ``final.v`` and ``scan_chains.json``, and writes into
+``build/fme_eco2/``. The patched copy is synthesized by the block's own script
+and constraints into ``synth/fme.v``. ``flow/eco_metal_patch.py`` then
+compares that netlist with release 2.2's final netlist register by register,
+with the spare cells taken as free cells and not as registers, and writes the
+new registers, the moved loads and the new logic (``eco_patch.json`` and
+``eco_logic.v``). Synthesis maps the new logic onto the spare groups' cell
+types alone (``eco_logic_mapped.v``), and ``flow/eco_metal_plan.py`` writes
+the stage's lists and repeater table (``eco_plan.tcl``).
+
+``flow/eco_metal.tcl`` then rewires spare cells of the spare stage's database.
+It gives each new register and gate a free spare of its type within 200 µm,
+repeats long nets with spare ``buf_4`` cells, clocks the new registers from
+the leaves of their own gated clocks, stitches them into the nearest ``clk``
+chain, ties the inputs of gates left without loads to the groups' ties, and
+routes the changed nets alone in Metal1 to Metal5, with no cell added, removed
+or moved and no fill touched. The steps are those of the Specification,
+section 17.3. The stage writes ``7_eco.odb``, ``7_eco.def`` and ``7_eco.v``
+with copies as ``final.def`` and ``final.v``, the new ``scan_chains.json``,
+a copy of ``floorplan.json`` and the reports listed below in ``reports/``.
+
+=========================  ==============================================================
+Report                     Content
+=========================  ==============================================================
+``7_eco_spares.tsv``       every spare used, with its type, group, function, distance
+                           from its target point and connections
+``7_eco_tied.tsv``         every input of a gate left without loads, with the tie net
+                           that it moved to
+``7_eco_nets.tsv``         every new, changed and moved net, with the wire added
+``7_eco_summary.txt``      the counts of the stage and the spares left by type
+``7_eco_drc.rpt``,         the router's and the rule check's markers
+``7_eco_check_drc.rpt``
+``7_eco_antenna.rpt``      the antenna check
+=========================  ==============================================================
+
+3.4 Figures
+-----------
+
+The stage made ECO 2 in run 34. Its patch found 5 new registers and 24
+changed inputs of layout registers. It gave those inputs their new function
+with 8 substitutions of the sequence number by its value with the restart
+applied and with 7 holding loads that take the number only while a result
+leaves, so that 23 loads moved and no cone was rebuilt. Synthesis mapped the
+new logic, with 17 inputs and 16 outputs, onto 32 cells (9 ``inv_2``,
+8 ``nand2_1`` and 15 ``nor2_1``). The figures of the stage are listed below.
+
+=======================================  ==============================================
+Figure                                   Run 34
+=======================================  ==============================================
+Spares used                              44: 5 ``sdfrbp_1``, 9 ``inv_2``, 8 ``nand2_1``,
+                                         15 ``nor2_1`` and 7 ``buf_4``
+Groups drawn on                          12 (g004, g005, g070, g071, g086, g090 to
+                                         g095 and g099)
+Largest distance to a target point       196.6 µm, a NOR2 that feeds a holding load
+                                         of the number (``spare_g086_nor2_1_0``)
+Repeaters and clock buffers              one ``buf_4`` on ``u_desc.restart`` (360 µm)
+                                         and one on each of five nets to the
+                                         number's holding loads (202 to 273 µm), and
+                                         one ``buf_4`` that clocks
+                                         ``u_desc.next_restart``
+Chains of the new registers              ``clk`` chain 0 (972 to 974 flops), 2 (973
+                                         to 974) and 4 (973 to 975)
+Inputs tied                              none, no gate was left without loads
+Nets new, changed and moved              44 new and 65 changed, all routed again,
+                                         and 2 moved
+Wire added                               8,524.7 µm
+Router markers and antennas              17 markers after the first pass of detailed
+                                         routing and none after the second, no
+                                         antenna violation, no diode used
+Time of ``make eco2``                    2 min 14 s on 8 threads beside other runs,
+                                         30 s when run again with only the stage's
+                                         script changed
+=======================================  ==============================================
+
+The spares left by type after the ECO are listed in Tarporley-FME Integration
+Notes, section 1.6.
+
+The sign-off figures of release 2.3 at both grades come from the record runs
+of its two configurations (run 35) and the release run (run 36), and the
+record of runs 35 and 36 gives them against release 2.2.
+
+3.5 Sign-off
+------------
+
+Release 2.3 is signed off as ``fme_eco2`` (``signoff/fme_eco2.toml``,
+137.5 MHz) and ``fme_160_eco2`` (``signoff/fme_160_eco2.toml``, 160 MHz),
+with locked limits equal to those of ``fme`` and ``fme_160``. Their design
+and bench are those of the patched copy, ``files.synth`` is the synthesized
+copy, and the frozen start is release 2.2's final DEF, with the base layers,
+the pins, the pin order and the outline kept and Metal1 to Metal5 and their
+vias free to change. No exception is listed. Their goals, besides the block's
+own goals of cycles and outline, are listed below.
+
+=======================  ===================  ===========================================
+Figure                   Goal                 Reason
+=======================  ===================  ===========================================
+``cells_added``          0                    a metal-only change adds no cell
+``cells_removed``        0                    unused gates are tied, not removed
+``cells_moved``          0                    every cell stays, fill included
+``eco_nets_rerouted``    recorded             nets whose wires changed against release
+                                              2.2
+``power_mw``             at most 65.194 and   the sign-off power goals of ``fme`` and
+                         75.922 mW            ``fme_160``
+=======================  ===================  ===========================================
+
+Release 2.2 stays signed off as ``fme`` and ``fme_160`` from the same
+``make signoff``. The two faults of section 3.2 are faults of both ECO
+configurations.
+
+3.6 Targets
+-----------
+
+The targets of ECO 2 are listed below. Each keeps its files under
+``build/fme_eco2/`` and reruns only when the content of its inputs changes.
+
+==========================  ==============================================================
+Target                      Action
+==========================  ==============================================================
+``eco2-src``                patched copy of the sources
+``eco2-synth``              synthesis of the copy's RTL
+``eco2-patch``              patch against release 2.2's final netlist, mapping onto the
+                            spare types and the stage's lists
+``eco2``                    metal-only stage on release 2.2's spare database
+``eco2-check-spares``       spare check with the stage's report
+``eco2-check-gating``       gating check with the new registers counted as functional
+``eco2-check-floorplan``    floorplan and scan check, one clock to every chain
+``eco2-scan-flush``         scan flush through every chain of the ECO netlist
+``eco2-check-faults``       the faults of the three checks above
+``eco2-gds``                GDS of the ECO layout
+``eco2-views``              hand-off views of release 2.3 and their check
+``eco2-compare-lef``        LEF against release 2.2's, size, pins, pin shapes and order
+``eco2-compare-gds``        GDS against release 2.2's, layer by layer
+``eco2-picture``            picture of the new wires and the used spares
+``eco2-sim-netlist``        four-state simulation of the ECO netlist
+``eco2-power``              power script at both grades on the ECO netlist
+``eco2-power-shares``       share of the new registers, repeaters and moved nets in it
+``eco2-margins``            margins report of both ECO configurations, new registers
+                            included
+``sram-floors``             hold of every SRAM input group of all four configurations
+                            against +0.255 ns slow and +0.105 ns fast
+``eco2-route-agreement``    flow timing against the sign-off's on the ECO database
+``eco2-sim-fourstate``,     release 2.2's four-state, white-box, random-start and
+``eco2-sim-whitebox``,      partition-loop runs on the patched copy
+``eco2-sim-prereset``,
+``eco2-loop-figure``
+==========================  ==============================================================
+
+3.7 A later change
+------------------
+
+A later change after tape-out is made in the same way on the final layout of
+the release that it changes. That release's sources stay as they are, its
+changes are kept as patches applied to a copy, and the metal-only stage
+starts from the release's final database with its chains, never from a
+rebuilt one. The change needs a prefix of its own for its new nets, a
+sign-off configuration of its own with the same limits, a ``[frozen]`` table
+whose start is the release's final DEF, and the goals of section 3.5. A
+change that needs more cells of a type than the groups within reach still
+hold, or any new cell, is not metal-only and goes through a new layout.
 
 4 Rebuilding release 1.1
 ========================

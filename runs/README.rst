@@ -36,7 +36,12 @@ spare groups into release 2.1's routed database and signed the result off at
 137.5 MHz. Run 32's layout is that of release 2.2, release 2.1's routed
 database with 124 spare groups, and its record runs wrote the figures of both
 configurations into ``signoff.csv``. Run 33 is release 2.2's ``make signoff``
-in a fresh clone.
+in a fresh clone. Run 34 made ECO 2 on release 2.2's final database with the
+metal-only mode of the ECO stage, and its layout is that of release 2.3. Run
+35 is the record runs of its two configurations, ``fme_eco2`` and
+``fme_160_eco2``, which wrote their figures into ``signoff.csv`` beside
+release 2.2's, and run 36 is release 2.3's ``make signoff`` in a fresh clone,
+recorded with run 35.
 Figures come from the reports of the run named, on the commit given. Slack is
 at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -84,6 +89,12 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
                                           off
 33   `32_release_2_2`_           c354323  GDS, release   +1.540    0    +0.065       262 \*\*\*  0 / 0       1.262 cells
 33   `32_release_2_2`_           c354323  160 MHz grade  +0.520 §  0    +0.065       262 \*\*\*  0 / 0       1.262 cells
+34   `34_eco2_stage`_            b3594a1  metal-only     -         -    -            -           0 / -       1.262 cells
+                                          ECO
+35   `35_release_2_3`_           1ec9390  ECO, sign-off  +1.540    0    +0.065       -           0 / 0       1.262 cells
+35   `35_release_2_3`_           1ec9390  160 MHz grade  +0.520 §  0    +0.065       -           0 / 0       1.262 cells
+36   `35_release_2_3`_           8dd5f93  GDS, release   +1.540    0    +0.065       -           0 / 0       1.262 cells
+36   `35_release_2_3`_           8dd5f93  160 MHz grade  +0.520 §  0    +0.065       -           0 / 0       1.262 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -100,7 +111,11 @@ Hold in runs 22 to 25 and 27 to 29 is the worst of both modes at the fast
 corner.
 § The second row of runs 26, 30 and 33 is the same layout and release run,
 signed off as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed
-off as ``fme`` at 7.27 ns. Run 32's slack is the sign-off's at 160 MHz.
+off as ``fme`` at 7.27 ns. Run 32's slack is the sign-off's at 160 MHz. The
+rows of runs 35 and 36 are ``fme_eco2`` at 7.27 ns and ``fme_160_eco2`` at
+6.25 ns on run 34's layout, in the record runs and in the release run. Run 34's stage times nothing
+and gives no overflow, since it routes only the ECO's nets incrementally, and
+its DRC count is the router's own.
 ¶ At 137.5 MHz (``fme``) alone. Run 31's spare stage ran on the work tree of
 c772081 before it was committed, and the layout of runs 32 and 33 differs from
 it (Run 31, section 3). The overflow of runs 31 to 33 is that of run 29's
@@ -141,3 +156,5 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _30_release_2_1: 30_release_2_1.rst
 .. _31_spare_groups: 31_spare_groups.rst
 .. _32_release_2_2: 32_release_2_2.rst
+.. _34_eco2_stage: 34_eco2_stage.rst
+.. _35_release_2_3: 35_release_2_3.rst

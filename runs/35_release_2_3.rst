@@ -87,7 +87,9 @@ The lock check passed 2 of 2 items in each configuration, the record check
 22 of 22 in each of release 2.2's and 23 of 23 in each of release 2.3's, and
 the faults check 4 of 4 and 2 of 2. CI passed on commit 8dd5f93 on a clean
 clone with an empty home folder, 15 of 15 steps in 17 minutes 31 seconds
-(``ci: 15 passed, 0 failed``), while run 36 built the layout and its views.
+(``ci: 15 passed, 0 failed``), while run 36 built the layout and its views,
+and on commit e700b5c, which adds only documents to 06e233a, in 12 minutes
+41 seconds on an idle machine.
 
 1 Sources
 =========

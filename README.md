@@ -89,7 +89,8 @@ of the power script. Commit 06e233a mends its import and changes nothing
 else, and both steps then passed on run 36's build folder. A whole
 `make signoff` of commit 06e233a has not been run. CI passed on commit
 8dd5f93 in 17 minutes 31 seconds on a clean clone with an empty home folder,
-beside run 36. The figures of both releases are compared in
+beside run 36, and on commit e700b5c, which adds only documents to 06e233a,
+in 12 minutes 41 seconds. The figures of both releases are compared in
 [runs 35 and 36](runs/35_release_2_3.rst), and the stage in
 [run 34](runs/34_eco2_stage.rst).
 

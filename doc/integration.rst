@@ -349,8 +349,8 @@ Reset            Clears                                       Keeps
 ===============  ===========================================  ==================================
 
 While ``rst_n`` is low, ``win_ready``, ``cur_ready``, ``desc_ready``,
-``res_valid`` and ``prd_valid`` are low, and the ready lines rise no earlier
-than the cycle after the synchronizer releases. After a core reset each stream
+``res_valid`` and ``prd_valid`` are low, and the ready lines rise as the
+Interface Specification, section 7.1, gives. After a core reset each stream
 starts again with the first beat of a macroblock. A restart descriptor whose
 result had not left before a core reset is discarded with its macroblock, and
 the first result after the reset carries sequence number 0 (section 1.5).
@@ -372,8 +372,11 @@ edge that sampled ``ring_update``. ``scan_out`` is held low while
 ``test_mode`` is low, in reset and out of it.
 
 Without a configuration the block runs with all four modes enabled and the
-reset lambda table. The ring register has no reset and is unknown until 420
-bits have been shifted in. A configuration is loaded at start-up in the
+reset lambda table. ``ring_clk`` can be stopped, or never started, while
+``ring_shift`` and ``ring_update`` are low and no update was sampled in the two
+``ring_clk`` cycles before, and the core keeps the copy that it holds. The
+ring register has no reset and is unknown until 420 bits have been shifted
+in. A configuration is loaded at start-up in the
 following order:
 
 1. Hold ``rst_n`` and ``ring_rst_n`` low with the test controls in the

@@ -550,30 +550,35 @@ on the phase of the two clocks, and a controller must repeat it.
 
 The block buffers its inputs and outputs as listed below.
 
-==============  ===============================  =========================================
+==============  ===============================  ==============================================
 Stream          Buffer                           Ready or room
-==============  ===============================  =========================================
-Window          two copies, filled alternately,  ``win_ready`` is low while both copies
-                copy 0 first after a core reset  hold windows not yet released
-Current         four slots, filled in order      ``cur_ready`` is low while all four
-                                                 slots are in use
-Descriptor      a next buffer and the buffer of  ``desc_ready`` is low while the next
-                the running macroblock           buffer is complete
-Result          two results                      room for one result is a start condition
-Prediction      64 beats                         room for 64 beats is a start condition
-==============  ===============================  =========================================
+==============  ===============================  ==============================================
+Window          two copies, filled alternately,  ``win_ready`` is low while both copies hold
+                copy 0 first after a core reset  windows not yet released and the two-beat
+                                                 input stage is full
+Current         four slots, filled in order      ``cur_ready`` is low while all four slots are
+                                                 in use and the two-beat input stage is full
+Descriptor      a next buffer and the buffer of  ``desc_ready`` is low while the next buffer
+                the running macroblock           is complete
+Result          two results, then a two-beat     room for one result in the buffer is a start
+                output stage                     condition
+Prediction      64 beats, then a two-beat        room for 64 beats in the two together is a
+                output stage                     start condition
+==============  ===============================  ==============================================
 
-The window stream can therefore run one macroblock ahead of the search, and the
-current stream three. The next descriptor buffer moves to the running
-macroblock when the macroblock starts, so the first beat of descriptor n + 1 is
-accepted only after macroblock n has started.
+The window stream can therefore run one macroblock and two beats ahead of the
+search, and the current stream three macroblocks and two beats. The next
+descriptor buffer moves to the running macroblock when the macroblock starts,
+so the first beat of descriptor n + 1 is accepted only after macroblock n has
+started.
 
 A macroblock starts when all of the following hold:
 
 * its window copy, current slot and descriptor are complete,
 * the previous macroblock's motion compensation has issued its last read,
 * the result buffer has room for one result,
-* the prediction buffer has room for all 64 beats of a macroblock.
+* the prediction buffer and its output stage have room for all 64 beats of a
+  macroblock.
 
 At its start the macroblock takes the mask and lambda from the core's copy.
 The window copy and the current slot of a macroblock are released together, no
@@ -651,8 +656,9 @@ macroblock, and a descriptor accepted on the first edge at which
 at any other time.
 
 While ``rst_n`` is low, ``win_ready``, ``cur_ready``, ``desc_ready``,
-``res_valid`` and ``prd_valid`` are low. The ready lines rise no earlier than
-the cycle after the synchronizer's release. A source may offer a beat from the
+``res_valid`` and ``prd_valid`` are low. The ready lines are low at the first
+three ``clk`` edges after ``rst_n`` rises (at the first alone while
+``test_mode`` is high). A source may offer a beat from the
 first ``clk`` edge after ``rst_n`` rises, and the beat is transferred at the
 first edge at which ready is high. After the reset each input stream starts
 again with the first beat of a macroblock. A sink discards any part of a

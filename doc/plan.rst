@@ -99,9 +99,11 @@ Module                   Function
                          ``scan_en``
 ``fme_sync``             two-flop synchronizer with a reset value parameter
 ``fme_reset_sync``       reset synchronizer, bypassed in ``test_mode``
-``fme_skid_in``          input skid buffer with a registered ready
 ``fme_skid_out``         output stage with the ready registered at the port
 =======================  ======================================================
+
+The two-beat input stages of the window and current streams sit inside
+``fme_window_writer`` and ``fme_current_writer``.
 
 The current row is registered at the SATD array in two copies, one for each
 group of five units, so that no register drives all 40 subtractors.

@@ -19,10 +19,12 @@ from eco_patch import MASK, Netlist, liberty_cells, prepare_functions, signature
 #
 # A metal-only patch must use few gates, so a register input whose function
 # changed is not rebuilt from its new fan-in cone. The patch first looks for
-# a layout net R and a new signal C such that moving some loads of R onto
-# op(R, C) gives every changed input its new function. Only what is left is
-# rebuilt from the new cone. The new logic is written as a Verilog module
-# for synthesis restricted to the spare cells' types.
+# a layout net R, and a new signal C where one is needed, such that moving
+# some loads of R onto not(R) or op(R, C) gives every changed input its new
+# function. Only what is left is rebuilt from the new cone. The new logic is
+# written as a Verilog module for synthesis restricted to the spare cells'
+# types.
+INVERSION = (lambda r: ~r & MASK, "~{r}")
 OPERATIONS = {
     "and_not": (lambda r, c: r & ~c & MASK, "{r} & ~{c}"),
     "and":     (lambda r, c: r & c,          "{r} & {c}"),
@@ -77,7 +79,13 @@ class Region:
         order = []
         seen = set()
         ends = set()
-        stack = [name for name, _ in pins]
+        # a register's or macro's own input pin is an end of its own
+        stack = []
+        for name, pin in pins:
+            if self.layout.is_anchor(name, self.cells):
+                ends.add((name, pin))
+            else:
+                stack.append(name)
         while stack:
             name = stack.pop()
             if name in seen:
@@ -257,6 +265,15 @@ def main():
             driver = layout.driver.get(net)
             if net in layout.inputs or (driver and layout.is_anchor(driver[0], cells)):
                 sources[net].append((name, pin))
+    # a changed register pin fed straight from a register or port
+    for name, pin, _ in changed:
+        if not name:
+            continue
+        net = layout.instances[name][1].get(pin)
+        net = layout.aliases.get(net, net) if net else None
+        driver = layout.driver.get(net) if net else None
+        if net and (net in layout.inputs or (driver and layout.is_anchor(driver[0], cells))):
+            sources[net].append((name, pin))
     print(f"eco_metal_patch: {len(cone)} cells in the layout's cone of the changed pins, "
           f"{len(sources)} register and port sources, {len(candidates_c)} new signals")
 
@@ -305,9 +322,10 @@ def main():
                 broken.add((name, pin))
         return fixed, broken, bits
 
-    # greedy substitution of register outputs by op(output, new signal),
-    # each step taking the one that gives the most changed pins their new
-    # function and breaks no other
+    # greedy substitution of register outputs by not(output) or op(output,
+    # new signal), each step taking the one that gives the most changed pins
+    # their new function and breaks no other, and of equals the inversion,
+    # which needs no new signal
     substitutions = []
     done = set()
     while done != changed_pins:
@@ -320,27 +338,29 @@ def main():
             if not reach:
                 continue
             old = layout_values[net]
-            for signal in candidates_c:
-                for operation, (function, _) in OPERATIONS.items():
-                    value = function(old, synth_values[signal])
-                    if value == old:
-                        continue
-                    trial = dict(overrides)
-                    trial.update({pin: value for pin in pins})
-                    fixed, broken, bits = judge(trial, ends, order)
-                    gain = len(fixed - done)
-                    if broken or not gain:
-                        continue
-                    key = (gain, -bits)
-                    if best is None or key > best[0]:
-                        best = (key, net, signal, operation, value, fixed)
+            trials = [(None, "not", INVERSION[0](old))]
+            trials += [(signal, operation, function(old, synth_values[signal]))
+                       for signal in candidates_c for operation, (function, _) in OPERATIONS.items()]
+            for signal, operation, value in trials:
+                if value == old:
+                    continue
+                trial = dict(overrides)
+                trial.update({pin: value for pin in pins})
+                fixed, broken, bits = judge(trial, ends, order)
+                gain = len(fixed - done)
+                if broken or not gain:
+                    continue
+                key = (gain, -bits, signal is None)
+                if best is None or key > best[0]:
+                    best = (key, net, signal, operation, value, fixed)
         if best is None:
             break
         key, net, signal, operation, value, fixed = best
         substitutions.append((net, signal, operation))
         overrides.update({pin: value for pin in loads[net]})
         done |= fixed
-        print(f"eco_metal_patch: {net} -> {operation}({net}, {signal}) gives {len(fixed)} changed pins their function")
+        operands = net if signal is None else f"{net}, {signal}"
+        print(f"eco_metal_patch: {net} -> {operation}({operands}) gives {len(fixed)} changed pins their function")
     # loads of a substituted output taken as holding loads, moved one at a
     # time where that gives a changed pin its function and breaks no other
     progress = True
@@ -460,7 +480,8 @@ def main():
                         stack.append(input_net)
 
     for net, signal, operation in substitutions:
-        resolve(signal)
+        if signal is not None:
+            resolve(signal)
     for pin, net, new_signal, other, inner, outer in held:
         resolve(new_signal)
     for name, pin, net in new_pins:
@@ -496,12 +517,16 @@ def main():
     rewires = []
     for index, (net, signal, operation) in enumerate(substitutions):
         output = f"s{index}"
-        kind = resolved[synth.aliases.get(signal, signal)]
-        if kind[0] in ("layout", "register"):
-            inputs[port(signal)] = signal
         inputs[port(net)] = net
-        body.append(f"  assign {output} = {OPERATIONS[operation][1].format(r=port(net), c=port(signal))};")
-        outputs[output] = {"source": net, "signal": signal, "operation": operation}
+        if signal is None:
+            body.append(f"  assign {output} = {INVERSION[1].format(r=port(net))};")
+            outputs[output] = {"source": net, "operation": operation}
+        else:
+            kind = resolved[synth.aliases.get(signal, signal)]
+            if kind[0] in ("layout", "register"):
+                inputs[port(signal)] = signal
+            body.append(f"  assign {output} = {OPERATIONS[operation][1].format(r=port(net), c=port(signal))};")
+            outputs[output] = {"source": net, "signal": signal, "operation": operation}
         for name, pin in sorted(loads[net]):
             rewires.append({"instance": name, "pin": pin, "old": net, "new": output})
 

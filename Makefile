@@ -366,8 +366,8 @@ $(PICTURE_DIR)/fme_routed_small.png: $(BUILD_DIR)/7_spare.odb flow/picture_route
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Release 2.2's layout is signed off in two configurations, and release 2.3's,
-# the same layout after ECO 2, in two more, each at the speed grade
+# Release 2.2's layout is signed off in two configurations, and release 2.4's,
+# the same layout after the metal-only ECO of ECO 2 and ECO 3, in two more, each at the speed grade
 # (FME_GRADE) that its modes set.
 SIGNOFF_CONFIGS    := fme fme_160
 ALL_CONFIGS        := $(SIGNOFF_CONFIGS) $(ECO2_CONFIGS)
@@ -377,7 +377,7 @@ GRADE_fme_eco2     := 137.5
 GRADE_fme_160_eco2 := 160
 
 # Model self-test and cases, the lock of all four configurations, bench with
-# coverage and mutants, the bench of ECO 2's patched copy, four-state runs,
+# coverage and mutants, the patched copy's model, cases and bench, four-state runs,
 # white-box checks of the RTL and their fault, runs from a random start
 # ahead of the first reset, the partition loop's worst hand-off, the speed
 # grades of the configurations, the flow through placement at the layout's
@@ -420,8 +420,9 @@ ci-lock-%:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci
 
-# ECO 2's patched copy, its design and its bench, at 137.5 MHz
-ci-eco2: eco2-src
+# The patched copy of ECO 2 and ECO 3: its model's self-test and its cases,
+# then its design and bench at 137.5 MHz
+ci-eco2: eco2-model eco2-cases
 	signoff run signoff/fme_eco2.toml --only design,bench -j $(CI_CORES) --out build/signoff/ci_eco2
 
 ci-fourstate: sim-fourstate
@@ -463,7 +464,7 @@ ci-early-%:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 2.2's block to GDS with its views, once, and release 2.3's ECO on
+# Release 2.2's block to GDS with its views, once, and release 2.4's ECO on
 # its final database with its GDS and views, then all four configurations
 # signed off, two side by side. Release 2.2's steps follow: the timing margins
 # at both grades, the flow's routed timing against the sign-off's and its
@@ -479,9 +480,10 @@ SIGNOFF_STEPS := signoff-run signoff-margins route-agreement route-agreement-fau
                  sim-prereset loop-figure signoff-floorplan check-floorplan-tables check-gating gating-fault \
                  spare-tie-fault check-spares spare-fault views-fault check-grades
 
-# Then release 2.3's: the spare, gating and floorplan checks of the ECO
+# Then release 2.4's: the spare, gating and floorplan checks of the ECO
 # netlist with the stage's reports and their faults, the scan flush through
-# the lengthened chains, the timing margins, the SRAM input floors of both
+# the lengthened chains, the patched copy's model self-test and cases, the
+# timing margins, the SRAM input floors of both
 # releases and their fault, the route agreement on the ECO database, power
 # with the shares of the change, the simulations of the patched copy and of
 # the ECO netlist, and the abstract and GDS against release 2.2's with their

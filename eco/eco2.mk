@@ -1,17 +1,18 @@
 # ==============================================================================
 # eco2.mk
-# ECO 2 on release 2.2: patched copy and its synthesis
+# ECO 2 and ECO 3 on release 2.2: patched copy and its synthesis
 # ==============================================================================
 
-# Release 2.2's sources stay as they are. The patches in eco/eco2/ are applied,
-# in the order of their names, to a copy of the sources under the build
-# folder, and every later step of ECO 2 reads that copy.
+# Release 2.2's sources stay as they are. The patches of ECO 2 in eco/eco2/,
+# then those of ECO 3 in eco/eco3/, are applied in the order of their names to
+# a copy of the sources under the build folder, and every later step of the
+# metal-only ECO reads that copy.
 ECO2_NAME    := fme_eco2
 ECO2_CONFIGS := fme_eco2 fme_160_eco2
 ECO2_DIR     := build/$(ECO2_NAME)
 ECO2_SRC     := $(ECO2_DIR)/src
 ECO2_STAMPS  := $(ECO2_DIR)/stamps
-ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch)) $(sort $(wildcard eco/eco3/*.patch))
 ECO2_COPIED  := rtl tb model tests/cases tests/whitebox tests/loop tests/power tests/scan tests/test_model.py
 ECO2_ORIGINS := $(ECO2_PATCHES) $(sort $(shell find $(ECO2_COPIED) -type f -not -name '*.pyc'))
 

@@ -1,9 +1,9 @@
 # ==============================================================================
 # eco2_handoff.mk
-# Release 2.3's GDS, views, their comparisons and picture
+# Release 2.4's GDS, views, their comparisons and picture
 # ==============================================================================
 
-# The hand-off of release 2.3 is written from the ECO stage's database and
+# The hand-off of release 2.4 is written from the ECO stage's database and
 # DEF, as release 2.2's is from the spare stage's, and is then compared with
 # release 2.2's: the abstract keeps its size, pins, pin shapes and pin order,
 # and the GDS changes only in Metal1 to Metal5 and their vias.

@@ -28,11 +28,23 @@ ECO2_LOOP_FILES     := $(ECO2_SRC)/tests/loop/fme_loop_monitor.sv $(ECO2_SIM_FIL
 
 # Steps of make signoff, in order, after the sign-off runs of both ECO
 # configurations
-ECO2_LEVEL_STEPS := eco2-margins sram-floors sram-floors-fault eco2-route-agreement eco2-power eco2-power-fault eco2-power-input-fault \
+ECO2_LEVEL_STEPS := eco2-model eco2-cases eco2-margins sram-floors sram-floors-fault eco2-route-agreement eco2-power eco2-power-fault eco2-power-input-fault \
                     eco2-power-shares eco2-power-shares-fault eco2-sim-netlist eco2-sim-netlist-fault \
                     eco2-sim-fourstate eco2-sim-whitebox eco2-sim-whitebox-fault eco2-sim-prereset eco2-loop-figure
 
 .PHONY: $(ECO2_LEVEL_STEPS) eco2-whitebox-fault-run
+
+# ------------------------------------------------------------------------------
+# The copy's reference model and cases
+# ------------------------------------------------------------------------------
+
+# The model's self-test, which also holds the RTL's and the bench's reset
+# lambda tables to the model's, and the copy's cases against its generator
+eco2-model: eco2-src
+	python3 $(ECO2_SRC)/tests/test_model.py
+
+eco2-cases: eco2-src
+	python3 $(ECO2_SRC)/model/gen_cases.py --check
 
 # ------------------------------------------------------------------------------
 # Four-state and white-box runs of the copy

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# fme_160_eco2.toml    Sign-off configuration of ECO 2 at 160 MHz
+# fme_160_eco2.toml    Sign-off configuration of ECO 2 and ECO 3 at 160 MHz
 # ----------------------------------------------------------------------------
 
-# Release 2.3: release 2.2's layout with ECO 2 made in the metal layers alone.
+# Release 2.4: release 2.2's layout with ECO 2 and ECO 3 made together in the
+# metal layers alone.
 # The design and bench are those of the patched copy, whose clk period
 # 6.25 ns the design description gives, and the modes select the
 # constraints' 160 MHz grade with FME_GRADE.
@@ -80,11 +81,16 @@ max    = 75.922
 # ----------------------------------------------------------------------------
 
 # A restart that the result ignores, and one that acts on the result after
-# its own, must each fail the bench
+# its own, must each fail the bench (ECO 2)
 [[fault]]
 patch = "tests/faults/restart_ignored.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/restart_next_result.patch"
+fails = "bench"
+
+# The reset lambda table with QP 7 at 0 must fail the bench (ECO 3)
+[[fault]]
+patch = "tests/faults/reset_lambda_qp7.patch"
 fails = "bench"

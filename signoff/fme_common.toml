@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Included by release 2.2's configurations (fme, fme_160) and by those of
-# ECO 2 (fme_eco2, fme_160_eco2). The netlist, layout and faults differ and
+# the metal-only ECO (fme_eco2, fme_160_eco2). The netlist, layout and faults differ and
 # stand in each configuration or in fme_shared.toml.
 
 # ----------------------------------------------------------------------------

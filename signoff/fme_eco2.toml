@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# fme_eco2.toml    Sign-off configuration of ECO 2 at 137.5 MHz
+# fme_eco2.toml    Sign-off configuration of ECO 2 and ECO 3 at 137.5 MHz
 # ----------------------------------------------------------------------------
 
-# Release 2.3: release 2.2's layout with ECO 2 made in the metal layers alone.
+# Release 2.4: release 2.2's layout with ECO 2 and ECO 3 made together in the
+# metal layers alone.
 # The design and bench are those of the patched copy, whose clk period
 # 7.27 ns the design description gives, and the modes select the
 # constraints' 137.5 MHz grade with FME_GRADE.
@@ -80,11 +81,16 @@ max    = 65.194
 # ----------------------------------------------------------------------------
 
 # A restart that the result ignores, and one that acts on the result after
-# its own, must each fail the bench
+# its own, must each fail the bench (ECO 2)
 [[fault]]
 patch = "tests/faults/restart_ignored.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/restart_next_result.patch"
+fails = "bench"
+
+# The reset lambda table with QP 7 at 0 must fail the bench (ECO 3)
+[[fault]]
+patch = "tests/faults/reset_lambda_qp7.patch"
 fails = "bench"

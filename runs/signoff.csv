@@ -49,17 +49,17 @@ fme_160_eco2,bench_rate_start_ns,7247
 fme_160_eco2,cell_area_um2,1.26174e+06
 fme_160_eco2,core_area_um2,3.42826e+06
 fme_160_eco2,die_area_um2,3.51e+06
-fme_160_eco2,eco_nets_rerouted,111
+fme_160_eco2,eco_nets_rerouted,118
 fme_160_eco2,excepted_endpoints,3352
 fme_160_eco2,exceptions,9
-fme_160_eco2,hold_slack_ns,0.065106
+fme_160_eco2,hold_slack_ns,0.065027
 fme_160_eco2,max_delays_ns,6.25
 fme_160_eco2,period_ns,6.25
 fme_160_eco2,power_mw,69.6606
-fme_160_eco2,setup_slack_ns,0.519835
-fme_160_eco2,synth_cells,55971
+fme_160_eco2,setup_slack_ns,0.519806
+fme_160_eco2,synth_cells,55988
 fme_160_eco2,timed_endpoints,43842
-fme_160_eco2,wire_length_um,3.62083e+06
+fme_160_eco2,wire_length_um,3.6208e+06
 fme_eco2,bench_idle_end_ns,84786
 fme_eco2,bench_idle_start_ns,12086
 fme_eco2,bench_load_end_ns,41632
@@ -70,14 +70,14 @@ fme_eco2,bench_rate_start_ns,8408
 fme_eco2,cell_area_um2,1.26174e+06
 fme_eco2,core_area_um2,3.42826e+06
 fme_eco2,die_area_um2,3.51e+06
-fme_eco2,eco_nets_rerouted,111
+fme_eco2,eco_nets_rerouted,118
 fme_eco2,excepted_endpoints,3352
 fme_eco2,exceptions,9
-fme_eco2,hold_slack_ns,0.065106
+fme_eco2,hold_slack_ns,0.065027
 fme_eco2,max_delays_ns,7.27
 fme_eco2,period_ns,7.27
 fme_eco2,power_mw,59.9163
-fme_eco2,setup_slack_ns,1.53984
-fme_eco2,synth_cells,55971
+fme_eco2,setup_slack_ns,1.53981
+fme_eco2,synth_cells,55988
 fme_eco2,timed_endpoints,43842
-fme_eco2,wire_length_um,3.62083e+06
+fme_eco2,wire_length_um,3.6208e+06

@@ -41,7 +41,12 @@ metal-only mode of the ECO stage, and its layout is that of release 2.3. Run
 35 is the record runs of its two configurations, ``fme_eco2`` and
 ``fme_160_eco2``, which wrote their figures into ``signoff.csv`` beside
 release 2.2's, and run 36 is release 2.3's ``make signoff`` in a fresh clone,
-recorded with run 35.
+recorded with run 35. Run 37 made ECO 2 and ECO 3 together on release 2.2's
+final database with the same stage, and its layout is that of release 2.4.
+Run 38 is the record runs of ``fme_eco2`` and ``fme_160_eco2`` on that
+layout, which wrote release 2.4's figures into ``signoff.csv`` in place of
+release 2.3's, and run 39 is release 2.4's ``make signoff`` in a fresh clone,
+recorded with run 38.
 Figures come from the reports of the run named, on the commit given. Slack is
 at the slow corner (slow_1p08V_125C) with 5% derates and the setup uncertainty of
 0.22 ns, and hold at the fast corner (fast_1p32V_m40C), unless a record says
@@ -95,6 +100,12 @@ Run  Record                      Commit   Stage reached  WNS (ns)  TNS  Hold (ns
 35   `35_release_2_3`_           1ec9390  160 MHz grade  +0.520 §  0    +0.065       -           0 / 0       1.262 cells
 36   `35_release_2_3`_           8dd5f93  GDS, release   +1.540    0    +0.065       -           0 / 0       1.262 cells
 36   `35_release_2_3`_           8dd5f93  160 MHz grade  +0.520 §  0    +0.065       -           0 / 0       1.262 cells
+37   `37_eco3_stage`_            fd77f50  metal-only     -         -    -            -           0 / -       1.262 cells
+                                          ECO
+38   `38_release_2_4`_           c8c8f6a  ECO, sign-off  +1.540    0    +0.065       -           0 / 0       1.262 cells
+38   `38_release_2_4`_           c8c8f6a  160 MHz grade  +0.520 §  0    +0.065       -           0 / 0       1.262 cells
+39   `38_release_2_4`_           c8c8f6a  GDS, release   +1.540    0    +0.065       -           0 / 0       1.262 cells
+39   `38_release_2_4`_           c8c8f6a  160 MHz grade  +0.520 §  0    +0.065       -           0 / 0       1.262 cells
 ===  ==========================  =======  =============  ========  ===  ===========  ==========  ==========  ===========
 
 \*\* Functional mode. Shift-mode hold at the fast corner was -0.017 ns.
@@ -113,9 +124,10 @@ corner.
 signed off as ``fme_160`` with ``clk`` at 6.25 ns. Its first row is signed
 off as ``fme`` at 7.27 ns. Run 32's slack is the sign-off's at 160 MHz. The
 rows of runs 35 and 36 are ``fme_eco2`` at 7.27 ns and ``fme_160_eco2`` at
-6.25 ns on run 34's layout, in the record runs and in the release run. Run 34's stage times nothing
-and gives no overflow, since it routes only the ECO's nets incrementally, and
-its DRC count is the router's own.
+6.25 ns on run 34's layout, in the record runs and in the release run, and
+those of runs 38 and 39 the same on run 37's layout. The stage of runs 34
+and 37 times nothing and gives no overflow, since it routes only the ECO's
+nets incrementally, and its DRC count is the router's own.
 ¶ At 137.5 MHz (``fme``) alone. Run 31's spare stage ran on the work tree of
 c772081 before it was committed, and the layout of runs 32 and 33 differs from
 it (Run 31, section 3). The overflow of runs 31 to 33 is that of run 29's
@@ -158,3 +170,5 @@ by fan-out alone the same netlist shows -1.04 ns before any repair.
 .. _32_release_2_2: 32_release_2_2.rst
 .. _34_eco2_stage: 34_eco2_stage.rst
 .. _35_release_2_3: 35_release_2_3.rst
+.. _37_eco3_stage: 37_eco3_stage.rst
+.. _38_release_2_4: 38_release_2_4.rst

@@ -11,35 +11,37 @@ west side and the mode decision and transform blocks on its east side. Its
 function and floorplan are given in the Tarporley-FME Specification (called the
 Specification below), and its ports, formats and reset rules in the
 Tarporley-FME Interface Specification (called the Interface Specification
-below). This datasheet describes release 2.3, which comes in two speed
+below). This datasheet describes release 2.4, which comes in two speed
 grades, with ``clk`` at 137.5 MHz (7.27 ns) or at 160 MHz (6.25 ns) at the
 slow corner. The 137.5 MHz grade is the Specification's and keeps its limits.
 Both grades are one netlist and one routed layout, built for 160 MHz and
 signed off once at each grade (section 8). The ports and pins are those of
 release 2.0, and only the timing, the power and the IR drop depend on the
-grade. Release 2.3 is release 2.2's layout with ECO 2 made in Metal1 to
-Metal5 and their vias alone, every cell where it was, fill included
+grade. Release 2.4 is release 2.2's layout with ECO 2 and ECO 3 made in
+Metal1 to Metal5 and their vias alone, every cell where it was, fill included
 (section 1.6). ECO 2 gives bit 6 of descriptor beat 0 the meaning
-``restart``, which restarts the result sequence number (section 1.5). Release
-2.2 is release 2.1's routed layout with 124 groups of spare cells added for
-such changes (section 1.4).
+``restart``, which restarts the result sequence number (section 1.5), and
+ECO 3 gives QP 7 the reset lambda 1 (section 1.7). Release 2.2 is release
+2.1's routed layout with 124 groups of spare cells added for such changes
+(section 1.4).
 
-Release 2.3 is commit 06e233a. Its layout is that of run 34, the metal-only ECO stage on release 2.2's final database, which the
-record runs of ``fme_eco2`` and ``fme_160_eco2`` signed off at both grades
-(run 35). Run 36 is the release run of commit 8dd5f93, which built release
-2.2 and the ECO again from a fresh checkout, and commit 06e233a mends only the
-import of a project script that run 36 found broken. Release 2.2 is commit c354323, with
-the layout of run 32 and the release run 33. Its routed database ahead of the
-spare stage is release 2.1's (run 29) byte for byte, and release 2.3 keeps
-every cell of release 2.2 in its place. Figures that this datasheet gives for
-runs 29 and 32 are those of the earlier releases and hold for release 2.3
-within the differences that section 8 lists, except where a section gives
-release 2.3's own. Releases 1.0 (run 17), 1.1 (run 19), 1.2 (run 20), 2.0
-(run 26), 2.1 (runs 29 and 30) and 2.2 (runs 32 and 33) are described in the
-records of those runs, and ECO 1, which added a sequence number to the result
-stream, and ECO 2 also in Tarporley-FME ECO stage. Figures of earlier
-releases appear here only for comparison. Figures measured on the layout name
-the run that made them.
+Release 2.4 is commit c8c8f6a. Its layout is that of run 37, the metal-only
+ECO stage on release 2.2's final database, which the record runs of
+``fme_eco2`` and ``fme_160_eco2`` signed off at both grades (run 38), and
+run 39 is its release run from a fresh checkout. Release 2.3, commit
+06e233a, was release 2.2's layout with ECO 2 alone (runs 34 to 36). Release
+2.2 is commit c354323, with the layout of run 32 and the release run 33. Its
+routed database ahead of the spare stage is release 2.1's (run 29) byte for
+byte, and release 2.4 keeps every cell of release 2.2 in its place. Figures
+that this datasheet gives for runs 29 and 32 are those of the earlier
+releases and hold for release 2.4 within the differences that section 8
+lists, except where a section gives release 2.4's own. Releases 1.0 (run 17),
+1.1 (run 19), 1.2 (run 20), 2.0 (run 26), 2.1 (runs 29 and 30), 2.2 (runs 32
+and 33) and 2.3 (runs 34 to 36) are described in the records of those runs,
+and ECO 1, which added a sequence number to the result stream, ECO 2 and
+ECO 3 also in Tarporley-FME ECO stage. Figures of earlier releases appear
+here only for comparison. Figures measured on the layout name the run that
+made them.
 
 1.1 Outline and keep-out
 ------------------------
@@ -95,13 +97,13 @@ windows at the block's edges and around the PLL take in the chip's own shapes.
 Fill is therefore drawn over the block when the chip is filled, and density is
 checked on the chip.
 
-The physical checks of the sign-off of release 2.3 on the layout of run 34
-are listed below from the record run of each grade (run 35), with those of
+The physical checks of the sign-off of release 2.4 on the layout of run 37
+are listed below from the record run of each grade (run 38), with those of
 release 2.2 on the layout of run 32, which gave the same result at both
 grades and in run 29 for release 2.1.
 
 ===================================  ===================================  ==========================================
-Check                                Release 2.2, run 32                  Release 2.3, run 35
+Check                                Release 2.2, run 32                  Release 2.4, run 38
 ===================================  ===================================  ==========================================
 DRC, the kit's main rules            passed with no marker, the SRAM      passed with no marker, the SRAM macros
                                      macros read as black boxes           read as black boxes
@@ -130,8 +132,8 @@ register of release 2.2 lies within 200 µm, Manhattan, of every cell of one
 group (at most 186.5 µm in run 32). The spares raise the cell area by 3.7%
 and the utilization of the core from 55.20% to 56.51%.
 
-Release 2.3 uses some of the spares for ECO 2, and every other spare stays
-tied as in release 2.2 (section 1.6). In release 2.2 the LEF and the Liberty
+Release 2.4 uses some of the spares for ECO 2 and ECO 3, and every other
+spare stays tied as in release 2.2 (section 1.6). In release 2.2 the LEF and the Liberty
 views are unchanged in function. The abstract has the same 364 pins as
 release 2.1, and its obstructions differ only where the tie nets and the
 wires moved for them lie (20,634 rectangles against 20,380). Each timing
@@ -141,7 +143,7 @@ layout.
 1.5 Sequence restart
 --------------------
 
-Release 2.3 reads bit 6 of descriptor beat 0 as ``restart`` (Interface
+Releases 2.3 and 2.4 read bit 6 of descriptor beat 0 as ``restart`` (Interface
 Specification, sections 3.3 and 3.4). The result of a macroblock whose
 descriptor has it set carries sequence number 0 in bits [47:40] of beat 2,
 and the results after it count on from 1 and wrap from 255 to 0. A driver can
@@ -161,50 +163,54 @@ numbering from them, counted on from the last core reset.
 1.6 Metal-only change
 ---------------------
 
-Release 2.3 is release 2.2's layout with ECO 2 made in the metal layers alone
-(Specification, section 17). Every cell of release 2.2, the spares and the
-fill included, stays where it is with its type and orientation, and only the
-wires and vias of Metal1 to Metal5 changed. The ECO gave the five new
-registers of the change five spare scan flops and mapped its new logic, its
-repeaters and its clock buffer onto spare gates and ``buf_4`` cells. In
-run 34 it used 44 spares of 12 groups: 5 ``sdfrbp_1``, 9 ``inv_2``,
-8 ``nand2_1``, 15 ``nor2_1`` and 7 ``buf_4``. The new registers are
-stitched into ``clk`` chains (section 5). The stage ties the inputs of gates
-that a change leaves without loads to the groups' ties, and ECO 2 left no
-such gate. The router routed the 44 new and 65 changed nets again and moved
-the wires of 2 others aside (run 34).
+Release 2.4 is release 2.2's layout with ECO 2 and ECO 3 made together in the
+metal layers alone, in one run of the ECO stage (Specification, section 17).
+Every cell of release 2.2, the spares and the fill included, stays where it
+is with its type and orientation, and only the wires and vias of Metal1 to
+Metal5 changed. The ECO gave the five new registers of ECO 2 five spare scan
+flops and mapped the new logic of both changes, its repeaters and its clock
+buffer onto spare gates and ``buf_4`` cells. In run 37 it used 47 spares of
+13 groups: 5 ``sdfrbp_1``, 11 ``inv_2``, 8 ``nand2_1``, 15 ``nor2_1`` and
+8 ``buf_4``, two of the inverters for ECO 3. The new registers are stitched
+into ``clk`` chains (section 5). The stage ties the inputs of gates that a
+change leaves without loads to the groups' ties, and neither change left such
+a gate. The router routed the 47 new and 69 changed nets again and moved the
+wires of 2 others aside (run 37). Release 2.4's metal is not release 2.3's
+with ECO 3 added: the stage made ECO 2 again, and the two releases differ in
+65 nets, 6 of them ECO 3's (Tarporley-FME ECO stage, section 4.3). Against
+release 2.2 both change the same mask layers.
 
-The GDS of release 2.3 was compared with release 2.2's layer by layer, and the
+The GDS of release 2.4 was compared with release 2.2's layer by layer, and the
 comparison fails on a change to any layer other than Metal1 to Metal5 and
-Via1 to Via4. In run 36 the mask layers that changed are the drawing
+Via1 to Via4. On run 37's layout the mask layers that changed are the drawing
 layers listed below with the area of their difference. Every other layer and
 datatype, the pin and text datatypes of the metals included, is unchanged.
 
 ===========  ===================
 Layer        Difference (µm²)
 ===========  ===================
-Metal1       22.5
+Metal1       21.9
 Via1         6.7
-Metal2       418.5
-Via2         18.8
-Metal3       939.8
-Via3         6.9
-Metal4       701.8
-Via4         2.8
-Metal5       333.9
+Metal2       460.9
+Via2         19.5
+Metal3       976.2
+Via3         7.1
+Metal4       663.1
+Via4         2.9
+Metal5       403.8
 ===========  ===================
 
-The spares left in release 2.3 are listed below by type, with those of
+The spares left in release 2.4 are listed below by type, with those of
 release 2.2. The tie cells are not counted, since a change does not take
 them.
 
 =====================  ===========  =============================================
-Cell                   Release 2.2  Release 2.3
+Cell                   Release 2.2  Release 2.4
 =====================  ===========  =============================================
 ``sg13g2_sdfrbp_1``    248          243
 ``sg13g2_slgcp_1``     124          124
-``sg13g2_buf_4``       124          117
-``sg13g2_inv_2``       248          239
+``sg13g2_buf_4``       124          116
+``sg13g2_inv_2``       248          237
 ``sg13g2_nand2_1``     248          240
 ``sg13g2_nor2_1``      248          233
 ``sg13g2_a21oi_1``     124          124
@@ -214,16 +220,29 @@ Cell                   Release 2.2  Release 2.3
 ``sg13g2_antennanp``   124          124
 =====================  ===========  =============================================
 
-The LEF of release 2.3 keeps release 2.2's size, pins, pin shapes and pin
+The LEF of release 2.4 keeps release 2.2's size, pins, pin shapes and pin
 order, and its comparison with release 2.2's LEF fails on any change to
 them. Its obstructions and antenna figures follow the changed wires, and the
 sections that differ are the obstructions of Metal2 (35 of 3,985 shapes
-gone, 25 new), Metal3 (54 of 4,147 gone, 34 new), Metal4 (197 of 6,578 gone,
-155 new) and Metal5 (71 of 5,248 gone, 89 new) in run 36. The header, the
+gone, 26 new), Metal3 (54 of 4,147 gone, 35 new), Metal4 (202 of 6,578 gone,
+146 new) and Metal5 (80 of 5,248 gone, 94 new) on run 37's layout. The header, the
 2,396 antenna figures of the pins and the obstructions of Metal1, TopMetal1
 and the overlap layer are equal. A chip that
 placed release 2.2 can keep its placement and must read the new LEF for its
 obstruction and antenna checks.
+
+1.7 Reset lambda of QP 7
+------------------------
+
+A core reset sets the lambda table to round(sqrt(0.85 x 2^((QP - 12) / 3)))
+(Interface Specification, section 5.2). In release 2.4 every entry equals it,
+1 for QP 7 included. Releases 1.0 to 2.3 hold 0 for QP 7 and are right at
+every other QP, so on their reset table every cost at QP 7 lacks its rate
+term, and the winning candidate, mode, vectors and prediction of a
+macroblock at QP 7 can differ from the specified ones. A table loaded through
+the ring is right in every release, so a driver of those releases that
+shifts the specified table into the ring once and raises ``ring_update``
+after each core reset (section 3) gets the specified results at QP 7.
 
 2 Clocks
 ========
@@ -535,16 +554,17 @@ section 14.4.
 
 Every flip-flop is a scan flop on one of the 11 chains listed below. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes the two clocks.
-Release 2.3 has 10,158 flip-flops, release 2.2's 10,153 and the five new
+Release 2.4 has 10,158 flip-flops, release 2.2's 10,153 and the five new
 registers of ECO 2, which are spare flops stitched in metal into the nearest
-``clk`` chain. The lengths are those of the ECO netlist (run 34), and the
+``clk`` chain. ECO 3 adds no register. The lengths are those of the ECO
+netlist (run 37), and the
 netlist gives the order of each chain. Every other flop keeps release 2.1's
 order (run 29), and the 243 spare flops left are in no chain. The eight flops
 of the result sequence number are stitched with the others, where release 1.1
 had them in chain 4 (979 flops).
 
 ==================  ============  ===============  =========================================
-Chains              Clock         Release 2.2      Release 2.3
+Chains              Clock         Release 2.2      Release 2.4
 ==================  ============  ===============  =========================================
 0                   ``clk``       972              974
 1 to 9              ``clk``       973 each         974 in chain 2, 975 in chain 4,
@@ -569,8 +589,8 @@ high. The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low in the
 functional mode, and the functional constraints assume this. No chain ends on
 the first stage of a synchronizer. A pattern flushed through every chain of
 the routed netlist came out with no wrong bit in release 2.1 (run 29, 2011
-shift edges), and through every chain of the ECO netlist of release 2.3
-with no wrong bit either (run 36, 2015 shift edges).
+shift edges), and through every chain of the ECO netlist of release 2.4
+with no wrong bit either (run 39, 2015 shift edges).
 
 6 Power
 =======
@@ -606,14 +626,14 @@ SRAM straps   Metal5     2.40        20.00           SRAM Metal4 pins below,
 The rails run east-west along the rows, and the SRAM straps run east-west over
 each SRAM across its Metal4 supply pins.
 
-The static IR drop at each grade is listed below for release 2.3 (run 35),
+The static IR drop at each grade is listed below for release 2.4 (run 38),
 with release 2.1's (run 29), which release 2.2 kept (run 32). It was computed at the power of the sign-off's
 workload run at that grade, SRAMs included, at the typical corner, with each
 rail fed over its 29 TopMetal1 pin shapes. That power was 59.90 mW at
 137.5 MHz and 69.75 mW at 160 MHz in run 29.
 
 =====  =====  ===================  ==============================================
-Rail   Limit  Run 29, 137.5 and    Release 2.3, run 35, 137.5 and 160 MHz
+Rail   Limit  Run 29, 137.5 and    Release 2.4, run 38, 137.5 and 160 MHz
               160 MHz
 =====  =====  ===================  ==============================================
 VDD    2%     0.098%, 0.114%       0.098%, 0.114%
@@ -627,8 +647,8 @@ the chip's vias belongs to that share, because the block's figure feeds each
 strap over its whole length.
 
 The three power figures of each grade below are standard-cell power of the
-ECO netlist of release 2.3, from the project's power script with the
-parasitics that the sign-off extracted from the ECO layout in run 35. They
+ECO netlist of release 2.4, from the project's power script with the
+parasitics that the sign-off extracted from the ECO layout in run 38. They
 are at the typical corner (typ_1p20V_25C), with the activity of the patched
 testbench's ``workload``, ``idle`` and ``rate_1080p15`` runs on that
 netlist, each over its measurement window.
@@ -637,7 +657,7 @@ for the 160 MHz grade. The SRAM macros are not included. Release 2.2's
 figures (run 32), with their share of full load, are given for comparison.
 
 =============  ==========  =========================  =====================================================
-Workload       Limit       Release 2.2, 137.5 and     Release 2.3, 137.5 and 160 MHz (mW)
+Workload       Limit       Release 2.2, 137.5 and     Release 2.4, 137.5 and 160 MHz (mW)
                            160 MHz (mW)
 =============  ==========  =========================  =====================================================
 Full load      52.3 and    52.193, 60.702             52.195, 60.703
@@ -651,11 +671,11 @@ configured and drained with both clocks running, and 1080p15 offers one
 macroblock every 1,120 cycles. The cycle counts do not depend on the grade,
 so the energy of each run is the same at both grades and the power grows with
 the clock frequency. Both ratios therefore agree between the grades. The
-five new registers of release 2.3 take 0.20 µW of full load at 137.5 MHz and
-0.23 µW at 160 MHz, its six repeaters and its clock buffer 0.022 and
-0.025 µW, and the two nets that the router moved 0.004 and 0.005 µW, under
-0.001% of full load in all. The nets that the ECO changed were not priced
-apart. The figures of release 2.2 by group are listed below, with the
+five new registers of release 2.4 take 0.20 µW of full load at 137.5 MHz and
+0.23 µW at 160 MHz, its seven repeaters and its clock buffer 0.031 and
+0.035 µW, and the two nets that the router moved 0.004 and 0.005 µW, under
+0.001% of full load in all. The mapped gates, ECO 3's two inverters among
+them, and the nets that the ECO changed were not priced apart. The figures of release 2.2 by group are listed below, with the
 power at the register clock pins, which the sequential group contains, in
 brackets.
 
@@ -677,18 +697,18 @@ spare cells draw only leakage, 0.52 µW in all, and full load rose by
 wires and the wires that the router moved for them. Release 2.1's full load
 was 10.2% under release 2.0's at both grades. The sign-off's own power check
 averages its whole workload run, start-up included, with the SRAM macros. It
-gave 59.92 mW at 137.5 MHz and 69.66 mW at 160 MHz on run 34's layout
-(run 35), as on run 32's, against 59.90 and 69.75 mW in release 2.1 (run 29, with the bench at 6.24 ns at
+gave 59.92 mW at 137.5 MHz and 69.66 mW at 160 MHz on run 37's layout
+(run 38), as on run 32's, against 59.90 and 69.75 mW in release 2.1 (run 29, with the bench at 6.24 ns at
 160 MHz) and 65.19 and 75.92 mW in release 2.0 (run 26), whose figures are
 the goals of both grades.
 
 7 Views
 =======
 
-The hand-off views of release 2.3 are listed below. The corners are
+The hand-off views of release 2.4 are listed below. The corners are
 slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the SRAMs' fast library
 being at -55 °C. Every view but the constraints serves both grades. The
-views of release 2.3 have the names of release 2.2's, listed below, and are
+views of release 2.4 have the names of release 2.2's, listed below, and are
 written to ``build/fme_eco2/views/``.
 
 ==========================  ===========================================  =======  =====  =========
@@ -791,24 +811,25 @@ failed 47 of its 209 items there. ``make signoff`` runs all three. No view is
 committed, so a checkout rebuilds them with the installed tools and the IHP
 SG13G2 kit.
 
-``make eco2-views`` builds the views of release 2.3 in the same way from the
+``make eco2-views`` builds the views of release 2.4 in the same way from the
 ECO database into ``build/fme_eco2/views/`` and runs the same check on them
-(209 of 209 items in run 36). The LEF is
+(209 of 209 items on run 37's layout). The LEF is
 compared with release 2.2's by ``make eco2-compare-lef`` and the GDS layer by
 layer by ``make eco2-compare-gds`` (section 1.6). The Liberty
-models of release 2.3 are characterized again from its own parasitics, and
+models of release 2.4 are characterized again from its own parasitics, and
 their arrival and minimum period figures are those of the tables above within
 the differences of section 8.
 
 8 Releases
 ==========
 
-The releases of the block are listed below. All seven have the same outline,
+The releases of the block are listed below. All eight have the same outline,
 keep-out, pins and pin order, SRAM placement and supply grid. At the ports
-they differ only in bits [47:40] of result beat 2 and in bit 6 of descriptor
-beat 0, which release 2.3 reads, and release 2.0 adds the 160 MHz grade. For
-releases 2.1 to 2.3 the table gives the run of the layout and the release
-run.
+they differ only in bits [47:40] of result beat 2, in bit 6 of descriptor
+beat 0, which releases 2.3 and 2.4 read, and in the results at QP 7 on the
+reset lambda table, which release 2.4 mends, and release 2.0 adds the
+160 MHz grade. For releases 2.1 to 2.4 the table gives the run of the layout
+and the release run.
 
 =======  ===============  ========================================================  ======
 Release  Commit           Content                                                   Run
@@ -827,18 +848,24 @@ Release  Commit           Content                                               
 2.3      06e233a          release 2.2's layout with ECO 2, the sequence restart     34, 36
                           from descriptor bit 6, made in Metal1 to Metal5 and
                           their vias alone
+2.4      c8c8f6a          release 2.2's layout with ECO 2 and ECO 3, the reset      37, 39
+                          lambda of QP 7, made together in Metal1 to Metal5 and
+                          their vias alone
 =======  ===============  ========================================================  ======
 
-Release 2.3 keeps every cell of release 2.2 in its place with its type, the
+Release 2.4 keeps every cell of release 2.2 in its place with its type, the
 spares and the fill included, and the RTL of release 2.2 but for the five
-registers and the logic of ECO 2, which it takes from the spare cells
-(section 1.6). For the chip, release 2.3 differs from release 2.2 as follows:
+registers and the logic of ECO 2 and the two inverters of ECO 3, which it
+takes from the spare cells (section 1.6). For the chip, release 2.4 differs
+from release 2.2 as follows:
 
 * Bit 6 of descriptor beat 0 restarts the result sequence number
   (section 1.5). With the bit clear the block numbers its results as
   release 2.2 does.
+* A core reset sets lambda 1 for QP 7 (section 1.7), so results at QP 7 on
+  the reset table differ from release 2.2's wherever the rate term decides.
 * The hand-off netlist, DEF and GDS hold the same cells in the same places.
-  Spare cells that were tied now carry the change, and only Metal1 to Metal5
+  Spare cells that were tied now carry the changes, and only Metal1 to Metal5
   and their vias differ in the GDS (section 1.6).
 * The LEF keeps the size, pins, pin shapes and pin order, and its
   obstructions change where the ECO's wires lie, as do the antenna figures
@@ -848,15 +875,20 @@ registers and the logic of ECO 2, which it takes from the spare cells
   chain 2 by one (section 5).
 * Setup, port slacks, the port registers' clock arrival, the clock
   insertion delay and the IR drop are those of release 2.2 within 1 ps and
-  0.001 points (run 35 and the margins report on its parasitics). The slow
-  timing model built from run 34's layout gives a minimum ``clk`` period of
+  0.001 points (run 38 and the margins report on its parasitics). The slow
+  timing model built from run 37's layout gives a minimum ``clk`` period of
   5.730 ns, as in release 2.1. Hold is release 2.2's at the typical and
   fast corners. At the slow corner the worst hold is +0.242 ns, against
-  +0.270 ns, on the path between two new registers, from
+  +0.270 ns, on the path between two new registers of ECO 2, from
   ``u_desc.next_restart`` to ``u_desc.restart``.
 * Every SRAM input group keeps at least +0.255 ns at the slow corner and
   +0.105 ns at the fast corner. The worst are +0.441 and +0.135 ns, as in
-  release 2.2 (margins report on run 35's parasitics).
+  release 2.2 (margins report on run 38's parasitics).
+
+From release 2.3 it differs in the results at QP 7 on the reset table and
+in the wires of 65 nets, 59 of them carrying ECO 2's logic on other gates of
+the same spare groups (Tarporley-FME ECO stage, section 4.3), so its views
+must be read again too.
 
 Release 2.2 keeps the RTL, constraints, netlist, placement and clock tree of
 release 2.1, and its routing but for the tie nets and the wires moved for
@@ -943,13 +975,14 @@ The following were not checked, or hold only with the limit given.
   glitch rule on clocks and resets, and compares with ``scan_en`` at 0.
 * The sign-off's RTL check rests on 20,000 random cycles for 377 of its
   32,561 compare points, the line registers of the interpolator among them
-  (run 29, 382 in release 2.0), and for 380 of 32,576 in release 2.3
-  (run 35).
+  (run 29, 382 in release 2.0), and for 380 of 32,576 in releases 2.3 and
+  2.4 (runs 35 and 38), the rate unit's rate registers among them, which
+  take lambda.
 * Mutants 4, 28 and 112 survive the sign-off bench, which may not read
   internal signals (run 29). Mutant 28 is release 2.0's mutant 27. They are
   caught only by the white-box checks of ``make sim-whitebox`` (run 04),
-  which ``make signoff`` runs. The patched bench of release 2.3 leaves the
-  same three alive (run 35).
+  which ``make signoff`` runs. The patched bench of release 2.4 leaves the
+  same three alive (run 38).
 * The slow and fast SPEF files are the nominal extraction with scaled
   capacitance, because the kit's extraction rules hold one corner.
 * The timing models leave out path exceptions that name ``-through`` or
@@ -969,15 +1002,16 @@ The following were not checked, or hold only with the limit given.
   one phase of the two clocks, drawn from its test and seed, where the
   137.5 MHz runs sweep every phase. The four-state, white-box and
   random-start runs are made at 6.25 ns alone, and not at 7.27 ns.
-* The worst hold slack of release 2.3 is +0.065 ns at the fast corner at
-  both grades (run 35), as in release 2.2 (run 29), against +0.050 ns in
+* The worst hold slack of release 2.4 is +0.065 ns at the fast corner at
+  both grades (run 38), as in release 2.2 (run 29), against +0.050 ns in
   release 2.0. It lies on a scan hop from ``u_seq.s1_valid`` into
   ``u_seq.s1_row[4]`` in both modes. The data input of the new register
-  ``u_desc.restart`` follows at +0.083 ns and the scan inputs at +0.081 ns
-  in ``shift``. The SRAM inputs keep +0.135 ns or more.
+  ``u_desc.restart`` follows at +0.083 ns in both modes, and the new
+  registers' scan inputs keep +0.119 ns or more (margins report on run 38's
+  parasitics). The SRAM inputs keep +0.135 ns or more.
 * Full load meets the power targets of release 2.1 (52.3 and 60.9 mW) by
-  only 0.105 mW at 137.5 MHz and 0.197 mW at 160 MHz in release 2.3 (power
-  script on run 35's parasitics), against 0.107 and 0.198 mW in release 2.2
+  only 0.105 mW at 137.5 MHz and 0.197 mW at 160 MHz in release 2.4 (power
+  script on run 38's parasitics), against 0.107 and 0.198 mW in release 2.2
   (run 32). The figure is that of the testbench's full-load window, and a
   workload with more activity draws more.
 * Some register groups still take clock edges in which they do not change.
@@ -996,8 +1030,9 @@ The following were not checked, or hold only with the limit given.
   beside the SRAM write inputs, with new paths to the hold of every window
   SRAM input group, and was not done.
 * The layout flow's routed timing agrees with the sign-off's within 1 ps at
-  every compared endpoint (run 32), and on the ECO database of release 2.3
-  within 1 ps at all 63 compared endpoints at each grade (run 36),
+  every compared endpoint (run 32), and on the ECO database of release 2.4
+  within 1 ps at all 63 compared endpoints at each grade (on run 38's
+  parasitics),
   but its reference register for ``clk``
   differs by name from the sign-off's among registers that lie on the mean
   arrival within a picosecond. The route stage's own end-of-stage report still
@@ -1008,16 +1043,23 @@ The following were not checked, or hold only with the limit given.
 * The spare stage routes only the spares' tie nets, but the router moved
   wires of 233 functional nets by a few micrometres to make way for them
   (run 32). No cell of release 2.1 moved. The metal-only ECO stage likewise
-  moved wires of two nets that ECO 2 did not change, one of them a spare's
-  tie net, and their lengths changed by under a micrometre (run 34).
+  moved wires of two nets that the ECOs did not change, one of them a
+  spare's tie net, and their lengths changed by under a micrometre (run 37).
 * The metal-only ECO stage cannot add a cell, so a change whose type has no
   free spare within 200 µm, or a signal whose every copy is at the fanout
   limit of 8, stops it. A changed net that breaks an antenna rule takes the
   nearest free antenna diode of a group, for up to three rounds, before the
-  stage stops (Specification, section 17.3). ECO 2 had no such net, so the
-  repair was not exercised (run 34). Two points of the window channels, in
+  stage stops (Specification, section 17.3). Neither ECO 2 nor ECO 3 had
+  such a net, so the repair was not exercised (run 37). Two points of the window channels, in
   banks 0 and 1, had no free row for a group, and groups placed for reach
   cover their registers.
+* The metal-only ECO stage takes every spare of its start as free, so it
+  cannot start from a release whose spares are partly used. Release 2.4 was
+  therefore made on release 2.2's layout with ECO 2 and ECO 3 together, and
+  its metal differs from release 2.3's in 59 nets of ECO 2 besides ECO 3's
+  own 6 (Tarporley-FME ECO stage, section 4.3). The mapping of a change does
+  not know which spares are free or where they lie, so ECO 2 takes 32 gates
+  where its function needs fewer, some up to 196 µm from their pins.
 * The capture cycle of a scan test (``scan_en`` low, ``test_mode`` high) is
   not a sign-off mode, and no test patterns were generated.
 * The GDS holds records longer than 0x8000 bytes, which KLayout reads as

@@ -13,8 +13,9 @@ winning mode on two output streams. All five streams are valid/ready streams on
 ``clk``. A configuration ring on its own clock, ``ring_clk``, loads the mode
 mask and the lambda table. The architecture, schedule and floorplan of the
 block are given in the Tarporley-FME Specification (called the Specification
-below). This document describes release 2.3 of the block, whose descriptor
-carries a restart of the result sequence number (sections 3.3 and 3.4).
+below). This document describes release 2.4 of the block, whose descriptor
+carries a restart of the result sequence number (sections 3.3 and 3.4) and
+whose reset lambda table holds the values of section 5.2.
 
 2 Ports
 =======
@@ -488,6 +489,9 @@ QP    Lambda  QP    Lambda  QP    Lambda  QP    Lambda
 11    1       24    4       37    17      50    74
 12    1       25    4       38    19      51    83
 ====  ======  ====  ======  ====  ======  ====  ======
+
+Releases 1.0 to 2.3 set lambda 0 for QP 7 and the values above for every
+other QP.
 
 5.3 Update
 ----------

@@ -1609,14 +1609,16 @@ both grades (63 pairs each), against 37 pairs more than 20 ps apart in release
 several registers lie on the mean, within 0.6 ps of each other. The ECO stage
 times its result the same way.
 
-17 Metal-only ECO 2
-===================
+17 Metal-only ECO 2 and ECO 3
+=============================
 
-Release 2.3 is release 2.2 with one change of function made in the metal
-layers alone, as a change after tape-out is made. Every cell stays where it
-is, fill included, and only the wires and vias of Metal1 to Metal5 change. The
-change is the first use of the spare groups of section 16, and it brings the
-metal-only mode of the ECO stage that section 16.4 describes. Release 2.2 is
+Release 2.4 is release 2.2 with two changes of function made in the metal
+layers alone, as a change after tape-out is made: ECO 2, the restart of the
+result sequence number, and ECO 3, the reset lambda of QP 7 (section 17.7).
+Every cell stays where it is, fill included, and only the wires and vias of
+Metal1 to Metal5 change. ECO 2 is the first use of the spare groups of section
+16, and it brings the metal-only mode of the ECO stage that section 16.4
+describes. Release 2.3 was release 2.2 with ECO 2 alone. Release 2.2 is
 frozen. Its RTL, constraints and flow scripts stay as they are, and ``make``
 still rebuilds its spare stage's database, DEF and final netlist byte for
 byte.
@@ -1727,9 +1729,10 @@ query. The steps are the following.
    and input port, as ECO 1 did. Instances named ``spare_`` are free cells,
    not registers of the design, and are left out of the comparison. Before it
    rebuilds a changed register input from its new fan-in cone, the patch looks
-   for a layout net and a new signal whose AND, OR or XOR, either polarity,
-   gives the input its new function, so that nets of equal function that the
-   layout already has are reused.
+   for a layout net whose inverse, or whose AND, OR or XOR with a new signal,
+   either polarity, gives the input its new function, so that nets of equal
+   function that the layout already has are reused. A register input fed
+   straight from another register is such a load too.
 3. Synthesis maps the new logic with every cell type outside the spare mix
    left out (``inv_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
    ``mux2_1``, ``xor2_1``, ``buf_4`` and the ties), and
@@ -1851,20 +1854,20 @@ registers' setup and hold and holds every SRAM input group to +0.255 ns at
 the slow corner and +0.105 ns at the fast corner (section 15.3). Full load
 must stay within 52.3 and 60.9 mW, and the share of the new registers, the
 repeaters and the moved wires in it is reported at both grades. The LEF of
-release 2.3 must keep release 2.2's size, pins, pin shapes and pin order, and
+release 2.4 must keep release 2.2's size, pins, pin shapes and pin order, and
 its GDS may differ from release 2.2's in Metal1 to Metal5 and Via1 to Via4
 alone. Both comparisons list what differs.
 
 17.6 Figures
 ------------
 
-The stage made ECO 2 in run 34 on release 2.2's final database. Its figures
-are given in Tarporley-FME ECO stage, section 3.4, and the spares left by
-type in Tarporley-FME Integration Notes, section 1.6. The figures of release
-2.3 at both grades are listed below. Timing and the frozen check are those of
-the record runs of ``fme_eco2`` and ``fme_160_eco2`` (run 35), and the new
-registers, the SRAM input groups and the power come from the project's
-margins and power steps with the parasitics of those runs.
+The stage made ECO 2 and ECO 3 in run 37 on release 2.2's final database.
+Its figures are given in Tarporley-FME ECO stage, section 3.4, and the
+spares left by type in Tarporley-FME Integration Notes, section 1.6. The
+figures of release 2.4 at both grades are listed below. Timing and the frozen
+check are those of the record runs of ``fme_eco2`` and ``fme_160_eco2``
+(run 38), and the new registers, the SRAM input groups and the power come
+from the project's margins and power steps with the parasitics of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -1881,7 +1884,7 @@ margins and power steps with the parasitics of those runs.
      - the same
    * - Hold at the new registers' data and scan inputs, fast corner, both
        modes
-     - +0.083 ns at D (``u_desc.restart``), +0.118 ns at SCD
+     - +0.083 ns at D (``u_desc.restart``), +0.119 ns at SCD
        (``u_mode.md_restart``)
      - the same
    * - SRAM input groups, slow and fast
@@ -1889,12 +1892,35 @@ margins and power steps with the parasitics of those runs.
        (``A_ADDR`` of ``u_win_c0_b1``)
      - the same
    * - New registers, repeaters and moved wires in full load
-     - 0.200, 0.022 (the clock buffer included) and 0.004 µW
-     - 0.230, 0.025 and 0.005 µW
+     - 0.199, 0.031 (the clock buffer included) and 0.004 µW
+     - 0.230, 0.035 and 0.005 µW
    * - Frozen check
-     - 0 cells added, removed, resized or moved, 111 nets rerouted, base
+     - 0 cells added, removed, resized or moved, 118 nets rerouted, base
        layers, pins, pin order, outline and top metals unchanged
      - the same
 
-The three power figures of release 2.3 and the sign-off's power at both
+The three power figures of release 2.4 and the sign-off's power at both
 grades are given in Tarporley-FME Integration Notes, section 6.
+
+17.7 ECO 3
+----------
+
+A core reset sets the lambda table to round(sqrt(0.85 x 2^((QP - 12) / 3)))
+(Interface Specification, section 5.2), which gives 1 for QP 7. Releases 1.0
+to 2.3 hold 0 there, so every cost at QP 7 on the reset table loses its rate
+term. Every other entry equals the formula. ECO 3 mends the entry in
+``rtl/fme_config_ring.v`` by the patches in ``eco/eco3/``, which the copy
+takes after ECO 2's. The core's copy is held as its difference from the reset
+pattern, so that every copy register resets to 0, and the mend inverts bit 60
+of the copy, lambda bit 0 of QP 7, on both sides of its register: its data
+input takes the inverse of ``u_ring.ring[60]``, and the lambda selection the
+inverse of its output. That needs two spare inverters and no register.
+
+The ``core_reset`` run ends with a core reset and one macroblock at each QP
+from 0 to 51, 52 and 63 on the reset table, the model's self-test holds the
+RTL's and the bench's reset tables to the model's, and the fault
+``tests/faults/reset_lambda_qp7.patch``, which puts the old entry back, must
+fail the bench. The metal-only stage takes every spare of its start as free,
+so ECO 3 is made together with ECO 2 in one run on release 2.2's final
+database, and release 2.4's metal differs from release 2.3's also in nets of
+ECO 2 (Tarporley-FME ECO stage, section 4.3).

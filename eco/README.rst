@@ -162,9 +162,10 @@ bit of every stream is unchanged.
 
 The ECO is made on release 2.2's final layout in the metal layers alone. Every
 cell stays where it is, fill included, and only Metal1 to Metal5 and their
-vias change. Release 2.2 with ECO 2 is release 2.3 of the block (commit
-06e233a). The Tarporley-FME Specification, section 17,
-gives the plan, the steps of the stage and the checks.
+vias change. Release 2.2 with ECO 2 was release 2.3 of the block (commit
+06e233a). Release 2.4 is release 2.2 with ECO 2 and ECO 3 (section 4), made
+together in one run of the stage. The Tarporley-FME Specification, section
+17, gives the plan, the steps of the stage and the checks.
 
 3.2 Patches
 -----------
@@ -174,7 +175,8 @@ spare stage's database, DEF and final netlist exactly. The change is kept as
 the patches in ``eco/eco2/`` listed below. ``make eco2-src`` copies the RTL,
 the bench, the model, the cases and the white-box, loop, power and scan
 tests to ``build/fme_eco2/src/`` and applies the patches there in the order
-of their names, and every later step of the ECO reads that copy.
+of their names, then those of ECO 3 in ``eco/eco3/`` (section 4), and every
+later step of the ECO reads that copy.
 
 ===================  ==================================  ==============================================
 Patch                Files                               Change
@@ -218,6 +220,13 @@ new registers, the moved loads and the new logic (``eco_patch.json`` and
 types alone (``eco_logic_mapped.v``), and ``flow/eco_metal_plan.py`` writes
 the stage's lists and repeater table (``eco_plan.tcl``).
 
+The patch first looks for substitutions: loads of a register output or port
+that move onto not(output), or onto op(output, C) with C a new signal and op
+one of and, and-not, or, or-not and xor, where that gives changed inputs their
+new function and breaks no other. A changed register input fed straight from
+another register counts as such a load. Of two substitutions that serve
+equally, the inversion is taken, since it needs no new signal.
+
 ``flow/eco_metal.tcl`` then rewires spare cells of the spare stage's database.
 It gives each new register and gate a free spare of its type within 200 µm,
 repeats long nets with spare ``buf_4`` cells, clocks the new registers from
@@ -246,53 +255,48 @@ Report                     Content
 3.4 Figures
 -----------
 
-The stage made ECO 2 in run 34. Its patch found 5 new registers and 24
+The stage made ECO 2 and ECO 3 together in run 37, on release 2.2's final
+database as ``make`` rebuilds it. Its patch found 5 new registers and 26
 changed inputs of layout registers. It gave those inputs their new function
-with 8 substitutions of the sequence number by its value with the restart
-applied and with 7 holding loads that take the number only while a result
-leaves, so that 23 loads moved and no cone was rebuilt. Synthesis mapped the
-new logic, with 17 inputs and 16 outputs, onto 32 cells (9 ``inv_2``,
+with 10 substitutions: 8 of the sequence number by its value with the restart
+applied, with 7 holding loads that take the number only while a result
+leaves (ECO 2), and the inversions of ``u_ring.ring[60]`` into the data input
+of ``u_ring.copy[60]`` and of ``u_ring.copy[60]`` into the lambda selection
+(ECO 3). 25 loads moved and no cone was rebuilt. Synthesis mapped the new
+logic, with 19 inputs and 18 outputs, onto 34 cells (11 ``inv_2``,
 8 ``nand2_1`` and 15 ``nor2_1``). The figures of the stage are listed below.
 
 =======================================  ==============================================
-Figure                                   Run 34
+Figure                                   Run 37
 =======================================  ==============================================
-Spares used                              44: 5 ``sdfrbp_1``, 9 ``inv_2``, 8 ``nand2_1``,
-                                         15 ``nor2_1`` and 7 ``buf_4``
-Groups drawn on                          12 (g004, g005, g070, g071, g086, g090 to
-                                         g095 and g099)
-Largest distance to a target point       196.6 µm, a NOR2 that feeds a holding load
+Spares used                              47: 5 ``sdfrbp_1``, 11 ``inv_2``, 8 ``nand2_1``,
+                                         15 ``nor2_1`` and 8 ``buf_4``
+Groups drawn on                          13 (g004, g005, g070, g071, g086, g090 to
+                                         g095, g099 and g116)
+Largest distance to a target point       195.7 µm, a NOR2 that feeds a holding load
                                          of the number (``spare_g086_nor2_1_0``)
-Repeaters and clock buffers              one ``buf_4`` on ``u_desc.restart`` (360 µm)
-                                         and one on each of five nets to the
-                                         number's holding loads (202 to 273 µm), and
-                                         one ``buf_4`` that clocks
-                                         ``u_desc.next_restart``
-Chains of the new registers              ``clk`` chain 0 (972 to 974 flops), 2 (973
-                                         to 974) and 4 (973 to 975)
+Repeaters and clock buffers              one ``buf_4`` on ``u_desc.restart``, one on
+                                         each of five nets to the number's holding
+                                         loads, one on the restart's decode, which
+                                         drives five gates, and one ``buf_4`` that
+                                         clocks ``u_desc.next_restart``
+Chains of the new registers              ``clk`` chain 0, 2 and 4
 Inputs tied                              none, no gate was left without loads
-Nets new, changed and moved              44 new and 65 changed, all routed again,
+Nets new, changed and moved              47 new and 69 changed, all routed again,
                                          and 2 moved
-Wire added                               8,524.7 µm
-Router markers and antennas              17 markers after the first pass of detailed
-                                         routing and none after the second, no
-                                         antenna violation, no diode used
-Time of ``make eco2``                    2 min 14 s on 8 threads beside other runs,
-                                         30 s when run again with only the stage's
-                                         script changed
+Wire added                               8,504.0 µm
+Antennas                                 no antenna violation, no diode used
 =======================================  ==============================================
 
 The spares left by type after the ECO are listed in Tarporley-FME Integration
-Notes, section 1.6.
-
-The sign-off figures of release 2.3 at both grades come from the record runs
-of its two configurations (run 35) and the release run (run 36), and the
-record of runs 35 and 36 gives them against release 2.2.
+Notes, section 1.6. The sign-off figures of release 2.4 at both grades come
+from the record runs of its two configurations and the release run (runs 38
+and 39), whose record gives them against release 2.3's.
 
 3.5 Sign-off
 ------------
 
-Release 2.3 is signed off as ``fme_eco2`` (``signoff/fme_eco2.toml``,
+Release 2.4 is signed off as ``fme_eco2`` (``signoff/fme_eco2.toml``,
 137.5 MHz) and ``fme_160_eco2`` (``signoff/fme_160_eco2.toml``, 160 MHz),
 with locked limits equal to those of ``fme`` and ``fme_160``. Their design
 and bench are those of the patched copy, ``files.synth`` is the synthesized
@@ -314,8 +318,8 @@ Figure                   Goal                 Reason
 =======================  ===================  ===========================================
 
 Release 2.2 stays signed off as ``fme`` and ``fme_160`` from the same
-``make signoff``. The two faults of section 3.2 are faults of both ECO
-configurations.
+``make signoff``. The two faults of section 3.2 and that of section 4.2 are
+faults of both ECO configurations.
 
 3.6 Targets
 -----------
@@ -327,6 +331,8 @@ The targets of ECO 2 are listed below. Each keeps its files under
 Target                      Action
 ==========================  ==============================================================
 ``eco2-src``                patched copy of the sources
+``eco2-model``,             the copy's model self-test, with the RTL's and bench's reset
+``eco2-cases``              lambda tables, and its cases against its generator
 ``eco2-synth``              synthesis of the copy's RTL
 ``eco2-patch``              patch against release 2.2's final netlist, mapping onto the
                             spare types and the stage's lists
@@ -337,7 +343,7 @@ Target                      Action
 ``eco2-scan-flush``         scan flush through every chain of the ECO netlist
 ``eco2-check-faults``       the faults of the three checks above
 ``eco2-gds``                GDS of the ECO layout
-``eco2-views``              hand-off views of release 2.3 and their check
+``eco2-views``              hand-off views of release 2.4 and their check
 ``eco2-compare-lef``        LEF against release 2.2's, size, pins, pin shapes and order
 ``eco2-compare-gds``        GDS against release 2.2's, layer by layer
 ``eco2-picture``            picture of the new wires and the used spares
@@ -358,17 +364,79 @@ Target                      Action
 3.7 A later change
 ------------------
 
-A later change after tape-out is made in the same way on the final layout of
-the release that it changes. That release's sources stay as they are, its
-changes are kept as patches applied to a copy, and the metal-only stage
-starts from the release's final database with its chains, never from a
-rebuilt one. The change needs a prefix of its own for its new nets, a
-sign-off configuration of its own with the same limits, a ``[frozen]`` table
-whose start is the release's final DEF, and the goals of section 3.5. A
-change that needs more cells of a type than the groups within reach still
-hold, or any new cell, is not metal-only and goes through a new layout.
+A later change after tape-out that the spare cells allow is kept as patches
+of its own, applied to the copy after those of the earlier changes, and the
+metal-only stage is run again on release 2.2's final database with all of
+them, as ECO 3 was. The base layers of every such release are therefore
+release 2.2's, but its metal is not the previous release's metal with the new
+change added: the stage takes every spare of release 2.2 as free and maps the
+earlier changes again (section 4.3). A change that needs more cells of a type
+than the groups within reach still hold, or any new cell, is not metal-only
+and goes through a new layout.
 
-4 Rebuilding release 1.1
+4 ECO 3
+=======
+
+4.1 Change
+----------
+
+ECO 3 mends the reset lambda table. A core reset sets lambda for QP 7 to 1,
+as round(sqrt(0.85 x 2^((QP - 12) / 3))) gives (Interface Specification,
+section 5.2), where releases 1.0 to 2.3 set it to 0, so that every cost at
+QP 7 on the reset table lost its rate term. Every other entry of the table
+already equalled the formula, and a table loaded through the ring was always
+right. The core's copy is held as its difference from the reset pattern, so
+the mend inverts bit 60 of ``u_ring.copy``, lambda bit 0 of QP 7, on both
+sides: the register's data input takes the inverse of ``u_ring.ring[60]``, and
+the lambda selection the inverse of its output. Its reset value stays 0.
+
+4.2 Patches
+-----------
+
+The patches in ``eco/eco3/`` are listed below. The copy takes them after
+those of ECO 2.
+
+===================  ==================================  ==============================================
+Patch                Files                               Change
+===================  ==================================  ==============================================
+``01_rtl.patch``     ``rtl/fme_config_ring.v``           entry of QP 7 in ``LAMBDA_RESET``
+``02_model.patch``   ``model/gen_cases.py``,             ``core_reset`` ends with a core reset and one
+                     ``tests/test_model.py``             macroblock at each QP from 0 to 51, 52 and
+                                                         63 on the reset values; generation requires
+                                                         every reset entry and a QP above 51; the
+                                                         self-test holds the RTL's and the bench's
+                                                         reset tables to the model's
+``03_cases.patch``   ``tests/cases/``                    ``core_reset`` regenerated with the 54
+                                                         macroblocks appended, no other run changed
+``04_bench.patch``   ``tb/README.rst``                   the description of ``core_reset``
+===================  ==================================  ==============================================
+
+The sweep sits in ``core_reset`` because the sign-off's bench has twelve runs
+at most. It follows a configuration loaded through the ring, so it also shows
+that the core reset restores every entry. Without ECO 3's RTL patch the
+self-test fails on QP 7, and the bench fails ``core_reset`` at macroblock 18
+(QP 7) on the copy's RTL and on release 2.3's final netlist. The fault
+``tests/faults/reset_lambda_qp7.patch`` puts the old entry back in the copy
+and must fail the bench in both ECO configurations. ``make signoff`` runs the
+copy's self-test and case check (``eco2-model``, ``eco2-cases``) and the
+copy's ``core_reset`` on the ECO netlist.
+
+4.3 Layout
+----------
+
+ECO 3 needs two inverters. The stage gave them the spare ``inv_2`` cells of
+group g116, next to ``u_ring``, in the run that made ECO 2 as well (run 37).
+The stage's patch takes every spare of its start as free, so it can't start
+from release 2.3's database, where 44 spares are in use. Release 2.4 is
+therefore release 2.2's layout with both ECOs, and not release 2.3's layout
+with ECO 3. Its metal differs from release 2.3's in 65 nets: 6 of ECO 3
+(the two inverters' outputs, ``u_ring.ring[60]``, ``u_ring.copy[60]`` and two
+tie nets of group g116) and 59 of ECO 2's logic, which synthesis of the new
+copy named differently and the mapping put on other gates of the same groups
+(run 37). Against release 2.2 it changes the same mask layers as release 2.3,
+Metal1 to Metal5 and Via1 to Via4.
+
+5 Rebuilding release 1.1
 ========================
 
 Release 1.1 is rebuilt from a checkout of commit 01c1196, which still holds
